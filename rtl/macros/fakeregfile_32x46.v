@@ -1,0 +1,36 @@
+// ============================================================================
+// fakeregfile_32x46.v : simulation model, 32x46 register file
+// ============================================================================
+module fakeregfile_32x46 (
+  output reg  [45:0] rdata_out,
+  input  wire [4:0]  raddr_in,
+  input  wire        ren_in,
+  input  wire [45:0] wdata_in,
+  input  wire [4:0]  waddr_in,
+  input  wire        wen_in,
+  input  wire [45:0] wmask_in,
+  input  wire        rclk,
+  input  wire        wclk
+);
+
+  reg [45:0] mem [0:31];
+
+  // Masked write
+  always @(posedge wclk) begin
+    if (wen_in) begin
+      mem[waddr_in] <= (wdata_in & wmask_in) | (mem[waddr_in] & ~wmask_in);
+    end
+  end
+
+  // A read of the word being written in the same cycle is undefined
+  always @(posedge rclk) begin
+    if (ren_in) begin
+      if (wen_in && raddr_in == waddr_in) begin
+        rdata_out <= {46{1'bx}};
+      end else begin
+        rdata_out <= mem[raddr_in];
+      end
+    end
+  end
+
+endmodule
