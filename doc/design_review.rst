@@ -1,0 +1,193 @@
+==========================
+Bluebill-DPD Design Review
+==========================
+
+1 Scope
+=======
+
+The architecture was reviewed before design work, against the requirements
+only. Each fault below was shown with a concrete failing case, and the
+architecture was changed before the RTL was written. A second review of the
+changed architecture gave the cases of section 3. The rules that the fixes
+introduced are stated in the Bluebill-DPD Specification and the Bluebill-DPD
+Interface Specification, and the runs named in the last column are described
+in the Bluebill-DPD Specification, section 12. A run marked as planned is not
+built yet.
+
+2 First Review
+==============
+
+The findings of the first review are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A sample map of 64s + 8l + b reaches bit 479, so half of the samples
+       had no pin, and the export bus had no map at all.
+     - High
+     - Capture bit 32s + 8l + b with sample 0 the earliest. Export transfer t
+       carries delay t at bit 64i + 16l + b.
+     - Model self-test (each map one-to-one on bits 0 to 255). Top bench,
+       runs test=busmap and test=export.
+   * - R2
+     - With the reference taken at the predistorter's input, continuous
+       windows train the inverse of driver and predistorter together, so a
+       driver gain of 1.2 makes the exported main tap alternate between 0.833
+       and 1.0.
+     - High
+     - The reference bus carries the predistorter's output, which is the
+       driver's input.
+     - Model closed-loop run over four windows with driver gain, IQ skew and
+       dispersion. Top bench, run test=twowindow (two closed-loop windows).
+   * - R3
+     - A tap of 0x3FFFFF rounds to the export code for -4.0, and a tap of
+       -4.0 times a sample of -1.0 overflows the product format.
+     - Medium
+     - Taps saturate symmetrically to plus or minus (2^22 - 1) LSB, and the
+       exported tap saturates after rounding.
+     - Model self-test. Lane bench, run test=saturate. Top bench, runs
+       test=export_sat and test=export.
+   * - R4
+     - Passes with n < 31 or n < D use a zero-padded regressor or a missing
+       reference, which biases the taps and the error statistics.
+     - Low
+     - Updates and statistics start at pass max(31, D).
+     - Lane bench, runs test=delay0 and test=delay40.
+   * - R5
+     - Point IR sources at bumps with the loopback memories 42 um apart put
+       7 mW into one bump cell and break a 2% top share.
+     - High
+     - Sources on the M9 straps under each pad, loopback memories at least
+       50 um apart, and the 3% limit split as 0.5% partition and 2.5% top.
+     - Planned: static IR on the first top floorplan, then signoff layout
+       (ir) at both levels.
+   * - R6
+     - A partition side of 87 um holds 24,000 cells only at 0.129 um2 a cell,
+       and four partitions at 0.145 um2 exceed a 400 um die.
+     - Medium
+     - The partition side is derived from the first synthesis with the macro
+       area, and the die from the column at 2:1.
+     - Planned: CI floorplan check, and signoff placement figures for
+       utilization, width and height at both levels.
+   * - R7
+     - An ``irq`` launched on ``clk`` misses its output budget by 125 ps, an
+       unbalanced ``axi_clk`` tree leaves about 330 ps of skew on the
+       crossing, and a one-cycle ``clk`` pulse can fall between ``axi_clk``
+       edges.
+     - High
+     - ``irq`` and every AXI4-Lite output come from ``axi_clk`` flops, the
+       ``axi_clk`` insertion delay is matched to ``clk``, and events into
+       ``axi_clk`` are held as levels until acknowledged.
+     - Signoff timing, slack at SS and FF. Top bench, runs test=axi and
+       test=sweep.
+   * - R8
+     - A synchronous ``tex_valid`` completes a transfer inside a core reset,
+       the ``axi_clk`` domain cannot see ``rst_n``, and a register reset
+       alone drops an export.
+     - High
+     - ``rst_n`` is synchronized into both domains, ports are blocked from
+       the registered resets, AXI4-Lite by either reset and the capture and
+       export ports by the core reset only. A tap write that lands after
+       SLVERR is specified.
+     - Top bench, runs test=resets, test=sweep (each reset at every ``clk``
+       cycle of an access) and test=random, all at the minimum length.
+   * - R9
+     - A register file whose gate opens only on a write keeps X through
+       reset, so ``irq`` is unknown after reset.
+     - High
+     - The clock gate wrapper ORs its domain's reset into the enable.
+     - Top bench, runs test=random and test=resets (core reset during a
+       stalled export). Signoff gatesim from all ones. Planned: four-state
+       reset simulation.
+   * - R10
+     - With ``scan_en`` held at 1 in the flow, scan links behind clock gates
+       get no hold repair while sign-off times them.
+     - Medium
+     - The flow's constraints leave ``scan_en`` and ``test_mode`` free, only
+       the sign-off modes set them, and chains are stitched within each gate
+       group.
+     - Planned: flow setup check with no unclocked register. Signoff timing,
+       shift hold at FF.
+   * - R11
+     - A core reset after 10 of 32 transfers leaves a receiver that counts
+       modulo 32 out of step for every later export.
+     - High
+     - An export is one unbroken burst framed by ``tex_valid``, which falls
+       between exports.
+     - Top bench, run test=export (core reset at each of the 32 transfers,
+       ready held low or toggling).
+   * - R12
+     - A capture refused only during adaptation can write a loopback memory
+       while the normalizer reads it.
+     - Low
+     - Capture, tap access and export requests are refused from the start of
+       a window's capture until its adaptation ends.
+     - Top bench, run test=refusals.
+
+3 Second Review
+===============
+
+The cases of the second review are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A reset asserted between clock edges reached the logic in mid-cycle,
+       so the AXI4-Lite slave dropped a write that the fabric had already
+       seen accepted and never answered it.
+     - High
+     - Each synchronizer is followed by a plain registered stage, and only
+       that stage drives logic, gate enables and port blocking. The AXI4-Lite
+       slave is not cleared by the core reset, so an accepted request is
+       always answered.
+     - Signoff crossings. Top bench, run test=sweep (reset edge at every
+       ``clk`` cycle of an access, master not reset).
+   * - S2
+     - The capture had no framing rule, so a window opened in mid-snapshot
+       paired loopback and reference transfers 40 samples apart, which no
+       reference delay can serve.
+     - High
+     - A snapshot is 256 transfers from a rising valid. The reference
+       snapshot starts 0 to 255 cycles after the loopback one, and a capture
+       error is raised otherwise.
+     - Top bench, run test=capture (offsets 0 and 255, reference late or
+       missing, valid falling early, arming in mid-snapshot).
+   * - S3
+     - During an export stalled by ``tex_ready``, a new window, a tap write
+       or a clear could change the taps, so the receiver loaded a set that
+       was never trained.
+     - High
+     - START, EXPORT, CLEAR and tap accesses are refused during an export as
+       well, and CLEAR is refused during a window.
+     - Top bench, runs test=refusals and test=workload (requests during an
+       export stalled at transfer 10).
+   * - S4
+     - A register reset alone during a tap read left the answer waiting in
+       ``clk``, and the next read returned the old tap data.
+     - Medium
+     - The register reset is synchronized into ``clk`` as well and aborts the
+       ``clk`` side of the register handshake.
+     - Top bench, runs test=resets (register reset with a tap read in
+       flight, then later reads) and test=sweep.
+   * - S5
+     - The partition ports had no timing budget, so a partition could sign
+       off with 850 ps from clock to output and leave the top about 105 ps.
+     - Medium
+     - Every functional partition port is registered at its pin, and a budget
+       table is applied in both levels' constraints.
+     - Signoff sdc at the partition level. Planned: flat timing of the top
+       with the routed partitions.

@@ -1,0 +1,1315 @@
+====================================
+Bluebill-DPD Interface Specification
+====================================
+
+1 Ports of ``dpd_ident``
+========================
+
+The identifier ``dpd_ident`` receives the loopback and reference captures of
+one optical carrier and returns trained taps to the transmit predistorter, all
+on its west edge and on ``clk``. Software controls it through an AXI4-Lite
+register port on ``axi_clk`` at the north edge, where the clocks, resets and
+scan ports also enter. Every port is sampled or driven at the rising edge of
+its clock. The algorithm, number formats and resets are described in the
+Bluebill-DPD Specification.
+
+1.1 Clocks, Resets and Scan
+---------------------------
+
+The clock, reset and scan ports are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 7 12 57
+
+   * - Name
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - Core clock, 984.6 ps.
+   * - ``axi_clk``
+     - in
+     - 1
+     -
+     - Register clock, ``clk`` divided by two outside the block, with its
+       rising edges aligned to rising edges of ``clk``.
+   * - ``rst_n``
+     - in
+     - 1
+     - none
+     - Core reset, active low, asserted asynchronously.
+   * - ``axi_rst_n``
+     - in
+     - 1
+     - none
+     - Register reset, active low, asserted asynchronously.
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - Scan shift enable, 0 in functional mode.
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - Test mode, 0 in functional mode. It bypasses the reset synchronizers.
+   * - ``scan_in``
+     - in
+     - 20
+     - ``clk``, ``axi_clk``
+     - Scan chain inputs. Chains 0 to 2 are the top's ``clk`` chains and
+       chain 3 its ``axi_clk`` chain. Chains 4 to 19 belong to the
+       partitions XI, XQ, YI and YQ, four each in that order.
+   * - ``scan_out``
+     - out
+     - 20
+     - ``clk``, ``axi_clk``
+     - Scan chain outputs, numbered as ``scan_in``.
+
+1.2 Capture and Export
+----------------------
+
+The capture and export ports are listed in the following table. Their bit
+maps are given in section 3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 7 12 57
+
+   * - Name
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``lpb_valid``
+     - in
+     - 1
+     - ``clk``
+     - Loopback snapshot transfer valid.
+   * - ``lpb_data``
+     - in
+     - 256
+     - ``clk``
+     - Loopback samples (the modulator driver's output), eight per lane.
+   * - ``ref_valid``
+     - in
+     - 1
+     - ``clk``
+     - Reference snapshot transfer valid.
+   * - ``ref_data``
+     - in
+     - 256
+     - ``clk``
+     - Reference samples (the predistorter's output, which is the driver's
+       input), eight per lane.
+   * - ``tex_valid``
+     - out
+     - 1
+     - ``clk``
+     - Tap export transfer valid.
+   * - ``tex_ready``
+     - in
+     - 1
+     - ``clk``
+     - The predistorter takes the transfer.
+   * - ``tex_data``
+     - out
+     - 256
+     - ``clk``
+     - Exported taps of one delay, sixteen 16-bit codes.
+
+1.3 AXI4-Lite
+-------------
+
+The register port is listed in the following table. Its behaviour is given in
+section 6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 7 12 57
+
+   * - Name
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``s_axi_awvalid``
+     - in
+     - 1
+     - ``axi_clk``
+     - Write address valid.
+   * - ``s_axi_awready``
+     - out
+     - 1
+     - ``axi_clk``
+     - Write address ready.
+   * - ``s_axi_awaddr``
+     - in
+     - 12
+     - ``axi_clk``
+     - Write byte address.
+   * - ``s_axi_awprot``
+     - in
+     - 3
+     - ``axi_clk``
+     - Ignored.
+   * - ``s_axi_wvalid``
+     - in
+     - 1
+     - ``axi_clk``
+     - Write data valid.
+   * - ``s_axi_wready``
+     - out
+     - 1
+     - ``axi_clk``
+     - Write data ready.
+   * - ``s_axi_wdata``
+     - in
+     - 32
+     - ``axi_clk``
+     - Write data.
+   * - ``s_axi_wstrb``
+     - in
+     - 4
+     - ``axi_clk``
+     - Ignored. Every write writes all 32 bits.
+   * - ``s_axi_bvalid``
+     - out
+     - 1
+     - ``axi_clk``
+     - Write response valid.
+   * - ``s_axi_bready``
+     - in
+     - 1
+     - ``axi_clk``
+     - Write response ready.
+   * - ``s_axi_bresp``
+     - out
+     - 2
+     - ``axi_clk``
+     - Write response, OKAY (0) or SLVERR (2).
+   * - ``s_axi_arvalid``
+     - in
+     - 1
+     - ``axi_clk``
+     - Read address valid.
+   * - ``s_axi_arready``
+     - out
+     - 1
+     - ``axi_clk``
+     - Read address ready.
+   * - ``s_axi_araddr``
+     - in
+     - 12
+     - ``axi_clk``
+     - Read byte address.
+   * - ``s_axi_arprot``
+     - in
+     - 3
+     - ``axi_clk``
+     - Ignored.
+   * - ``s_axi_rvalid``
+     - out
+     - 1
+     - ``axi_clk``
+     - Read data valid.
+   * - ``s_axi_rready``
+     - in
+     - 1
+     - ``axi_clk``
+     - Read data ready.
+   * - ``s_axi_rdata``
+     - out
+     - 32
+     - ``axi_clk``
+     - Read data.
+   * - ``s_axi_rresp``
+     - out
+     - 2
+     - ``axi_clk``
+     - Read response, OKAY (0) or SLVERR (2).
+   * - ``irq``
+     - out
+     - 1
+     - ``axi_clk``
+     - Interrupt, active high level, driven by an ``axi_clk`` flop.
+
+1.4 Port Budgets
+----------------
+
+The delays outside the block are given in the following table. They count
+from the mean clock arrival at the port registers, and apply to inputs and
+outputs alike.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 30
+
+   * - Ports
+     - Mode
+     - Outside delay
+     - Time left inside for setup
+   * - ``lpb_*``, ``ref_*``, ``tex_*``
+     - func
+     - 390 ps
+     - 984.6 - 390 - 30 = 564.6 ps
+   * - ``s_axi_*``, ``irq``
+     - func
+     - 1,080 ps
+     - 1,969.2 - 1,080 - 30 = 859.2 ps
+   * - ``scan_in``, ``scan_out``
+     - shift
+     - 4 ns
+     - 10 - 4 - 0.03 = 5.97 ns
+
+Every ``lpb_``, ``ref_`` and ``tex_`` bit is registered at its pin, and every
+AXI4-Lite output and ``irq`` is driven by an ``axi_clk`` flop.
+
+2 Pin Placement
+===============
+
+2.1 West Edge
+-------------
+
+The three wide buses are interleaved bit by bit in the order ``lpb_data``,
+``ref_data``, ``tex_data``, starting with bit 0 at the south end of the west
+edge. The 772 west-edge pins occupy slots p = 0 to 771 at an even pitch of
+H / 772, where H is the die height, and the centre of slot p lies
+(p + 0.5) H / 772 above the south-west corner. Bit b of bus k (k = 0 for
+``lpb_data``, 1 for ``ref_data``, 2 for ``tex_data``) is in slot 3b + k. The
+valid and ready pins continue the interleave at the north end, so that each
+sits one bus pitch north of bit 255 of its own bus. At the planned die height
+of about 410 um the pitch is about 0.53 um.
+
+The first and last slots are listed in the following table. Every slot
+between them follows the rule above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 30 55
+
+   * - Slot
+     - Pin
+     - Note
+   * - 0
+     - ``lpb_data[0]``
+     - South end
+   * - 1
+     - ``ref_data[0]``
+     -
+   * - 2
+     - ``tex_data[0]``
+     -
+   * - 3
+     - ``lpb_data[1]``
+     -
+   * - 4
+     - ``ref_data[1]``
+     -
+   * - 5
+     - ``tex_data[1]``
+     -
+   * - 765
+     - ``lpb_data[255]``
+     -
+   * - 766
+     - ``ref_data[255]``
+     -
+   * - 767
+     - ``tex_data[255]``
+     -
+   * - 768
+     - ``lpb_valid``
+     - Next to ``lpb_data[255]`` in the loopback sequence
+   * - 769
+     - ``ref_valid``
+     - Next to ``ref_data[255]`` in the reference sequence
+   * - 770
+     - ``tex_valid``
+     - Next to ``tex_data[255]`` in the export sequence
+   * - 771
+     - ``tex_ready``
+     - North end
+
+Because the bit order interleaves lanes, every partition draws its reference
+and tap bits from the whole length of the edge.
+
+2.2 North Edge
+--------------
+
+The 159 north-edge pins are placed at an even pitch over the width of the top
+strip, from west to east in the order of the following table, with bit 0
+first within each bus.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 60 30
+
+   * - Order
+     - Pins
+     - Count
+   * - 1
+     - ``s_axi_awvalid``, ``s_axi_awready``, ``s_axi_awaddr``,
+       ``s_axi_awprot``
+     - 17
+   * - 2
+     - ``s_axi_wvalid``, ``s_axi_wready``, ``s_axi_wdata``, ``s_axi_wstrb``
+     - 38
+   * - 3
+     - ``s_axi_bvalid``, ``s_axi_bready``, ``s_axi_bresp``
+     - 4
+   * - 4
+     - ``s_axi_arvalid``, ``s_axi_arready``, ``s_axi_araddr``,
+       ``s_axi_arprot``
+     - 17
+   * - 5
+     - ``s_axi_rvalid``, ``s_axi_rready``, ``s_axi_rdata``, ``s_axi_rresp``
+     - 36
+   * - 6
+     - ``irq``
+     - 1
+   * - 7
+     - ``clk``, ``axi_clk``, ``rst_n``, ``axi_rst_n``
+     - 4
+   * - 8
+     - ``scan_en``, ``test_mode``
+     - 2
+   * - 9
+     - ``scan_in``, then ``scan_out``
+     - 40
+
+The south and east edges carry no pins.
+
+3 Wide-Bus Bit Maps
+===================
+
+Lanes and inputs are numbered in the same order: XI = 0, XQ = 1, YI = 2 and
+YQ = 3. A window holds samples m = 0 to 2,047 of each lane, in time order.
+
+The bit maps of the three buses are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - Bus
+     - Bit
+     - Content
+   * - ``lpb_data``
+     - 32s + 8l + b (s = 0 to 7, b = 0 to 7)
+     - Bit b of loopback sample s of lane l. Sample 0 is the earliest.
+   * - ``ref_data``
+     - 32s + 8l + b
+     - Bit b of reference sample s of lane l.
+   * - ``tex_data``
+     - 64i + 16l + b (b = 0 to 15)
+     - Bit b of the exported tap of lane l for input i, at the delay t of
+       the transfer.
+
+Transfer t (t = 0 to 255) of a snapshot carries samples m = 8t + s. Samples
+are signed Q0.7 and exported taps signed Q2.13, in two's complement.
+
+The stored words are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 25 40
+
+   * - Memory
+     - Word
+     - Bits [8s+7:8s]
+   * - ``u_lpb_mem0`` to ``u_lpb_mem3`` (lane l in ``u_lpb_mem`` l)
+     - t
+     - loopback sample 8t + s of lane l
+   * - ``u_ref_mem`` of partition l
+     - t
+     - reference sample 8t + s of lane l
+
+A few bits are listed in the following table as examples.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Bit
+     - ``lpb_data`` and ``ref_data``, and ``tex_data``
+   * - 0
+     - Bit 0 of sample 0 of XI. Bit 0 of tap XI input XI.
+   * - 8
+     - Bit 0 of sample 0 of XQ. Bit 8 of tap XI input XI.
+   * - 16
+     - Bit 0 of sample 0 of YI. Bit 0 of tap XQ input XI.
+   * - 32
+     - Bit 0 of sample 1 of XI. Bit 0 of tap YI input XI.
+   * - 64
+     - Bit 0 of sample 2 of XI. Bit 0 of tap XI input XQ.
+   * - 255
+     - Bit 7 of sample 7 of YQ. Bit 15 of tap YQ input YQ.
+
+4 Capture Framing
+=================
+
+The transmit DSP delivers each bus as stored snapshots of 256 consecutive
+transfers. A snapshot starts in a cycle in which valid is 1 after a cycle in
+which it was 0 (a rising valid), and valid stays 1 for exactly 256 cycles.
+Valid and data are sampled in the same cycle.
+
+A capture follows these rules.
+
+1. The capture is armed in the cycle after the ``clk`` side accepts START, or
+   after the previous window ends in continuous mode (PHASE becomes 1).
+2. The loopback snapshot starts in the first armed cycle c_L with a rising
+   ``lpb_valid``. The cycle before may lie before arming. A window opened in
+   the middle of a snapshot therefore waits for the next one.
+3. The reference snapshot starts in the first cycle c_R with a rising
+   ``ref_valid`` such that 0 <= c_R - c_L <= 255. A rising ``ref_valid``
+   before c_L is ignored.
+4. Transfer t of each snapshot is written to word t of its memories
+   (section 3). REF_OFFSET receives c_R - c_L.
+5. The capture ends when both snapshots have 256 transfers, and the window
+   goes on to its power phase.
+6. The capture fails when ``lpb_valid`` or ``ref_valid`` is 0 in any of the
+   255 cycles after its snapshot start, or when no reference snapshot starts
+   by c_L + 255. IRQ_STATUS.CAPTURE_ERROR is then set and no adaptation
+   runs. PHASE returns to 0, or a new capture is armed at once in continuous
+   mode when no stop is pending. The memories hold a partly written window,
+   and POWER, STEP, MSE0 to MSE3 and WINDOWS keep their values.
+7. Valid and data outside an armed capture are ignored, without error.
+
+The block pairs loopback sample m with reference sample m of the stored
+snapshots. REF_OFFSET tells software how far apart the two snapshots were, so
+that it can choose the reference delay D (REF_DELAY) for the next window.
+
+5 Export Framing
+================
+
+An export sends the 512 taps, rounded to 16 bits, as one unbroken burst of 32
+transfers. It starts with the EXPORT command while PHASE is 0, or after a
+window's adaptation when CTRL.AUTO_EXPORT is 1, and PHASE is 5 while it runs.
+An export follows these rules.
+
+1. Transfer t carries delay t of every lane and input (section 3), for t = 0
+   to 31 in order.
+2. ``tex_valid`` rises with transfer 0 and stays 1 until transfer 31 is
+   taken. A transfer is taken at a rising ``clk`` edge with both
+   ``tex_valid`` and ``tex_ready`` at 1.
+3. ``tex_data`` is stable while ``tex_valid`` is 1 and ``tex_ready`` is 0.
+   ``tex_ready`` may change in any cycle.
+4. With ``tex_ready`` held at 1, the 32 transfers are taken in 32
+   consecutive cycles.
+5. After transfer 31 is taken, ``tex_valid`` is 0 for at least one cycle,
+   so the receiver restarts its count at each rising ``tex_valid``.
+6. IRQ_STATUS.EXPORT_DONE is set when transfer 31 is taken.
+7. No tap can change during an export, because every request that changes
+   taps is refused until PHASE returns to 0 (section 7.3).
+8. The delay from the command or the end of adaptation to transfer 0 is not
+   specified.
+
+6 Register Port
+===============
+
+The AXI4-Lite slave runs on ``axi_clk`` and passes every access once to the
+register file on ``clk``. Addresses are byte addresses, and bits [1:0] of
+``s_axi_awaddr`` and ``s_axi_araddr`` are ignored. The protection inputs and
+the write strobes are ignored, so every write writes all 32 bits.
+
+The slave holds at most one access at a time. While it is idle, all three
+ready outputs are 1. Once a write address or write data is taken, the slave
+still takes the other half of that write, and takes nothing else until the
+write's response has been taken. Once a read address is taken alone, the
+slave takes nothing else until the read's response has been taken. A read
+address taken in the same cycle as a write address or write data is held,
+the write is served first, and the read is served after the write's response
+has been taken. The response is held until the master takes it.
+
+Responses are OKAY (0) or SLVERR (2), and read data is 0 with SLVERR. The
+cases of SLVERR are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Case
+     - Effect
+   * - Unmapped address (0x050 to 0xFFC)
+     - A write has no effect. A read returns 0.
+   * - TAP_DATA read or write while PHASE is not 0
+     - Refused (section 7.3). The tap is unchanged.
+   * - An accepted access meets a core reset before its answer reaches the
+       slave
+     - Section 10.2.
+
+A write to a read-only register is ignored and answered OKAY. The response
+latency is not specified.
+
+7 Registers
+===========
+
+7.1 Register Map
+----------------
+
+The registers are listed in the following table. Every register is 32 bits
+wide and lives in the ``clk`` domain. Reset values are set by the core reset.
+The register reset changes no register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 10 16 44
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Content
+   * - 0x000
+     - ID
+     - RO
+     - 0x44504431
+     - Block identifier.
+   * - 0x004
+     - CTRL
+     - RW
+     - 0x00000000
+     - Window loop and export control.
+   * - 0x008
+     - CMD
+     - WO
+     - 0x00000000
+     - Commands. Reads return 0.
+   * - 0x00C
+     - STATUS
+     - RO
+     - 0x00000000
+     - Window phase.
+   * - 0x010
+     - IRQ_STATUS
+     - RW1C
+     - 0x00000000
+     - Interrupt events.
+   * - 0x014
+     - IRQ_ENABLE
+     - RW
+     - 0x00000000
+     - Interrupt enables, bits as IRQ_STATUS.
+   * - 0x018
+     - REFUSED
+     - RW1C
+     - 0x00000000
+     - Refused requests.
+   * - 0x01C
+     - MU
+     - RW
+     - 0x00004000
+     - Step size scale.
+   * - 0x020
+     - REF_DELAY
+     - RW
+     - 0x00000010
+     - Reference delay D.
+   * - 0x024
+     - STEP
+     - RO
+     - 0x00000000
+     - Step size of the last window.
+   * - 0x028
+     - POWER
+     - RO
+     - 0x00000000
+     - Window power of the last window.
+   * - 0x02C
+     - WINDOWS
+     - RO
+     - 0x00000000
+     - Windows completed.
+   * - 0x030
+     - REF_OFFSET
+     - RO
+     - 0x00000000
+     - Distance of the reference snapshot.
+   * - 0x034
+     - TAP_ADDR
+     - RW
+     - 0x00000000
+     - Tap selected for TAP_DATA.
+   * - 0x038
+     - TAP_DATA
+     - RW
+     - tap value
+     - Selected tap.
+   * - 0x03C
+     - PASSES
+     - RO
+     - 0x00000000
+     - Adaptation progress.
+   * - 0x040, 0x044, 0x048, 0x04C
+     - MSE0 to MSE3
+     - RO
+     - 0x00000000
+     - Mean-square error of lanes XI, XQ, YI, YQ in the last window.
+
+7.2 Fields
+----------
+
+The fields are listed in the following table. Bits that are not listed read
+0, and writes to them are ignored.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 9 16 9 10 42
+
+   * - Register
+     - Bits
+     - Field
+     - Access
+     - Reset
+     - Meaning
+   * - ID
+     - [31:0]
+     - ID
+     - RO
+     - 0x44504431
+     - Constant.
+   * - CTRL
+     - [0]
+     - CONTINUOUS
+     - RW
+     - 0
+     - 1 starts the next window when a window (and its export) ends, until
+       a stop.
+   * - CTRL
+     - [1]
+     - AUTO_EXPORT
+     - RW
+     - 0
+     - 1 exports the taps after each window's adaptation.
+   * - CMD
+     - [0]
+     - START
+     - WO
+     - 0
+     - Write 1 to start a window.
+   * - CMD
+     - [1]
+     - STOP
+     - WO
+     - 0
+     - Write 1 to end continuous mode after the current window and its
+       export.
+   * - CMD
+     - [2]
+     - EXPORT
+     - WO
+     - 0
+     - Write 1 to export the taps.
+   * - CMD
+     - [3]
+     - CLEAR
+     - WO
+     - 0
+     - Write 1 to set all 512 taps to zero (PHASE 6 for 40 cycles).
+   * - STATUS
+     - [2:0]
+     - PHASE
+     - RO
+     - 0
+     - 0 idle, 1 capture, 2 power, 3 step, 4 adapt, 5 export, 6 clear.
+   * - STATUS
+     - [8]
+     - BUSY
+     - RO
+     - 0
+     - 1 while PHASE is not 0.
+   * - STATUS
+     - [9]
+     - STOP_PENDING
+     - RO
+     - 0
+     - 1 from an accepted STOP while PHASE is not 0 until PHASE returns
+       to 0.
+   * - IRQ_STATUS
+     - [0]
+     - WINDOW_DONE
+     - RW1C
+     - 0
+     - A window's adaptation ended and MSE0 to MSE3 and WINDOWS were
+       updated.
+   * - IRQ_STATUS
+     - [1]
+     - EXPORT_DONE
+     - RW1C
+     - 0
+     - Transfer 31 of an export was taken.
+   * - IRQ_STATUS
+     - [2]
+     - CAPTURE_ERROR
+     - RW1C
+     - 0
+     - A capture failed (section 4).
+   * - IRQ_STATUS
+     - [3]
+     - REFUSED
+     - RW1C
+     - 0
+     - A request was refused, and a bit of REFUSED was set.
+   * - IRQ_ENABLE
+     - [3:0]
+     - as IRQ_STATUS
+     - RW
+     - 0
+     - 1 lets the event drive ``irq``.
+   * - REFUSED
+     - [0]
+     - START
+     - RW1C
+     - 0
+     - A START command was refused.
+   * - REFUSED
+     - [1]
+     - EXPORT
+     - RW1C
+     - 0
+     - An EXPORT command was refused.
+   * - REFUSED
+     - [2]
+     - CLEAR
+     - RW1C
+     - 0
+     - A CLEAR command was refused.
+   * - REFUSED
+     - [3]
+     - TAP_READ
+     - RW1C
+     - 0
+     - A TAP_DATA read was refused.
+   * - REFUSED
+     - [4]
+     - TAP_WRITE
+     - RW1C
+     - 0
+     - A TAP_DATA write was refused.
+   * - REFUSED
+     - [5]
+     - CMD
+     - RW1C
+     - 0
+     - A CMD write with more than one bit set was refused.
+   * - MU
+     - [15:0]
+     - MU
+     - RW
+     - 0x4000
+     - Step scale, unsigned Q0.16 (0x4000 = 0.25).
+   * - REF_DELAY
+     - [10:0]
+     - D
+     - RW
+     - 16
+     - Reference delay in samples, 0 to 2,047.
+   * - STEP
+     - [15:0]
+     - M
+     - RO
+     - 0
+     - Step mantissa m of the last window.
+   * - STEP
+     - [20:16]
+     - SH
+     - RO
+     - 0
+     - Step shift sh of the last window.
+   * - POWER
+     - [27:0]
+     - S
+     - RO
+     - 0
+     - Sum of x squared over the 8,192 loopback samples of the last window.
+   * - WINDOWS
+     - [31:0]
+     - COUNT
+     - RO
+     - 0
+     - Adaptations completed since the core reset, modulo 2^32.
+   * - REF_OFFSET
+     - [7:0]
+     - OFFSET
+     - RO
+     - 0
+     - c_R - c_L of the latest reference snapshot start, in cycles.
+   * - TAP_ADDR
+     - [6:0]
+     - INDEX
+     - RW
+     - 0
+     - Tap index 4g + i (delay g, input i).
+   * - TAP_ADDR
+     - [9:8]
+     - LANE
+     - RW
+     - 0
+     - Lane l.
+   * - TAP_DATA
+     - [31:0]
+     - TAP
+     - RW
+     - tap value
+     - Read: tap w_l[i][g] (Q2.20), sign-extended to 32 bits. Write: bits
+       [22:0] as a signed 23-bit value, with the code -2^22 stored as
+       -(2^22 - 1). Bits [31:23] of a write are ignored.
+   * - PASSES
+     - [11:0]
+     - COUNT
+     - RO
+     - 0
+     - Passes started in the current or last window's adaptation, 0 to
+       2,048. It returns to 0 when an adaptation starts.
+   * - PASSES
+     - [16]
+     - ADAPTING
+     - RO
+     - 0
+     - 1 while PHASE is 4.
+   * - MSE0 to MSE3
+     - [31:0]
+     - MSE
+     - RO
+     - 0
+     - Saturating sum of e squared over the statistics passes of the last
+       window.
+
+The taps are not reset, so TAP_DATA has no reset value. A TAP_DATA access
+reaches the tap selected by TAP_ADDR at the time the access is acted on.
+
+7.3 Refusals
+------------
+
+A request that would use a loopback memory, a reference memory or a tap
+memory is refused while PHASE is not 0. This covers a window from its capture
+to the end of its adaptation, an export and a clear. The refusals are listed
+in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 35 30
+
+   * - Request while PHASE is not 0
+     - Response
+     - Status
+   * - START, EXPORT or CLEAR command
+     - Dropped, answered OKAY
+     - REFUSED bit of the command and IRQ_STATUS.REFUSED
+   * - TAP_DATA read
+     - SLVERR, read data 0
+     - REFUSED.TAP_READ and IRQ_STATUS.REFUSED
+   * - TAP_DATA write
+     - SLVERR, tap unchanged
+     - REFUSED.TAP_WRITE and IRQ_STATUS.REFUSED
+
+A CMD write with more than one bit set is refused at any time. None of its
+commands is executed, it is answered OKAY, and REFUSED.CMD and
+IRQ_STATUS.REFUSED are set. A CMD write of 0 has no effect. STOP is never
+refused.
+
+7.4 Interrupt
+-------------
+
+``irq`` is 1 when any bit of IRQ_STATUS is 1 together with the same bit of
+IRQ_ENABLE. It is driven by an ``axi_clk`` flop and follows IRQ_STATUS and
+IRQ_ENABLE within one ``axi_clk`` period. The delay from an event to its
+IRQ_STATUS bit is a few ``clk`` cycles and is not specified.
+
+8 Partition ``dpd_lane``
+========================
+
+8.1 Ports
+---------
+
+Each partition holds one butterfly row of 128 taps. Every port is synchronous
+to ``clk``. Every functional input is registered at its pin, and every
+functional output is driven straight from a flop. The ports are listed in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 7 7 8 60
+
+   * - Name
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - Core clock.
+   * - ``rst_n``
+     - in
+     - 1
+     - ``clk``
+     - Synchronous reset from the top, active low.
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - Scan shift enable.
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - Test mode.
+   * - ``scan_in``
+     - in
+     - 4
+     - ``clk``
+     - Scan chain inputs, stitched in layout.
+   * - ``scan_out``
+     - out
+     - 4
+     - ``clk``
+     - Scan chain outputs, tied to 0 in the RTL and stitched in layout.
+   * - ``smp_valid``
+     - in
+     - 1
+     - ``clk``
+     - Stream beat valid.
+   * - ``smp_first``
+     - in
+     - 1
+     - ``clk``
+     - Beat 0 of a pass, only together with ``smp_valid``.
+   * - ``smp_data``
+     - in
+     - 32
+     - ``clk``
+     - Beat k of pass n. Bits [8i+7:8i] carry x_i[n-k].
+   * - ``ctl_start``
+     - in
+     - 1
+     - ``clk``
+     - One-cycle pulse. A window's adaptation starts, and the pass count
+       returns to 0.
+   * - ``ctl_clear``
+     - in
+     - 1
+     - ``clk``
+     - One-cycle pulse. All 128 taps are set to zero.
+   * - ``ctl_step_mant``
+     - in
+     - 16
+     - ``clk``
+     - Step mantissa m.
+   * - ``ctl_step_shift``
+     - in
+     - 5
+     - ``clk``
+     - Step shift sh.
+   * - ``ctl_ref_delay``
+     - in
+     - 11
+     - ``clk``
+     - Reference delay D.
+   * - ``ref_wen``
+     - in
+     - 1
+     - ``clk``
+     - Reference memory write.
+   * - ``ref_addr``
+     - in
+     - 8
+     - ``clk``
+     - Reference memory word t.
+   * - ``ref_wdata``
+     - in
+     - 64
+     - ``clk``
+     - Bits [8s+7:8s] carry d[8t + s].
+   * - ``tap_rd_req``
+     - in
+     - 1
+     - ``clk``
+     - Read one tap group.
+   * - ``tap_rd_group``
+     - in
+     - 5
+     - ``clk``
+     - Group g, the four taps of delay g.
+   * - ``tap_rd_valid``
+     - out
+     - 1
+     - ``clk``
+     - Read data valid.
+   * - ``tap_rd_data``
+     - out
+     - 92
+     - ``clk``
+     - Bits [23i+22:23i] carry w[i][g], raw Q2.20.
+   * - ``tap_wr_en``
+     - in
+     - 1
+     - ``clk``
+     - Write one tap.
+   * - ``tap_wr_index``
+     - in
+     - 7
+     - ``clk``
+     - Tap index 4g + i.
+   * - ``tap_wr_data``
+     - in
+     - 23
+     - ``clk``
+     - New tap value, within plus or minus (2^22 - 1).
+   * - ``err_valid``
+     - out
+     - 1
+     - ``clk``
+     - One pulse per statistics pass (n >= N0).
+   * - ``err_data``
+     - out
+     - 12
+     - ``clk``
+     - Error e[n], signed Q1.10.
+
+All signal pins of a partition are on its west edge.
+
+8.2 Stream and Control Timing
+-----------------------------
+
+Cycle numbers below are counted at the partition pins. The top keeps the
+following rules, and the partition bench obeys them.
+
+1. ``ctl_start`` comes at least 2 cycles before the first ``smp_first`` of a
+   window. Passes are counted n = 0, 1, and so on from ``ctl_start``.
+2. ``ctl_step_mant``, ``ctl_step_shift`` and ``ctl_ref_delay`` are stable
+   from ``ctl_start`` to the end of the window.
+3. Pass n sends beats k = 0 to 32 in 33 consecutive cycles with
+   ``smp_valid`` at 1, and beat 0 with ``smp_first`` at 1.
+4. Passes start exactly 44 cycles apart, and ``smp_valid`` is 0 in the 11
+   cycles between passes.
+5. ``err_valid`` for pass n comes after the last beat of pass n, and before
+   ``err_valid`` of pass n + 1.
+6. ``ref_wen``, ``ctl_clear`` and the tap port are used only while no pass
+   runs. The top refuses every request that could break this rule
+   (section 7.3).
+
+8.3 Tap Port Timing
+-------------------
+
+The tap port follows these rules.
+
+1. If ``tap_rd_req`` is 1 at the pins in cycle c, ``tap_rd_valid`` is 1 with
+   the data of group ``tap_rd_group`` in cycle c + 4, for that cycle only. A
+   read may be requested in every cycle.
+2. A tap read requested 4 or more cycles after a tap write of the same group
+   returns the new value. A read requested earlier may return the old or the
+   new value.
+3. After ``ctl_clear`` at the pins in cycle c, every tap reads 0 when read
+   from cycle c + 40 on. No tap access and no ``ctl_start`` comes before
+   then.
+4. Inside the partition the tap engine has priority, then the clear
+   sequence, then a single-tap write. Because of the rules above they never
+   meet.
+
+8.4 Port Budgets
+----------------
+
+The budgets at the partition boundary are given in the following table. Both
+levels apply them in their constraints from the first synthesis, the
+partition as port delays and the top on its paths to and from the partition
+pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Ports
+     - Partition side
+     - Top side
+     - Partition constraint
+   * - Functional inputs (``rst_n``, ``smp_*``, ``ctl_*``, ``ref_*``,
+       ``tap_rd_req``, ``tap_rd_group``, ``tap_wr_*``)
+     - Registered at the pin. Hold met with the input changing at the
+       clock edge.
+     - Arrives at most 600 ps after the clock edge, from a flop beside the
+       partition.
+     - Input delay 600 ps maximum, 0 ps minimum.
+   * - Functional outputs (``tap_rd_valid``, ``tap_rd_data``,
+       ``err_valid``, ``err_data``)
+     - Valid at most 300 ps after the clock edge, straight from a flop.
+     - Captured by a flop with 984.6 - 300 - 30 = 654.6 ps for wire and
+       logic.
+     - Output delay 650 ps maximum (984.6 - 30 - 650 = 304.6 ps), 0 ps
+       minimum.
+   * - ``scan_in``, ``scan_out``
+     - Shift mode only.
+     - As the top's scan ports.
+     - 4 ns input and output delay in shift mode.
+   * - ``scan_en``, ``test_mode``
+     - Constant in each sign-off mode.
+     -
+     -
+
+Times count from the mean clock arrival at the port registers of each level.
+
+9 Requests That Meet
+====================
+
+Requests that can meet on one register, memory or port are listed in the
+following table with their outcome. Where the outcome depends on which
+request is acted on first, the table says that the order is free.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Requests
+     - Outcome
+   * - Capture transfers while no capture is armed, also during a window's
+       later phases or an export
+     - Ignored, without error.
+   * - START, EXPORT or CLEAR while a window, an export or a clear runs
+     - Refused (section 7.3). The running work is unaffected.
+   * - TAP_DATA read or write while a window, an export or a clear runs
+     - Refused with SLVERR. The running work is unaffected.
+   * - An export and a TAP_DATA read
+     - Never meet, because the read is refused while PHASE is 5.
+   * - A clear and the tap engine
+     - Never meet, because CLEAR is refused while PHASE is not 0.
+   * - STOP while PHASE is not 0
+     - Accepted. STOP_PENDING is set, the current window and its export
+       complete, and no further window starts.
+   * - STOP while PHASE is 0
+     - No effect, answered OKAY.
+   * - A command acted on in the cycle in which PHASE changes
+     - The PHASE of the ``clk`` cycle in which the request is acted on
+       decides. The order is free, and REFUSED shows the outcome.
+   * - CTRL.CONTINUOUS written during a window
+     - The value in the cycle in which the window (or its automatic export)
+       ends decides whether the next window starts.
+   * - CTRL.AUTO_EXPORT written during a window
+     - The value in the cycle in which the adaptation ends decides.
+   * - MU written during a window
+     - The window uses the value held when its step phase starts.
+   * - REF_DELAY written during a window
+     - The window uses the value held when its adaptation starts.
+   * - A write and a read of one register taken in the same cycle
+     - The write is served first, so the read returns the written value.
+   * - Reads and writes of one register in adjacent cycles
+     - Served one at a time in the order of acceptance. A read accepted
+       after a write's response returns the written value, also for
+       TAP_DATA.
+   * - An IRQ_STATUS write-one-to-clear and a new event of the same bit in
+       the same cycle
+     - The event wins and the bit stays 1.
+   * - A REFUSED write-one-to-clear and a new refusal
+     - Cannot meet, because refusals come only from accesses and one
+       access is served at a time.
+   * - A TAP_ADDR write and a TAP_DATA access
+     - Served in the order of acceptance.
+
+10 Resets at the Ports
+======================
+
+10.1 Blocking and Release
+-------------------------
+
+Each reset takes effect at the first rising edge of each clock after its pin
+falls, and is released at the third rising edge of that clock after its pin
+rises, or the fourth when the pin rises close to an edge. The minimum length
+of each reset is 8 ``axi_clk`` periods (16 ``clk`` cycles). Its derivation
+and the internal behaviour are given in the Bluebill-DPD Specification,
+section 8. The ports are blocked as listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 22 42
+
+   * - Port
+     - Blocked by
+     - While blocked
+   * - ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``
+     - Either reset
+     - Held at 0, so no request is taken.
+   * - ``s_axi_bvalid``, ``s_axi_rvalid``
+     - Register reset
+     - Held at 0.
+   * - ``irq``
+     - Register reset
+     - Held at 0.
+   * - ``lpb_valid``, ``ref_valid``
+     - Core reset
+     - Ignored.
+   * - ``tex_valid``
+     - Core reset
+     - Held at 0.
+
+A request presented while a port is blocked waits, and is taken normally in
+the first cycle after the port is released. A core reset alone clears
+IRQ_STATUS, so ``irq`` falls within one ``axi_clk`` period after the reset
+reaches the ``clk`` domain. Work behind a port is never requested before that
+work has left reset, because the ``clk`` side and the partitions leave reset
+before the AXI4-Lite slave takes its first request.
+
+10.2 Reset During a Transfer
+----------------------------
+
+The outcome of each reset alone and of both together during each kind of
+transfer is given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 30 24
+
+   * - Transfer
+     - Core reset alone
+     - Register reset alone
+     - Both resets
+   * - AXI4-Lite write taken, not yet answered
+     - Answered SLVERR, or OKAY when the ``clk`` side answered before the
+       reset reached the slave. Every register then holds its reset value.
+       A write of which only the address or the data was taken completes
+       after the reset and is answered SLVERR without effect.
+     - Dropped and never answered. It took effect if the ``clk`` side acted
+       on it before the abort, and had none otherwise. The order is free,
+       so software reads the register back.
+     - Dropped and never answered. Every register holds its reset value.
+   * - AXI4-Lite read taken, not yet answered
+     - Answered SLVERR with data 0, or OKAY with its data when the ``clk``
+       side answered first.
+     - Dropped and never answered. The next read returns its own data.
+     - Dropped and never answered.
+   * - TAP_DATA read in flight to a partition
+     - As an AXI4-Lite read. The partition's read is dropped.
+     - The returned tap data is discarded, and the read is never answered.
+       The next read returns its own data.
+     - Dropped, and the returned data discarded.
+   * - TAP_DATA write sent to a partition
+     - May still land, even when answered SLVERR. Software must rewrite the
+       tap.
+     - Lands. The write is never answered.
+     - May still land. The write is never answered.
+   * - Export
+     - A transfer can be taken at the first ``clk`` edge after ``rst_n``
+       falls, and none after it. The burst is abandoned, EXPORT_DONE is
+       not set, and the next export starts at transfer 0 after a new
+       EXPORT command.
+     - Goes on. EXPORT_DONE is set when transfer 31 is taken, and ``irq``
+       shows it once the register reset has ended.
+     - As the core reset alone.
+   * - Capture
+     - The window is abandoned and PHASE returns to 0. The memories hold a
+       partly written window, and no CAPTURE_ERROR is set.
+     - Goes on, as does the rest of the window.
+     - As the core reset alone.
+   * - Adaptation or clear
+     - Abandoned. Taps keep the values last written, so they may be
+       partly adapted or partly cleared.
+     - Goes on.
+     - As the core reset alone.
+
+The taps and the contents of the loopback and reference memories are never
+cleared by a reset.

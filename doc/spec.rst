@@ -1,0 +1,883 @@
+==========================
+Bluebill-DPD Specification
+==========================
+
+1 Design
+========
+
+Bluebill-DPD is the transmit predistortion identifier of one optical carrier
+of a 1.6T coherent DSP. It captures a window of loopback samples (the
+modulator driver's output) and the matching reference samples (the
+predistorter's output, which is the driver's input). It then trains the 512
+taps of a widely-linear 4x4 real butterfly FIR by normalized LMS with
+indirect learning, and sends the trained taps to the transmit predistorter.
+Because the reference is taken at the driver's input, the taps converge to
+the inverse of the driver, which is what the predistorter loads.
+
+The block is hardened on ASAP7 at 1.0156 GHz as the top ``dpd_ident`` with
+four identical partitions ``dpd_lane``, one per output lane (XI, XQ, YI and
+YQ). Each partition owns one butterfly row of 128 taps. The top captures the
+window, computes the window power and the step size, streams the loopback
+samples to all partitions, monitors the error and exports the taps. Its ports
+and registers are specified in the Bluebill-DPD Interface Specification.
+
+2 Algorithm
+===========
+
+2.1 One Lane
+------------
+
+Inputs i = 0 to 3 are XI, XQ, YI and YQ, and delays k = 0 to 31. Lane l holds
+the taps w[i][k]. A window holds the loopback samples x_i[m] of every lane
+and the reference samples d[m] of this lane for m = 0 to 2,047, and
+x_i[m] = 0 for m < 0. D is the reference delay (REF_DELAY, 0 to 2,047), and
+N0 = max(31, D) is the first pass whose regressor and reference lie wholly
+inside the window.
+
+Passes n = 0 to 2,047 run in order. Pass n consists of the following steps.
+
+1. Update. If pass n - 1 had an error (n - 1 >= N0), every tap first becomes
+   w[i][k] = clamp(w[i][k] + u(se[n-1], x_i[(n-1)-k])). Otherwise the taps
+   are unchanged.
+2. Filter. acc[n] is the sum over i and k of w[i][k] x_i[n-k], with the taps
+   after step 1.
+3. Error. If n >= N0, e[n] is formed from acc[n] and d[n-D], and se[n] from
+   e[n] and the step size. The lane outputs e[n]. If n < N0 there is no
+   error and no update in pass n + 1.
+
+The error of the last pass (n = 2,047) enters the mean-square error, and its
+update is never applied. Taps persist across windows. Only the clear command
+and single-tap writes change them outside adaptation. Every quantity is exact
+integer arithmetic with the formats of section 3.
+
+2.2 Window Power and Step Size
+------------------------------
+
+The window power S is the sum of x squared over all 8,192 loopback samples of
+the window (four lanes of 2,048). The step size is m 2^-16 2^-sh, computed
+from S and the register MU (unsigned Q0.16, reset 0x4000 = 0.25). With
+q(sh) = floor(MU 2^(20+sh) / S) for sh = 0 to 31, the rule is as follows.
+
+1. If S = 0, then m = 0xFFFF and sh = 0.
+2. Otherwise, if q(0) >= 2^16, then m = 0xFFFF and sh = 0.
+3. Otherwise sh is the smallest value in 0 to 31 with q(sh) >= 2^15, and
+   m = q(sh). If there is none, sh = 31 and m = q(31).
+
+With MU and S taken as integer codes, the step is then about MU 2^4 / S.
+This is mu / (128 times the mean of x squared) with mu = MU 2^-16, the
+normalization of a 128-tap regressor.
+
+The corner cases of the rule behave as follows. Rule 3 gives m from 2^15 to
+2^16 - 1, because q(sh) is at most 2 q(sh - 1) + 1. S is at most 2^27 (every
+sample at -1.0), so for MU >= 1 the value q(31) is at least 2^24 and the
+fallback of rule 3 is reached only with MU = 0, which gives m = 0, sh = 31
+and no tap change. At S = 2^27 and MU = 0x4000 the rule gives m = 2^15 and
+sh = 8. A window of very low power reaches rule 2 and adapts with the
+largest step.
+
+3 Number Formats
+================
+
+Every quantity is defined to the bit, and the model and the RTL agree on
+every bit. The formats and their rules are given in the following table.
+Fixed-point values are two's complement, sat12 clamps to [-2048, 2047],
+sat16 clamps to [-32768, 32767], and >>> is an arithmetic shift, which
+rounds toward minus infinity.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 18 52
+
+   * - Quantity
+     - Width
+     - Format
+     - Rule
+   * - Sample x, reference d
+     - 8
+     - signed Q0.7
+     - As captured.
+   * - Tap w
+     - 23
+     - signed Q2.20
+     - Always within plus or minus (2^22 - 1). The code -2^22 never
+       occurs.
+   * - Filter product p = w x
+     - 31
+     - signed Q2.27
+     - Exact.
+   * - Row sum acc
+     - 38
+     - signed, 27 fraction bits
+     - Exact sum of the 128 products of the pass.
+   * - Error e
+     - 12
+     - signed Q1.10
+     - diff = (d << 20) - acc (39 bits, exact),
+       e = sat12((diff + 2^16) >>> 17).
+   * - Step mantissa m, shift sh
+     - 16, 5
+     - m unsigned Q0.16
+     - step = m 2^-16 2^-sh (section 2.2).
+   * - Scaled error se
+     - 16
+     - signed Q1.14
+     - prod = e m (29 bits signed, m zero-extended),
+       se = sat16((prod + 2^(11+sh)) >>> (12+sh)).
+   * - Update u
+     - 23
+     - signed Q2.20
+     - q = se x (24 bits signed, 21 fraction bits), u = (q + 1) >>> 1.
+   * - Tap add
+     - 23
+     - signed Q2.20
+     - w' = clamp(w + u, -(2^22 - 1), 2^22 - 1).
+   * - Exported tap
+     - 16
+     - signed Q2.13
+     - t = sat16((w + 2^6) >>> 7).
+   * - Window power S
+     - 28
+     - unsigned
+     - Sum of x squared over the 8,192 loopback samples of the window.
+   * - Mean-square error of lane l
+     - 32
+     - unsigned
+     - Saturating sum of e squared over the statistics passes of the
+       window.
+
+Note that the clamp of the scaled error never acts, because the largest
+product 2047 x 0xFFFF gives 32,752 at sh = 0. The clamp is kept so that the
+rule does not depend on the range of m. The symmetric tap limit keeps every
+filter product inside Q2.27, and the saturation after rounding keeps a tap
+of 0x3FFFFF at the export code 0x7FFF.
+
+4 Partition ``dpd_lane``
+========================
+
+4.1 Units
+---------
+
+The partition holds one butterfly row and contains the units of the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Unit
+     - Function
+   * - ``lane_ctrl``
+     - Pass and beat counters, memory addresses, update enable, clear
+       sequence.
+   * - ``tap_engine``
+     - Four tap slices with tap read, update product, tap add with
+       saturation, write-back and filter product.
+   * - ``row_sum``
+     - Carry-save sum of the four products of each cycle and the row
+       accumulator.
+   * - ``error_unit``
+     - Final row sum, subtraction of the delayed reference, rounding and
+       saturation, scaling by the step size.
+   * - ``ref_store``
+     - Reference memory write at capture, delayed reference read during
+       adaptation.
+   * - ``tap_port``
+     - Tap group read for export and register access, single-tap write.
+       The engine has priority.
+   * - Wrappers
+     - ``sram_32x46_1r1w``, ``sram_256x64_1rw``, ``clock_gate``.
+
+4.2 Stream
+----------
+
+Beat k of pass n carries x_i[n-k] of the four inputs (32 bits). Tap group g,
+the four taps of delay g, is multiplied by beat g and updated with beat g + 1,
+which is x_i[(n-1)-g]. A pass therefore has 33 beats (k = 0 to 32), and
+samples before the window start are sent as zero. The top sends one pass
+every 44 cycles to all four partitions through the same number of
+registers. The stream rules at the partition pins are given in the
+Bluebill-DPD Interface Specification, section 8.2.
+
+4.3 Tap Engine Pipeline
+-----------------------
+
+Let T be the cycle in which beat 0 of pass n, registered at the partition
+pin, is seen inside. Beat k is seen in cycle T + k. Group g of pass n then
+follows the schedule of the following table, with U = T + g + 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Cycle
+     - Work on group g
+   * - U
+     - Tap memory read issued. Update product stage 1 (Booth partial
+       products and carry-save tree) of se[n-1] and beat g + 1.
+   * - U + 1
+     - Update product stage 2 (final add and rounding). Tap word from the
+       memory, registered.
+   * - U + 2
+     - Tap add with saturation.
+   * - U + 3
+     - Filter product stage 1 of the new taps and beat g. Write-back of the
+       tap word.
+   * - U + 4
+     - Filter product stage 2. The product is registered at the end of this
+       cycle, which is the product cycle of group g.
+   * - U + 5
+     - The row accumulator adds the four products of group g.
+
+The tap memory read of group g is issued 2 cycles before its tap add (read
+lead), and its write-back comes 1 cycle after the tap add (write lag). The
+write enable is set only when the update is enabled for the pass. The next
+read of the same word comes at U + 44, so every write completes before the
+next read of its word. The only read in the cycle in which group g is written
+is that of group g + 3, so a read and a write never address the same word.
+Both rules are asserted in the RTL of ``tap_engine`` and ``lane_ctrl``,
+because the testbench does not reach inside the partition.
+
+4.4 Error-to-Tap Loop
+---------------------
+
+The product cycles of pass n are T + 5 to T + 36, one group per cycle. The
+first product cycle of pass n + 1 is T + 49, so the loop from the last
+product of one sample to the first product of the next has 12 cycles, from
+T + 37 to T + 48. A pass therefore takes 32 product cycles plus 12, which is
+44 cycles. The stages in the loop are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 65 20
+
+   * - Cycle
+     - Stage
+     - Cycles
+   * - T + 37
+     - Row accumulator adds the last group.
+     - 1
+   * - T + 38
+     - Row sum resolved (38-bit carry-propagate add).
+     - 1
+   * - T + 39
+     - Subtraction of d[n-D], rounding and saturation to 12 bits.
+     - 1
+   * - T + 40, T + 41
+     - Step multiply, carry-save stage and final add with rounding.
+     - 2
+   * - T + 42
+     - Scaled error registered beside the four slices.
+     - 1
+   * - T + 43, T + 44
+     - Spare. An extra fan-out register may be placed here.
+     - 2
+   * - T + 45, T + 46
+     - Update product of group 0 of pass n + 1, two stages.
+     - 2
+   * - T + 47
+     - Tap add with saturation.
+     - 1
+   * - T + 48
+     - Filter product stage 1.
+     - 1
+   * - Total
+     - Against a limit of 12.
+     - 12
+
+No stage can be added to this loop, so every stage in it must close at the
+full clock rate. The tap memory access lies outside the loop arithmetic,
+because the read is issued at T + 45 in parallel with the update product.
+
+4.5 Multipliers
+---------------
+
+The multipliers are written by hand as radix-4 Booth partial products with a
+carry-save compressor tree of XOR, XNOR, AND and OR expressions, split into a
+carry-save register stage and a final carry-propagate add stage. No
+full-adder, half-adder or majority cell may appear, and the cell list
+enforces it.
+
+5 Top ``dpd_ident``
+===================
+
+5.1 Units
+---------
+
+The top contains the units of the following table besides the four
+partitions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Unit
+     - Function
+   * - ``capture_ctrl``
+     - Window sequencer (capture, power, step, adapt, export, clear),
+       continuous or single window, partition controls.
+   * - ``capture_writer``
+     - Pin registers, lane sort and 256 writes of 64 bits into each
+       loopback memory.
+   * - ``ref_distributor``
+     - Pin registers, lane sort and one stage to each partition's reference
+       port.
+   * - ``sample_streamer``
+     - Loopback memory reads, 33-beat stream every 44 cycles, equal latency
+       to all partitions.
+   * - ``normalizer``
+     - Window power with 8 squarers over 1,024 reads, step size by
+       iteration.
+   * - ``convergence_monitor``
+     - Mean-square error per lane from the partitions' error outputs.
+   * - ``tap_exporter``
+     - Reads group t from all partitions, rounds to 16 bits, 32 transfers
+       of 256 bits, skid buffer.
+   * - ``axi_slave``
+     - AXI4-Lite protocol in the ``axi_clk`` domain, one access at a time.
+   * - ``reg_file``
+     - Registers in the ``clk`` domain, tap access, interrupt.
+   * - Wrappers
+     - ``sram_256x64_1rw``, ``clock_gate``, ``reset_sync``.
+
+5.2 Window Sequence
+-------------------
+
+A window runs through the phases of the following table, which STATUS.PHASE
+reports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 26 50
+
+   * - PHASE
+     - Name
+     - Cycles
+     - Work
+   * - 1
+     - Capture
+     - 256 from the loopback snapshot start, up to 511 with the reference
+       offset
+     - Both snapshots are written to the memories (Bluebill-DPD Interface
+       Specification, section 4).
+   * - 2
+     - Power
+     - About 1,100
+     - All 1,024 loopback words are read, and S goes to POWER.
+   * - 3
+     - Step
+     - About 40
+     - m and sh by the rule of section 2.2, to STEP. MU is taken at the
+       start of this phase.
+   * - 4
+     - Adapt
+     - 2,048 x 44 = 90,112, plus the drain of the last error
+     - ``ctl_start`` to all partitions, passes 0 to 2,047, mean-square error.
+       REF_DELAY is taken at the start of this phase.
+   * - 5
+     - Export
+     - At least 32
+     - When CTRL.AUTO_EXPORT is 1.
+
+After the adaptation MSE0 to MSE3 and WINDOWS are updated and
+IRQ_STATUS.WINDOW_DONE is set. The sequencer then exports, returns to
+PHASE 0, or in continuous mode with no stop pending starts the next
+capture. An EXPORT command while idle runs an export alone, and a CLEAR
+command while idle runs PHASE 6 for 40 cycles.
+
+5.3 Throughput
+--------------
+
+With P taps updated per cycle in each partition, a sample takes 128 / P + 12
+cycles. The tap memory organization (two taps per word, two memories) fixes
+P = ``TAPS_PER_CYCLE`` = 4, so all 512 taps are adapted once every 44 cycles,
+and a window's adaptation takes 90,112 cycles (88.7 us at 1.0156 GHz). The
+workload run of the top testbench measures this figure (section 12).
+
+6 Memories
+==========
+
+The block contains 16 macros from the kit's fakeram set, each behind a
+wrapper whose macro instance is ``u_macro``. Their simulation models are
+written by the project with plain writes, because the kit's models OR the
+written data or have wrong ports. The macros are listed in the following
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 14 8 34
+
+   * - Instance
+     - Macro
+     - Size (um)
+     - Count
+     - Organization
+   * - ``u_tap_mem0`` in each partition
+     - ``fakeregfile_32x46`` (1R1W)
+     - 6.08 x 16.80
+     - 4
+     - Word g holds w[0][g] in bits [22:0] and w[1][g] in [45:23].
+   * - ``u_tap_mem1`` in each partition
+     - ``fakeregfile_32x46`` (1R1W)
+     - 6.08 x 16.80
+     - 4
+     - Word g holds w[2][g] in bits [22:0] and w[3][g] in [45:23].
+   * - ``u_ref_mem`` in each partition
+     - ``fakeram_256x64`` (1RW)
+     - 16.72 x 42.00
+     - 4
+     - Word t holds d[8t + s] in bits [8s+7:8s].
+   * - ``u_lpb_mem0`` to ``u_lpb_mem3`` in the top
+     - ``fakeram_256x64`` (1RW)
+     - 16.72 x 42.00
+     - 4
+     - Memory l, word t holds x_l[8t + s] in bits [8s+7:8s].
+
+A single-tap write uses the write mask of the tap memory. The Liberty views
+of these macros are typical only, so every timing and power figure that rests
+on them is an estimate. For IR analysis each ``fakeram_256x64`` draws 6 mW
+and each ``fakeregfile_32x46`` 3 mW.
+
+7 Clocks and Register Crossing
+==============================
+
+The clocks are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Clock
+     - Period
+     - Source
+   * - ``clk``
+     - 984.6 ps
+     - North-edge port, 1.015625 GHz.
+   * - ``axi_clk``
+     - 1,969.2 ps
+     - North-edge port, ``clk`` divided by two outside the block, rising
+       edges aligned with ``clk``.
+   * - Both, in shift mode
+     - 10 ns
+     - The same ports.
+
+The two clocks are timed together as synchronous clocks in one set of
+constraints, with no clock groups, and the crossing check lists them as
+related. The ``axi_clk`` tree is given the insertion delay of the ``clk``
+tree at the top's registers, so paths between them need little hold repair.
+
+The block cannot tell which ``clk`` edge is aligned with an ``axi_clk``
+edge. Every event from ``clk`` to ``axi_clk`` is therefore held as a level
+until it is acknowledged, and every request from ``axi_clk`` to ``clk`` is
+acted on once. The register crossing is a four-phase handshake. The slave
+holds a request level with its write flag, address and data stable until it
+sees the acknowledge. The register file acts on the request once, raises the
+acknowledge with the read data and response stable until the request falls,
+and then drops it. The slave launches no new request until the acknowledge
+has fallen. Every register access goes through this crossing, and the
+AXI4-Lite outputs and ``irq`` are driven by ``axi_clk`` flops.
+
+8 Resets
+========
+
+8.1 Synchronizers
+-----------------
+
+Both resets are active low and asserted asynchronously. Each is synchronized
+into each clock domain by a ``reset_sync`` wrapper, which has two flops with
+asynchronous clear, bypasses them to the pin in ``test_mode``, and registers
+the result once more in a plain flop. Only that registered reset is used by
+logic, clock-gate enables and port blocking, so every effect of a reset
+starts and ends on a clock edge. All other flops use a synchronous reset,
+because no ASAP7 scan flop has an asynchronous one. The four synchronizers
+are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 70
+
+   * - Pin
+     - Domain
+     - Use
+   * - ``rst_n``
+     - ``clk``
+     - All ``clk`` logic of the top, and the partition resets.
+   * - ``rst_n``
+     - ``axi_clk``
+     - AXI4-Lite ready blocking and the SLVERR answer of an access that meets
+       a core reset.
+   * - ``axi_rst_n``
+     - ``axi_clk``
+     - The AXI4-Lite slave and ``irq``.
+   * - ``axi_rst_n``
+     - ``clk``
+     - Abort of the ``clk`` side of the register handshake.
+
+The registered core reset is registered once more beside each partition and
+drives its ``rst_n``, which the partition registers again at its pin. A
+partition therefore enters and leaves reset 2 cycles after the top's ``clk``
+logic. The ``clock_gate`` wrapper ORs its domain's registered reset into the
+enable, so every gated register sees the reset.
+
+8.2 Behaviour
+-------------
+
+A core reset alone clears all ``clk`` control state and registers, abandons a
+window at once and drops an export. It does not clear the taps or the
+contents of any memory. The AXI4-Lite slave is not cleared by it. The slave
+refuses new requests while it sees the core reset, and answers an accepted
+request that is still open with SLVERR, or with OKAY and its data when the
+answer of the ``clk`` side reached it first. An accepted request is thus
+always answered. A tap write already sent to a partition may still land.
+
+A register reset alone clears the AXI4-Lite slave and, through its ``clk``
+synchronizer, aborts the ``clk`` side of the handshake, which drops a request
+seen, an answer and a tap read in flight. Configuration registers, windows
+and exports in progress are untouched.
+
+Both resets together have both effects. The outcome at the ports, for each
+reset and each kind of transfer, is given in the Bluebill-DPD Interface
+Specification, section 10.
+
+8.3 Minimum Length
+------------------
+
+Each reset must stay low for at least 8 ``axi_clk`` periods (16 ``clk``
+cycles). The length must cover every stage, handshake and pipeline that the
+reset clears, counted from the pin falling, without any help from the release
+delay of the synchronizers. The terms are given in the following table in
+``clk`` cycles, each at its worst clock phase. They are added, so the sum
+bounds every chain whether the terms overlap or not.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 64 18 18
+
+   * - Term
+     - ``rst_n``
+     - ``axi_rst_n``
+   * - Synchronizer clear and registered stage in the slower domain (first
+       ``axi_clk`` edge)
+     - 2
+     - 2
+   * - Handshake abort, in which the slave drops the request at the next
+       ``axi_clk`` edge and the ``clk`` side sees it low and clears its
+       answer
+     - 3
+     - 3
+   * - Partition stages (the stage beside the partition, the pin register
+       and one edge in the partition logic)
+     - 3
+     - 0
+   * - Tap read in flight, from the request at the partition pins to its
+       answer captured at the top
+     - 5
+     - 5
+   * - Four-phase return to idle, in which the slave sees the acknowledge
+       low at an ``axi_clk`` edge
+     - 2
+     - 2
+   * - Total
+     - 15
+     - 12
+   * - Minimum, in whole ``axi_clk`` periods
+     - 8
+     - 8
+
+The register reset would need 6 periods, and is given the same 8 as the core
+reset so that one rule serves both. The testbench applies each reset at
+exactly this length.
+
+9 Modes, Scan and Clock Gating
+==============================
+
+The block has the two modes of the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 15 55
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - ``clk`` 984.6 ps, ``axi_clk`` 1,969.2 ps
+   * - ``shift``
+     - 1
+     - 1
+     - Both at 10 ns (100 MHz)
+
+Every flop except the two stages of each reset synchronizer becomes a scan
+flop in layout. The scan flop is SDFH with its output on QN, so the chains
+invert. The RTL ties ``scan_out`` to 0, and the chains are stitched in layout
+by placement within each clock gate's group. The chains are numbered as in
+the following table, and no chain mixes clocks, so no lockup latch is
+needed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Chains
+     - Level
+     - Clock
+   * - 0 to 2
+     - ``dpd_ident``
+     - ``clk``
+   * - 3
+     - ``dpd_ident``
+     - ``axi_clk``
+   * - 4 to 7, 8 to 11, 12 to 15, 16 to 19
+     - ``u_lane_xi``, ``u_lane_xq``, ``u_lane_yi``, ``u_lane_yq``
+     - ``clk``
+
+Clock gates are ICG cells (``ICGx1_ASAP7_75t_L`` or larger) behind the
+``clock_gate`` wrapper, with the test enable on ``scan_en`` and the enable ORed
+with the registered reset. Every unit that idles is gated: tap slices, error
+unit, reference store, tap port, capture writer, streamer, normalizer,
+monitor, exporter and register file. The flow's constraints leave
+``scan_en`` and ``test_mode`` free, so that shift paths behind clock gates are
+timed and get hold repair. Only the sign-off modes set them by case analysis.
+
+10 Floorplan and Clocking
+=========================
+
+10.1 Outline
+------------
+
+The outline is a 2:1 rectangle, twice as tall as wide, with its long edge
+west. The four partitions are placed R0 in one column along the east side,
+ordered XI, XQ, YI and YQ from north to south, with channels of at most
+12 um between them. The top's own logic and its four loopback memories fill a
+strip along the west edge, so every wide port lands in top logic and reaches
+the partitions eastwards. The regions are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Region
+     - Content
+   * - Strip, west column
+     - Pin registers of ``lpb_``, ``ref_`` and ``tex_``, at their pins.
+   * - Strip, middle
+     - The four loopback memories, at least 50 um apart vertically (one per
+       bump row), with the streamer and the normalizer beside them.
+   * - Strip, east column
+     - Reference stage, stream stage and tap rounding beside each
+       partition's pins.
+   * - Strip, north end
+     - AXI4-Lite slave, register file, reset synchronizers, scan and clock
+       entry.
+   * - Partition
+     - Tap memories in the centre-west facing the slices, reference memory
+       in the north-east beside the error unit.
+
+All partition signal pins are on its west edge, on M4 and M6. The top pin
+order is given in the Bluebill-DPD Interface Specification, section 2.
+Macros keep a halo for their pin access, and the channels carry soft
+placement blockages.
+
+10.2 Sizes
+----------
+
+Each partition is square with side s at 53% utilization, counting standard
+cells (with tap cells) and macros against the core area.
+
+    s = sqrt((A_cells + A_macros) / 0.53)
+
+    A_macros = 2 x 6.08 x 16.80 + 16.72 x 42.00 = 906.5 um2
+
+The column and the die follow from s, with channel c = 12 um and edge margin
+e between the column and the north and south die edges.
+
+    H = 4 s + 3 c + 2 e,    W = H / 2
+
+At the planned 24,000 cells of 0.145 um2 each, s is about 91 um and the die
+about 205 um by 410 um. The first synthesis gives XX um2 of standard cells
+per partition, so s = XX um, H = XX um and W = XX um. The die area joins the
+sign-off limits at RTL freeze.
+
+10.3 Layers, Power Grid and IR Drop
+-----------------------------------
+
+Partitions route on M1 to M6 and have their supply pins on M6 straps. The top
+routes signals on M1 to M7, its grid reaches the partitions' M6 through M7
+straps, and M8 and M9 carry power only. The supply is fed from the die's bump
+array, modelled as each rail's bumps on a 50 um grid with 16 um pads on M9.
+The IR sources are points on the M9 straps under each pad's footprint. The
+static IR limit of 3% per rail is split as 0.5% inside a partition and 2.5%
+at the top, because the drops of the two levels add.
+
+10.4 Clock Trees
+----------------
+
+The ``clk`` tree starts at the north edge, runs as a trunk down the strip
+and drops to each partition's clock pin and to the top's register groups.
+The top tree is balanced against the partition insertion delay that the
+partition's timing views report. The ``axi_clk`` tree is matched to the
+``clk`` insertion delay at the top's registers (section 7).
+
+11 Timing, Cells and Vt
+=======================
+
+Every path is closed at SS (0.63 V, 100 C) with 5% OCV and 30 ps setup
+uncertainty, and hold is closed at SS and FF with 10 ps. Ports count from the
+mean clock arrival at their registers. The port budgets of the top and of the
+partition boundary are given in the Bluebill-DPD Interface Specification,
+sections 1.4 and 8.4. An input from the abutting DSP leaves 564.6 ps inside
+the block, so every wide port is registered at its pin.
+
+The cell list is built by a Python script from the installed Liberty and LEF
+files. It only removes cells, and feeds every synthesis and repair step as
+dont-use. It excludes full-adder, half-adder and majority cells, AOI, OAI, AO
+and OA gates with a three-input group or three or more groups, and every
+logic cell with drive below x1. No netlist may contain an excluded cell,
+including clock, hold and ECO buffers. Hold is repaired with x1 or stronger
+buffers, because the kit's hold cells are below x1. LVT is the base flavour,
+SLVT is used on critical paths at no more than 28% of each level's cells, and
+RVT may be used anywhere.
+
+12 Verification Plan
+====================
+
+12.1 Model
+----------
+
+The bit-exact Python model (``model/dpd_model.py``) implements sections 2
+and 3, the bus maps and the export. Its self-test checks every rounding and
+saturation rule at its edges, the step rule's corner cases and that each bus
+map is one-to-one on bits 0 to 255. A closed-loop run (``model/closed_loop.py``)
+trains over four windows against a driver model with gain, IQ skew and
+two-tap dispersion, and its residual error must fall in each window. The
+generator ``model/gen_cases.py`` writes the stimulus and expected data of
+both testbenches to ``tests/cases/``.
+
+12.2 Partition Testbench
+------------------------
+
+The partition testbench is self-checking and reads generated cases. Its runs
+are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - Check
+   * - ``test=basic``
+     - One window, errors and final taps against the model.
+   * - ``test=delay0``, ``test=delay40``
+     - First statistics pass at N0 = 31 and N0 = 40.
+   * - ``test=saturate``
+     - Taps at both limits, with x = -128 driving the tap add past them.
+   * - ``test=bigstep``
+     - Largest step, errors at both 12-bit limits, two windows in a row.
+   * - ``test=random_start``
+     - The ``delay40`` case from a random start state.
+   * - ``test=reset_mid``
+     - Reset in the middle of a pass, then a window from the same taps.
+   * - ``test=tap_port``
+     - Tap read latency, write-to-read order and clear timing.
+
+12.3 Top Testbench
+------------------
+
+The top testbench is self-checking, is written from this specification and
+the Bluebill-DPD Interface Specification by someone other than the RTL's
+author, and reaches the design only through its ports. Every reset it applies
+has exactly the minimum length of section 8.3. Its runs are listed in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - Check
+   * - ``test=workload``
+     - The closed-loop case ``window`` against the model, with the
+       throughput figure and the activity for power, then requests during
+       an export stalled at transfer 10.
+   * - ``test=twowindow``
+     - Two closed-loop windows in continuous mode against the model (POWER,
+       STEP, MSE, taps, export).
+   * - ``test=export_sat``
+     - Taps at both limits through the export, and TAP_DATA writes of the
+       rounding and saturation codes.
+   * - ``test=busmap``
+     - One-hot codes on every sample bit, checking lane, memory word and
+       bit, and the taps through the export and the register port.
+   * - ``test=export``
+     - A distinct code in every export field, then a core reset at each of
+       the 32 transfers with ``tex_ready`` held low or toggling, each
+       followed by a whole export.
+   * - ``test=refusals``
+     - Every request in every phase, including a clear and an export
+       stalled at transfer 10, with the refusal status and unchanged taps.
+   * - ``test=axi``
+     - Reset values, every access type, SLVERR cases, write-one-to-clear and
+       ``irq``, address and data in either order, one access at a time,
+       write first.
+   * - ``test=capture``
+     - Arming between and in the middle of snapshots, reference offsets 0
+       and 255, reference late, missing or early, valid falling early.
+   * - ``test=resets``
+     - Each reset alone and both together in mid-traffic: adaptation,
+       AXI4-Lite write and read, stalled export, capture, tap read in
+       flight.
+   * - ``test=sweep``
+     - Each reset alone and both together asserted at every ``clk`` cycle of
+       a register write, a register read, a tap read and a tap write, with
+       an access in the first cycle after the reset.
+   * - ``test=random``
+     - Reset values from a random start state, each reset alone and both
+       together, then an export and a capture.
+
+The workload run reads PASSES twice while a window adapts, at two ``clk``
+cycle counts far apart, and prints the cycles divided by the difference in
+passes, rounded. The sign-off goal holds this figure to 44 or fewer.
+
+12.4 Own Checks
+---------------
+
+The project's own scripts cover the scan shift simulation through all 20
+chains, a four-state reset simulation in which no control output is unknown
+after reset, flat timing of the top with the four routed partitions, the Vt
+mix, the excluded-cell report, and a floorplan check of utilization, channel
+width, keep-outs, pin sides, macro orientation, chains and routing layers.
+
+13 Sign-off by Level
+====================
+
+Each level is signed off by its own configuration, as given in the following
+table. The partition is signed off first, and the top accepts its abstracts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 40 44
+
+   * - Level
+     - Command
+     - Level limits
+   * - ``dpd_lane``
+     - ``signoff run signoff/dpd_lane.toml``
+     - IR 0.5%, routing to M6, port budgets of the partition boundary.
+   * - ``dpd_ident``
+     - ``signoff run signoff/dpd_ident.toml``
+     - IR 2.5%, signals to M7 and supply to M9, top port budgets,
+       ``cycles_per_update`` at most 44.
+
+Both levels share the clocks, corners, uncertainty, Vt mix and cell list of
+section 11. The checks cover the testbench on RTL and netlists, coverage and
+mutants, equivalence, clock-domain crossings, setup and hold in both modes at
+the slow and fast corners with extracted parasitics, port budgets and skew,
+electrical rules, placement, routing, antennas, the power grid, static IR
+drop, DRC and LVS. Every landing runs ``signoff run --only lock,design,bench``
+with mutants, the early check of each level, and the flow through global
+placement of the partition with an equivalence proof of its netlist. A full
+build from a clean checkout runs every check at every level. The design is
+signed off when that run gives SIGNOFF PASS at both levels and the own
+checks of section 12.4 pass.
