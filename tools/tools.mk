@@ -1,0 +1,81 @@
+# ============================================================================
+# tools.mk : synthesis and equivalence rules
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Settings
+# ----------------------------------------------------------------------------
+BUILD          ?= build
+THREADS        ?= 8
+DONT_USE_LIST  ?= $(BUILD)/cell_list/dont_use.txt
+GATESYN        ?= gatesyn
+EQCHECK        ?= eqcheck
+SYNTH_FLAVOURS ?= LVT SLVT RVT
+SYNTH_EFFORT   ?= high
+EQCHECK_BUDGET ?= 3600
+
+SYNTH_LEVELS         := dpd_lane dpd_ident
+blackboxes_dpd_ident := dpd_lane
+
+# RTL of a level, in the order of its design description
+rtl_files = $(if $(wildcard designs/$(1).json),$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json))
+
+# A stitched netlist drives scan_out, which the RTL ties low: in a copy for
+# eqcheck the port becomes an inner wire, as --remove-port does in the reference.
+define scan_out_to_wire
+import re, sys
+text = open(sys.argv[1]).read()
+end = text.index(");")
+head = re.sub(r"\bscan_out\b\s*,\s*|,\s*\bscan_out\b", "", text[:end], count=1)
+body = re.sub(r"\boutput\s+(\[[^]]*\]\s*)?scan_out\s*;", r"wire \1scan_out;", text[end:], count=1)
+open(sys.argv[2], "w").write(head + body)
+endef
+export scan_out_to_wire
+
+# ----------------------------------------------------------------------------
+# Synthesis and equivalence of one level
+# ----------------------------------------------------------------------------
+# eqcheck refuses a path through a link and inputs in its working folder, so it
+# runs in the real build folder of the level, with its inputs in synth/.
+define level_rules
+$(BUILD)/$(1)/synth/$(1).v: tools/synth.tcl constraints/$(1)/flow.sdc $(DONT_USE_LIST) designs/$(1).json $(call rtl_files,$(1))
+	rm -rf $(BUILD)/$(1)/synth $(BUILD)/$(1)/eqcheck
+	mkdir -p $(BUILD)/$(1)/synth $(BUILD)/$(1)/reports
+	cp constraints/$(1)/flow.sdc $(BUILD)/$(1)/synth/$(1).sdc
+	$(GATESYN) tools/synth.tcl -top $(1) -out $(BUILD)/$(1)/synth -reports $(BUILD)/$(1)/reports \
+	  -sdc constraints/$(1)/flow.sdc -dont_use $(DONT_USE_LIST) -flavours "$(SYNTH_FLAVOURS)" \
+	  -effort $(SYNTH_EFFORT) -threads $(THREADS) -budget $(EQCHECK_BUDGET) $(addprefix -blackbox ,$(blackboxes_$(1))) \
+	  -- $(call rtl_files,$(1)) > $(BUILD)/$(1)/reports/synth.log 2>&1 \
+	  || { tail -n 30 $(BUILD)/$(1)/reports/synth.log; rm -f $$@; exit 1; }
+	grep -h '\[FLOW-040\]' $(BUILD)/$(1)/reports/synth.log || true
+	cat $(BUILD)/$(1)/reports/synth_vt.txt
+
+$(BUILD)/$(1)/eqcheck/passed: $(BUILD)/$(1)/synth/$(1).v
+	rm -f $$@
+	cd "$$$$(realpath $(BUILD)/$(1))" && $(EQCHECK) --config eqcheck/job.yaml > eqcheck/eqcheck.out 2>&1 \
+	  || { tail -n 20 eqcheck/eqcheck.out; exit 1; }
+	grep -h 'Verdict' $(BUILD)/$(1)/eqcheck/eqcheck.out | tee $$@
+
+# A netlist of the layout flow, build/BLOCK/flow/STAGE.v, against the RTL
+$(BUILD)/$(1)/eq_%/passed: $(BUILD)/$(1)/flow/%.v $(BUILD)/$(1)/synth/$(1).v
+	rm -rf $(BUILD)/$(1)/eq_$$*
+	mkdir -p $(BUILD)/$(1)/eq_$$*
+	$(GATESYN) ref --top $(1) $$$$(sed -n 's/^[^#]/--lib &/p' $(BUILD)/$(1)/synth/libs.txt) \
+	  $(addprefix --blackbox ,$(blackboxes_$(1))) --remove-port scan_out \
+	  --findings $(BUILD)/$(1)/eq_$$*/$(1).ref.findings -o $(BUILD)/$(1)/eq_$$*/$(1).ref.v \
+	  $(call rtl_files,$(1)) > $(BUILD)/$(1)/eq_$$*/ref.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/$(1)/eq_$$*/ref.log; exit 1; }
+	python3 -c "$$$$scan_out_to_wire" $$< $(BUILD)/$(1)/eq_$$*/$(1).v
+	sed -e "s#synth/$(1)\.ref\.v#eq_$$*/$(1).ref.v#g" -e "s#'synth/$(1)\.v'#'eq_$$*/$(1).v'#" \
+	  -e "s#'eqcheck/#'eq_$$*/#g" $(BUILD)/$(1)/eqcheck/job.yaml > $(BUILD)/$(1)/eq_$$*/job.yaml
+	cd "$$$$(realpath $(BUILD)/$(1))" && $(EQCHECK) --config eq_$$*/job.yaml > eq_$$*/eqcheck.out 2>&1 \
+	  || { tail -n 20 eq_$$*/eqcheck.out; exit 1; }
+	grep -h 'Verdict' $(BUILD)/$(1)/eq_$$*/eqcheck.out | tee $$@
+
+synth-$(1): $(BUILD)/$(1)/synth/$(1).v
+eqcheck-$(1): $(BUILD)/$(1)/eqcheck/passed
+eqcheck-$(1)-%: $(BUILD)/$(1)/eq_%/passed ;
+.PHONY: synth-$(1) eqcheck-$(1)
+endef
+
+$(foreach level,$(SYNTH_LEVELS),$(eval $(call level_rules,$(level))))
