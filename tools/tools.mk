@@ -79,3 +79,11 @@ eqcheck-$(1)-%: $(BUILD)/$(1)/eq_%/passed ;
 endef
 
 $(foreach level,$(SYNTH_LEVELS),$(eval $(call level_rules,$(level))))
+
+# ----------------------------------------------------------------------------
+# Names used outside tools/
+# ----------------------------------------------------------------------------
+# The integration checks prove the last netlist of the partition's flow
+.PHONY: equivalence-dpd_lane equivalence-dpd_ident
+equivalence-dpd_lane: eqcheck-dpd_lane-2_1_gpl
+equivalence-dpd_ident: eqcheck-dpd_ident

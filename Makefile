@@ -1,0 +1,179 @@
+# ============================================================================
+# Makefile : Bluebill-DPD synthesis, layout and checks
+# ============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SECONDARY:
+.SECONDEXPANSION:
+
+BUILD  := build
+BLOCKS := dpd_lane dpd_ident
+
+export FLOW_HOME    ?= /opt/orfs/flow
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export TMPDIR       ?= /tmp
+
+-include tools/tools.mk
+include tools/flow.mk
+
+.PHONY: all ci FORCE
+all: place
+
+ci:
+	scripts/ci.sh
+
+# ----------------------------------------------------------------------------
+# Cell list
+# ----------------------------------------------------------------------------
+CELL_LIST := $(BUILD)/cell_list
+DONT_USE  := $(CELL_LIST)/dont_use.txt
+
+$(DONT_USE): scripts/cell_list.py
+	python3 scripts/cell_list.py build --out $(CELL_LIST)
+
+.PHONY: cell-list
+cell-list: $(DONT_USE)
+
+# The check passes the clean netlist and finds exactly the expected cells in
+# the bad one
+.PHONY: cell-list-selftest
+cell-list-selftest: $(DONT_USE)
+	@mkdir -p $(CELL_LIST)/selftest
+	python3 scripts/cell_list.py check tests/cases/cell_list/clean_netlist.v --cells $(CELL_LIST)/cells.tsv \
+	  --report $(CELL_LIST)/selftest/clean_netlist.txt
+	! python3 scripts/cell_list.py check tests/cases/cell_list/bad_netlist.v --cells $(CELL_LIST)/cells.tsv \
+	  --report $(CELL_LIST)/selftest/bad_netlist.txt
+	grep -v '^#' $(CELL_LIST)/selftest/bad_netlist.txt | diff tests/cases/cell_list/bad_netlist.expected -
+
+define excluded_target
+.PHONY: excluded-$(1)
+excluded-$(1): $(BUILD)/$(1)/synth/$(1).v $(DONT_USE)
+	python3 scripts/cell_list.py check $$< --cells $(CELL_LIST)/cells.tsv \
+	  --report $(BUILD)/$(1)/reports/excluded_cells.txt
+endef
+$(foreach block,$(BLOCKS),$(eval $(call excluded_target,$(block))))
+
+# ----------------------------------------------------------------------------
+# Layout stages
+# ----------------------------------------------------------------------------
+# Each stage reruns only when the content of one of its inputs changed: the
+# .inputs file holds their checksums and the settings that the stage reads,
+# and it is rewritten, so its time moves, only when that text differs. A stage
+# writes its .def and .v beside the .odb, which alone stands for it here.
+
+# The stage runs through a plain make without the caller's flags, so that a
+# dry run stays dry and -d or -o do not reach the stage's own settings.
+STAGE_MAKE = MAKEFLAGS= make --no-print-directory -s -f flow/common/stage.mk BLOCK=$(1) STAGE=$(2)
+COMMON_TCL = flow/common/setup.tcl flow/common/checks.tcl flow/common/procs.tcl
+
+define stage_inputs
+	@mkdir -p $(@D)
+	@{ md5sum $(filter-out FORCE,$^); $(call STAGE_MAKE,$(1),$(2)) vars; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(1) $(2): inputs changed"; fi
+endef
+
+define run_stage
+	@mkdir -p $(BUILD)/$(1)/flow $(BUILD)/$(1)/reports $(BUILD)/$(1)/logs
+	@rm -f $@
+	@echo "$(1) $(2): $(3)"
+	@start=$$(date +%s); \
+	if $(call STAGE_MAKE,$(1),$(2)) SCRIPT=$(3) $(or $(4),run) > $(BUILD)/$(1)/logs/$(2).log 2>&1; then \
+	  seconds=$$(( $$(date +%s) - start )); \
+	  echo "$(2) $$seconds s" >> $(BUILD)/$(1)/logs/times.txt; \
+	  echo "$(1) $(2): done in $$seconds s"; \
+	else \
+	  tail -n 40 $(BUILD)/$(1)/logs/$(2).log; \
+	  echo "$(1) $(2): FAILED, log in $(BUILD)/$(1)/logs/$(2).log"; \
+	  exit 1; \
+	fi
+endef
+
+# Partition views that the top is placed from
+LANE_ABSTRACT := $(BUILD)/dpd_lane/abstract/dpd_lane.lef $(BUILD)/dpd_lane/abstract/dpd_lane.lib
+FLOORPLAN_VIEWS_dpd_lane  :=
+FLOORPLAN_VIEWS_dpd_ident := $(LANE_ABSTRACT)
+
+# Floorplan, power grid and scan flops
+$(BUILD)/%/flow/1_floorplan.inputs: $(BUILD)/$$*/synth/$$*.v constraints/%/flow.sdc $(DONT_USE) \
+    $(COMMON_TCL) flow/common/pins.tcl flow/common/ties.tcl flow/common/scan_swap.tcl \
+    flow/%/setup.tcl flow/%/floorplan.tcl flow/%/pdn.tcl $$(FLOORPLAN_VIEWS_$$*) FORCE
+	$(call stage_inputs,$*,1_floorplan)
+
+$(BUILD)/%/flow/1_floorplan.odb: $(BUILD)/%/flow/1_floorplan.inputs
+	$(call run_stage,$*,1_floorplan,flow/$*/floorplan.tcl)
+
+# Global placement and scan chains
+$(BUILD)/%/flow/2_1_gpl.inputs: $(BUILD)/%/flow/1_floorplan.odb constraints/%/flow.sdc $(DONT_USE) \
+    $(COMMON_TCL) flow/common/global_place.tcl flow/common/scan_stitch.tcl flow/%/setup.tcl \
+    $$(FLOORPLAN_VIEWS_$$*) FORCE
+	$(call stage_inputs,$*,2_1_gpl)
+
+$(BUILD)/%/flow/2_1_gpl.odb: $(BUILD)/%/flow/2_1_gpl.inputs
+	$(call run_stage,$*,2_1_gpl,flow/common/global_place.tcl)
+
+# Repair, detailed placement and placed timing
+$(BUILD)/%/flow/2_place.inputs: $(BUILD)/%/flow/2_1_gpl.odb constraints/%/flow.sdc $(DONT_USE) \
+    $(COMMON_TCL) flow/common/detail_place.tcl flow/%/setup.tcl $$(FLOORPLAN_VIEWS_$$*) FORCE
+	$(call stage_inputs,$*,2_place)
+
+$(BUILD)/%/flow/2_place.odb: $(BUILD)/%/flow/2_place.inputs
+	$(call run_stage,$*,2_place,flow/common/detail_place.tcl)
+
+# Partition abstract and timing view for the top
+$(BUILD)/dpd_lane/abstract/abstract.inputs: $(BUILD)/dpd_lane/flow/2_place.odb \
+    constraints/dpd_lane/flow.sdc $(COMMON_TCL) flow/common/abstract.tcl flow/dpd_lane/setup.tcl FORCE
+	$(call stage_inputs,dpd_lane,abstract)
+
+$(LANE_ABSTRACT) &: $(BUILD)/dpd_lane/abstract/abstract.inputs
+	$(call run_stage,dpd_lane,abstract,flow/common/abstract.tcl)
+
+# Pictures, drawn by OpenROAD from the stage's DEF
+$(BUILD)/%/reports/2_place.png: $(BUILD)/%/flow/2_place.odb flow/common/image.tcl $$(FLOORPLAN_VIEWS_$$*)
+	$(call run_stage,$*,image_2_place,flow/common/image.tcl,image IMAGE_OF=2_place)
+
+$(BUILD)/%/reports/1_floorplan.png: $(BUILD)/%/flow/1_floorplan.odb flow/common/image.tcl $$(FLOORPLAN_VIEWS_$$*)
+	$(call run_stage,$*,image_1_floorplan,flow/common/image.tcl,image IMAGE_OF=1_floorplan)
+
+# Static drop of the top floorplan with the macro powers and bump sources
+$(BUILD)/dpd_ident/reports/ir/ir.inputs: $(BUILD)/dpd_ident/flow/2_place.odb \
+    $(BUILD)/dpd_lane/reports/2_place_power.txt $(COMMON_TCL) flow/dpd_ident/ir.tcl \
+    flow/dpd_ident/setup.tcl $(LANE_ABSTRACT) FORCE
+	$(call stage_inputs,dpd_ident,ir)
+
+$(BUILD)/dpd_ident/reports/ir/summary.txt: $(BUILD)/dpd_ident/reports/ir/ir.inputs
+	$(call run_stage,dpd_ident,ir,flow/dpd_ident/ir.tcl)
+
+$(BUILD)/dpd_lane/reports/2_place_power.txt: $(BUILD)/dpd_lane/flow/2_place.odb ;
+
+# ----------------------------------------------------------------------------
+# Targets by block
+# ----------------------------------------------------------------------------
+define block_targets
+.PHONY: floorplan-$(1) gpl-$(1) place-$(1) image-$(1) check-floorplan-$(1)
+floorplan-$(1): $(BUILD)/$(1)/flow/1_floorplan.odb
+gpl-$(1): $(BUILD)/$(1)/flow/2_1_gpl.odb
+place-$(1): $(BUILD)/$(1)/flow/2_place.odb
+image-$(1): $(BUILD)/$(1)/reports/1_floorplan.png $(BUILD)/$(1)/reports/2_place.png
+
+# Floorplan and scan targets, held on the newest placed DEF of the block
+check-floorplan-$(1):
+	@def=$$$$(ls -t $(BUILD)/$(1)/flow/2_place.def $(BUILD)/$(1)/flow/2_1_gpl.def 2>/dev/null | head -n 1); \
+	if [ -z "$$$$def" ]; then echo "check-floorplan-$(1): no placed DEF under $(BUILD)/$(1)/flow"; exit 1; fi; \
+	python3 scripts/check_floorplan.py --block $(1) --def $$$$def --config flow/$(1)/config.mk \
+	  --report $(BUILD)/$(1)/reports/check_floorplan.txt
+endef
+$(foreach block,$(BLOCKS),$(eval $(call block_targets,$(block))))
+
+.PHONY: abstract-dpd_lane ir-dpd_ident place images
+abstract-dpd_lane: $(LANE_ABSTRACT)
+ir-dpd_ident: $(BUILD)/dpd_ident/reports/ir/summary.txt
+place: $(addprefix place-,$(BLOCKS))
+images: $(addprefix image-,$(BLOCKS))
+
+FORCE:
+
+.PHONY: clean-flow
+clean-flow:
+	rm -rf $(addprefix $(BUILD)/,$(addsuffix /flow,$(BLOCKS)) dpd_lane/abstract)

@@ -1,0 +1,22 @@
+# ============================================================================
+# image.tcl : picture of a stage, drawn from its DEF
+# ============================================================================
+
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
+  read_lef $lef
+}
+read_def $::env(RESULTS_DIR)/$::env(IMAGE_OF).def
+
+# About 1,600 pixels along the longer side. Display settings take effect only
+# inside the viewer, which runs offscreen.
+set die [[ord::get_db_block] getDieArea]
+set longer [expr {max([$die dx], [$die dy]) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+set resolution [expr {$longer / 1600.0}]
+set picture $::env(REPORTS_DIR)/$::env(IMAGE_OF).png
+gui::show [list apply {{picture resolution} {
+  gui::set_display_controls "Nets/Power" visible false
+  gui::set_display_controls "Nets/Ground" visible false
+  gui::set_display_controls "Instances/Physical/*" visible false
+  save_image -resolution $resolution $picture
+}} $picture $resolution] false

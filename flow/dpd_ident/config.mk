@@ -1,0 +1,33 @@
+# ============================================================================
+# config.mk : dpd_ident layout settings
+# ============================================================================
+
+# Design, memory views and the partition's abstract
+export DESIGN_NAME       = dpd_ident
+export ADDITIONAL_LEFS   = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                           build/dpd_lane/abstract/dpd_lane.lef
+export ADDITIONAL_LIBS   = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                           build/dpd_lane/abstract/dpd_lane.lib
+
+# Floorplan
+export CORE_MARGIN       = 2.16
+export PARTITION_CHANNEL = 12
+export MACRO_HALO        = 2.16
+export TAP_DISTANCE      = 25
+export PIN_LAYERS        = M4
+export NORTH_PIN_LAYERS  = M5
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Placement and scan
+export PLACE_DENSITY     = 0.60
+export GPL_TIMING_DRIVEN = 1
+export SCAN_CHAINS       = clk 3 axi_clk 1
+
+# First static drop estimate, slow corner supply
+export MACRO_POWER       = fakeram_256x64 0.006 fakeregfile_32x46 0.003
+export SUPPLY_VOLTAGE    = 0.63
+export BUMP_PITCH        = 50
+export BUMP_SIZE         = 16
