@@ -62,8 +62,11 @@ module dpd_lane
     rst <= ~rst_n;
   end
 
+  // Strobes are qualified by the reset pin in the same cycle, so that no
+  // access is taken while rst_n is low and none is lost in the first cycle
+  // after it rises, when the registered reset is still active.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (!rst_n) begin
       smp_valid_q  <= 1'b0;
       smp_first_q  <= 1'b0;
       ctl_start_q  <= 1'b0;
@@ -293,23 +296,25 @@ module dpd_lane
   // ==========================================================================
   // Tap memory schedule checks
   // ==========================================================================
+  // The checks wait for the reset pin as well as the registered reset, so
+  // that a random state before the first reset is not judged.
   read_lead : assert property (
-    @(posedge clk) disable iff (rst)
+    @(posedge clk) disable iff (!rst_n || rst)
     tap_add_active |-> $past(tap_read_enable, 2) && $past(tap_read_address, 2) == tap_add_group
   );
 
   write_lag : assert property (
-    @(posedge clk) disable iff (rst)
+    @(posedge clk) disable iff (!rst_n || rst)
     tap_add_active && update_enable |=> tap_write_enable == 2'b11 && tap_write_address == $past(tap_add_group)
   );
 
   write_only_after_add : assert property (
-    @(posedge clk) disable iff (rst)
+    @(posedge clk) disable iff (!rst_n || rst)
     engine_write_enable |-> $past(tap_add_active) && $past(update_enable)
   );
 
   read_write_apart : assert property (
-    @(posedge clk) disable iff (rst)
+    @(posedge clk) disable iff (!rst_n || rst)
     !(tap_read_enable && (|tap_write_enable) && tap_read_address == tap_write_address)
   );
 
