@@ -696,8 +696,16 @@ e between the column and the north and south die edges.
     H = 4 s + 3 c + 2 e,    W = H / 2
 
 At the planned 24,000 cells of 0.145 um2 each, s is about 91 um and the die
-about 205 um by 410 um. The first synthesis gives XX um2 of standard cells
-per partition, so s = XX um, H = XX um and W = XX um. The die area joins the
+about 205 um by 410 um. The first synthesis gives 9,800 cells per partition,
+well below that estimate, with 1,460.5 um2 of standard cells once every flop
+is counted at its scan-flop size, and 36.1 um2 of tap cells. So
+s = sqrt((1,460.5 + 36.1 + 906.5) / 0.53) = 67.3 um, which the floorplan
+rounds to a core of 66.96 um on the row and track grid (a die of 69.12 um
+with its edge margin). The column pitch is then 81.02 um, with channels of
+11.90 um, and the die is 158.76 um by 317.52 um. The planned partition size
+is corrected to about 10,000 cells, and the top's own logic to about 17,800
+cells. Function was
+neither added nor removed to reach either figure. The die area joins the
 sign-off limits at RTL freeze.
 
 10.3 Layers, Power Grid and IR Drop
