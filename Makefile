@@ -121,17 +121,87 @@ $(BUILD)/%/flow/2_place.inputs: $(BUILD)/%/flow/2_1_gpl.odb constraints/%/flow.s
 $(BUILD)/%/flow/2_place.odb: $(BUILD)/%/flow/2_place.inputs
 	$(call run_stage,$*,2_place,flow/common/detail_place.tcl)
 
-# Partition abstract and timing view for the top
-$(BUILD)/dpd_lane/abstract/abstract.inputs: $(BUILD)/dpd_lane/flow/2_place.odb \
-    constraints/dpd_lane/flow.sdc $(COMMON_TCL) flow/common/abstract.tcl flow/dpd_lane/setup.tcl FORCE
-	$(call stage_inputs,dpd_lane,abstract)
+# Helpers of the stages from the placement repair on
+LATE_TCL = flow/common/corners.tcl flow/common/clock_tree.tcl flow/common/layout_checks.tcl \
+           flow/common/summary.tcl
 
-$(LANE_ABSTRACT) &: $(BUILD)/dpd_lane/abstract/abstract.inputs
-	$(call run_stage,dpd_lane,abstract,flow/common/abstract.tcl)
+# Timing repair on the placement
+$(BUILD)/%/flow/3_1_repair.inputs: $(BUILD)/%/flow/2_place.odb constraints/%/flow.sdc $(DONT_USE) \
+    $(COMMON_TCL) $(LATE_TCL) flow/%/setup.tcl flow/%/repair.tcl $$(FLOORPLAN_VIEWS_$$*) FORCE
+	$(call stage_inputs,$*,3_1_repair)
+
+$(BUILD)/%/flow/3_1_repair.odb: $(BUILD)/%/flow/3_1_repair.inputs
+	$(call run_stage,$*,3_1_repair,flow/$*/repair.tcl)
+
+# Clock tree, then setup and hold repair with propagated clocks
+$(BUILD)/%/flow/3_cts.inputs: $(BUILD)/%/flow/3_1_repair.odb constraints/%/flow.sdc $(DONT_USE) \
+    $(COMMON_TCL) $(LATE_TCL) flow/%/setup.tcl flow/%/cts.tcl $$(FLOORPLAN_VIEWS_$$*) FORCE
+	$(call stage_inputs,$*,3_cts)
+
+$(BUILD)/%/flow/3_cts.odb: $(BUILD)/%/flow/3_cts.inputs
+	$(call run_stage,$*,3_cts,flow/$*/cts.tcl)
+
+# Global route and the repair on its wires
+$(BUILD)/%/flow/4_1_grt.inputs: $(BUILD)/%/flow/3_cts.odb constraints/%/flow.sdc $(DONT_USE) \
+    $(COMMON_TCL) $(LATE_TCL) flow/%/setup.tcl flow/%/global_route.tcl $$(FLOORPLAN_VIEWS_$$*) FORCE
+	$(call stage_inputs,$*,4_1_grt)
+
+$(BUILD)/%/flow/4_1_grt.odb: $(BUILD)/%/flow/4_1_grt.inputs
+	$(call run_stage,$*,4_1_grt,flow/$*/global_route.tcl)
+
+# Detailed route
+$(BUILD)/%/flow/4_route.inputs: $(BUILD)/%/flow/4_1_grt.odb constraints/%/flow.sdc $(DONT_USE) \
+    $(COMMON_TCL) $(LATE_TCL) flow/%/setup.tcl flow/%/route.tcl $$(FLOORPLAN_VIEWS_$$*) FORCE
+	$(call stage_inputs,$*,4_route)
+
+$(BUILD)/%/flow/4_route.odb: $(BUILD)/%/flow/4_route.inputs
+	$(call run_stage,$*,4_route,flow/$*/route.tcl)
+
+# Fill, supplies and the final database, DEF and netlist
+$(BUILD)/%/flow/5_final.inputs: $(BUILD)/%/flow/4_route.odb constraints/%/flow.sdc $(DONT_USE) \
+    $(COMMON_TCL) $(LATE_TCL) flow/%/setup.tcl flow/%/finish.tcl $$(FLOORPLAN_VIEWS_$$*) FORCE
+	$(call stage_inputs,$*,5_final)
+
+$(BUILD)/%/flow/5_final.odb: $(BUILD)/%/flow/5_final.inputs
+	$(call run_stage,$*,5_final,flow/$*/finish.tcl)
+
+$(BUILD)/%/flow/5_final.def: $(BUILD)/%/flow/5_final.odb ;
+
+# GDS, streamed by KLayout from the final DEF with the kit's cell layouts
+$(BUILD)/%/flow/5_final.gds: $(BUILD)/%/flow/5_final.def flow/common/stream_gds.py
+	$(call run_stage,$*,5_gds,flow/common/stream_gds.py,run PNR_RUN="klayout -zz -r")
+
+# Routed timing with extracted wires, one session for each corner
+$(BUILD)/%/reports/5_final_timing.txt: $(BUILD)/%/flow/5_final.odb constraints/%/flow.sdc \
+    $(COMMON_TCL) flow/common/corners.tcl flow/common/clock_tree.tcl flow/common/summary.tcl \
+    flow/common/final_timing.tcl flow/%/setup.tcl $$(FLOORPLAN_VIEWS_$$*)
+	$(call run_stage,$*,5_timing_ss,flow/common/final_timing.tcl,run TIMING_CORNER=SS)
+	$(call run_stage,$*,5_timing_tt,flow/common/final_timing.tcl,run TIMING_CORNER=TT)
+	$(call run_stage,$*,5_timing_ff,flow/common/final_timing.tcl,run TIMING_CORNER=FF)
+	cat $(BUILD)/$*/reports/5_final_timing_{ss,tt,ff}_summary.txt > $@
+
+# Partition abstract and timing views for the top, from the routed partition.
+# Each corner is written in a session of its own, since with several corners
+# loaded a view takes the slow corner's clock to output.
+LANE_CORNER_VIEWS := $(BUILD)/dpd_lane/abstract/dpd_lane_tt.lib $(BUILD)/dpd_lane/abstract/dpd_lane_ff.lib
+
+$(BUILD)/dpd_lane/abstract/views.inputs: $(BUILD)/dpd_lane/flow/5_final.odb \
+    constraints/dpd_lane/flow.sdc $(COMMON_TCL) flow/common/corners.tcl flow/dpd_lane/views.tcl \
+    flow/dpd_lane/setup.tcl FORCE
+	$(call stage_inputs,dpd_lane,views)
+
+$(LANE_ABSTRACT) &: $(BUILD)/dpd_lane/abstract/views.inputs
+	$(call run_stage,dpd_lane,views_ss,flow/dpd_lane/views.tcl,run VIEW_CORNER=SS)
+
+$(BUILD)/dpd_lane/abstract/dpd_lane_%.lib: $(BUILD)/dpd_lane/abstract/views.inputs
+	$(call run_stage,dpd_lane,views_$*,flow/dpd_lane/views.tcl,run VIEW_CORNER=$*)
 
 # Pictures, drawn by OpenROAD from the stage's DEF
 $(BUILD)/%/reports/2_place.png: $(BUILD)/%/flow/2_place.odb flow/common/image.tcl $$(FLOORPLAN_VIEWS_$$*)
 	$(call run_stage,$*,image_2_place,flow/common/image.tcl,image IMAGE_OF=2_place)
+
+$(BUILD)/%/reports/5_final.png: $(BUILD)/%/flow/5_final.odb flow/common/image.tcl $$(FLOORPLAN_VIEWS_$$*)
+	$(call run_stage,$*,image_5_final,flow/common/image.tcl,image IMAGE_OF=5_final)
 
 $(BUILD)/%/reports/1_floorplan.png: $(BUILD)/%/flow/1_floorplan.odb flow/common/image.tcl $$(FLOORPLAN_VIEWS_$$*)
 	$(call run_stage,$*,image_1_floorplan,flow/common/image.tcl,image IMAGE_OF=1_floorplan)
@@ -166,8 +236,26 @@ check-floorplan-$(1):
 endef
 $(foreach block,$(BLOCKS),$(eval $(call block_targets,$(block))))
 
+# Stages from the placement to GDS
+define layout_targets
+.PHONY: repair-$(1) cts-$(1) grt-$(1) route-$(1) final-$(1) gds-$(1) final-timing-$(1) final-image-$(1)
+repair-$(1): $(BUILD)/$(1)/flow/3_1_repair.odb
+cts-$(1): $(BUILD)/$(1)/flow/3_cts.odb
+grt-$(1): $(BUILD)/$(1)/flow/4_1_grt.odb
+route-$(1): $(BUILD)/$(1)/flow/4_route.odb
+final-$(1): $(BUILD)/$(1)/flow/5_final.odb
+gds-$(1): $(BUILD)/$(1)/flow/5_final.gds
+final-timing-$(1): $(BUILD)/$(1)/reports/5_final_timing.txt
+final-image-$(1): $(BUILD)/$(1)/reports/5_final.png
+endef
+$(foreach block,$(BLOCKS),$(eval $(call layout_targets,$(block))))
+
+# Everything of the partition that sign-off and the top read
+.PHONY: layout-dpd_lane
+layout-dpd_lane: gds-dpd_lane abstract-dpd_lane final-timing-dpd_lane final-image-dpd_lane
+
 .PHONY: abstract-dpd_lane ir-dpd_ident place images
-abstract-dpd_lane: $(LANE_ABSTRACT)
+abstract-dpd_lane: $(LANE_ABSTRACT) $(LANE_CORNER_VIEWS)
 ir-dpd_ident: $(BUILD)/dpd_ident/reports/ir/summary.txt
 place: $(addprefix place-,$(BLOCKS))
 images: $(addprefix image-,$(BLOCKS))

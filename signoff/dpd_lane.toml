@@ -54,3 +54,9 @@ name      = ["scan_in*", "scan_out*"]
 modes     = ["func"]
 input_ns  = [0.0, 0.6]
 output_ns = [0.0, 0.65]
+
+# Structure
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "the partition holds no reset synchronizer, so test_mode has no load here; the port keeps the scan interface of the four partitions alike"

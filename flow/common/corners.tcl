@@ -1,0 +1,72 @@
+# ============================================================================
+# corners.tcl : timing scenes and constraints behind the tree
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Scenes
+# ----------------------------------------------------------------------------
+# setup.tcl reads the slow corner. The typical and fast views are read beside
+# it, and each corner becomes a scene of its own, so that repair sees hold at
+# the fast corner and the reports see clock slew at the typical one. The
+# memories have a typical view only, which every scene takes.
+proc corner_libs {corner} {
+  return [string map [list _SS_ _${corner}_] $::env(LIB_FILES)]
+}
+
+proc load_corners {} {
+  foreach corner {TT FF} {
+    foreach lib [corner_libs $corner] {
+      read_liberty $lib
+    }
+  }
+  foreach corner {SS TT FF} {
+    define_scene [string tolower $corner] -liberty [concat [corner_libs $corner] $::env(ADDITIONAL_LIBS)]
+  }
+
+  # Cell list, wire values and layers again, for the new libraries and scenes
+  set_dont_use $::dont_use_cells
+  source $::env(SET_RC_TCL)
+  source $::env(FLOW_DIR)/$::env(DESIGN_NAME)/setup.tcl
+}
+
+# A session of one corner takes that corner's views in place of the slow ones.
+# It is called ahead of setup.tcl.
+proc use_corner {corner} {
+  set ::env(LIB_FILES) [corner_libs [string toupper $corner]]
+}
+
+# ----------------------------------------------------------------------------
+# Constraints behind the tree
+# ----------------------------------------------------------------------------
+# Port delays count from the mean clock arrival at the registers once the tree
+# is built, so the constraints are read again when the tree's wires are
+# estimated. As at the first reading, a warning fails the stage. The mean
+# arrival times the design, and the kit's fast RVT XOR and XNOR views then
+# report an extra non-unate arc that the timer passes by (STA-1122): that
+# warning is the library's and is not counted.
+proc read_constraints_with_tree {} {
+  set ::clock_tree_built 1
+  tee -variable ::constraint_messages [list read_sdc $::env(SDC_FILE)]
+  set warnings [regexp -all -inline -line -nocase {^.*(?:warning|error).*$} $::constraint_messages]
+  set warnings [lsearch -all -inline -not $warnings {*STA-1122*}]
+  if {[llength $warnings]} {
+    puts [join $warnings \n]
+    error "constraints: [llength $warnings] warnings while reading $::env(SDC_FILE) behind the tree"
+  }
+  set_propagated_clock [all_clocks]
+}
+
+# ----------------------------------------------------------------------------
+# Parasitics of routed wires
+# ----------------------------------------------------------------------------
+# Extraction with the platform's rules, or estimates from the global routes if
+# it fails. Returns the source that was used.
+proc routed_parasitics {} {
+  set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+  if {[catch {extract_parasitics -ext_model_file $rules -for_timing} message]} {
+    puts "parasitics: extraction failed ($message), estimated from the global routes"
+    estimate_parasitics -global_routing
+    return "estimated from global routes"
+  }
+  return "extracted with [file tail $rules]"
+}
