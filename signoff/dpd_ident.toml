@@ -1,0 +1,59 @@
+# ============================================================================
+# dpd_ident.toml : sign-off configuration of the identifier top
+# ============================================================================
+include = "signoff/dpd_ident.limits.toml"
+design  = "design.json"
+
+# The register clock is clk divided by two outside the block, rising edges aligned
+related_clocks = [["clk", "axi_clk"]]
+
+# Memories
+[[macro]]
+name  = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.v"]
+
+[[macro]]
+name  = "fakeregfile_32x46"
+model = ["rtl/macros/fakeregfile_32x46.v"]
+
+# Hardened partition
+[[macro]]
+name = "dpd_lane"
+lef  = "build/dpd_lane/abstract/dpd_lane.lef"
+gds  = "build/dpd_lane/flow/5_final.gds"
+lib  = { slow = "build/dpd_lane/abstract/dpd_lane.lib", typical = "build/dpd_lane/abstract/dpd_lane_tt.lib", fast = "build/dpd_lane/abstract/dpd_lane_ff.lib" }
+
+# Built views
+[files]
+synth = "build/dpd_ident/synth/dpd_ident.v"
+def   = "build/dpd_ident/flow/5_final.def"
+gds   = "build/dpd_ident/flow/5_final.gds"
+
+# Reset pins
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "core reset pin, asserted asynchronously and synchronized into clk and axi_clk by reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from   = ["axi_rst_n"]
+modes  = ["func"]
+reason = "register reset pin, asserted asynchronously and synchronized into axi_clk and clk by reset_sync"
+
+# Scan
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the chains are stitched after placement, and scan_out is tied low in the RTL"
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["constraints/dpd_ident/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/dpd_ident/shift.sdc"]
