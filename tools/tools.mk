@@ -18,7 +18,8 @@ SYNTH_LEVELS         := dpd_lane dpd_ident
 blackboxes_dpd_ident := dpd_lane
 
 # RTL of a level, in the order of its design description
-rtl_files = $(if $(wildcard designs/$(1).json),$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json))
+design_json = $(if $(filter dpd_ident,$(1)),design.json,designs/$(1).json)
+rtl_files = $(if $(wildcard $(call design_json,$(1))),$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(call design_json,$(1))))
 
 # A stitched netlist drives scan_out, which the RTL ties low: in a copy for
 # eqcheck the port becomes an inner wire, as --remove-port does in the reference.
@@ -38,7 +39,7 @@ export scan_out_to_wire
 # eqcheck refuses a path through a link and inputs in its working folder, so it
 # runs in the real build folder of the level, with its inputs in synth/.
 define level_rules
-$(BUILD)/$(1)/synth/$(1).v: tools/synth.tcl constraints/$(1)/flow.sdc $(DONT_USE_LIST) designs/$(1).json $(call rtl_files,$(1))
+$(BUILD)/$(1)/synth/$(1).v: tools/synth.tcl constraints/$(1)/flow.sdc $(DONT_USE_LIST) $(call design_json,$(1)) $(call rtl_files,$(1))
 	rm -rf $(BUILD)/$(1)/synth $(BUILD)/$(1)/eqcheck
 	mkdir -p $(BUILD)/$(1)/synth $(BUILD)/$(1)/reports
 	cp constraints/$(1)/flow.sdc $(BUILD)/$(1)/synth/$(1).sdc
