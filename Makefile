@@ -229,7 +229,7 @@ image-$(1): $(BUILD)/$(1)/reports/1_floorplan.png $(BUILD)/$(1)/reports/2_place.
 
 # Floorplan and scan targets, held on the newest placed DEF of the block
 check-floorplan-$(1):
-	@def=$$$$(ls -t $(BUILD)/$(1)/flow/2_place.def $(BUILD)/$(1)/flow/2_1_gpl.def 2>/dev/null | head -n 1); \
+	@def=$$$$({ ls -t $(BUILD)/$(1)/flow/2_place.def $(BUILD)/$(1)/flow/2_1_gpl.def 2>/dev/null || true; } | head -n 1); \
 	if [ -z "$$$$def" ]; then echo "check-floorplan-$(1): no placed DEF under $(BUILD)/$(1)/flow"; exit 1; fi; \
 	python3 scripts/check_floorplan.py --block $(1) --def $$$$def --config flow/$(1)/config.mk \
 	  --report $(BUILD)/$(1)/reports/check_floorplan.txt

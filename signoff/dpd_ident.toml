@@ -57,3 +57,35 @@ sdc  = ["constraints/dpd_ident/func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/dpd_ident/shift.sdc"]
+
+# Port budgets the locked limits leave open: functional ports keep their
+# outside budgets in shift mode, and the scan ports are timed in func mode on
+# the clock of their chain (chain 3 is the axi_clk chain).
+[[timing.port]]
+name      = ["lpb_*", "ref_*", "tex_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.390]
+output_ns = [0.0, 0.390]
+
+[[timing.port]]
+name      = ["s_axi_*", "irq"]
+modes     = ["shift"]
+input_ns  = [0.0, 1.080]
+output_ns = [0.0, 1.080]
+
+[[timing.port]]
+name      = ["scan_in[3]", "scan_out[3]"]
+modes     = ["func"]
+input_ns  = [0.0, 1.080]
+output_ns = [0.0, 1.080]
+
+[[timing.port]]
+name      = ["scan_in*", "scan_out*", "scan_en", "test_mode"]
+modes     = ["func"]
+input_ns  = [0.0, 0.390]
+output_ns = [0.0, 0.390]
+
+[[timing.port]]
+name      = ["scan_en", "test_mode"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.390]
