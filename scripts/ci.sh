@@ -1,0 +1,73 @@
+#!/usr/bin/env bash
+# ============================================================================
+# ci.sh : integration checks run on every landing
+# ============================================================================
+set -u
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+log_dir=build/ci
+mkdir -p "$log_dir"
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  echo "---- $name"
+  if "$@" >"$log_dir/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "pass $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL $name ($((SECONDS - start)) s)"
+    tail -n 30 "$log_dir/$name.log"
+  fi
+}
+
+verdict_ok() {
+  # signoff exits 0 on PARTIAL and OPEN; the last line must be one of them
+  local log=$1
+  tail -n 1 "$log" | grep -Eq "SIGNOFF (PARTIAL|OPEN|PASS)"
+}
+
+signoff_step() {
+  local name=$1
+  shift
+  "$@" >"$log_dir/$name.out" 2>&1
+  local code=$?
+  cat "$log_dir/$name.out"
+  [ $code -eq 0 ] && verdict_ok "$log_dir/$name.out"
+}
+
+# Model and own checks
+step model_selftest python3 model/dpd_model.py --selftest
+step cell_list_rejects_bad make cell-list-selftest
+
+# Sign-off: lock, design and bench at both levels, mutants once benches pass
+step signoff_lane_bench signoff_step signoff_lane_bench signoff run signoff/dpd_lane.toml --only lock,design,bench,mutants -j 8 --out build/ci/signoff_lane
+step signoff_top_bench signoff_step signoff_top_bench signoff run signoff/dpd_ident.toml --only lock,design,bench,mutants -j 8 --out build/ci/signoff_top
+
+# Partition flow through global placement, with its own checks
+step lane_synth make synth-dpd_lane
+step lane_excluded_cells make excluded-dpd_lane
+step lane_global_place make gpl-dpd_lane
+step lane_floorplan_check make check-floorplan-dpd_lane
+step lane_equivalence make equivalence-dpd_lane
+
+# Top synthesis
+step top_synth make synth-dpd_ident
+step top_excluded_cells make excluded-dpd_ident
+
+# Early sign-off on both levels
+step signoff_lane_early signoff_step signoff_lane_early signoff run signoff/dpd_lane.toml --early build/dpd_lane/flow/2_1_gpl.def -j 8 --out build/ci/early_lane
+step signoff_top_early signoff_step signoff_top_early signoff run signoff/dpd_ident.toml --early build/dpd_ident/synth/dpd_ident.v -j 8 --out build/ci/early_top
+
+echo
+if [ $failed -gt 0 ]; then
+  echo "failed: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
