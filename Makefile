@@ -17,6 +17,7 @@ export TMPDIR       ?= /tmp
 
 -include tools/tools.mk
 include tools/flow.mk
+-include tools/sim.mk
 
 .PHONY: all ci FORCE
 all: place
@@ -54,6 +55,30 @@ excluded-$(1): $(BUILD)/$(1)/synth/$(1).v $(DONT_USE)
 	  --report $(BUILD)/$(1)/reports/excluded_cells.txt
 endef
 $(foreach block,$(BLOCKS),$(eval $(call excluded_target,$(block))))
+
+# ----------------------------------------------------------------------------
+# Scan shift, four-state reset and Vt mix
+# ----------------------------------------------------------------------------
+# The simulations run from tools/sim.mk. The Vt mix is held on the synthesized
+# netlist and on the newest netlist of the layout flow.
+define level_checks
+.PHONY: scan-shift-$(1) scan-shift-selftest-$(1) xcheck-$(1) xcheck-selftest-$(1) vt-mix-$(1)
+scan-shift-$(1): sim-scan-shift-$(1)
+scan-shift-selftest-$(1): sim-scan-shift-selftest-$(1)
+xcheck-$(1): sim-xcheck-$(1)
+xcheck-selftest-$(1): sim-xcheck-selftest-$(1)
+
+vt-mix-$(1):
+	python3 scripts/vt_mix.py --top $(1) --report $(BUILD)/$(1)/reports/vt_mix.txt \
+	  $(BUILD)/$(1)/synth/$(1).v $$$$(ls -t $(BUILD)/$(1)/flow/*.v 2>/dev/null | head -n 1)
+endef
+$(foreach block,$(BLOCKS),$(eval $(call level_checks,$(block))))
+
+# The good netlist sits exactly at the limit, the bad one just above it
+.PHONY: vt-mix-selftest
+vt-mix-selftest:
+	python3 scripts/vt_mix.py tests/cases/vt_mix/good_netlist.v
+	! python3 scripts/vt_mix.py tests/cases/vt_mix/bad_netlist.v
 
 # ----------------------------------------------------------------------------
 # Layout stages
