@@ -45,6 +45,7 @@ signoff_step() {
 # Model and own checks
 step model_selftest python3 model/dpd_model.py --selftest
 step cell_list_rejects_bad make cell-list-selftest
+step vt_mix_rejects_bad make vt-mix-selftest
 
 # Sign-off: lock, design and bench at both levels, mutants once benches pass
 step signoff_lane_bench signoff_step signoff_lane_bench signoff run signoff/dpd_lane.toml --only lock,design,bench,mutants -j 8 --out build/ci/signoff_lane
@@ -56,10 +57,16 @@ step lane_excluded_cells make excluded-dpd_lane
 step lane_global_place make gpl-dpd_lane
 step lane_floorplan_check make check-floorplan-dpd_lane
 step lane_equivalence make equivalence-dpd_lane
+step lane_vt_mix make vt-mix-dpd_lane
+step lane_scan_shift make scan-shift-dpd_lane
+step lane_scan_shift_rejects_broken make scan-shift-selftest-dpd_lane
+step lane_reset_xcheck make xcheck-dpd_lane
 
 # Top synthesis
 step top_synth make synth-dpd_ident
 step top_excluded_cells make excluded-dpd_ident
+step top_vt_mix make vt-mix-dpd_ident
+step top_reset_xcheck make xcheck-dpd_ident
 
 # Early sign-off on both levels
 step signoff_lane_early signoff_step signoff_lane_early signoff run signoff/dpd_lane.toml --early build/dpd_lane/flow/2_1_gpl.def -j 8 --out build/ci/early_lane
