@@ -296,25 +296,35 @@ module dpd_lane
   // ==========================================================================
   // Tap memory schedule checks
   // ==========================================================================
-  // The checks wait for the reset pin as well as the registered reset, so
-  // that a random state before the first reset is not judged.
+  // The checks wait until the registered reset has been seen once, and for
+  // the reset pin and the registered reset to be inactive, so that a random
+  // state before the first reset is not judged. The top drives rst_n from a
+  // register of its own, which a random start can leave inactive.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   read_lead : assert property (
-    @(posedge clk) disable iff (!rst_n || rst)
+    @(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1 || rst !== 1'b0)
     tap_add_active |-> $past(tap_read_enable, 2) && $past(tap_read_address, 2) == tap_add_group
   );
 
   write_lag : assert property (
-    @(posedge clk) disable iff (!rst_n || rst)
+    @(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1 || rst !== 1'b0)
     tap_add_active && update_enable |=> tap_write_enable == 2'b11 && tap_write_address == $past(tap_add_group)
   );
 
   write_only_after_add : assert property (
-    @(posedge clk) disable iff (!rst_n || rst)
+    @(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1 || rst !== 1'b0)
     engine_write_enable |-> $past(tap_add_active) && $past(update_enable)
   );
 
   read_write_apart : assert property (
-    @(posedge clk) disable iff (!rst_n || rst)
+    @(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1 || rst !== 1'b0)
     !(tap_read_enable && (|tap_write_enable) && tap_read_address == tap_write_address)
   );
 

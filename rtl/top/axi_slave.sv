@@ -5,6 +5,7 @@ module axi_slave (
   input  logic        axi_clk,
   input  logic        rst_axi,
   input  logic        rst_core,
+  input  logic        axi_rst_n,
 
   // AXI4-Lite
   input  logic        s_axi_awvalid,
@@ -200,13 +201,21 @@ module axi_slave (
   // ==========================================================================
   // Assertions
   // ==========================================================================
-  a_request_after_release : assert property (@(posedge axi_clk) disable iff (rst_axi)
-    $rose(req) |-> !$past(ack));
+  // The checks also wait for the reset pin, so that no random or unknown
+  // state from before the first reset is judged.
+  a_request_after_release : assert property (
+    @(posedge axi_clk) disable iff (axi_rst_n !== 1'b1 || rst_axi !== 1'b0)
+    $rose(req) |-> !$past(ack)
+  );
 
-  a_request_held : assert property (@(posedge axi_clk) disable iff (rst_axi)
-    req && !ack && !rst_core |=> req);
+  a_request_held : assert property (
+    @(posedge axi_clk) disable iff (axi_rst_n !== 1'b1 || rst_axi !== 1'b0)
+    req && !ack && !rst_core |=> req
+  );
 
-  a_one_response : assert property (@(posedge axi_clk) disable iff (rst_axi)
-    !(bvalid_q && rvalid_q));
+  a_one_response : assert property (
+    @(posedge axi_clk) disable iff (axi_rst_n !== 1'b1 || rst_axi !== 1'b0)
+    !(bvalid_q && rvalid_q)
+  );
 
 endmodule

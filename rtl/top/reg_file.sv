@@ -7,6 +7,8 @@ module reg_file
   input  logic                     clk,
   input  logic                     rst_core,
   input  logic                     rst_reg,
+  input  logic                     rst_n,
+  input  logic                     axi_rst_n,
   input  logic                     scan_en,
 
   // Request from the axi_clk domain
@@ -312,10 +314,16 @@ module reg_file
   // ==========================================================================
   // Assertions
   // ==========================================================================
-  a_answer_held : assert property (@(posedge clk) disable iff (rst_core || rst_reg)
-    ack && req |=> ack);
+  // The checks also wait for the reset pins, so that no random or unknown
+  // state from before the first reset is judged.
+  a_answer_held : assert property (
+    @(posedge clk) disable iff (rst_n !== 1'b1 || axi_rst_n !== 1'b1 || rst_core !== 1'b0 || rst_reg !== 1'b0)
+    ack && req |=> ack
+  );
 
-  a_answer_to_request : assert property (@(posedge clk) disable iff (rst_core || rst_reg)
-    $rose(ack) |-> req);
+  a_answer_to_request : assert property (
+    @(posedge clk) disable iff (rst_n !== 1'b1 || axi_rst_n !== 1'b1 || rst_core !== 1'b0 || rst_reg !== 1'b0)
+    $rose(ack) |-> req
+  );
 
 endmodule

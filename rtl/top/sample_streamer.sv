@@ -62,7 +62,9 @@ module sample_streamer
   // ==========================================================================
   // Clock gates
   // ==========================================================================
-  assign gate_en = start | (state != IDLE) | start_q | (|smp_valid) | (|ctl_start);
+  // The gate stays open while done is high, so the next edge ends the pulse
+  // and it cannot reach the following window's adaptation.
+  assign gate_en = start | (state != IDLE) | start_q | done | (|smp_valid) | (|ctl_start);
 
   clock_gate u_gate (
     .clk     (clk),

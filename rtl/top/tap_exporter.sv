@@ -6,6 +6,7 @@ module tap_exporter
 (
   input  logic         clk,
   input  logic         rst,
+  input  logic         rst_n,
   input  logic         scan_en,
 
   // Sequencer
@@ -225,16 +226,26 @@ module tap_exporter
   // ==========================================================================
   // Assertions
   // ==========================================================================
-  a_burst_unbroken : assert property (@(posedge clk) disable iff (rst)
-    tex_valid && !last_take |=> tex_valid);
+  // The checks also wait for the reset pin, so that no random or unknown
+  // state from before the first reset is judged.
+  a_burst_unbroken : assert property (
+    @(posedge clk) disable iff (rst_n !== 1'b1 || rst !== 1'b0)
+    tex_valid && !last_take |=> tex_valid
+  );
 
-  a_data_held : assert property (@(posedge clk) disable iff (rst)
-    tex_valid && !tex_ready |=> $stable(tex_data));
+  a_data_held : assert property (
+    @(posedge clk) disable iff (rst_n !== 1'b1 || rst !== 1'b0)
+    tex_valid && !tex_ready |=> $stable(tex_data)
+  );
 
-  a_no_overflow : assert property (@(posedge clk) disable iff (rst)
-    push |-> (fifo_count < 3'(FIFO_DEPTH)) || pop);
+  a_no_overflow : assert property (
+    @(posedge clk) disable iff (rst_n !== 1'b1 || rst !== 1'b0)
+    push |-> (fifo_count < 3'(FIFO_DEPTH)) || pop
+  );
 
-  a_lanes_aligned : assert property (@(posedge clk) disable iff (rst)
-    active && (|tap_rd_valid) |-> (&tap_rd_valid));
+  a_lanes_aligned : assert property (
+    @(posedge clk) disable iff (rst_n !== 1'b1 || rst !== 1'b0)
+    active && (|tap_rd_valid) |-> (&tap_rd_valid)
+  );
 
 endmodule
