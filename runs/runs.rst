@@ -1,0 +1,72 @@
+.. ============================================================================
+.. runs.rst : table of implementation runs
+.. ============================================================================
+
+==============
+Run Table
+==============
+
+Each row is one run of the flow on a committed state. Slack figures are at
+SS (0.63 V, 100 C) with 5% OCV and 30 ps setup, 10 ps hold uncertainty, and
+rest on the memories' typical-only views, so they are estimates. Placed
+figures use ideal clocks and estimated wires. Overflow and DRC count are
+given once the stage that produces them has run (a dash before that).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 12 10 10 10 10 8 12 14
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - 2026-12-22-s1
+     - dpd_lane
+     - synthesis
+     - +3 (est.)
+     - 0
+     - -
+     - -
+     - -
+     - 2,196.1
+     - `first-synthesis.rst`
+   * - 2026-12-22-s1
+     - dpd_ident
+     - synthesis
+     - 0 (est.)
+     - 0
+     - -
+     - -
+     - -
+     - 5,556.3
+     - `first-synthesis.rst`
+   * - 2026-12-22-p1
+     - dpd_lane
+     - detailed placement
+     - +21.8
+     - 0
+     - +10.4
+     - -
+     - -
+     - 2,463.2
+     - `first-placement.rst`
+   * - 2026-12-22-p1
+     - dpd_ident
+     - detailed placement
+     - -47.1
+     - -291.2
+     - +12.9
+     - -
+     - -
+     - 26,006.9
+     - `first-placement.rst`
+
+Areas are cell area plus macros (for the top, plus the four partitions'
+outlines). Synthesis slack is the synthesis tool's estimate with wires
+counted by fan-out.

@@ -1,0 +1,13 @@
+name,figure,value
+dpd_lane,cell_area_um2,1614.14
+dpd_lane,core_area_um2,4483.64
+dpd_lane,die_area_um2,4777.57
+dpd_lane,excepted_endpoints,0
+dpd_lane,exceptions,2
+dpd_lane,hold_slack_ns,0.008075
+dpd_lane,period_ns,0.9846
+dpd_lane,power_mw,31.4857
+dpd_lane,setup_slack_ns,0.037901
+dpd_lane,synth_cells,9788
+dpd_lane,timed_endpoints,7162
+dpd_lane,wire_length_um,47038
