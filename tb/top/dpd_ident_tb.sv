@@ -1002,7 +1002,13 @@ module dpd_ident_tb;
   // ==========================================================================
   // Case runner: every window of a generated case
   // ==========================================================================
-  task automatic run_case(input string name, input bit measure);
+  localparam logic [31:0] REWRITE_MU    = 32'h0000_3C3C;
+  localparam logic [31:0] REWRITE_DELAY = 32'd37;
+
+  // With rewrite set, other MU and REF_DELAY values are written while each
+  // window adapts, and the window must still give the case's results. A
+  // control value of -1 keeps the case's CTRL.
+  task automatic run_case(input string name, input bit measure, input bit rewrite, input int control_value);
     int          windows;
     logic [31:0] mu;
     logic [31:0] delay;
@@ -1022,7 +1028,7 @@ module dpd_ident_tb;
     windows     = int'(case_cfg[0]);
     mu          = case_cfg[1];
     delay       = case_cfg[2];
-    control     = case_cfg[3];
+    control     = (control_value < 0) ? case_cfg[3] : 32'(control_value);
     continuous  = control[0];
     auto_export = control[1];
     note($sformatf("case %s: %0d windows, MU 0x%04h, D %0d, CTRL 0x%0h", name, windows, mu, delay, control));
@@ -1087,6 +1093,13 @@ module dpd_ident_tb;
       // Snapshots with the reference five cycles behind the loopback
       play_capture(2, 7, 1, 0, TRANSFERS, TRANSFERS, 1'b0);
 
+      // Register writes during adaptation
+      if (rewrite) begin
+        wait_phase(PHASE_ADAPT, 3000, $sformatf("window %0d adaptation before the rewrite", k));
+        reg_write(REG_MU, mu ^ REWRITE_MU);
+        reg_write(REG_REF_DELAY, (delay + REWRITE_DELAY) & 32'h7FF);
+      end
+
       // Throughput from two reads of PASSES far apart
       if (measure) begin
         wait_phase(PHASE_ADAPT, 3000, "adaptation start");
@@ -1114,6 +1127,12 @@ module dpd_ident_tb;
         fail($sformatf("window %0d: IRQ_STATUS 0x%02h, expected WINDOW_DONE without CAPTURE_ERROR", k, data));
       end
       reg_write(REG_IRQ_STATUS, IRQ_WINDOW_DONE);
+      if (rewrite) begin
+        reg_check(REG_MU, mu ^ REWRITE_MU, "MU written during adaptation");
+        reg_check(REG_REF_DELAY, (delay + REWRITE_DELAY) & 32'h7FF, "REF_DELAY written during adaptation");
+        reg_write(REG_MU, mu);
+        reg_write(REG_REF_DELAY, delay);
+      end
       check_results(case_exp[0], case_exp[1], mse, $sformatf("case %s window %0d", name, k));
       reg_check(REG_WINDOWS, windows_before + 32'(k + 1), "WINDOWS");
       reg_check(REG_REF_OFFSET, 32'd5, "REF_OFFSET");
@@ -1152,7 +1171,7 @@ module dpd_ident_tb;
   // ==========================================================================
   task automatic test_workload();
     logic [31:0] data;
-    run_case("window", 1'b1);
+    run_case("window", 1'b1, 1'b1, -1);
 
     // The reserved period ends with the export: a stalled export still refuses
     tex_stall_at   = 10;
@@ -1297,7 +1316,7 @@ module dpd_ident_tb;
     wait_export_done(2000, "export of the rounding codes");
 
     // Taps at both rails after a window
-    run_case("export_sat", 1'b0);
+    run_case("export_sat", 1'b0, 1'b0, -1);
   endtask
 
   task automatic test_export();
@@ -1522,6 +1541,28 @@ module dpd_ident_tb;
     tap_write(2, 9, 32'h00C0_0001);
     check_taps(2, 9, 32'hFFC0_0001, "tap write takes bits 22:0");
 
+    // TAP_ADDR keeps its lane through reads and through writes elsewhere.
+    // Each MU write carries another lane number in bits 9:8.
+    for (int l = 0; l < LANES; l++) tap_write(l, 42, 32'(l * 70001 - 90001));
+    for (int l = 1; l < LANES; l++) begin
+      logic [31:0] address;
+      logic [31:0] other;
+      address = {22'd0, 2'(l), 1'b0, 7'd42};
+      other   = {22'd0, 2'(l + 1), 8'h5A};
+      reg_write(REG_TAP_ADDR, address);
+      reg_write(REG_MU, other);
+      reg_check(REG_TAP_ADDR, address, "TAP_ADDR after a MU write");
+      reg_check(REG_MU, other, "MU with a lane number in bits 9:8");
+      reg_check(REG_TAP_ADDR, address, "TAP_ADDR after reads of itself");
+      reg_check(REG_ID, ID_VALUE, "ID between TAP_ADDR reads");
+      reg_check(REG_TAP_DATA, 32'(l * 70001 - 90001), $sformatf("TAP_DATA of lane %0d after register reads", l));
+      reg_write(REG_TAP_DATA, 32'(l * 1000 + 5));
+      reg_check(REG_TAP_ADDR, address, "TAP_ADDR after TAP_DATA accesses");
+    end
+    for (int l = 0; l < LANES; l++) begin
+      check_taps(l, 42, (l == 0) ? -90001 : l * 1000 + 5, "TAP_DATA write after reads of TAP_ADDR");
+    end
+
     // Writes to read-only registers are ignored with OKAY
     reg_write(REG_ID, 32'h0);
     reg_check(REG_ID, ID_VALUE, "ID after a write");
@@ -1659,6 +1700,74 @@ module dpd_ident_tb;
     reg_write(REG_IRQ_ENABLE, IRQ_CAPTURE_ERROR | IRQ_WINDOW_DONE);
   endtask
 
+  // Continuous mode without AUTO_EXPORT, with a failed capture on each side
+  // of one whole window. MU and REF_DELAY are written while the capture is
+  // armed, so this window takes them.
+  localparam logic [31:0] LOOP_MU    = 32'h0000_2000;
+  localparam logic [31:0] LOOP_DELAY = 32'd40;
+
+  task automatic test_continuous_capture();
+    logic [31:0] step;
+    longint      mse [LANES];
+
+    for (int t = 0; t < TRANSFERS; t++) begin
+      lpb_words[t] = pattern_word(0, t, 1'b0);
+      ref_words[t] = pattern_word(0, t, 1'b1);
+    end
+    model.load(lpb_words, ref_words);
+    model.clear_taps();
+    model.adapt(int'(LOOP_MU), int'(LOOP_DELAY), WINDOW);
+    step = {11'd0, model.shift[4:0], model.mant[15:0]};
+    for (int l = 0; l < LANES; l++) mse[l] = model.mse[l];
+
+    clear_taps();
+    reg_write(REG_MU, 32'd0);
+    reg_write(REG_REF_DELAY, REF_DELAY_RESET);
+    reg_write(REG_CTRL, CTRL_CONTINUOUS);
+    reg_write(REG_IRQ_STATUS, 32'hF);
+    reg_write(REG_IRQ_ENABLE, IRQ_CAPTURE_ERROR | IRQ_WINDOW_DONE);
+    start_window();
+
+    // A failed capture arms the next one at once
+    play_capture(2, 4, 1, 0, 200, TRANSFERS, 1'b1);
+    wait_irq(1500, "continuous mode, short loopback snapshot");
+    reg_check(REG_IRQ_STATUS, IRQ_CAPTURE_ERROR, "continuous mode, short loopback snapshot: IRQ_STATUS");
+    reg_check(REG_STATUS, 32'h0000_0101, "continuous mode, short loopback snapshot: STATUS");
+    reg_write(REG_IRQ_STATUS, IRQ_CAPTURE_ERROR);
+
+    // The window ends in a new capture, without an export
+    reg_write(REG_MU, LOOP_MU);
+    reg_write(REG_REF_DELAY, LOOP_DELAY);
+    play_capture(2, 4, 1, 0, TRANSFERS, TRANSFERS, 1'b1);
+    wait_irq(100000, "continuous window");
+    reg_check(REG_IRQ_STATUS, IRQ_WINDOW_DONE, "continuous window: IRQ_STATUS");
+    reg_check(REG_STATUS, 32'h0000_0101, "continuous window without AUTO_EXPORT: STATUS");
+    check_results(32'(model.power), step, mse, "continuous window");
+    reg_check(REG_WINDOWS, 32'd1, "continuous window: WINDOWS");
+    reg_check(REG_REF_OFFSET, 32'd2, "continuous window: REF_OFFSET");
+    reg_check(REG_PASSES, 32'd2048, "continuous window: PASSES");
+    reg_write(REG_IRQ_STATUS, IRQ_WINDOW_DONE);
+
+    // With a stop pending, a failed capture ends the loop and keeps the results
+    reg_write(REG_CMD, CMD_STOP);
+    reg_check(REG_STATUS, 32'h0000_0301, "STOP during a continuous capture: STATUS");
+    play_capture(2, -1, 1, 0, TRANSFERS, TRANSFERS, 1'b1);
+    wait_irq(1500, "continuous mode, no reference, stop pending");
+    reg_check(REG_IRQ_STATUS, IRQ_CAPTURE_ERROR, "stop pending, no reference: IRQ_STATUS");
+    reg_check(REG_STATUS, 32'd0, "stop pending, no reference: STATUS");
+    check_results(32'(model.power), step, mse, "after the failed capture");
+    reg_check(REG_WINDOWS, 32'd1, "after the failed capture: WINDOWS");
+    reg_write(REG_IRQ_STATUS, 32'hF);
+    reg_write(REG_CTRL, 32'd0);
+
+    // Taps of the window through the export
+    model_export();
+    tex_ready_mode = READY_TOGGLE;
+    expect_export(1);
+    reg_write(REG_CMD, CMD_EXPORT);
+    wait_export_done(2000, "export after the continuous window");
+  endtask
+
   task automatic test_capture();
     reg_write(REG_MU, 32'd0);
     reg_write(REG_IRQ_ENABLE, IRQ_CAPTURE_ERROR | IRQ_WINDOW_DONE);
@@ -1704,6 +1813,8 @@ module dpd_ident_tb;
     start_window();
     play_capture(2, 4, 1, 0, TRANSFERS, 255, 1'b1);
     expect_capture_error("short reference snapshot");
+
+    test_continuous_capture();
   endtask
 
   // ==========================================================================
@@ -2089,7 +2200,7 @@ module dpd_ident_tb;
 
   initial begin : run_twowindow
     wait (test_number == 1);
-    run_case("twowindow", 1'b0);
+    run_case("twowindow", 1'b0, 1'b1, -1);
     tests_done++;
   end
 
@@ -2102,7 +2213,8 @@ module dpd_ident_tb;
   initial begin : run_busmap
     wait (test_number == 3);
     test_busmap();
-    run_case("onehot", 1'b0);
+    // Continuous without AUTO_EXPORT: the stop ends the loop with no export
+    run_case("onehot", 1'b0, 1'b0, int'(CTRL_CONTINUOUS));
     tests_done++;
   end
 
@@ -2160,7 +2272,7 @@ module dpd_ident_tb;
       "export":    begin selected = 4; watchdog = 80000; end
       "refusals":  begin selected = 5; watchdog = 80000; end
       "axi":       begin selected = 6; watchdog = 80000; end
-      "capture":   begin selected = 7; watchdog = 80000; end
+      "capture":   begin selected = 7; watchdog = 180000; end
       "resets":    begin selected = 8; watchdog = 80000; end
       "sweep":     begin selected = 9; watchdog = 80000; end
       "random":    begin selected = 10; watchdog = 80000; end
