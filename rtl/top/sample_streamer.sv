@@ -51,7 +51,8 @@ module sample_streamer
   logic [2:0]  read_byte;
   logic [10:0] next_sample;
   logic [31:0] next_q;
-  logic [31:0] history [BEATS];
+  logic [31:0]              history_head;
+  logic [BEATS-2:0][31:0]   history_rest;
   logic        rotate;
   logic        load;
   logic        head_en;
@@ -195,20 +196,21 @@ module sample_streamer
   // holds the rest, which leaves the ring in the order of pass n+1. Entries
   // from before the window are masked at the output, so the ring needs no
   // clear. The head and the rest have separate clock gates for this reason.
+  // The head and the rest are separate registers, one writer each.
   always_ff @(posedge head_clk) begin
-    history[0] <= load ? next_q : history[1];
+    history_head <= load ? next_q : history_rest[0];
   end
 
   always_ff @(posedge ring_clk) begin
-    for (int entry = 1; entry < BEATS - 1; entry++) begin
-      history[entry] <= history[entry + 1];
+    for (int entry = 0; entry < BEATS - 2; entry++) begin
+      history_rest[entry] <= history_rest[entry + 1];
     end
-    history[BEATS - 1] <= history[0];
+    history_rest[BEATS - 2] <= history_head;
   end
 
   assign beat_valid = (state == RUN) & (beat < 6'(BEATS));
   assign beat_zero  = (pass < 11'(DELAYS)) & (11'(beat) > pass);
-  assign beat_data  = beat_zero ? 32'd0 : history[0];
+  assign beat_data  = beat_zero ? 32'd0 : history_head;
 
   // ==========================================================================
   // Repeater stage
