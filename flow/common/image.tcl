@@ -8,12 +8,19 @@ foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
 }
 read_def $::env(RESULTS_DIR)/$::env(IMAGE_OF).def
 
-# About 1,600 pixels along the longer side. Display settings take effect only
-# inside the viewer, which runs offscreen.
+# About 1,600 pixels along the longer side unless IMAGE_PIXELS says otherwise.
+# Display settings take effect only inside the viewer, which runs offscreen.
+set pixels 1600
+if {[info exists ::env(IMAGE_PIXELS)]} {
+  set pixels $::env(IMAGE_PIXELS)
+}
 set die [[ord::get_db_block] getDieArea]
 set longer [expr {max([$die dx], [$die dy]) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
-set resolution [expr {$longer / 1600.0}]
+set resolution [expr {$longer / double($pixels)}]
 set picture $::env(REPORTS_DIR)/$::env(IMAGE_OF).png
+if {[info exists ::env(IMAGE_FILE)]} {
+  set picture $::env(IMAGE_FILE)
+}
 gui::show [list apply {{picture resolution} {
   gui::set_display_controls "Nets/Power" visible false
   gui::set_display_controls "Nets/Ground" visible false
