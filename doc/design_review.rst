@@ -11,8 +11,7 @@ architecture was changed before the RTL was written. A second review of the
 changed architecture gave the cases of section 3. The rules that the fixes
 introduced are stated in the Bluebill-DPD Specification and the Bluebill-DPD
 Interface Specification, and the runs named in the last column are described
-in the Bluebill-DPD Specification, section 12. A run marked as planned is not
-built yet.
+in the Bluebill-DPD Specification, section 12.
 
 2 First Review
 ==============
@@ -66,16 +65,17 @@ The findings of the first review are listed in the following table.
      - High
      - Sources on the M9 straps under each pad, loopback memories at least
        50 um apart, and the 3% limit split as 0.5% partition and 2.5% top.
-     - Planned: static IR on the first top floorplan, then signoff layout
-       (ir) at both levels.
+     - Static IR on the first top floorplan (``make ir-dpd_ident``), then
+       signoff ir at both levels with the bump sources of
+       ``scripts/bump_sources.py``.
    * - R6
      - A partition side of 87 um holds 24,000 cells only at 0.129 um2 a cell,
        and four partitions at 0.145 um2 exceed a 400 um die.
      - Medium
      - The partition side is derived from the first synthesis with the macro
        area, and the die from the column at 2:1.
-     - Planned: CI floorplan check, and signoff placement figures for
-       utilization, width and height at both levels.
+     - CI floorplan check (``scripts/check_floorplan.py``), and signoff
+       placement figures for utilization, width and height at both levels.
    * - R7
      - An ``irq`` launched on ``clk`` misses its output budget by 125 ps, an
        unbalanced ``axi_clk`` tree leaves about 330 ps of skew on the
@@ -104,8 +104,9 @@ The findings of the first review are listed in the following table.
      - High
      - The clock gate wrapper ORs its domain's reset into the enable.
      - Top bench, runs test=random and test=resets (core reset during a
-       stalled export). Signoff gatesim from all ones. Planned: four-state
-       reset simulation.
+       stalled export). Signoff gatesim from all ones. Four-state reset
+       simulation of both levels on RTL and netlist (``make xcheck-BLOCK``),
+       which fails on a clock gate without the reset in its enable.
    * - R10
      - With ``scan_en`` held at 1 in the flow, scan links behind clock gates
        get no hold repair while sign-off times them.
@@ -113,8 +114,8 @@ The findings of the first review are listed in the following table.
      - The flow's constraints leave ``scan_en`` and ``test_mode`` free, only
        the sign-off modes set them, and chains are stitched within each gate
        group.
-     - Planned: flow setup check with no unclocked register. Signoff timing,
-       shift hold at FF.
+     - The flow's placement stage fails on an unclocked register
+       (check_setup). Signoff timing, shift hold at FF at both levels.
    * - R11
      - A core reset after 10 of 32 transfers leaves a receiver that counts
        modulo 32 out of step for every later export.
@@ -189,5 +190,6 @@ The cases of the second review are listed in the following table.
      - Medium
      - Every functional partition port is registered at its pin, and a budget
        table is applied in both levels' constraints.
-     - Signoff sdc at the partition level. Planned: flat timing of the top
-       with the routed partitions.
+     - Signoff sdc at the partition level. Flat timing of the top with the
+       four routed partitions (``make flat-timing``), with the worst paths
+       through partition pins reported.
