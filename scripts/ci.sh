@@ -48,8 +48,8 @@ step cell_list_rejects_bad make cell-list-selftest
 step vt_mix_rejects_bad make vt-mix-selftest
 
 # Sign-off: lock, design and bench at both levels, mutants once benches pass
-step signoff_lane_bench signoff_step signoff_lane_bench signoff run signoff/dpd_lane.toml --only lock,design,bench,mutants -j 8 --out build/ci/signoff_lane
-step signoff_top_bench signoff_step signoff_top_bench signoff run signoff/dpd_ident.toml --only lock,design,bench,mutants -j 8 --out build/ci/signoff_top
+step signoff_lane_bench signoff_step signoff_lane_bench signoff run signoff/dpd_lane.toml --only lock,design,bench,mutants,coverage -j 8 --out build/ci/signoff_lane
+step signoff_top_bench signoff_step signoff_top_bench signoff run signoff/dpd_ident.toml --only lock,design,bench,mutants,coverage -j 8 --out build/ci/signoff_top
 
 # Partition flow through global placement, with its own checks
 step lane_synth make synth-dpd_lane
