@@ -89,3 +89,24 @@ output_ns = [0.0, 0.390]
 name      = ["scan_en", "test_mode"]
 modes     = ["shift"]
 input_ns  = [0.0, 0.390]
+
+# Structure
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "every register is a 32-bit word, so the byte address bits are ignored, as the interface specification states"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_arprot", "s_axi_awprot"]
+reason = "the protection type changes no access of this slave"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_wstrb"]
+reason = "every write writes the whole register, as the interface specification states"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
+reason = "no register has a writable bit above bit 22 (TAP_DATA takes bits 22 to 0)"
