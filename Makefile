@@ -18,6 +18,7 @@ export TMPDIR       ?= /tmp
 -include tools/tools.mk
 include tools/flow.mk
 -include tools/sim.mk
+include mk/signoff.mk
 
 .PHONY: all ci FORCE
 all: place
@@ -242,6 +243,28 @@ $(BUILD)/dpd_ident/reports/ir/summary.txt: $(BUILD)/dpd_ident/reports/ir/ir.inpu
 
 $(BUILD)/dpd_lane/reports/2_place_power.txt: $(BUILD)/dpd_lane/flow/2_place.odb ;
 
+# Top stages from the placement repair on also read helpers of the top's own
+# and the partition's views of every corner
+TOP_TCL := flow/dpd_ident/corners.tcl flow/dpd_ident/checks.tcl flow/dpd_ident/clock_figures.tcl
+
+$(addprefix $(BUILD)/dpd_ident/flow/,$(addsuffix .inputs,3_1_repair 3_cts 4_1_grt 4_route 5_final)): \
+    $(TOP_TCL) $(LANE_CORNER_VIEWS)
+
+# Top GDS, with the partition's own GDS in each partition instance
+$(BUILD)/dpd_ident/flow/5_final.gds: $(BUILD)/dpd_ident/flow/5_final.def flow/common/stream_gds.py \
+    flow/dpd_ident/stream_gds.py $(BUILD)/dpd_lane/flow/5_final.gds
+	$(call run_stage,dpd_ident,5_gds,flow/dpd_ident/stream_gds.py,run PNR_RUN="klayout -zz -r" PARTITION_GDS=$(BUILD)/dpd_lane/flow/5_final.gds)
+
+# Top routed timing, each corner with the partition's view of that corner
+$(BUILD)/dpd_ident/reports/5_final_timing.txt: $(BUILD)/dpd_ident/flow/5_final.odb \
+    constraints/dpd_ident/flow.sdc $(COMMON_TCL) flow/common/corners.tcl flow/common/clock_tree.tcl \
+    flow/common/summary.tcl flow/common/final_timing.tcl flow/dpd_ident/final_timing.tcl \
+    flow/dpd_ident/clock_figures.tcl flow/dpd_ident/setup.tcl $(LANE_ABSTRACT) $(LANE_CORNER_VIEWS)
+	$(call run_stage,dpd_ident,5_timing_ss,flow/dpd_ident/final_timing.tcl,run TIMING_CORNER=SS)
+	$(call run_stage,dpd_ident,5_timing_tt,flow/dpd_ident/final_timing.tcl,run TIMING_CORNER=TT)
+	$(call run_stage,dpd_ident,5_timing_ff,flow/dpd_ident/final_timing.tcl,run TIMING_CORNER=FF)
+	cat $(BUILD)/dpd_ident/reports/5_final_timing_{ss,tt,ff}_summary.txt > $@
+
 # ----------------------------------------------------------------------------
 # Targets by block
 # ----------------------------------------------------------------------------
@@ -278,6 +301,10 @@ $(foreach block,$(BLOCKS),$(eval $(call layout_targets,$(block))))
 # Everything of the partition that sign-off and the top read
 .PHONY: layout-dpd_lane
 layout-dpd_lane: gds-dpd_lane abstract-dpd_lane final-timing-dpd_lane final-image-dpd_lane
+
+# Everything of the top that sign-off reads
+.PHONY: layout-dpd_ident
+layout-dpd_ident: gds-dpd_ident final-timing-dpd_ident final-image-dpd_ident
 
 .PHONY: abstract-dpd_lane ir-dpd_ident place images
 abstract-dpd_lane: $(LANE_ABSTRACT) $(LANE_CORNER_VIEWS)
