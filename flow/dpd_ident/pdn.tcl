@@ -14,16 +14,18 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Rails on M1 and M2 follow the rows, with M5 and M6 straps over the strip as
 # in the partitions. M7 runs north-south over everything and meets the
 # partitions' M6 supply pins. M8 and M9 carry power only and take the bumps,
-# so the M9 straps are the top's supply pins. Two M9 pairs fall under every
-# 16 um bump pad.
+# so the M9 straps are the top's supply pins. At a pitch of 6 um two or
+# three M9 pairs fall under every 16 um bump pad, and the straps take the
+# widest M8 and M9 that the technology LEF allows. At 8.64 um some pads met
+# a single strap of their rail, too few to feed the partitions below them.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 4.32  -offset 1.08
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32  -offset 1.08
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.16  -pitch 8.64  -offset 2.16
-add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.0   -pitch 8.64  -offset 2.16
-add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.0   -pitch 8.64  -offset 2.16
+add_pdn_stripe -grid core -layer M8 -width 2.0   -spacing 1.0   -pitch 6.0   -offset 2.16
+add_pdn_stripe -grid core -layer M9 -width 2.0   -spacing 1.0   -pitch 6.0   -offset 2.16
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
