@@ -317,3 +317,10 @@ FORCE:
 .PHONY: clean-flow
 clean-flow:
 	rm -rf $(addprefix $(BUILD)/,$(addsuffix /flow,$(BLOCKS)) dpd_lane/abstract)
+
+# ----------------------------------------------------------------------------
+# Picture of the routed top for the README (committed, generated here)
+# ----------------------------------------------------------------------------
+.PHONY: readme-picture
+readme-picture: $(BUILD)/dpd_ident/flow/5_final.odb flow/common/image.tcl
+	$(call run_stage,dpd_ident,image_readme,flow/common/image.tcl,image IMAGE_OF=5_final IMAGE_PIXELS=480 IMAGE_FILE=$(CURDIR)/doc/layout.png)

@@ -889,3 +889,12 @@ placement of the partition with an equivalence proof of its netlist. A full
 build from a clean checkout runs every check at every level. The design is
 signed off when that run gives SIGNOFF PASS at both levels and the own
 checks of section 12.4 pass.
+
+13.1 RTL Freeze
+---------------
+
+The RTL was frozen at commit ca79bf0, after both levels had reached GDS and a
+whole sign-off run each. A later RTL change needs a reason from a report, a
+review or a failing test. The outline that follows from the frozen RTL is the
+die of section 10.2, 158.76 um by 317.52 um (50,409 um2), with partitions of
+69.12 um square.

@@ -67,6 +67,47 @@ given once the stage that produces them has run (a dash before that).
      - 26,006.9
      - `first-placement.rst`
 
+   * - 2026-12-22-r1
+     - dpd_lane
+     - sign-off
+     - +33.2
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 2,520.7
+     - `first-routing.rst`
+   * - 2026-12-23-r2
+     - dpd_lane
+     - sign-off (PASS)
+     - +37.9
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 2,520.7
+     - `first-routing.rst`
+   * - 2026-12-23-r1
+     - dpd_ident
+     - sign-off
+     - +45.1
+     - 0
+     - +9.5
+     - 0
+     - 216
+     - 25,741
+     - `first-routing.rst`
+   * - 2026-12-23-r3
+     - dpd_ident
+     - sign-off
+     - +23.8
+     - 0
+     - +12.7
+     - 0
+     - 0
+     - 26,248
+     - `first-routing.rst`
+
 Areas are cell area plus macros (for the top, plus the four partitions'
 outlines). Synthesis slack is the synthesis tool's estimate with wires
 counted by fan-out.
