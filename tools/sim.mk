@@ -19,7 +19,7 @@ sim_partitions_dpd_ident := dpd_lane
 
 # Newest netlist of the layout flow, so that a flow that is rerunning from an
 # earlier stage is not judged on a later stage's stale file
-flow_netlists    = $(wildcard $(addprefix $(BUILD)/$(1)/flow/,5_final.v 4_route.v 4_1_grt.v 3_cts.v 3_1_repair.v 2_place.v))
+flow_netlists    = $(wildcard $(addprefix $(BUILD)/$(1)/flow/,5_final.v 4_route.v 4_1_grt.v 3_cts.v 3_1_repair.v 2_place.v 2_1_gpl.v))
 stitched_netlist = $(or $(NETLIST_$(1)),$(if $(call flow_netlists,$(1)),$(firstword $(shell ls -t $(call flow_netlists,$(1))))))
 
 # ----------------------------------------------------------------------------
