@@ -29,6 +29,13 @@ and c7f7f6c (partition), and from the project's own scripts on those
 databases. Memory views are typical-only, so power, IR and memory timing are
 estimates.
 
+The top's DRC passes on the 103 of 512 windows that the deck samples; an
+earlier run, on other windows, found 216 markers of rule M4.W.3 over a tap
+memory's M4 supply bars inside a partition, where the top's run takes the
+partition from its GDS without the memory's pin shapes, while the
+partition's own run passes there. That is a known risk, not a measured
+pass. `make signoff` has not yet been run end to end from a clean checkout.
+
 The RTL is frozen at commit ca79bf0. The die is 158.76 um by 317.52 um
 (50,409 um2), derived in the specification, section 10.2.
 
