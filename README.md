@@ -18,7 +18,7 @@ are in [doc/interface.rst](doc/interface.rst), and the review table is
 
 Neither level is signed off yet. The partition `dpd_lane` gives
 SIGNOFF PASS (`signoff run signoff/dpd_lane.toml`, commit c7f7f6c, figures
-recorded in `runs/signoff.csv`). The top `dpd_ident` passes 27 checks,
+recorded in `runs/signoff.csv`, as are the top's). The top `dpd_ident` passes 27 checks,
 `levels` included, and stays open on `power` and `ir`: the specification's
 locked power table names the 32x46 register file, which at the top lies only
 inside the partitions, and the check refuses that entry. The same command on
