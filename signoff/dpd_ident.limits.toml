@@ -65,8 +65,12 @@ top_supply_layer = "M9"
 
 [power]
 macro_mw.fakeram_256x64 = 6.0
-macro_mw.fakeregfile_32x46 = 3.0
 
 [[goal]]
 figure = "bench_cycles_per_update"
 max = 44
+
+# Outline at RTL freeze: four partitions at 53% utilization, 12 um channels, 2:1
+[[goal]]
+figure = "die_area_um2"
+max = 50410

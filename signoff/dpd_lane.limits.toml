@@ -36,3 +36,8 @@ top_supply_layer = "M6"
 [power]
 macro_mw.fakeram_256x64 = 6.0
 macro_mw.fakeregfile_32x46 = 3.0
+
+# Outline at RTL freeze: near square at 53% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 4778
