@@ -18,16 +18,14 @@ are in [doc/interface.rst](doc/interface.rst), and the review table is
 
 Neither level is signed off yet. The partition `dpd_lane` gives
 SIGNOFF PASS (`signoff run signoff/dpd_lane.toml`, commit c7f7f6c, figures
-recorded in `runs/signoff.csv`, as are the top's). The top `dpd_ident` passes 27 checks,
-`levels` included, and stays open on `power` and `ir`: the specification's
-locked power table names the 32x46 register file, which at the top lies only
-inside the partitions, and the check refuses that entry. The same command on
-a copy of the configuration without it measured 2.14% static drop at the
-top. The open items and their figures are in `signoff/pending`. The figures
-below come from the whole sign-off run of each level at commit 29fd462 (top)
-and c7f7f6c (partition), and from the project's own scripts on those
-databases. Memory views are typical-only, so power, IR and memory timing are
-estimates.
+recorded in `runs/signoff.csv`, as are the top's). The top `dpd_ident` passed
+27 checks, `levels` included, at commit 29fd462. Its `power` and `ir` checks,
+run again at commit 6dd6792 on the same layout with the corrected power
+table, pass: 167.3 mW at TT on the workload, and a static drop of 2.14% (VSS)
+and 1.68% (VDD) against the top's 2.5% share. The figures below come from
+the whole sign-off run of each level at commit 29fd462 (top) and c7f7f6c
+(partition), and from the project's own scripts on those databases. Memory
+views are typical-only, so power, IR and memory timing are estimates.
 
 The top's DRC passes on the 103 of 512 windows that the deck samples; an
 earlier run, on other windows, found 216 markers of rule M4.W.3 over a tap
@@ -58,7 +56,7 @@ measured it.
 | Partition utilization | 53% | 53.4% at floorplan, 56.8% routed | - | floorplan script, signoff placement |
 | Channels | <= 12 um | - | 11.90 um | floorplan script |
 | Routing layers | M6 / M7, M8-M9 power | M2-M6 | M2-M7, M8-M9 power | signoff routing |
-| Static IR | 0.5% + 2.5% <= 3% | 0.27% | 2.14% (estimate, see status) | signoff ir |
+| Static IR | 0.5% + 2.5% <= 3% | 0.27% | 2.14% (estimate) | signoff ir |
 | DRC, LVS | clean | clean | clean | signoff drc, lvs |
 | Throughput | <= 44 cycles per update | - | 44 | top bench, `FIGURE cycles_per_update` |
 | Cells (estimate) | 24,000 / 16,000 | 9,788 synthesized | 17,852 synthesized | signoff size |
@@ -115,6 +113,6 @@ the steps each one runs, are described in [tools/README.rst](tools/README.rst).
 | `constraints/` | SDC per level and mode |
 | `flow/` | layout flow, one folder per level |
 | `scripts/` | cell list, floorplan, Vt-mix, scan and flat-timing checks |
-| `signoff/` | sign-off configurations, the specification's limits and the pending list |
+| `signoff/` | sign-off configurations and the specification's limits |
 | `runs/` | run table, run records and sign-off excerpts |
 | `doc/` | specification, interface and design review |
