@@ -92,7 +92,7 @@ vt-mix-selftest:
 # The stage runs through a plain make without the caller's flags, so that a
 # dry run stays dry and -d or -o do not reach the stage's own settings.
 STAGE_MAKE = MAKEFLAGS= make --no-print-directory -s -f flow/common/stage.mk BLOCK=$(1) STAGE=$(2)
-COMMON_TCL = flow/common/setup.tcl flow/common/checks.tcl flow/common/procs.tcl
+COMMON_TCL = flow/common/setup.tcl flow/common/checks.tcl flow/common/procs.tcl $(wildcard tools/hooks/*.tcl)
 
 define stage_inputs
 	@mkdir -p $(@D)
@@ -183,8 +183,37 @@ $(BUILD)/%/flow/4_route.inputs: $(BUILD)/%/flow/4_1_grt.odb constraints/%/flow.s
 $(BUILD)/%/flow/4_route.odb: $(BUILD)/%/flow/4_route.inputs
 	$(call run_stage,$*,4_route,flow/$*/route.tcl)
 
+# ECO on the routed database: timing on its extracted wires, repair of what
+# misses, and the touched nets routed again
+$(BUILD)/%/flow/4_eco.inputs: $(BUILD)/%/flow/4_route.odb constraints/%/flow.sdc $(DONT_USE) \
+    $(COMMON_TCL) $(LATE_TCL) flow/common/extract.tcl flow/common/eco.tcl flow/%/setup.tcl \
+    flow/%/eco.tcl $$(FLOORPLAN_VIEWS_$$*) FORCE
+	$(call stage_inputs,$*,4_eco)
+
+$(BUILD)/%/flow/4_eco.odb: $(BUILD)/%/flow/4_eco.inputs
+	$(call run_stage,$*,4_route_spef,flow/common/extract.tcl,run EXTRACT_STAGE=4_route)
+	$(call run_stage,$*,4_eco,flow/$*/eco.tcl)
+
+# The ECO's timing in each sign-off mode at the slow and fast corner, before
+# and after, one session each
+ECO_TIMING_RUNS := $(foreach stage,4_route 4_eco,$(foreach mode,func shift,$(foreach corner,SS FF,$(stage)-$(mode)-$(corner))))
+
+$(BUILD)/%/reports/4_eco_timing.txt: $(BUILD)/%/flow/4_eco.odb constraints/%/func.sdc constraints/%/shift.sdc \
+    $(COMMON_TCL) flow/common/corners.tcl flow/common/summary.tcl flow/common/eco_timing.tcl flow/common/extract.tcl \
+    flow/%/setup.tcl $$(FLOORPLAN_VIEWS_$$*)
+	$(call run_stage,$*,4_eco_spef,flow/common/extract.tcl,run EXTRACT_STAGE=4_eco)
+	$(foreach run,$(ECO_TIMING_RUNS),$(call eco_timing_run,$*,$(subst -, ,$(run))))
+	cat $(foreach run,$(ECO_TIMING_RUNS),$(BUILD)/$*/reports/$(call eco_timing_name,$(subst -, ,$(run)))_summary.txt) > $@
+
+eco_timing_name = $(word 1,$(1))_timing_$(word 2,$(1))_$(call lower,$(word 3,$(1)))
+lower = $(subst S,s,$(subst F,f,$(1)))
+define eco_timing_run
+	$(call run_stage,$(1),$(call eco_timing_name,$(2)),flow/common/eco_timing.tcl,run ECO_TIMING_STAGE=$(word 1,$(2)) SDC_FILE=constraints/$(1)/$(word 2,$(2)).sdc TIMING_CORNER=$(word 3,$(2)))
+
+endef
+
 # Fill, supplies and the final database, DEF and netlist
-$(BUILD)/%/flow/5_final.inputs: $(BUILD)/%/flow/4_route.odb constraints/%/flow.sdc $(DONT_USE) \
+$(BUILD)/%/flow/5_final.inputs: $(BUILD)/%/flow/4_eco.odb constraints/%/flow.sdc $(DONT_USE) \
     $(COMMON_TCL) $(LATE_TCL) flow/%/setup.tcl flow/%/finish.tcl $$(FLOORPLAN_VIEWS_$$*) FORCE
 	$(call stage_inputs,$*,5_final)
 
@@ -247,7 +276,7 @@ $(BUILD)/dpd_lane/reports/2_place_power.txt: $(BUILD)/dpd_lane/flow/2_place.odb 
 # and the partition's views of every corner
 TOP_TCL := flow/dpd_ident/corners.tcl flow/dpd_ident/checks.tcl flow/dpd_ident/clock_figures.tcl
 
-$(addprefix $(BUILD)/dpd_ident/flow/,$(addsuffix .inputs,3_1_repair 3_cts 4_1_grt 4_route 5_final)): \
+$(addprefix $(BUILD)/dpd_ident/flow/,$(addsuffix .inputs,3_1_repair 3_cts 4_1_grt 4_route 4_eco 5_final)): \
     $(TOP_TCL) $(LANE_CORNER_VIEWS)
 
 # Top GDS, with the partition's own GDS in each partition instance
@@ -286,11 +315,12 @@ $(foreach block,$(BLOCKS),$(eval $(call block_targets,$(block))))
 
 # Stages from the placement to GDS
 define layout_targets
-.PHONY: repair-$(1) cts-$(1) grt-$(1) route-$(1) final-$(1) gds-$(1) final-timing-$(1) final-image-$(1)
+.PHONY: repair-$(1) cts-$(1) grt-$(1) route-$(1) eco-$(1) final-$(1) gds-$(1) final-timing-$(1) final-image-$(1)
 repair-$(1): $(BUILD)/$(1)/flow/3_1_repair.odb
 cts-$(1): $(BUILD)/$(1)/flow/3_cts.odb
 grt-$(1): $(BUILD)/$(1)/flow/4_1_grt.odb
 route-$(1): $(BUILD)/$(1)/flow/4_route.odb
+eco-$(1): $(BUILD)/$(1)/flow/4_eco.odb $(BUILD)/$(1)/reports/4_eco_timing.txt
 final-$(1): $(BUILD)/$(1)/flow/5_final.odb
 gds-$(1): $(BUILD)/$(1)/flow/5_final.gds
 final-timing-$(1): $(BUILD)/$(1)/reports/5_final_timing.txt
@@ -300,11 +330,11 @@ $(foreach block,$(BLOCKS),$(eval $(call layout_targets,$(block))))
 
 # Everything of the partition that sign-off and the top read
 .PHONY: layout-dpd_lane
-layout-dpd_lane: gds-dpd_lane abstract-dpd_lane final-timing-dpd_lane final-image-dpd_lane
+layout-dpd_lane: gds-dpd_lane eco-dpd_lane abstract-dpd_lane final-timing-dpd_lane final-image-dpd_lane
 
 # Everything of the top that sign-off reads
 .PHONY: layout-dpd_ident
-layout-dpd_ident: gds-dpd_ident final-timing-dpd_ident final-image-dpd_ident
+layout-dpd_ident: gds-dpd_ident eco-dpd_ident final-timing-dpd_ident final-image-dpd_ident
 
 .PHONY: abstract-dpd_lane ir-dpd_ident place images
 abstract-dpd_lane: $(LANE_ABSTRACT) $(LANE_CORNER_VIEWS)

@@ -59,9 +59,22 @@ proc read_constraints_with_tree {} {
 # ----------------------------------------------------------------------------
 # Parasitics of routed wires
 # ----------------------------------------------------------------------------
+# The extractor takes via resistance from the technology alone, which the
+# ASAP7 LEF leaves at zero. These are the platform's values from setRC.tcl,
+# in ohms per cut, as the timer's wire values use them.
+set via_resistance {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
+
+proc set_via_resistance {} {
+  set tech [ord::get_db_tech]
+  dict for {layer ohms} $::via_resistance {
+    [$tech findLayer $layer] setResistance $ohms
+  }
+}
+
 # Extraction with the platform's rules, or estimates from the global routes if
 # it fails. Returns the source that was used.
 proc routed_parasitics {} {
+  set_via_resistance
   set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
   if {[catch {extract_parasitics -ext_model_file $rules -for_timing} message]} {
     puts "parasitics: extraction failed ($message), estimated from the global routes"
@@ -69,4 +82,12 @@ proc routed_parasitics {} {
     return "estimated from global routes"
   }
   return "extracted with [file tail $rules]"
+}
+
+# Extraction into a SPEF file, which fails the stage if it fails
+proc write_routed_spef {path} {
+  set_via_resistance
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  file delete -force $path
+  write_spef $path
 }

@@ -32,6 +32,5 @@ report_stage_summary 5_final_timing_$corner [list parasitics $parasitics]
 
 # Parasitics for the hand-off, from the slow corner's session
 if {$corner eq "ss"} {
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $::env(RESULTS_DIR)/5_final.spef
+  write_routed_spef $::env(RESULTS_DIR)/5_final.spef
 }

@@ -57,3 +57,8 @@ puts "cell list: [llength $dont_use_cells] cells barred"
 source $::env(SET_RC_TCL)
 
 source $::env(FLOW_DIR)/$::env(DESIGN_NAME)/setup.tcl
+
+# Settings of the layout tool itself, which a level can give in tools/
+if {[info exists ::env(TOOL_HOOK_TCL)] && $::env(TOOL_HOOK_TCL) ne ""} {
+  source $::env(TOOL_HOOK_TCL)
+}

@@ -43,12 +43,13 @@ export NETLIST       = build/$(BLOCK)/synth/$(BLOCK).v
 export SDC_FILE      = constraints/$(BLOCK)/flow.sdc
 export DONT_USE_FILE = build/cell_list/dont_use.txt
 export NUM_CORES     = $(PNR_THREADS)
+export TOOL_HOOK_TCL ?= $(TOOL_HOOK_$(BLOCK))
 
 # ----------------------------------------------------------------------------
 # Settings that each stage reads, for the content check of its inputs
 # ----------------------------------------------------------------------------
 VARS_every       = PNR PNR_THREADS DESIGN_NAME PLATFORM_DIR ADDITIONAL_LEFS ADDITIONAL_LIBS \
-                   MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+                   MIN_ROUTING_LAYER MAX_ROUTING_LAYER TOOL_HOOK_TCL
 VARS_1_floorplan = CORE_UTILIZATION CORE_MARGIN MACRO_HALO TAP_DISTANCE PIN_LAYERS \
                    NORTH_PIN_LAYERS PARTITION_CHANNEL
 VARS_2_1_gpl     = PLACE_DENSITY GPL_TIMING_DRIVEN SCAN_CHAINS

@@ -3,7 +3,7 @@
 # ============================================================================
 
 set clock_tree_built 1
-set load_stage 4_route
+set load_stage 4_eco
 source $::env(FLOW_DIR)/common/setup.tcl
 source $::env(FLOW_DIR)/common/checks.tcl
 source $::env(FLOW_DIR)/common/corners.tcl
