@@ -40,15 +40,11 @@ proc use_corner {corner} {
 # ----------------------------------------------------------------------------
 # Port delays count from the mean clock arrival at the registers once the tree
 # is built, so the constraints are read again when the tree's wires are
-# estimated. As at the first reading, a warning fails the stage. The mean
-# arrival times the design, and the kit's fast RVT XOR and XNOR views then
-# report an extra non-unate arc that the timer passes by (STA-1122): that
-# warning is the library's and is not counted.
+# estimated. As at the first reading, a warning fails the stage.
 proc read_constraints_with_tree {} {
   set ::clock_tree_built 1
   tee -variable ::constraint_messages [list read_sdc $::env(SDC_FILE)]
-  set warnings [regexp -all -inline -line -nocase {^.*(?:warning|error).*$} $::constraint_messages]
-  set warnings [lsearch -all -inline -not $warnings {*STA-1122*}]
+  set warnings [constraint_warnings $::constraint_messages]
   if {[llength $warnings]} {
     puts [join $warnings \n]
     error "constraints: [llength $warnings] warnings while reading $::env(SDC_FILE) behind the tree"

@@ -98,6 +98,20 @@ proc die_box {} {
 # ----------------------------------------------------------------------------
 # Stage results
 # ----------------------------------------------------------------------------
+# Warnings among the messages of read_sdc. Once the tree is built the mean
+# arrival times the design, and the kit's fast RVT XOR and XNOR views then
+# report an extra non-unate arc that the timer passes by (STA-1122): that
+# warning is the library's and is not counted. Nor is the note that a case
+# value reaches a partition's pin, which its timing model cannot follow inside
+# (STA-3793): the sign-off modes hold scan_en so, and each partition is timed
+# in both modes at its own level.
+proc constraint_warnings {messages} {
+  set warnings [regexp -all -inline -line -nocase {^.*(?:warning|error).*$} $messages]
+  set warnings [lsearch -all -inline -not $warnings {*STA-1122*}]
+  return [lsearch -all -inline -not $warnings {*STA-3793*}]
+}
+
+# ----------------------------------------------------------------------------
 # A stage that failed a check still writes its database, under .failed names,
 # so that the cause can be looked at, and then stops with an error.
 proc save_stage {name failures {netlist 0}} {

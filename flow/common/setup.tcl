@@ -34,8 +34,9 @@ if {![info exists load_stage] || $load_stage eq ""} {
 # Every warning while the SDC is read fails the stage, so a constraint that
 # matches nothing is caught here and not at sign-off.
 tee -variable sdc_messages [list read_sdc $::env(SDC_FILE)]
-set sdc_warnings [regexp -all -inline -line -nocase {^.*(?:warning|error).*$} $sdc_messages]
+set sdc_warnings [constraint_warnings $sdc_messages]
 if {[llength $sdc_warnings]} {
+  puts [join $sdc_warnings \n]
   error "constraints: [llength $sdc_warnings] warnings while reading $::env(SDC_FILE)"
 }
 
