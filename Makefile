@@ -75,6 +75,19 @@ vt-mix-$(1):
 endef
 $(foreach block,$(BLOCKS),$(eval $(call level_checks,$(block))))
 
+# Clock tree spread and insertion, from the routed runs' clock reports
+.PHONY: clock-check clock-check-selftest
+clock-check:
+	python3 scripts/clock_check.py --top $(BUILD)/dpd_ident/reports --lane $(BUILD)/dpd_lane/reports \
+	  --report $(BUILD)/dpd_ident/reports/clock_check.txt
+
+# The bad case's axi_clk lies 62 ps from clk at SS and must fail on that alone
+clock-check-selftest:
+	@mkdir -p $(BUILD)/selftest
+	! python3 scripts/clock_check.py --top tests/cases/clock_check/bad --lane tests/cases/clock_check/bad \
+	  > $(BUILD)/selftest/clock_check.txt
+	grep '^FAIL' $(BUILD)/selftest/clock_check.txt | diff tests/cases/clock_check/expected.txt -
+
 # The good netlist sits exactly at the limit, the bad one just above it
 .PHONY: vt-mix-selftest
 vt-mix-selftest:

@@ -728,6 +728,32 @@ The top tree is balanced against the partition insertion delay that the
 partition's timing views report. The ``axi_clk`` tree is matched to the
 ``clk`` insertion delay at the top's registers (section 7).
 
+The tree targets are given in the following table. They hold at SS, TT and
+FF on the routed trees. The partition's register arrival is its clock pin's
+latency at the top plus the mean insertion that its timing view gives. The
+30 ps windows keep the hold repair on the paths between the trees small, and
+50 ps is about 5% of the ``clk`` period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Figure
+     - Target
+   * - Spread of ``clk`` arrival over the top's registers
+     - <= 50 ps
+   * - Spread of ``clk`` arrival over the partition's registers
+     - <= 50 ps
+   * - Mean ``axi_clk`` arrival against mean ``clk`` arrival at the top's
+       registers
+     - within 30 ps
+   * - Each partition's mean register arrival against the top's mean ``clk``
+       arrival
+     - within 30 ps
+
+``scripts/clock_check.py`` holds the routed trees to these targets (``make
+clock-check``).
+
 11 Timing, Cells and Vt
 =======================
 
@@ -856,6 +882,120 @@ chains, a four-state reset simulation in which no control output is unknown
 after reset, flat timing of the top with the four routed partitions, the Vt
 mix, the excluded-cell report, and a floorplan check of utilization, channel
 width, keep-outs, pin sides, macro orientation, chains and routing layers.
+
+12.5 Mutants
+------------
+
+The mutants of the sign-off draw (default seed) that the testbenches did not
+catch are listed in the following table, each with the test that now catches
+it or the reason why no port can show it while the stream and control rules
+of the Bluebill-DPD Interface Specification, section 8.2, are kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 17 33 40
+
+   * - Level
+     - Mutant
+     - Change
+     - Test or reason
+   * - ``dpd_lane``
+     - 26, ``lane_ctrl.sv`` line 105
+     - ``update_enable`` stuck at 1, so every pass writes its tap words back.
+     - Caught by ``test=bigstep``. The first window is followed in the next
+       pass slot by two passes of another window, whose beats from before
+       its start are not zero, and every tap must keep the value that the
+       first window left.
+   * - ``dpd_lane``
+     - 100, ``lane_ctrl.sv`` line 122
+     - ``update_enable`` follows ``statistics`` in every cycle, so the taps
+       are also written in pass N0.
+     - The scaled error used in pass N0 comes from pass N0 - 1, which has no
+       error, so it is zero and every word is written back unchanged. A
+       single-tap write that the engine write would block cannot come while
+       a pass runs (rule 6).
+   * - ``dpd_lane``
+     - 104 and 106, ``tap_port.sv`` line 78
+     - The pending tap index and data are loaded at every edge of the port
+       clock, not only with a write request.
+     - They are used only in the cycle after a request, when they hold that
+       request's values in both versions. In other cycles they reach only
+       the tap memory's address and data while its write enable is low.
+   * - ``dpd_lane``
+     - 107, ``lane_ctrl.sv`` line 112
+     - The first statistics pass is taken from ``ctl_ref_delay`` in every
+       cycle, not only at ``ctl_start``.
+     - ``ctl_ref_delay`` is stable from ``ctl_start`` to the end of the
+       window (rule 2), so every pass start sees the value taken at
+       ``ctl_start``.
+   * - ``dpd_lane``
+     - 109, ``lane_ctrl.sv`` line 66
+     - The phase resets to 32, so after a reset the control runs phases 33
+       to 47 of a pass that never started.
+     - These phases read no tap and no reference. Their tap writes need
+       ``update_enable`` and their error needs ``statistics``, which the
+       same reset clears. A new pass restarts the phase at 1.
+   * - ``dpd_lane``
+     - 110, ``tap_port.sv`` line 100
+     - ``tap_rd_data`` is loaded from the tap memory in every cycle, not only
+       before ``tap_rd_valid``.
+     - Both versions load the same word for the ``tap_rd_valid`` cycle, and
+       ``tap_rd_data`` is specified in that cycle only (section 8.3 of the
+       Interface Specification).
+   * - ``dpd_ident``
+     - 6, ``lane_ctrl.sv`` line 92 (``u_lane_yq``)
+     - ``ref_read`` is asserted in every cycle except the one in which the
+       pass reads the reference.
+     - The reference register is reloaded from the same word until the error
+       stage uses it, and the reference memory is written only during a
+       capture, while no pass runs.
+   * - ``dpd_ident``
+     - 98, ``lane_ctrl.sv`` line 75 (``u_lane_xi``)
+     - ``ref_read`` inverted.
+     - As mutant 6. The extra reads during a reset are not kept.
+   * - ``dpd_ident``
+     - 10, ``sample_streamer.sv`` line 221
+     - ``smp_valid`` of lane YI stuck at 1, which also holds the streamer's
+       clock gate open.
+     - A partition starts a pass only on ``smp_valid`` and ``smp_first``
+       together, and ``smp_first`` is 1 only on a valid beat. The streamer's
+       registers reload their idle values, and ``smp_data`` is used only in
+       a pass.
+   * - ``dpd_ident``
+     - 12, ``row_sum.sv`` line 78 (``u_lane_yq``)
+     - ``row_sum_valid`` resets to 1, so the error stages run once after
+       every reset.
+     - The same reset clears ``statistics``, so no error is output and the
+       scaled error stays zero.
+   * - ``dpd_ident``
+     - 27, ``tap_exporter.sv`` line 85
+     - The export tap read request is 1 during a core reset and in the cycle
+       after it.
+     - The request is 1 only in cycles in which every partition's ``rst_n``
+       is low, and a partition takes no tap request then.
+   * - ``dpd_ident``
+     - 96, ``capture_ctrl.sv`` line 237
+     - ``ctl_step_shift`` loads the normalizer's shift in every cycle, not
+       only when the step phase ends.
+     - The normalizer changes its shift only with ``step_done``, so both
+       versions hold the same value in every cycle.
+   * - ``dpd_ident``
+     - 101, ``lane_ctrl.sv`` line 72 (``u_lane_yi``)
+     - The tap engine's clock gate stays closed in the first cycle of a pass
+       that starts from idle, so the filter of group 0 misses beat 0.
+     - Passes are 44 cycles apart and the phase runs to 47, so only pass 0
+       of a window starts from idle. Pass 0 has no error output, because
+       N0 is at least 31, and updates no tap.
+   * - ``dpd_ident``
+     - 110, ``ref_distributor.sv`` line 70
+     - The reference word counter resets to 1.
+     - A capture sets the counter to 0 before its first write, so the reset
+       value reaches the partitions only while ``ref_wen`` is low.
+   * - ``dpd_ident``
+     - 112, ``clock_gate.sv`` line 15 (``u_lane_xq``, slice 0)
+     - The clock gate of a tap slice stays open.
+     - No register behind the gate has an enable of its own, and each is
+       reloaded in a pass before its value is used.
 
 13 Sign-off by Level
 ====================

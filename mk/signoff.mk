@@ -116,7 +116,7 @@ SIGNOFF_STEPS  := $(BUILD)/signoff_steps
 SIGNOFF_LAYOUT := layout-dpd_lane layout-dpd_ident
 SIGNOFF_RUNS   := $(addprefix signoff-run-,$(BLOCKS))
 SIGNOFF_CHECKS := $(foreach block,$(BLOCKS),scan-shift-$(block) xcheck-$(block) vt-mix-$(block) \
-                    excluded-$(block) check-floorplan-$(block))
+                    excluded-$(block) check-floorplan-$(block)) clock-check
 
 # Step name, make arguments. It sets status on a failure.
 define signoff_step
