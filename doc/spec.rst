@@ -808,7 +808,10 @@ are listed in the following table.
    * - ``test=saturate``
      - Taps at both limits, with x = -128 driving the tap add past them.
    * - ``test=bigstep``
-     - Largest step, errors at both 12-bit limits, two windows in a row.
+     - Largest step, errors at both 12-bit limits, two windows in a row,
+       then two passes of a further window in the next pass slot, whose
+       beats before its start are not zero. Every tap must keep the value
+       that the first windows left.
    * - ``test=random_start``
      - The ``delay40`` case from a random start state.
    * - ``test=reset_mid``
@@ -889,7 +892,9 @@ width, keep-outs, pin sides, macro orientation, chains and routing layers.
 The mutants of the sign-off draw (default seed) that the testbenches did not
 catch are listed in the following table, each with the test that now catches
 it or the reason why no port can show it while the stream and control rules
-of the Bluebill-DPD Interface Specification, section 8.2, are kept.
+of the Bluebill-DPD Interface Specification, section 8.2, are kept. Which of
+them are drawn can change from run to run, because a mutant is replaced only
+when its proof of no effect ends in time.
 
 .. list-table::
    :header-rows: 1
@@ -961,6 +966,10 @@ of the Bluebill-DPD Interface Specification, section 8.2, are kept.
        together, and ``smp_first`` is 1 only on a valid beat. The streamer's
        registers reload their idle values, and ``smp_data`` is used only in
        a pass.
+   * - ``dpd_ident``
+     - 109, ``dpd_lane.sv`` line 68 (``u_lane_xi``)
+     - The registered ``smp_valid`` of the partition stuck at 1.
+     - As mutant 10. The top sends ``smp_first`` only on a valid beat.
    * - ``dpd_ident``
      - 12, ``row_sum.sv`` line 78 (``u_lane_yq``)
      - ``row_sum_valid`` resets to 1, so the error stages run once after

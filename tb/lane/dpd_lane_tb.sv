@@ -504,11 +504,11 @@ module dpd_lane_tb;
   // Window
   // ==========================================================================
   // Streams passes 0 to last_pass, 44 cycles apart, after ctl_start and
-  // lead - 1 idle cycles. With from_reset set, ctl_start comes in the first cycle
-  // out of reset. With reset_beat of zero or more, rst_n falls at that beat of
-  // the last pass and the pass runs on to its end inside the reset, together
-  // with reference writes of random data to the words that the window reads.
-  // The lane must take none of them.
+  // lead - 1 idle cycles, and returns after the last beat. With from_reset set,
+  // ctl_start comes in the first cycle out of reset. With reset_beat of zero or
+  // more, rst_n falls at that beat of the last pass and the pass runs on to its
+  // end inside the reset, together with reference writes of random data to the
+  // words that the window reads. The lane must take none of them.
   task automatic stream_window(int lead, int last_pass, int reset_beat, bit from_reset);
     int first_word;
     int last_word;
@@ -545,9 +545,33 @@ module dpd_lane_tb;
           passes_sent     = pass + 1;
         end
       end
-      if (pass != last_pass || reset_beat < 0) begin
+      if (pass != last_pass) begin
         idle(PASS_CYCLES - BEATS);
       end
+    end
+  endtask
+
+  // Passes 0 to last_pass of a window that starts at the shortest lead, in the
+  // pass slot after the last pass just streamed. No pass of it follows an
+  // error, so it must change no tap. Beats from before its start carry the
+  // samples that precede them in the stream, not zero, so that a tap write in
+  // a pass without update would not just write back the value read.
+  task automatic stream_next_window(int last_pass);
+    if (passes < BEATS) begin
+      bench_fault($sformatf("case %s has %0d passes, fewer than the %0d beats of a pass", case_name, passes, BEATS));
+    end
+    idle(PASS_CYCLES - BEATS - START_LEAD);
+    next_cycle();
+    ctl_start = 1'b1;
+    idle(START_LEAD - 1);
+    for (int pass = 0; pass <= last_pass; pass++) begin
+      for (int beat = 0; beat < BEATS; beat++) begin
+        next_cycle();
+        smp_valid = 1'b1;
+        smp_first = (beat == 0);
+        smp_data  = (pass >= beat) ? sample_lines[pass-beat][31:0] : sample_lines[passes+pass-beat][31:0];
+      end
+      idle(PASS_CYCLES - BEATS);
     end
   endtask
 
@@ -567,6 +591,7 @@ module dpd_lane_tb;
 
   task automatic run_window(int lead, bit from_reset);
     stream_window(lead, passes - 1, -1, from_reset);
+    idle(PASS_CYCLES - BEATS);
     finish_window();
   endtask
 
@@ -588,10 +613,13 @@ module dpd_lane_tb;
   endtask
 
   // Two windows in a row, the taps written again between them and the
-  // reference left as captured
+  // reference left as captured. The first is followed at once by two passes
+  // of another window, which must not apply its last update.
   task automatic test_case_twice();
     prepare_case();
-    run_window(START_LEAD, 1'b0);
+    stream_window(START_LEAD, passes - 1, -1, 1'b0);
+    stream_next_window(1);
+    finish_window();
     idle(7);
     write_initial_taps();
     run_window(START_LEAD + 3, 1'b0);
