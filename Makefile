@@ -19,6 +19,7 @@ export TMPDIR       ?= /tmp
 include tools/flow.mk
 -include tools/sim.mk
 include mk/signoff.mk
+include mk/handoff.mk
 
 .PHONY: all ci FORCE
 all: place

@@ -1,5 +1,5 @@
 # ============================================================================
-# signoff.mk : sign-off run, flat timing and hand-off views
+# signoff.mk : sign-off runs, flat timing and the whole sign-off
 # ============================================================================
 
 # ----------------------------------------------------------------------------
@@ -145,59 +145,3 @@ signoff:
 	echo; echo "Sign-off steps:"; grep -v '^#' $(SIGNOFF_STEPS)/summary.txt; \
 	if [ $$status -eq 0 ]; then echo "SIGNOFF STEPS PASS"; else echo "SIGNOFF STEPS FAIL"; fi; \
 	exit $$status
-
-# ----------------------------------------------------------------------------
-# Hand-off views
-# ----------------------------------------------------------------------------
-# Each level's GDS, LEF, netlist, parasitics for each corner and SDC for each
-# mode, and the partition's Liberty views, copied into build/handoff/BLOCK
-# with a manifest of checksums. The netlist and parasitics are taken from the
-# sign-off run, because they match the layout that it judged. In the names of
-# parasitics, % stands for the corner.
-HANDOFF         := $(BUILD)/handoff
-HANDOFF_CORNERS := SS TT FF
-HANDOFF_MODES   := func shift
-
-handoff_out     = $(or $(HANDOFF_SIGNOFF_$(1)),$(BUILD)/signoff/$(1))
-handoff_netlist = $(or $(HANDOFF_NETLIST_$(1)),$(call handoff_out,$(1))/layout/final.v)
-handoff_spef    = $(or $(HANDOFF_SPEF_$(1)),$(call handoff_out,$(1))/parasitics/%.spef)
-
-handoff_common = --item gds:$(1).gds=$(BUILD)/$(1)/flow/5_final.gds \
-  --item netlist:$(1).v=$(call handoff_netlist,$(1)) \
-  $(foreach corner,$(HANDOFF_CORNERS),--item spef:$(1)_$(corner).spef=$(subst %,$(corner),$(call handoff_spef,$(1)))) \
-  $(foreach mode,$(HANDOFF_MODES),--item sdc:$(1)_$(mode).sdc=constraints/$(1)/$(mode).sdc)
-
-# The collection reads the views that exist and builds none, like the other
-# checks. The top's abstract is written afresh from its routed database.
-.PHONY: handoff handoff-dpd_lane handoff-dpd_ident handoff-selftest
-handoff: handoff-dpd_lane handoff-dpd_ident
-
-handoff-dpd_lane:
-	python3 scripts/handoff.py --block dpd_lane --out $(HANDOFF)/dpd_lane $(call handoff_common,dpd_lane) \
-	  --item lef:dpd_lane.lef=$(BUILD)/dpd_lane/abstract/dpd_lane.lef \
-	  --item liberty:dpd_lane_SS.lib=$(BUILD)/dpd_lane/abstract/dpd_lane.lib \
-	  --item liberty:dpd_lane_TT.lib=$(BUILD)/dpd_lane/abstract/dpd_lane_tt.lib \
-	  --item liberty:dpd_lane_FF.lib=$(BUILD)/dpd_lane/abstract/dpd_lane_ff.lib
-
-handoff-dpd_ident:
-	@mkdir -p $(HANDOFF)/views $(HANDOFF)/logs
-	@test -s $(BUILD)/dpd_ident/flow/5_final.odb || { echo "handoff dpd_ident: no routed database"; exit 1; }
-	@rm -f $(HANDOFF)/views/dpd_ident.lef
-	$(call STAGE_MAKE,dpd_ident,handoff_lef) SCRIPT=flow/flat/handoff_lef.tcl run \
-	  HANDOFF_LEF=$(HANDOFF)/views/dpd_ident.lef > $(HANDOFF)/logs/dpd_ident_lef.log 2>&1 \
-	  || { tail -n 20 $(HANDOFF)/logs/dpd_ident_lef.log; exit 1; }
-	python3 scripts/handoff.py --block dpd_ident --out $(HANDOFF)/dpd_ident $(call handoff_common,dpd_ident) \
-	  --item lef:dpd_ident.lef=$(HANDOFF)/views/dpd_ident.lef
-
-# A view of the other level and an empty file must both stop the collection
-handoff-selftest:
-	@rm -rf $(HANDOFF)/selftest
-	@mkdir -p $(HANDOFF)/selftest
-	@: > $(HANDOFF)/selftest/empty.v
-	! python3 scripts/handoff.py --block dpd_ident --out $(HANDOFF)/selftest/wrong \
-	  --item lef:dpd_ident.lef=$(BUILD)/dpd_lane/abstract/dpd_lane.lef
-	! python3 scripts/handoff.py --block dpd_lane --out $(HANDOFF)/selftest/empty \
-	  --item netlist:dpd_lane.v=$(HANDOFF)/selftest/empty.v
-	python3 scripts/handoff.py --block dpd_lane --out $(HANDOFF)/selftest/good \
-	  --item sdc:dpd_lane_func.sdc=constraints/dpd_lane/func.sdc
-	cd $(HANDOFF)/selftest/good && sha256sum -c --quiet SHA256SUMS

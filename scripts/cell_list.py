@@ -554,6 +554,20 @@ def load_table(path):
     return verdicts
 
 
+def scan(netlist, verdicts):
+    # Instances, kit instances, excluded instances, other masters, unknown kit names
+    opener = gzip.open if netlist.suffix == ".gz" else open
+    with opener(netlist, "rt", encoding="utf-8", errors="replace") as text:
+        found = instances(text.read())
+    modules = {module for module, _, _ in found}
+    kit = [f for f in found if f[1] in verdicts]
+    unknown = sorted({cell for _, cell, _ in found if cell not in verdicts and "_ASAP7_" in cell})
+    others = sorted({cell for _, cell, _ in found
+                     if cell not in verdicts and cell not in modules and cell not in unknown})
+    bad = [(module, cell, name, verdicts[cell]) for module, cell, name in kit if verdicts[cell]]
+    return found, kit, bad, others, unknown
+
+
 def check(args):
     table = Path(args.cells)
     if not table.is_file():
@@ -563,22 +577,13 @@ def check(args):
     if not netlist.is_file():
         print(f"cell_list: no netlist at {netlist}", file=sys.stderr)
         return 2
-    verdicts = load_table(table)
-    opener = gzip.open if netlist.suffix == ".gz" else open
-    with opener(netlist, "rt", encoding="utf-8", errors="replace") as text:
-        found = instances(text.read())
+    found, kit, bad, others, unknown = scan(netlist, load_table(table))
     if not found:
         print(f"cell_list: no instances found in {netlist}", file=sys.stderr)
         return 2
-
-    modules = {module for module, _, _ in found}
-    kit = [f for f in found if f[1] in verdicts]
-    unknown = sorted({cell for _, cell, _ in found if cell not in verdicts and "_ASAP7_" in cell})
     if unknown:
         print(f"cell_list: FAIL cells of no installed library in {netlist}: {' '.join(unknown)}", file=sys.stderr)
         return 1
-    others = sorted({cell for _, cell, _ in found if cell not in verdicts and cell not in modules})
-    bad = [(module, cell, name, verdicts[cell]) for module, cell, name in kit if verdicts[cell]]
 
     lines = header(f"Excluded instances in {netlist}")
     lines.append(f"# instances {len(found)}, kit cells {len(kit)}, excluded {len(bad)}")
@@ -602,8 +607,132 @@ def check(args):
 
 
 # ----------------------------------------------------------------------------
+# Hand-off report
+# ----------------------------------------------------------------------------
+
+def excluded_by_rule(path):
+    # {rule: {base name: [flavours]}} and the number of cells in the table
+    by_rule = {rule: {} for rule in RULE_TEXT}
+    total = 0
+    with open(path) as text:
+        for line in text:
+            if line.startswith("#") or line.startswith("cell\t"):
+                continue
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 7:
+                continue
+            total += 1
+            if fields[5] != "excluded":
+                continue
+            base = CELL_NAME.sub(r"\g<base>", fields[0])
+            for rule in fields[6].split(","):
+                by_rule.setdefault(rule, {}).setdefault(base, []).append(fields[1])
+    return by_rule, total
+
+
+def table_lines(rows):
+    widths = [max(len(str(row[index])) for row in rows) for index in range(len(rows[0]))]
+    return ["  " + "  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip()
+            for row in rows]
+
+
+def report(args):
+    table = Path(args.cells)
+    if not table.is_file():
+        print(f"cell_list: no cell table at {table}; run '{SCRIPT} build' first", file=sys.stderr)
+        return 2
+    verdicts = load_table(table)
+    failures = []
+    counts = [("netlist", "status", "instances", "kit cells", "excluded", "file")]
+    excluded = [("netlist", "module", "instance", "cell", "rule")]
+    notes = []
+
+    # Netlists
+    for label, netlist in args.netlist:
+        if not netlist.is_file():
+            counts.append((label, "MISSING", "-", "-", "-", netlist))
+            failures.append(f"{label} netlist {netlist} does not exist")
+            continue
+        found, kit, bad, others, unknown = scan(netlist, verdicts)
+        if not found:
+            counts.append((label, "EMPTY", 0, "-", "-", netlist))
+            failures.append(f"{label} netlist {netlist} has no instances")
+            continue
+        status = "FAIL" if bad or unknown else "pass"
+        counts.append((label, status, len(found), len(kit), len(bad), netlist))
+        excluded += [(label, module, name, cell, rules) for module, cell, name, rules in bad]
+        if bad:
+            failures.append(f"{label} netlist {netlist} has {len(bad)} excluded instances")
+        if unknown:
+            failures.append(f"{label} netlist {netlist} has cells of no installed library: {' '.join(unknown)}")
+        if others:
+            notes.append(f"  {label}: {' '.join(others)}")
+
+    lines = header(f"Cell-list report of {args.block}")
+    lines.append(f"# cell table: {table}")
+    lines.append("")
+    lines.append("Instances of each netlist handed off. Kit cells are judged against the list, and the")
+    lines.append("masters outside the kit (partitions, black boxes) are named below the table.")
+    lines.append("")
+    lines += table_lines(counts)
+    if notes:
+        lines.append("")
+        lines.append("Masters outside the kit:")
+        lines += notes
+    lines.append("")
+    lines.append(f"Excluded instances: {len(excluded) - 1}")
+    if len(excluded) > 1:
+        lines += table_lines(excluded)
+
+    # The list itself
+    by_rule, total = excluded_by_rule(table)
+    removed = sum(1 for rules in verdicts.values() if rules)
+    lines.append("")
+    lines.append(f"Cell list: {total} cells of the installed kit, {total - removed} kept, {removed} removed.")
+    lines.append("A cell that two rules remove is counted under each.")
+    lines.append("")
+    summary = [("rule", "cells", "names", "removes")]
+    for rule, names in by_rule.items():
+        text = RULE_TEXT.get(rule, rule)
+        summary.append((rule, sum(len(flavours) for flavours in names.values()), len(names), text))
+    lines += table_lines(summary)
+    for rule, names in by_rule.items():
+        flavour_sets = {tuple(sorted(flavours)) for flavours in names.values()}
+        lines.append("")
+        if len(flavour_sets) == 1:
+            lines.append(f"{rule}, each name in {' '.join(next(iter(flavour_sets)))}:")
+            entries = sorted(names)
+        else:
+            lines.append(f"{rule}, with the flavours of each name:")
+            entries = [f"{name}({','.join(sorted(names[name]))})" for name in sorted(names)]
+        for start in range(0, len(entries), 8):
+            lines.append("    " + " ".join(entries[start:start + 8]))
+
+    lines.append("")
+    verdict = "FAIL" if failures else "PASS"
+    lines.append(f"{verdict}: {len(args.netlist)} netlists of {args.block}, "
+                 f"excluded instances {len(excluded) - 1}, faults {len(failures)}")
+    lines += [f"  {failure}" for failure in failures]
+    out = Path(args.out)
+    out.parent.mkdir(parents=True, exist_ok=True)
+    out.write_text("\n".join(lines) + "\n")
+
+    for failure in failures:
+        print(f"cell_list: FAIL {failure}", file=sys.stderr)
+    print(f"cell_list: {verdict} {args.block}, report in {out}")
+    return 1 if failures else 0
+
+
+# ----------------------------------------------------------------------------
 # Command line
 # ----------------------------------------------------------------------------
+
+def labelled_netlist(text):
+    label, _, path = text.partition("=")
+    if not label or not path:
+        raise argparse.ArgumentTypeError(f"not LABEL=PATH: {text}")
+    return label, Path(path)
+
 
 def main():
     platform = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7"
@@ -620,8 +749,15 @@ def main():
     judge.add_argument("--cells", default="build/cell_list/cells.tsv")
     judge.add_argument("--report")
 
+    handoff = commands.add_parser("report", help="hand-off report over the netlists of one level")
+    handoff.add_argument("--block", required=True)
+    handoff.add_argument("--netlist", required=True, action="append", type=labelled_netlist,
+                         help="LABEL=PATH, once for each netlist; a missing one fails")
+    handoff.add_argument("--cells", default="build/cell_list/cells.tsv")
+    handoff.add_argument("--out", required=True)
+
     args = parser.parse_args()
-    return build(args) if args.command == "build" else check(args)
+    return {"build": build, "check": check, "report": report}[args.command](args)
 
 
 if __name__ == "__main__":

@@ -47,6 +47,7 @@ step model_selftest python3 model/dpd_model.py --selftest
 step cell_list_rejects_bad make cell-list-selftest
 step vt_mix_rejects_bad make vt-mix-selftest
 step clock_check_rejects_bad make clock-check-selftest
+step handoff_rejects_bad make handoff-selftest
 
 # Sign-off: lock, design and bench at both levels, mutants once benches pass
 step signoff_lane_bench signoff_step signoff_lane_bench signoff run signoff/dpd_lane.toml --only lock,design,bench,mutants,coverage -j 8 --out build/ci/signoff_lane

@@ -1,0 +1,181 @@
+# ============================================================================
+# handoff.mk : hand-off views and cell-list reports of both levels
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------------
+# The collection reads the views that exist and builds none, like the other
+# checks, so it never starts a layout stage. Only the top's own abstract and
+# timing views are written here, afresh from its routed database. Parasitics
+# come from the sign-off run of each level, and a view that a sign-off run
+# read must be the same file. handoff_spef takes the level and the corner.
+HANDOFF         := $(BUILD)/handoff
+HANDOFF_VIEWS   := $(HANDOFF)/views
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_MODES   := func shift
+HANDOFF_STAGES  := synthesis placed eco final
+
+handoff_out    = $(or $(HANDOFF_SIGNOFF_$(1)),$(BUILD)/signoff/$(1))
+handoff_spef   = $(call handoff_out,$(1))/parasitics/$(2).spef
+handoff_report = $(HANDOFF)/reports/$(1)_cell_list_report.txt
+handoff_lower  = $(subst S,s,$(subst T,t,$(subst F,f,$(1))))
+
+# Netlists handed off, each one checked by the cell-list report. The final
+# netlist keeps the level's own name.
+handoff_netlist_synthesis = $(BUILD)/$(1)/synth/$(1).v
+handoff_netlist_placed    = $(BUILD)/$(1)/flow/2_place.v
+handoff_netlist_eco       = $(BUILD)/$(1)/flow/4_eco.v
+handoff_netlist_final     = $(BUILD)/$(1)/flow/5_final.v
+handoff_netlist_name      = $(1)$(if $(filter final,$(2)),,_$(2)).v
+
+# ----------------------------------------------------------------------------
+# Cell-list reports
+# ----------------------------------------------------------------------------
+# A netlist that is missing fails the report, as an excluded instance does
+cell_list_report = python3 scripts/cell_list.py report --block $(1) --cells $(CELL_LIST)/cells.tsv \
+  $(foreach stage,$(HANDOFF_STAGES),--netlist $(stage)=$(call handoff_netlist_$(stage),$(1))) \
+  --out $(call handoff_report,$(1))
+
+define cell_list_report_target
+.PHONY: cell-list-report-$(1)
+cell-list-report-$(1):
+	$$(call cell_list_report,$(1))
+endef
+$(foreach block,$(BLOCKS),$(eval $(call cell_list_report_target,$(block))))
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# Views that both levels hand off. The GDS and the synthesized netlist must
+# be the files that sign-off judged.
+handoff_items = --item gds:$(1).gds=$(BUILD)/$(1)/flow/5_final.gds \
+  $(foreach stage,$(HANDOFF_STAGES),--item netlist:$(call handoff_netlist_name,$(1),$(stage))=$(call handoff_netlist_$(stage),$(1))) \
+  $(foreach corner,$(HANDOFF_CORNERS),--item spef:$(1)_$(corner).spef=$(call handoff_spef,$(1),$(corner))) \
+  $(foreach mode,$(HANDOFF_MODES),--item sdc:$(1)_$(mode).sdc=constraints/$(1)/$(mode).sdc) \
+  --item report:cell_list_report.txt=$(call handoff_report,$(1)) \
+  $(foreach level,$(BLOCKS),--signoff-report $(call handoff_out,$(level))/report.json) \
+  --judged $(1).gds --judged $(call handoff_netlist_name,$(1),synthesis)
+
+.PHONY: handoff handoff-dpd_lane handoff-dpd_ident
+handoff: handoff-dpd_lane handoff-dpd_ident
+
+# A collection that fails leaves no folder behind. The partition's abstract
+# and timing views are the ones the top was placed and signed off with.
+handoff-dpd_lane:
+	@rm -rf $(HANDOFF)/dpd_lane
+	$(call cell_list_report,dpd_lane)
+	python3 scripts/handoff.py --block dpd_lane --out $(HANDOFF)/dpd_lane $(call handoff_items,dpd_lane) \
+	  --item lef:dpd_lane.lef=$(BUILD)/dpd_lane/abstract/dpd_lane.lef \
+	  --item liberty:dpd_lane_SS.lib=$(BUILD)/dpd_lane/abstract/dpd_lane.lib \
+	  --item liberty:dpd_lane_TT.lib=$(BUILD)/dpd_lane/abstract/dpd_lane_tt.lib \
+	  --item liberty:dpd_lane_FF.lib=$(BUILD)/dpd_lane/abstract/dpd_lane_ff.lib \
+	  --judged dpd_lane.lef --judged dpd_lane_SS.lib --judged dpd_lane_TT.lib --judged dpd_lane_FF.lib \
+	  --holds fakeregfile_32x46=2 --holds fakeram_256x64=1
+
+# One session a corner, each with the partition's view of that corner
+define handoff_top_view
+	$(call STAGE_MAKE,dpd_ident,views_$(1)) SCRIPT=flow/dpd_ident/views.tcl run VIEW_CORNER=$(1) \
+	  VIEW_DIR=$(HANDOFF_VIEWS) > $(HANDOFF)/logs/dpd_ident_views_$(1).log 2>&1 \
+	  || { tail -n 20 $(HANDOFF)/logs/dpd_ident_views_$(1).log; exit 1; }
+
+endef
+
+handoff-dpd_ident:
+	@rm -rf $(HANDOFF)/dpd_ident
+	$(call cell_list_report,dpd_ident)
+	@test -s $(BUILD)/dpd_ident/flow/5_final.odb || { echo "handoff dpd_ident: no routed database"; exit 1; }
+	@rm -rf $(HANDOFF_VIEWS)
+	@mkdir -p $(HANDOFF_VIEWS) $(HANDOFF)/logs
+	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_top_view,$(corner)))
+	python3 scripts/handoff.py --block dpd_ident --out $(HANDOFF)/dpd_ident $(call handoff_items,dpd_ident) \
+	  --item lef:dpd_ident.lef=$(HANDOFF_VIEWS)/dpd_ident.lef \
+	  $(foreach corner,$(HANDOFF_CORNERS),--item liberty:dpd_ident_$(corner).lib=$(HANDOFF_VIEWS)/dpd_ident_$(call handoff_lower,$(corner)).lib) \
+	  --holds dpd_lane=4 --holds fakeram_256x64=4
+
+# ----------------------------------------------------------------------------
+# Self-test
+# ----------------------------------------------------------------------------
+# Each bad input must stop the collection or the report with its own message:
+# a view of another level, an empty file, a missing netlist, an excluded
+# instance, a failed report, a GDS with an empty memory cell or a wrong count
+# of memories, and views that differ from what sign-off read or that it never
+# read. The good inputs then pass, and their checksums hold.
+HANDOFF_SELFTEST := $(HANDOFF)/selftest
+
+define handoff_test_gds
+import sys
+import klayout.db as db
+
+folder = sys.argv[1]
+for name, drawn in (("hollow", False), ("full", True)):
+    layout = db.Layout()
+    layout.dbu = 0.00025
+    top = layout.create_cell("carry_bit")
+    memory = layout.create_cell("memory")
+    metal = layout.layer(19, 0)
+    top.shapes(metal).insert(db.Box(0, 0, 8000, 400))
+    if drawn:
+        memory.shapes(metal).insert(db.Box(0, 0, 400, 400))
+    for index in range(2):
+        top.insert(db.CellInstArray(memory.cell_index(), db.Trans(index * 2000, 1000)))
+    layout.write(f"{folder}/{name}.gds")
+endef
+export handoff_test_gds
+
+handoff_test_report = python3 scripts/cell_list.py report --block carry_bit --cells $(CELL_LIST)/cells.tsv
+
+.PHONY: handoff-selftest
+handoff-selftest: $$(DONT_USE)
+	@rm -rf $(HANDOFF_SELFTEST)
+	@mkdir -p $(HANDOFF_SELFTEST)
+	@cd $(HANDOFF_SELFTEST) && : > empty.v && printf 'MACRO dpd_lane\n  CLASS BLOCK ;\nEND dpd_lane\n' > lane.lef
+	! python3 scripts/handoff.py --block dpd_ident --out $(HANDOFF_SELFTEST)/wrong \
+	  --item lef:dpd_ident.lef=$(HANDOFF_SELFTEST)/lane.lef 2> $(HANDOFF_SELFTEST)/wrong.log
+	grep -F 'is no lef view of dpd_ident' $(HANDOFF_SELFTEST)/wrong.log
+	! python3 scripts/handoff.py --block dpd_lane --out $(HANDOFF_SELFTEST)/empty \
+	  --item netlist:dpd_lane.v=$(HANDOFF_SELFTEST)/empty.v 2> $(HANDOFF_SELFTEST)/empty.log
+	grep -F 'empty.v is empty' $(HANDOFF_SELFTEST)/empty.log
+
+	! $(handoff_test_report) --netlist clean=tests/cases/cell_list/clean_netlist.v \
+	  --netlist eco=$(HANDOFF_SELFTEST)/4_eco.v --out $(HANDOFF_SELFTEST)/missing_report.txt
+	grep -E '^  eco +MISSING ' $(HANDOFF_SELFTEST)/missing_report.txt
+	! $(handoff_test_report) --netlist clean=tests/cases/cell_list/clean_netlist.v \
+	  --netlist bad=tests/cases/cell_list/bad_netlist.v --out $(HANDOFF_SELFTEST)/bad_report.txt
+	grep -E '^Excluded instances: 6$$' $(HANDOFF_SELFTEST)/bad_report.txt
+	! python3 scripts/handoff.py --block carry_bit --out $(HANDOFF_SELFTEST)/failed \
+	  --item report:cell_list_report.txt=$(HANDOFF_SELFTEST)/bad_report.txt 2> $(HANDOFF_SELFTEST)/failed.log
+	grep -F 'is no report view of carry_bit' $(HANDOFF_SELFTEST)/failed.log
+	$(handoff_test_report) --netlist clean=tests/cases/cell_list/clean_netlist.v \
+	  --out $(HANDOFF_SELFTEST)/clean_report.txt
+
+	python3 -c "$$handoff_test_gds" $(HANDOFF_SELFTEST)
+	! python3 scripts/handoff.py --block carry_bit --out $(HANDOFF_SELFTEST)/hollow \
+	  --item gds:carry_bit.gds=$(HANDOFF_SELFTEST)/hollow.gds 2> $(HANDOFF_SELFTEST)/hollow.log
+	grep -F 'has cells with no shapes under carry_bit: memory' $(HANDOFF_SELFTEST)/hollow.log
+	! python3 scripts/handoff.py --block carry_bit --out $(HANDOFF_SELFTEST)/count \
+	  --item gds:carry_bit.gds=$(HANDOFF_SELFTEST)/full.gds --holds memory=3 2> $(HANDOFF_SELFTEST)/count.log
+	grep -F 'holds memory 2 times, not 3' $(HANDOFF_SELFTEST)/count.log
+
+	@cd $(HANDOFF_SELFTEST) && \
+	  printf '{"name": "stale", "verdict": "PASS", "inputs": {"constraints/dpd_lane/func.sdc": "%064d"}}\n' 0 \
+	    > stale.json && \
+	  printf '{"name": "judged", "verdict": "PASS", "inputs": {"constraints/dpd_lane/func.sdc": "%s"}}\n' \
+	    $$(sha256sum $(CURDIR)/constraints/dpd_lane/func.sdc | cut -d' ' -f1) > judged.json
+	! python3 scripts/handoff.py --block carry_bit --out $(HANDOFF_SELFTEST)/stale \
+	  --item sdc:carry_bit_func.sdc=constraints/dpd_lane/func.sdc \
+	  --signoff-report $(HANDOFF_SELFTEST)/stale.json 2> $(HANDOFF_SELFTEST)/stale.log
+	grep -F 'differs from the file that the sign-off run stale read' $(HANDOFF_SELFTEST)/stale.log
+	! python3 scripts/handoff.py --block carry_bit --out $(HANDOFF_SELFTEST)/unread \
+	  --item sdc:carry_bit_shift.sdc=constraints/dpd_lane/shift.sdc --judged carry_bit_shift.sdc \
+	  --signoff-report $(HANDOFF_SELFTEST)/judged.json 2> $(HANDOFF_SELFTEST)/unread.log
+	grep -F 'carry_bit_shift.sdc was read by none of the sign-off runs given' $(HANDOFF_SELFTEST)/unread.log
+
+	python3 scripts/handoff.py --block carry_bit --out $(HANDOFF_SELFTEST)/good \
+	  --item sdc:carry_bit_func.sdc=constraints/dpd_lane/func.sdc \
+	  --item report:cell_list_report.txt=$(HANDOFF_SELFTEST)/clean_report.txt \
+	  --item gds:carry_bit.gds=$(HANDOFF_SELFTEST)/full.gds --holds memory=2 \
+	  --signoff-report $(HANDOFF_SELFTEST)/judged.json --judged carry_bit_func.sdc
+	grep -E '^carry_bit_func\.sdc +sdc .* judged ' $(HANDOFF_SELFTEST)/good/manifest.txt
+	cd $(HANDOFF_SELFTEST)/good && sha256sum -c --quiet SHA256SUMS
+	@echo "hand-off self-test: every bad input was refused"
