@@ -1,0 +1,679 @@
+==============================
+Bluebill-DPD Integration Notes
+==============================
+
+1 Design
+========
+
+Bluebill-DPD is delivered as one hard block, ``dpd_ident``, in ASAP7. It
+holds four instances of the hardened partition ``dpd_lane`` (one per output
+lane), four loopback memories and the top's own logic. The block abuts the
+transmit DSP on its west edge, where all wide ports lie, and takes its
+register port, clocks, resets and scan on the north edge. The south and east
+edges carry no pins. Its function, clocks and resets are given in the
+Bluebill-DPD Specification, and its ports and registers in the
+Bluebill-DPD Interface Specification.
+
+Coordinates are in microns from the south-west corner of the level named.
+Outline, pins and placements are read from the routed DEF of each level and
+from its abstract. A measured figure names its source in brackets, and the
+sources are listed in section 12.
+
+2 Outline and Placement
+=======================
+
+2.1 Outline
+-----------
+
+Both levels are rectangles with their origin at the south-west corner, and
+both abstracts have ``FOREIGN`` at (0, 0) and ``CLASS BLOCK``. The outlines
+are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 22 20 20
+
+   * - Level
+     - Die (um)
+     - Core (um)
+     - Orientation
+     - Long edge
+   * - ``dpd_ident``
+     - 158.76 x 317.52
+     - 2.16, 2.16 to 156.60, 315.36
+     - R0
+     - West (2:1)
+   * - ``dpd_lane``
+     - 69.12 x 69.12
+     - 1.08, 1.08 to 68.04, 68.04
+     - R0 in the top
+     - Square
+
+The block must be placed R0, with its west edge facing the transmit DSP.
+Its pins and supply straps are drawn for that orientation only.
+
+2.2 Partitions and Memories
+---------------------------
+
+The four partitions stand in one column along the east side of the core,
+with channels of 11.90 um between them. The loopback memories lie in the
+middle of the west strip, one beside each partition. Their placements are
+given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 22 22 14 16
+
+   * - Instance
+     - Master
+     - Origin (um)
+     - Orientation
+     - Lane
+   * - ``u_lane_xi``
+     - ``dpd_lane``
+     - 87.480, 245.376
+     - R0
+     - XI
+   * - ``u_lane_xq``
+     - ``dpd_lane``
+     - 87.480, 164.352
+     - R0
+     - XQ
+   * - ``u_lane_yi``
+     - ``dpd_lane``
+     - 87.480, 83.328
+     - R0
+     - YI
+   * - ``u_lane_yq``
+     - ``dpd_lane``
+     - 87.480, 2.304
+     - R0
+     - YQ
+   * - ``u_lpb_mem0`` to ``u_lpb_mem3``
+     - ``fakeram_256x64``
+     - x = 35.370, y = 257.040, 177.120, 95.040 and 15.120 in turn
+     - MY
+     - XI to YQ
+
+2.3 Layers and Keep-outs
+------------------------
+
+The partitions use M1 to M6, with signals routed on M2 to M6 and their supply
+pins on M6. The top routes signals on M2 to M7, and M8 and M9 carry power
+only. M1 carries cell pins and rails at both levels.
+
+Each abstract blocks every layer that its level uses over its whole outline.
+The top's abstract therefore blocks M1 to M9, and a chip can route no wire
+across the block. The partition's abstract blocks M1 to M6, which leaves M7
+and above to the top. Pins sit at the die edge and reach 0.084 um into the
+outline. The block needs no halo of its own at the chip level, because its
+rows end at the core margin of 2.16 um inside the die edge.
+
+Inside the top, each partition and memory keeps a halo of 2.16 um, and the
+channels between partitions carry soft placement blockages. These keep-outs
+belong to the block and need no action from the integrator.
+
+3 Pins
+======
+
+3.1 West Edge
+-------------
+
+The 772 west pins are on M4, each 0.084 um deep and 0.024 um wide, at a pitch
+of 0.384 um (eight M4 tracks). Slot p has its centre at y = 10.716 + 0.384 p.
+The buses ``lpb_data``, ``ref_data`` and ``tex_data`` are interleaved bit by
+bit in that order from the south, so bit 0 of each is at the south end. The
+valid and ready pins are placed in the middle of the edge, between bits 127
+and 128, where they are nearest on average to the pin registers of their
+buses. The slot rule is given in the following table, with bus k = 0 for
+``lpb_data``, 1 for ``ref_data`` and 2 for ``tex_data``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 24 40
+
+   * - Pins
+     - Slot p
+     - Centre y (um)
+   * - Bit b of bus k, b = 0 to 127
+     - 3b + k
+     - 10.716 to 157.788
+   * - ``lpb_valid``, ``ref_valid``, ``tex_valid``, ``tex_ready``
+     - 384 to 387
+     - 158.172 to 159.324
+   * - Bit b of bus k, b = 128 to 255
+     - 3b + k + 4
+     - 159.708 to 306.780
+
+The bit order within each bus is the transmit DSP's (lane-interleaved,
+sample-major). Bit 32s + 8l + b of ``lpb_data`` and ``ref_data`` is bit b of
+sample s of lane l, and bit 64i + 16l + b of ``tex_data`` is bit b of the tap
+of lane l for input i, as the Bluebill-DPD Interface Specification, section
+3, defines.
+
+3.2 North Edge
+--------------
+
+The 159 north pins are on M5, each 0.024 um wide and 0.084 um deep. Within a
+group they stand at a pitch of 0.864 um or 0.912 um (0.896 um on average),
+each on the nearest M5 track, and the groups are 4.9 um apart. Bit 0 of each
+bus is at its west end. The groups are given from west to east in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 56 24
+
+   * - Group
+     - Pins, west to east
+     - Centre x (um)
+   * - Register port
+     - ``irq``, ``s_axi_araddr``, ``s_axi_arprot``, ``s_axi_arready``,
+       ``s_axi_arvalid``, ``s_axi_awaddr``, ``s_axi_awprot``,
+       ``s_axi_awready``, ``s_axi_awvalid``, ``s_axi_bready``,
+       ``s_axi_bresp``, ``s_axi_bvalid``, ``s_axi_rdata``, ``s_axi_rready``,
+       ``s_axi_rresp``, ``s_axi_rvalid``, ``s_axi_wdata``, ``s_axi_wready``,
+       ``s_axi_wstrb``, ``s_axi_wvalid`` (113 pins)
+     - 4.620 to 104.940
+   * - Clocks and resets
+     - ``axi_clk``, ``axi_rst_n``, ``clk``, ``rst_n``
+     - 109.836, 110.748, 111.612, 112.524
+   * - Test
+     - ``scan_en``, ``test_mode``, then ``scan_in[c]`` and ``scan_out[c]``
+       in turn for c = 0 to 19 (42 pins)
+     - 117.420 to 154.140
+
+The register port group holds its buses in name order. Within it
+``s_axi_rdata`` spans 39.564 to 67.308 um and ``s_axi_wdata`` 71.820 to
+99.564 um.
+
+3.3 Partition Pins
+------------------
+
+All 296 signal pins of ``dpd_lane`` are on its west edge, alternating between
+M4 (0.084 um by 0.024 um) and M6 (0.070 um by 0.032 um), at an average pitch
+of 0.199 um on the tracks of each layer. The groups are 1.0 um apart and are
+given from the south in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 56 24
+
+   * - Group
+     - Pins
+     - Centre y (um)
+   * - Scan
+     - ``scan_en``, ``scan_in[0:3]``, ``scan_out[0:3]``, ``test_mode``
+     - 2.172 to 3.984
+   * - Stream
+     - ``smp_data[0:31]``, ``smp_first``, ``smp_valid``
+     - 5.148 to 11.728
+   * - Tap port
+     - ``tap_rd_data[0:91]``, ``tap_rd_group``, ``tap_rd_req``,
+       ``tap_rd_valid``, ``tap_wr_data``, ``tap_wr_en``, ``tap_wr_index``
+     - 12.924 to 38.608
+   * - Clock and reset
+     - ``clk``, ``rst_n``
+     - 39.852, 40.016
+   * - Control
+     - ``ctl_clear``, ``ctl_ref_delay``, ``ctl_start``, ``ctl_step_mant``,
+       ``ctl_step_shift``
+     - 41.244 to 47.824
+   * - Error
+     - ``err_data``, ``err_valid``
+     - 49.020 to 51.420
+   * - Reference
+     - ``ref_addr``, ``ref_wdata``, ``ref_wen``
+     - 52.620 to 66.924
+
+4 Power
+=======
+
+4.1 Supply Pins
+---------------
+
+The block has one supply, VDD, and one ground, VSS. The supply pins of each
+level are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 38 38
+
+   * - Level
+     - Layer
+     - VDD
+     - VSS
+   * - ``dpd_ident``
+     - M9
+     - 25 straps, 2.0 um wide, centres at x = 7.32 + 6k (k = 0 to 24),
+       from y = 2.151 to 315.369
+     - 26 straps, 2.0 um wide, centres at x = 4.32 + 6k (k = 0 to 25),
+       over the same span
+   * - ``dpd_lane``
+     - M6
+     - 16 straps, 0.288 um wide, lower edges at y = 2.400 + 4.32k, from
+       x = 1.08 to 68.04
+     - 16 straps, 0.288 um wide, lower edges at y = 2.016 + 4.32k, over the
+       same span
+
+The M9 straps run north-south with VDD and VSS alternating every 3 um, so a
+pad of 16 um covers two or three straps of its rail. Inside the top, M8
+straps of the same pitch join M9 to the M7 straps, which run north-south
+over the whole core (0.544 um wide, 8.64 um pitch) and meet the partitions'
+M6 straps through via arrays at a cut pitch of 0.078 um. The chip's supply
+must reach the M9 straps from above, because the abstract blocks every layer
+up to M9 over the outline.
+
+4.2 Bumps and IR Drop
+---------------------
+
+The static IR limit of 3% per rail is split between the levels, because
+their drops add. A partition may drop 0.5% and the top 2.5%. The top's
+figure assumes the bump array that the sign-off configuration models:
+
+- each rail's bumps on a 50 um grid, VDD pad centres at
+  (25 + 50i, 25 + 50j) and VSS pad centres at (50 + 50i, 50 + 50j), 18 pads
+  a rail within the outline
+- 16 um square pads on M9
+- an ideal source every 2 um along each M9 strap of the pad's rail under the
+  pad's footprint, 378 points a rail
+- 6 mW for each ``fakeram_256x64`` and 3 mW for each ``fakeregfile_32x46``,
+  as the specification's power tables give them
+
+The measured drops are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Level
+     - Share
+     - Static drop
+     - Source
+   * - ``dpd_lane``
+     - 0.5%
+     - 0.27%
+     - [B]
+   * - ``dpd_ident``, VSS
+     - 2.5%
+     - 2.14% (15.0 mV)
+     - [C]
+   * - ``dpd_ident``, VDD
+     - 2.5%
+     - 1.68%
+     - [C]
+   * - Both levels, worst rail
+     - 3%
+     - 2.41%
+     - [B], [C]
+
+A chip whose bumps are sparser, offset from this grid or not over these
+straps does not have this figure. Its drop must be analysed again with the
+chip's own bump map. The source points are written by
+``scripts/bump_sources.py``, which takes the pitch and pad size as options.
+
+5 Clocks
+========
+
+5.1 Clock Pins
+--------------
+
+The block has two clocks, given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 20 46
+
+   * - Clock
+     - Period, ``func``
+     - Period, ``shift``
+     - Requirement at the pin
+   * - ``clk``
+     - 984.6 ps
+     - 10 ns
+     - Driven as by a ``BUFx4_ASAP7_75t_L``.
+   * - ``axi_clk``
+     - 1,969.2 ps
+     - 10 ns
+     - ``clk`` divided by two outside the block, with its rising edges
+       aligned to rising edges of ``clk`` at the pins. Driven as by a
+       ``BUFx4_ASAP7_75t_L``.
+
+Both clocks are timed as one synchronous pair, with no clock groups and no
+offset between the pins. An offset at the pins comes straight off the margin
+of the paths between the two clocks. The worst hold slack of the level at FF
+is 12.7 ps [A], which bounds the margin of those paths.
+
+5.2 Insertion Delay and Skew
+----------------------------
+
+Port budgets count from the mean clock arrival at a level's registers, so the
+chip's tree sees the insertion delay below at each clock pin. The port skew
+is the largest difference between a port register's arrival and that mean.
+The figures are given in the following table, in ps at SS, TT and FF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 22 24 14
+
+   * - Clock
+     - Port registers
+     - Mean arrival
+     - Port skew
+     - Source
+   * - ``clk`` at the top
+     - 807
+     - 317.1, 241.6, 198.9
+     - 18.8, 15.7, 13.1
+     - [E]
+   * - ``axi_clk`` at the top
+     - 89
+     - 327.2, 240.7, 189.7
+     - 0.7, 0.7, 0.9
+     - [E]
+   * - ``clk`` in a partition, from its pin
+     - 293
+     - 136.0, 100.9, 81.0
+     - 13.4, 8.6, 5.5
+     - [F]
+
+The top's ``clk`` tree is balanced against the insertion delay that the
+partition's timing views report. The partitions' registers see ``clk`` 15.8
+to 23.2 ps at SS, 10.5 to 18.2 ps at TT and 8.5 to 16.3 ps at FF before the
+mean of the top's own registers [G].
+
+6 Resets
+========
+
+Both resets are active low and asserted asynchronously. Each is synchronized
+inside the block into both clock domains, so its release needs no timing
+from the chip. Every flop other than the synchronizers is reset
+synchronously, so both clocks must run while a reset is low. The resets are
+given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 26 40
+
+   * - Pin
+     - Minimum length
+     - Clears
+     - Ports blocked while active
+   * - ``rst_n``
+     - 8 ``axi_clk`` periods (16 ``clk`` cycles)
+     - All ``clk`` control state and registers, and the partitions. Taps,
+       memory contents and the AXI4-Lite slave are kept.
+     - Capture and export ports, and AXI4-Lite requests.
+   * - ``axi_rst_n``
+     - 8 ``axi_clk`` periods (16 ``clk`` cycles)
+     - The AXI4-Lite slave and ``irq``. The ``clk`` side of the register
+       crossing is aborted.
+     - AXI4-Lite requests and responses.
+
+The length counts from the pin falling and covers every stage, handshake and
+pipeline that the reset clears, as derived in the Bluebill-DPD Specification,
+section 8.3. A partition enters and leaves reset 2 ``clk`` cycles after the
+top's ``clk`` logic. The constraints bound the path from each reset pin to its
+synchronizers to one ``clk`` period (984.6 ps) and check no hold or removal at
+the pins. With ``test_mode`` high the synchronizers are bypassed and the pins
+reset the logic directly, so the tester must hold both resets high while it
+shifts.
+
+7 Port Budgets
+==============
+
+The constraints of each mode give the delays outside the block as below,
+counted from the mean clock arrival at the port registers (section 5.2).
+Every minimum delay is 0, so hold is met with an input that changes at the
+clock edge. The budgets are given by interface in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 10 16 16 20
+
+   * - Ports
+     - Clock
+     - Mode
+     - Outside delay
+     - Load, driver
+     - Time left inside
+   * - ``lpb_*``, ``ref_*``, ``tex_*``
+     - ``clk``
+     - both
+     - 390 ps
+     - 4 fF, BUFx2
+     - 564.6 ps
+   * - ``s_axi_*``, ``irq``
+     - ``axi_clk``
+     - both
+     - 1,080 ps
+     - 10 fF, BUFx2
+     - 859.2 ps
+   * - ``scan_in``, ``scan_out``, chains 0 to 2 and 4 to 19
+     - ``clk``
+     - ``shift``
+     - 4 ns
+     - 10 fF, BUFx2
+     - 5.97 ns
+   * - ``scan_in[3]``, ``scan_out[3]``
+     - ``axi_clk``
+     - ``shift``
+     - 4 ns
+     - 10 fF, BUFx2
+     - 5.97 ns
+   * - ``scan_en``, ``test_mode``
+     - ``clk``
+     - both
+     - 390 ps
+     - BUFx2
+     - Constant in each mode
+
+Every wide port is registered at its pin, and every AXI4-Lite output and
+``irq`` is driven by an ``axi_clk`` flop. In ``func`` the scan ports are idle
+and are timed at 390 ps (``clk`` chains) or 1,080 ps (chain 3). Inside the
+block, the partition boundary has its own budgets of 600 ps for inputs and
+650 ps for outputs, which the Bluebill-DPD Interface Specification, section
+8.4, derives.
+
+8 Scan
+======
+
+Scan shift is its own mode, ``shift``, with ``scan_en`` and ``test_mode``
+both high and both clocks at 10 ns. In ``func`` both are low. Every flop but
+the two stages of each reset synchronizer is an SDFH scan flop, which passes
+its state on from its QN output, so each flop inverts. No chain mixes clocks,
+so no lockup latch is needed. The chains are given in the following table,
+where the polarity tells whether ``scan_out`` shows the value shifted in or
+its complement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 14 16 20
+
+   * - Chains
+     - Level
+     - Clock
+     - Flops
+     - Polarity
+   * - 0, 1
+     - ``dpd_ident``
+     - ``clk``
+     - 1,957 each
+     - inverted
+   * - 2
+     - ``dpd_ident``
+     - ``clk``
+     - 1,958
+     - true
+   * - 3
+     - ``dpd_ident``
+     - ``axi_clk``
+     - 101
+     - inverted
+   * - 4 to 7
+     - ``u_lane_xi``
+     - ``clk``
+     - 402 each
+     - true
+   * - 8 to 11
+     - ``u_lane_xq``
+     - ``clk``
+     - 402 each
+     - true
+   * - 12 to 15
+     - ``u_lane_yi``
+     - ``clk``
+     - 402 each
+     - true
+   * - 16 to 19
+     - ``u_lane_yq``
+     - ``clk``
+     - 402 each
+     - true
+
+The longest chain takes 1,958 shift cycles, 19.58 us at 10 ns. Lengths and
+polarities are those traced by the scan shift check, which shifted a pattern
+through all 20 chains of the routed netlist [D].
+
+9 Hand-off Views
+================
+
+The views of both levels are collected by
+
+    make handoff
+
+after both levels have been laid out and signed off. The command builds no
+layout. It writes the top's abstract and its timing views at SS, TT and FF
+from the routed database, one corner a session, and copies every view into
+``build/handoff/dpd_lane`` and ``build/handoff/dpd_ident``. The files of each
+folder are given in the following table, with BLOCK the level's name.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - File
+     - Content
+   * - ``BLOCK.gds``
+     - Final layout. The top's holds the four partitions' layouts and the
+       pin shapes of every memory.
+   * - ``BLOCK.lef``
+     - Abstract.
+   * - ``BLOCK_SS.lib``, ``BLOCK_TT.lib``, ``BLOCK_FF.lib``
+     - Timing views. The partition's are the ones the top was placed and
+       signed off with.
+   * - ``BLOCK.v``
+     - Final netlist.
+   * - ``BLOCK_synthesis.v``, ``BLOCK_placed.v``, ``BLOCK_eco.v``
+     - Netlists of synthesis, detailed placement and the ECO stage.
+   * - ``BLOCK_SS.spef``, ``BLOCK_TT.spef``, ``BLOCK_FF.spef``
+     - Parasitics of the final layout from its sign-off run.
+   * - ``BLOCK_func.sdc``, ``BLOCK_shift.sdc``
+     - Constraints of each mode, times in ps.
+   * - ``cell_list_report.txt``
+     - Excluded instances in each netlist above, and the cells that the
+       list removes from the kit, by rule.
+   * - ``manifest.txt``, ``SHA256SUMS``
+     - Size, checksum and source of each file, and the sign-off runs that
+       read the same file. ``sha256sum -c SHA256SUMS`` checks a copy.
+
+The collection stops, and leaves no folder, when a view is missing or empty
+or names another design, when a GDS has a cell with no shapes or the wrong
+number of partitions or memories, when a view differs from the file that a
+sign-off run read, or when a netlist is missing or holds an excluded cell.
+The constraints take the port delays from the mean clock arrival through
+the procedure ``at_mean_arrival``, which they source from the sign-off
+command's installation (``/opt/signoff/sdc.tcl``). A tool needs that file
+to read them.
+
+10 Estimates
+============
+
+The memories' Liberty views are typical only, and the constraints derate
+their cell delays by 10% either way at every corner. These figures rest on
+them and are estimates:
+
+- the setup and hold slack of paths that start or end at a memory, and so
+  each level's worst slack [A], [B]
+- power (167.3 mW for the top on the workload at TT [C]) and the static IR
+  drops of section 4.2
+- the clock arrival at the memories' clock pins, which the register figures
+  of section 5.2 leave out
+
+The arcs of the timing views start or end at flops, because every
+functional input is registered at its pin and every output is driven by a
+flop. No arc passes through a memory, so the views do not rest on the memory
+views.
+
+11 Open Items
+=============
+
+The open items at the time of writing are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 40 16
+
+   * - Item
+     - Figure
+     - Source
+   * - Neither level is signed off. The top passed 27 of its checks in one
+       run, and its power and IR checks passed in a later run on the same
+       layout.
+     - 27 checks passed and power and IR stopped with an error in [A], both
+       passed in [C]
+     - [A], [C]
+   * - The layout now carries the ECO stage, which was added after the
+       sign-off runs. Both levels need a whole sign-off run, and the
+       hand-off refuses the current GDS until then.
+     - Partition ECO hold at FF +8.5 to +16.3 ps, setup unchanged
+     - [G]
+   * - The top's DRC sampled 103 of 512 windows. An earlier run found
+       rule M4.W.3 markers over a tap memory's M4 supply bars, where the
+       partition's GDS lacked the memory's pin shapes. The GDS now carries
+       them, which no DRC run of the top has yet confirmed.
+     - 0 markers in 103 windows, 216 markers earlier
+     - [A]
+   * - ``make signoff`` has not been run end to end from a clean checkout.
+     -
+     -
+
+12 Sources of Figures
+=====================
+
+The measured figures of this document come from the runs of the following
+table. They will be replaced by the figures of the release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 52 40
+
+   * - Tag
+     - Run
+     - Record
+   * - [A]
+     - Whole sign-off run of ``dpd_ident``, commit 9275285
+     - ``runs/excerpts/dpd_ident_signoff.txt``, ``runs/signoff.csv``
+   * - [B]
+     - Whole sign-off run of ``dpd_lane``, commit c7f7f6c
+     - ``runs/excerpts/dpd_lane_signoff.txt``, ``runs/signoff.csv``
+   * - [C]
+     - Sign-off checks ``power`` and ``ir`` of ``dpd_ident``, commit
+       6dd6792, on the layout of [A]
+     - README
+   * - [D]
+     - Scan shift check ``make scan-shift-dpd_ident`` on the routed netlist
+       of the layout of [A]
+     - ``build/dpd_ident/scan_shift/chains.txt``
+   * - [E]
+     - Sign-off check ``clocks`` of ``dpd_ident`` alone, on the layout build
+       of commit 96b50f5, which carries the ECO stage
+     - ``signoff run signoff/dpd_ident.toml --only clocks``
+   * - [F]
+     - Sign-off check ``clocks`` of ``dpd_lane`` alone, on the same build
+     - ``signoff run signoff/dpd_lane.toml --only clocks``
+   * - [G]
+     - Flow reports of the same build, and the first ECO run of the
+       partition
+     - ``build/dpd_ident/reports/5_final_top_clock_*.txt``, message of
+       commit 0446b1f
