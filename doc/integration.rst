@@ -124,9 +124,9 @@ of 0.384 um (eight M4 tracks). Slot p has its centre at y = 10.716 + 0.384 p.
 The buses ``lpb_data``, ``ref_data`` and ``tex_data`` are interleaved bit by
 bit in that order from the south, so bit 0 of each is at the south end. The
 valid and ready pins are placed in the middle of the edge, between bits 127
-and 128, where they are nearest on average to the pin registers of their
-buses. The slot rule is given in the following table, with bus k = 0 for
-``lpb_data``, 1 for ``ref_data`` and 2 for ``tex_data``.
+and 128. The slot rule is defined in the Bluebill-DPD Interface
+Specification, section 2.1, and is repeated in the following table, with bus
+k = 0 for ``lpb_data``, 1 for ``ref_data`` and 2 for ``tex_data``.
 
 .. list-table::
    :header-rows: 1
@@ -155,10 +155,11 @@ of lane l for input i, as the Bluebill-DPD Interface Specification, section
 --------------
 
 The 159 north pins are on M5, each 0.024 um wide and 0.084 um deep. Within a
-group they stand at a pitch of 0.864 um or 0.912 um (0.896 um on average),
-each on the nearest M5 track, and the groups are 4.9 um apart. Bit 0 of each
-bus is at its west end. The groups are given from west to east in the
-following table.
+group they stand 0.864 um or 0.912 um apart (0.896 um on average), each on
+the nearest M5 track, and the end pins of adjacent groups are 4.896 um apart.
+Bit 0 of each bus is at its west end. The placement rule is defined in the
+Bluebill-DPD Interface Specification, section 2.2. The groups are given from
+west to east in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -190,10 +191,11 @@ The register port group holds its buses in name order. Within it
 3.3 Partition Pins
 ------------------
 
-All 296 signal pins of ``dpd_lane`` are on its west edge, alternating between
-M4 (0.084 um by 0.024 um) and M6 (0.070 um by 0.032 um), at an average pitch
-of 0.199 um on the tracks of each layer. The groups are 1.0 um apart and are
-given from the south in the following table.
+All 296 signal pins of ``dpd_lane`` are on its west edge. Within each group
+they alternate between M4 (0.084 um by 0.024 um) and M6 (0.070 um by
+0.032 um), starting with M4, at an average pitch of 0.199 um on the tracks of
+each layer. A further 1.0 um is added between groups, which are given from
+the south in the following table.
 
 .. list-table::
    :header-rows: 1

@@ -277,111 +277,102 @@ AXI4-Lite output and ``irq`` is driven by an ``axi_clk`` flop.
 -------------
 
 The three wide buses are interleaved bit by bit in the order ``lpb_data``,
-``ref_data``, ``tex_data``, starting with bit 0 at the south end of the west
-edge. The 772 west-edge pins occupy slots p = 0 to 771 at an even pitch of
-H / 772, where H is the die height, and the centre of slot p lies
-(p + 0.5) H / 772 above the south-west corner. Bit b of bus k (k = 0 for
-``lpb_data``, 1 for ``ref_data``, 2 for ``tex_data``) is in slot 3b + k. The
-valid and ready pins continue the interleave at the north end, so that each
-sits one bus pitch north of bit 255 of its own bus. At the planned die height
-of about 410 um the pitch is about 0.53 um.
+``ref_data``, ``tex_data``, with bit 0 of each at the south end of the west
+edge. Within each bus the bits follow the transmit DSP's order
+(lane-interleaved, sample-major) given in section 3. The valid and ready pins
+are placed in the middle of the edge, between bits 127 and 128, where they
+are nearest on average to the pin registers of their buses.
 
-The first and last slots are listed in the following table. Every slot
-between them follows the rule above.
+All 772 west-edge pins are on M4 and occupy slots p = 0 to 771 from the south.
+The centre of slot p lies at y = 10.716 + 0.384 p um above the south-west
+corner, so the pitch is 0.384 um (eight M4 tracks) and every pin lies on an
+M4 track. The pitch is the largest whole number of tracks at which the row
+fits the core height less 1 um at each end (311.2 um over 771 pitches). The
+row is centred on the core and then moved 0.012 um south onto the track grid,
+so its middle lies at 158.748 um against the core's 158.760 um.
+
+The slots are assigned as in the following table, with bus k = 0 for
+``lpb_data``, 1 for ``ref_data`` and 2 for ``tex_data``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 15 30 55
+   :widths: 40 20 40
 
-   * - Slot
-     - Pin
-     - Note
-   * - 0
-     - ``lpb_data[0]``
-     - South end
-   * - 1
-     - ``ref_data[0]``
-     -
-   * - 2
-     - ``tex_data[0]``
-     -
-   * - 3
-     - ``lpb_data[1]``
-     -
-   * - 4
-     - ``ref_data[1]``
-     -
-   * - 5
-     - ``tex_data[1]``
-     -
-   * - 765
-     - ``lpb_data[255]``
-     -
-   * - 766
-     - ``ref_data[255]``
-     -
-   * - 767
-     - ``tex_data[255]``
-     -
-   * - 768
-     - ``lpb_valid``
-     - Next to ``lpb_data[255]`` in the loopback sequence
-   * - 769
-     - ``ref_valid``
-     - Next to ``ref_data[255]`` in the reference sequence
-   * - 770
-     - ``tex_valid``
-     - Next to ``tex_data[255]`` in the export sequence
-   * - 771
-     - ``tex_ready``
-     - North end
+   * - Pins
+     - Slot p
+     - Centre y (um)
+   * - Bit b of bus k, b = 0 to 127
+     - 3b + k
+     - 10.716 to 157.788
+   * - ``lpb_valid``
+     - 384
+     - 158.172
+   * - ``ref_valid``
+     - 385
+     - 158.556
+   * - ``tex_valid``
+     - 386
+     - 158.940
+   * - ``tex_ready``
+     - 387
+     - 159.324
+   * - Bit b of bus k, b = 128 to 255
+     - 3b + k + 4
+     - 159.708 to 306.780
 
-Because the bit order interleaves lanes, every partition draws its reference
-and tap bits from the whole length of the edge.
+For example, ``ref_data[128]`` is in slot 389 at y = 160.092 um. Because the
+bit order interleaves lanes, every partition draws its reference and tap bits
+from the whole length of the edge.
 
 2.2 North Edge
 --------------
 
-The 159 north-edge pins are placed at an even pitch over the width of the top
-strip, from west to east in the order of the following table, with bit 0
-first within each bus.
+The 159 north-edge pins are on M5, in three groups from west to east. The
+register port lies over the north end of the strip, the clocks and resets
+at the head of the clock trunk, and the test group over the partition column,
+from which the partitions' chains run down to their west edges. The groups
+and their order are given in the following table. The register port group
+holds its ports in name order, with bit 0 first within each bus.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 60 30
+   :widths: 20 50 8 22
 
-   * - Order
-     - Pins
+   * - Group
+     - Pins, west to east
      - Count
-   * - 1
-     - ``s_axi_awvalid``, ``s_axi_awready``, ``s_axi_awaddr``,
-       ``s_axi_awprot``
-     - 17
-   * - 2
-     - ``s_axi_wvalid``, ``s_axi_wready``, ``s_axi_wdata``, ``s_axi_wstrb``
-     - 38
-   * - 3
-     - ``s_axi_bvalid``, ``s_axi_bready``, ``s_axi_bresp``
+     - Centre x (um)
+   * - Register port
+     - ``irq``, ``s_axi_araddr``, ``s_axi_arprot``, ``s_axi_arready``,
+       ``s_axi_arvalid``, ``s_axi_awaddr``, ``s_axi_awprot``,
+       ``s_axi_awready``, ``s_axi_awvalid``, ``s_axi_bready``,
+       ``s_axi_bresp``, ``s_axi_bvalid``, ``s_axi_rdata``, ``s_axi_rready``,
+       ``s_axi_rresp``, ``s_axi_rvalid``, ``s_axi_wdata``, ``s_axi_wready``,
+       ``s_axi_wstrb``, ``s_axi_wvalid``
+     - 113
+     - 4.620 to 104.940
+   * - Clocks and resets
+     - ``axi_clk``, ``axi_rst_n``, ``clk``, ``rst_n``
      - 4
-   * - 4
-     - ``s_axi_arvalid``, ``s_axi_arready``, ``s_axi_araddr``,
-       ``s_axi_arprot``
-     - 17
-   * - 5
-     - ``s_axi_rvalid``, ``s_axi_rready``, ``s_axi_rdata``, ``s_axi_rresp``
-     - 36
-   * - 6
-     - ``irq``
-     - 1
-   * - 7
-     - ``clk``, ``axi_clk``, ``rst_n``, ``axi_rst_n``
-     - 4
-   * - 8
-     - ``scan_en``, ``test_mode``
-     - 2
-   * - 9
-     - ``scan_in``, then ``scan_out``
-     - 40
+     - 109.836, 110.748, 111.612, 112.524
+   * - Test
+     - ``scan_en``, ``test_mode``, then ``scan_in[c]`` and ``scan_out[c]``
+       in turn for c = 0 to 19
+     - 42
+     - 117.420 to 154.140
+
+The pins are spread over x = 4.16 to 154.60 um, which is the core width less
+2 um at each end, with 4.0 um added between groups. Pin n (n = 0 to 158,
+counted from the west) of group g (g = 0 to 2, in the order of the table) has
+the nominal centre
+
+    x = 4.16 + (n + 0.5) P + 4.0 g,    P = 142.44 / 159 um (about 0.896 um)
+
+This centre is rounded to the 1 nm database unit and then moved to the
+nearest M5 track (x = 0.012 + 0.048 m), or to the east track where it lies
+exactly halfway, which happens for ``s_axi_wdata[3]`` and ``s_axi_wdata[6]``.
+Neighbouring pins of a group therefore stand 0.864 um or 0.912 um apart, and
+the end pins of adjacent groups 4.896 um apart.
 
 The south and east edges carry no pins.
 
