@@ -705,7 +705,15 @@ with its edge margin). The column pitch is then 81.02 um, with channels of
 11.90 um, and the die is 158.76 um by 317.52 um. The planned partition size
 is corrected to about 10,000 cells, and the top's own logic to about 17,800
 cells. Function was
-neither added nor removed to reach either figure. The die area joins the
+neither added nor removed to reach either figure.
+
+The requirements' figure of about 112,000 placed cells follows from the
+planned 24,000 per partition. The partition's size is set by the four taps
+it updates in each cycle (P = 4, four update and four filter multipliers)
+and by its tap state, which lies in the two 32x46 memories rather than in
+flops. At that P the routed run of commit 203c819 places 73,074 cells in
+all (4 x 11,638 in the partitions and 26,522 in the top's own logic), and
+the design is neither padded nor cut to come nearer the estimate. The die area joins the
 sign-off limits at RTL freeze.
 
 10.3 Layers, Power Grid and IR Drop
@@ -718,6 +726,13 @@ array, modelled as each rail's bumps on a 50 um grid with 16 um pads on M9.
 The IR sources are points on the M9 straps under each pad's footprint. The
 static IR limit of 3% per rail is split as 0.5% inside a partition and 2.5%
 at the top, because the drops of the two levels add.
+
+The sign-off power check adds the power table of the limits (6 mW per
+256x64, 3 mW per 32x46) to each memory's own Liberty power, so the drop that
+it reports is on the high side. In the partition's run of commit 203c819 each
+32x46 counts 8.6 mW (5.6 mW from Liberty) and the 256x64 8.9 mW (2.9 mW), so
+the memories make 26.1 mW of the partition's 31.6 mW. The top counts each
+partition at its own run's power, and its macros at 161.4 mW of 167.3 mW.
 
 10.4 Clock Trees
 ----------------
