@@ -73,6 +73,12 @@ xcheck-selftest-$(1): sim-xcheck-selftest-$(1)
 vt-mix-$(1):
 	python3 scripts/vt_mix.py --top $(1) --report $(BUILD)/$(1)/reports/vt_mix.txt \
 	  $(BUILD)/$(1)/synth/$(1).v $$$$(ls -t $(BUILD)/$(1)/flow/*.v 2>/dev/null | head -n 1)
+
+# Every netlist that is handed off
+.PHONY: vt-mix-handoff-$(1)
+vt-mix-handoff-$(1):
+	python3 scripts/vt_mix.py --top $(1) --report $(BUILD)/$(1)/reports/vt_mix_handoff.txt \
+	  $(BUILD)/$(1)/synth/$(1).v $(BUILD)/$(1)/flow/2_place.v $(BUILD)/$(1)/flow/4_eco.v $(BUILD)/$(1)/flow/5_final.v
 endef
 $(foreach block,$(BLOCKS),$(eval $(call level_checks,$(block))))
 

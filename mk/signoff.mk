@@ -95,11 +95,12 @@ flat-timing-selftest:
 # Each level in its default folder, build/signoff/NAME. Only SIGNOFF PASS counts
 # as passed here, so an open item fails the target too.
 SIGNOFF_JOBS ?= 8
+SIGNOFF_ARGS ?=
 
 define signoff_run_target
 .PHONY: signoff-run-$(1)
 signoff-run-$(1):
-	signoff run -j $(SIGNOFF_JOBS) signoff/$(1).toml
+	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) signoff/$(1).toml
 	@python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["verdict"] != "PASS")' \
 	  $(BUILD)/signoff/$(1)/report.json
 endef
@@ -115,8 +116,8 @@ $(foreach block,$(BLOCKS),$(eval $(call signoff_run_target,$(block))))
 SIGNOFF_STEPS  := $(BUILD)/signoff_steps
 SIGNOFF_LAYOUT := layout-dpd_lane layout-dpd_ident
 SIGNOFF_RUNS   := $(addprefix signoff-run-,$(BLOCKS))
-SIGNOFF_CHECKS := $(foreach block,$(BLOCKS),scan-shift-$(block) xcheck-$(block) vt-mix-$(block) \
-                    excluded-$(block) check-floorplan-$(block)) clock-check
+SIGNOFF_CHECKS := $(foreach block,$(BLOCKS),scan-shift-$(block) xcheck-$(block) vt-mix-handoff-$(block) \
+                    cell-list-report-$(block) check-floorplan-$(block)) clock-check
 
 # Step name, make arguments. It sets status on a failure.
 define signoff_step
@@ -145,3 +146,14 @@ signoff:
 	echo; echo "Sign-off steps:"; grep -v '^#' $(SIGNOFF_STEPS)/summary.txt; \
 	if [ $$status -eq 0 ]; then echo "SIGNOFF STEPS PASS"; else echo "SIGNOFF STEPS FAIL"; fi; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Run-record excerpts
+# ----------------------------------------------------------------------------
+# The verdict lines of each level's sign-off step and its five worst setup
+# paths at SS and hold paths at FF in both modes, into runs/excerpts
+.PHONY: signoff-excerpts
+signoff-excerpts:
+	$(foreach block,$(BLOCKS),python3 scripts/signoff_excerpt.py --block $(block) --out $(BUILD)/signoff/$(block) \
+	  --log $(SIGNOFF_STEPS)/signoff-run-$(block).log --command "make signoff (signoff run signoff/$(block).toml)" \
+	  --excerpt runs/excerpts/$(block)_signoff.txt --paths runs/excerpts/$(block)_paths.txt;)

@@ -66,8 +66,9 @@ and ``ir``. The history was split into a head register and a ring register
 (commit ca79bf0), after which ``rtl`` passed and the mutant prover could model
 the design, so ``mutants`` passed too (26 of 30, 15 of 20). The unread inputs
 are listed with their reasons. The top's grid was strengthened (commit
-29fd462), which cleared the M4 width markers and brought the estimated drop
-from 3.55% to 2.14% on VSS.
+29fd462), which brought the estimated drop from 3.55% to 2.14% on VSS. The
+next run no longer showed the M4 width markers, but only because its DRC
+checked other windows; their cause and fix are in ``closure-drc.rst``.
 
 Run r3 passes 27 checks, ``levels`` included, and fails only ``power`` and
 ``ir``, which stop with::

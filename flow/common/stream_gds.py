@@ -60,8 +60,8 @@ for lef in cell_lefs:
         fail(f"no cell layout {path} for {lef}")
     layout.read(path)
 
-# The memories have no layout in the kit and stay empty black boxes, named as
-# in their LEF. Any other cell without a layout is a fault.
+# Macros without a layout are black boxes, named as in their LEF. Any other
+# cell without a layout is a fault.
 black_boxes = set()
 for lef in macro_lefs:
     with open(lef) as handle:
@@ -80,6 +80,46 @@ for index in sorted(used):
             missing.append(cell.name)
 if missing:
     fail(f"{len(missing)} cells have no layout: {' '.join(sorted(missing)[:20])}")
+
+# ----------------------------------------------------------------------------
+# Memory pins
+# ----------------------------------------------------------------------------
+# Sign-off fills only the black boxes of the level it checks. At the top the
+# grid's V4 pads over the register file's M4 supply bars would stand alone
+# and break M4.W.3, so its LEF pins are drawn here as metal. The 256x64 memory
+# stays empty, because its LEF bars sit 24 nm from its signal pins (M4.S.2),
+# which sign-off passes only in a box that it fills itself.
+drawn_memories = {"fakeregfile_32x46"}
+
+kit_lef_folder = os.path.realpath(os.path.join(platform, "lef"))
+memory_lefs = [lef for lef in macro_lefs if os.path.dirname(os.path.realpath(lef)) == kit_lef_folder]
+
+pin_options = technology.load_layout_options
+pin_lefdef = pin_options.lefdef_config
+pin_lefdef.lef_files = [os.path.abspath(environment["TECH_LEF"])]
+pin_options.lefdef_config = pin_lefdef
+
+drawn = {}
+for lef in memory_lefs:
+    views = pya.Layout()
+    views.read(lef, pin_options)
+    scale = pya.ICplxTrans(views.dbu / layout.dbu)
+    for view in views.each_cell():
+        if view.name not in drawn_memories or view.name not in boxes:
+            continue
+        target = layout.cell(view.name)
+        for index in views.layer_indexes():
+            info = views.get_info(index)
+            if not info.name.endswith(".PIN"):
+                continue
+            pins = pya.Region(view.shapes(index)).transformed(scale)
+            target.shapes(layout.layer(info.layer, 0)).insert(pins)
+            drawn[view.name] = drawn.get(view.name, 0) + pins.count()
+
+bare = sorted(name for name in boxes if name in drawn_memories and not drawn.get(name))
+if bare:
+    fail(f"no LEF pins drawn in {' '.join(bare)}")
+boxes = sorted(name for name in boxes if name not in drawn)
 
 # ----------------------------------------------------------------------------
 # Checks and output
@@ -105,5 +145,6 @@ save.format = "GDS2"
 save.gds2_write_timestamps = False
 save.select_cell(top.cell_index())
 layout.write(output, save)
+pin_counts = " ".join(f"{name} ({count} shapes)" for name, count in sorted(drawn.items()))
 print(f"stream: {output}: {instances} instances of {len(used) - 1} cells, {via_shapes} via shapes, "
-      f"black boxes {' '.join(sorted(set(boxes))) or 'none'}")
+      f"memory pins {pin_counts or 'none'}, black boxes {' '.join(boxes) or 'none'}")

@@ -23,8 +23,8 @@ def fail(message):
 # ----------------------------------------------------------------------------
 # Top cells and wiring
 # ----------------------------------------------------------------------------
-# The common stream writes the top with the kit's cells, the partitions and
-# memories as empty black boxes. Its layout is taken over here.
+# The common stream writes the top with the kit's cells, the memories and
+# partitions as black boxes. Its layout is taken over here.
 common = runpy.run_path(os.path.join(environment["FLOW_DIR"], "common", "stream_gds.py"))
 layout = common["layout"]
 top = common["top"]
@@ -44,6 +44,13 @@ if not source.has_cell(partition):
     fail(f"{partition_gds} holds no cell {partition}")
 if abs(source.dbu - layout.dbu) > 1e-12:
     fail(f"{partition_gds} has a unit of {source.dbu} um against the top's {layout.dbu} um")
+
+# The partition's register files must arrive with the pins that the common
+# stream draws, since sign-off fills only the top's own black boxes.
+drawn_memories = common["drawn_memories"]
+empty = sorted(name for name in drawn_memories if source.has_cell(name) and source.cell(name).is_empty())
+if empty:
+    fail(f"{partition_gds} has no pins in {' '.join(empty)}")
 
 
 def shapes_differ(ours, theirs):
