@@ -61,7 +61,9 @@ handoff_items = --item gds:$(1).gds=$(BUILD)/$(1)/flow/5_final.gds \
 handoff: handoff-dpd_lane handoff-dpd_ident
 
 # A collection that fails leaves no folder behind. The partition's abstract
-# and timing views are the ones the top was placed and signed off with.
+# and timing views are the ones the top was placed and signed off with. The
+# kit has no layout for the 256x64 memory, whose cell stays empty in both
+# GDS files; the register files carry their LEF pins.
 handoff-dpd_lane:
 	@rm -rf $(HANDOFF)/dpd_lane
 	$(call cell_list_report,dpd_lane)
@@ -71,7 +73,7 @@ handoff-dpd_lane:
 	  --item liberty:dpd_lane_TT.lib=$(BUILD)/dpd_lane/abstract/dpd_lane_tt.lib \
 	  --item liberty:dpd_lane_FF.lib=$(BUILD)/dpd_lane/abstract/dpd_lane_ff.lib \
 	  --judged dpd_lane.lef --judged dpd_lane_SS.lib --judged dpd_lane_TT.lib --judged dpd_lane_FF.lib \
-	  --holds fakeregfile_32x46=2 --holds fakeram_256x64=1
+	  --holds fakeregfile_32x46=2 --holds fakeram_256x64=1 --black-box fakeram_256x64
 
 # One session a corner, each with the partition's view of that corner
 define handoff_top_view
@@ -91,7 +93,7 @@ handoff-dpd_ident:
 	python3 scripts/handoff.py --block dpd_ident --out $(HANDOFF)/dpd_ident $(call handoff_items,dpd_ident) \
 	  --item lef:dpd_ident.lef=$(HANDOFF_VIEWS)/dpd_ident.lef \
 	  $(foreach corner,$(HANDOFF_CORNERS),--item liberty:dpd_ident_$(corner).lib=$(HANDOFF_VIEWS)/dpd_ident_$(call handoff_lower,$(corner)).lib) \
-	  --holds dpd_lane=4 --holds fakeram_256x64=4
+	  --holds dpd_lane=4 --holds fakeram_256x64=4 --black-box fakeram_256x64
 
 # ----------------------------------------------------------------------------
 # Self-test

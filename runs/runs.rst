@@ -14,7 +14,7 @@ given once the stage that produces them has run (a dash before that).
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 10 12 10 10 10 10 8 12 14
+   :widths: 13 9 11 8 8 8 8 7 10 12 12
 
    * - Run
      - Level
@@ -25,6 +25,7 @@ given once the stage that produces them has run (a dash before that).
      - Overflow
      - DRC
      - Area (um2)
+     - Cells placed / routed
      - Record
    * - 2026-12-22-s1
      - dpd_lane
@@ -35,6 +36,7 @@ given once the stage that produces them has run (a dash before that).
      - -
      - -
      - 2,196.1
+     - 9,791 synth.
      - `first-synthesis.rst`
    * - 2026-12-22-s1
      - dpd_ident
@@ -45,6 +47,7 @@ given once the stage that produces them has run (a dash before that).
      - -
      - -
      - 5,556.3
+     - 17,860 synth.
      - `first-synthesis.rst`
    * - 2026-12-22-p1
      - dpd_lane
@@ -55,6 +58,7 @@ given once the stage that produces them has run (a dash before that).
      - -
      - -
      - 2,463.2
+     - -
      - `first-placement.rst`
    * - 2026-12-22-p1
      - dpd_ident
@@ -65,8 +69,8 @@ given once the stage that produces them has run (a dash before that).
      - -
      - -
      - 26,006.9
+     - -
      - `first-placement.rst`
-
    * - 2026-12-22-r1
      - dpd_lane
      - sign-off
@@ -76,6 +80,7 @@ given once the stage that produces them has run (a dash before that).
      - 0
      - 0
      - 2,520.7
+     - -
      - `first-routing.rst`
    * - 2026-12-23-r2
      - dpd_lane
@@ -86,6 +91,7 @@ given once the stage that produces them has run (a dash before that).
      - 0
      - 0
      - 2,520.7
+     - - / 11,371
      - `first-routing.rst`
    * - 2026-12-23-r1
      - dpd_ident
@@ -96,6 +102,7 @@ given once the stage that produces them has run (a dash before that).
      - 0
      - 216
      - 25,741
+     - -
      - `first-routing.rst`
    * - 2026-12-23-r3
      - dpd_ident
@@ -106,8 +113,57 @@ given once the stage that produces them has run (a dash before that).
      - 0
      - 0
      - 26,248
+     - -
      - `first-routing.rst`
+   * - 2026-12-23-e1
+     - dpd_lane
+     - ECO (flow timing)
+     - +31.7
+     - 0
+     - +16.3
+     - 0
+     - 0
+     - 2,541.1
+     - 10,546 / 11,638
+     - `closure-eco.rst`
+   * - 2026-12-23-e1
+     - dpd_ident
+     - ECO (flow timing)
+     - +13.9
+     - 0
+     - +18.3
+     - 0
+     - 0
+     - 25,896.6
+     - 22,422 / 26,522
+     - `closure-eco.rst`
+   * - 2026-12-23-c1
+     - dpd_lane
+     - sign-off (PASS)
+     - +37.9
+     - 0
+     - +15.9
+     - 0
+     - 0
+     - 2,541.1
+     - 10,546 / 11,638
+     - `closure-signoff.rst`
+   * - 2026-12-23-c1
+     - dpd_ident
+     - sign-off (PASS)
+     - +19.4
+     - 0
+     - +18.1
+     - 0
+     - 0
+     - 25,896.6
+     - 22,422 / 26,522
+     - `closure-signoff.rst`
 
 Areas are cell area plus macros (for the top, plus the four partitions'
-outlines). Synthesis slack is the synthesis tool's estimate with wires
+outlines). Cell counts leave out taps, fill and macros; placed counts are
+those of the detailed placement, routed counts those of the final database,
+with hold and ECO buffers. Runs e1 are the flow's own figures on its
+extraction; runs c1 are the whole ``make signoff`` of commit 8943034 from a
+clean checkout. Synthesis slack is the synthesis tool's estimate with wires
 counted by fan-out.

@@ -46,7 +46,8 @@ def read_paths(report):
                 current = None
     if not paths:
         raise SystemExit(f"signoff_excerpt: no path in {report}")
-    return paths[:PATH_LIMIT]
+    # The report lists its paths by path group, so the worst come from all
+    return sorted(paths, key=lambda path: path["slack"])[:PATH_LIMIT]
 
 
 def path_lines(title, paths):
