@@ -15,9 +15,9 @@ Bluebill-DPD Specification, and its ports and registers in the
 Bluebill-DPD Interface Specification.
 
 Coordinates are in microns from the south-west corner of the level named.
-Outline, pins and placements are read from the routed DEF of each level and
-from its abstract. A measured figure names its source in brackets, and the
-sources are listed in section 12.
+Outline, pins and placements are read from the routed DEF of each level in
+the release run and from the partition's abstract. A measured figure names
+its source in brackets, and the sources are listed in section 12.
 
 2 Outline and Placement
 =======================
@@ -25,9 +25,10 @@ sources are listed in section 12.
 2.1 Outline
 -----------
 
-Both levels are rectangles with their origin at the south-west corner, and
-both abstracts have ``FOREIGN`` at (0, 0) and ``CLASS BLOCK``. The outlines
-are given in the following table.
+Both levels are rectangles with their origin at the south-west corner. The
+abstracts of both levels have ``FOREIGN`` at (0, 0) and ``CLASS BLOCK`` [H].
+The outlines are given in the
+following table.
 
 .. list-table::
    :header-rows: 1
@@ -280,34 +281,39 @@ figure assumes the bump array that the sign-off configuration models:
 - an ideal source every 2 um along each M9 strap of the pad's rail under the
   pad's footprint, 378 points a rail
 - 6 mW for each ``fakeram_256x64`` and 3 mW for each ``fakeregfile_32x46``,
-  as the specification's power tables give them
+  as the specification's power tables give them, added to each memory's own
+  Liberty power
 
-The measured drops are given in the following table.
+The measured drops are given in the following table. The sum of both levels
+is taken rail by rail, since the drops add.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 20 20 30
+   :widths: 26 12 24 24 14
 
    * - Level
      - Share
-     - Static drop
+     - VDD
+     - VSS
      - Source
    * - ``dpd_lane``
      - 0.5%
-     - 0.27%
-     - [B]
-   * - ``dpd_ident``, VSS
+     - 0.250% (1.75 mV)
+     - 0.270% (1.89 mV)
+     - [R]
+   * - ``dpd_ident``
      - 2.5%
-     - 2.14% (15.0 mV)
-     - [C]
-   * - ``dpd_ident``, VDD
-     - 2.5%
-     - 1.68%
-     - [C]
-   * - Both levels, worst rail
+     - 1.689% (11.8 mV)
+     - 2.148% (15.0 mV)
+     - [R]
+   * - Both levels
      - 3%
-     - 2.41%
-     - [B], [C]
+     - 1.939%
+     - 2.418%
+     - [R]
+
+The top's worst points lie over the partitions, on VDD over ``u_lane_xi``
+at (122.04, 280.32) and on VSS over ``u_lane_yq`` at (122.04, 36.864).
 
 A chip whose bumps are sparser, offset from this grid or not over these
 straps does not have this figure. Its drop must be analysed again with the
@@ -344,7 +350,7 @@ The block has two clocks, given in the following table.
 Both clocks are timed as one synchronous pair, with no clock groups and no
 offset between the pins. An offset at the pins comes straight off the margin
 of the paths between the two clocks. The worst hold slack of the level at FF
-is 12.7 ps [A], which bounds the margin of those paths.
+is 18.1 ps [R], which bounds the margin of those paths.
 
 5.2 Insertion Delay and Skew
 ----------------------------
@@ -352,7 +358,8 @@ is 12.7 ps [A], which bounds the margin of those paths.
 Port budgets count from the mean clock arrival at a level's registers, so the
 chip's tree sees the insertion delay below at each clock pin. The port skew
 is the largest difference between a port register's arrival and that mean.
-The figures are given in the following table, in ps at SS, TT and FF.
+The figures of the clocks check are given in the following table, in ps at
+SS, TT and FF.
 
 .. list-table::
    :header-rows: 1
@@ -367,22 +374,22 @@ The figures are given in the following table, in ps at SS, TT and FF.
      - 807
      - 317.1, 241.6, 198.9
      - 18.8, 15.7, 13.1
-     - [E]
+     - [R]
    * - ``axi_clk`` at the top
      - 89
      - 327.2, 240.7, 189.7
      - 0.7, 0.7, 0.9
-     - [E]
+     - [R]
    * - ``clk`` in a partition, from its pin
      - 293
      - 136.0, 100.9, 81.0
      - 13.4, 8.6, 5.5
-     - [F]
+     - [R]
 
 The top's ``clk`` tree is balanced against the insertion delay that the
 partition's timing views report. The partitions' registers see ``clk`` 15.8
 to 23.2 ps at SS, 10.5 to 18.2 ps at TT and 8.5 to 16.3 ps at FF before the
-mean of the top's own registers [G].
+mean of the top's own registers, as the flow's clock reports give them [R].
 
 6 Resets
 ========
@@ -535,7 +542,7 @@ its complement.
 
 The longest chain takes 1,958 shift cycles, 19.58 us at 10 ns. Lengths and
 polarities are those traced by the scan shift check, which shifted a pattern
-through all 20 chains of the routed netlist [D].
+through all 20 chains of the routed netlists, 12,405 flops in all [R].
 
 9 Hand-off Views
 ================
@@ -557,8 +564,9 @@ folder are given in the following table, with BLOCK the level's name.
    * - File
      - Content
    * - ``BLOCK.gds``
-     - Final layout. The top's holds the four partitions' layouts and the
-       pin shapes of every memory.
+     - Final layout. The top's holds the four partitions' layouts. The
+       register files carry their LEF pins as M4 shapes, and the 256x64
+       memories are empty cells.
    * - ``BLOCK.lef``
      - Abstract.
    * - ``BLOCK_SS.lib``, ``BLOCK_TT.lib``, ``BLOCK_FF.lib``
@@ -580,9 +588,21 @@ folder are given in the following table, with BLOCK the level's name.
        read the same file. ``sha256sum -c SHA256SUMS`` checks a copy.
 
 The collection stops, and leaves no folder, when a view is missing or empty
-or names another design, when a GDS has a cell with no shapes or the wrong
-number of partitions or memories, when a view differs from the file that a
-sign-off run read, or when a netlist is missing or holds an excluded cell.
+or names another design, when a GDS has a cell with no shapes other than
+the 256x64 memory (which the kit has without a layout) or the wrong number
+of partitions or memories, when a view differs from the file that a sign-off
+run read, or when a netlist is missing or holds an excluded cell.
+
+In the release run the first collection stopped at the partition, because
+the check then refused every empty cell::
+
+    handoff dpd_lane: build/dpd_lane/flow/5_final.gds has cells with no shapes under dpd_lane: fakeram_256x64
+
+The check now allows that memory as a black box and names it in each
+manifest, and the second collection on the same files wrote 15 files for
+each level, whose checksums ``sha256sum -c`` confirmed [H]. The integrator
+merges the 256x64 memory's own GDS over its LEF outline at both levels.
+
 The constraints take the port delays from the mean clock arrival through
 the procedure ``at_mean_arrival``, which they source from the sign-off
 command's installation (``/opt/signoff/sdc.tcl``). A tool needs that file
@@ -596,9 +616,9 @@ their cell delays by 10% either way at every corner. These figures rest on
 them and are estimates:
 
 - the setup and hold slack of paths that start or end at a memory, and so
-  each level's worst slack [A], [B]
-- power (167.3 mW for the top on the workload at TT [C]) and the static IR
-  drops of section 4.2
+  each level's worst slack [R]
+- power (167.6 mW for the top on the workload at TT, and 31.6 mW for each
+  partition [R]) and the static IR drops of section 4.2
 - the clock arrival at the memories' clock pins, which the register figures
   of section 5.2 leave out
 
@@ -610,41 +630,44 @@ views.
 11 Open Items
 =============
 
-The open items at the time of writing are given in the following table.
+Both levels passed sign-off in run c1 and again in the release runs, with
+SIGNOFF PASS at ``dpd_lane`` and ``dpd_ident`` [R]. The items that remain
+open are given in the following table.
 
 .. list-table::
    :header-rows: 1
-   :widths: 44 40 16
+   :widths: 60 40
 
    * - Item
      - Figure
-     - Source
-   * - Neither level is signed off. The top passed 27 of its checks in one
-       run, and its power and IR checks passed in a later run on the same
-       layout.
-     - 27 checks passed and power and IR stopped with an error in [A], both
-       passed in [C]
-     - [A], [C]
-   * - The layout now carries the ECO stage, which was added after the
-       sign-off runs. Both levels need a whole sign-off run, and the
-       hand-off refuses the current GDS until then.
-     - Partition ECO hold at FF +8.5 to +16.3 ps, setup unchanged
-     - [G]
-   * - The top's DRC sampled 103 of 512 windows. An earlier run found
-       rule M4.W.3 markers over a tap memory's M4 supply bars, where the
-       partition's GDS lacked the memory's pin shapes. The GDS now carries
-       them, which no DRC run of the top has yet confirmed.
-     - 0 markers in 103 windows, 216 markers earlier
-     - [A]
-   * - ``make signoff`` has not been run end to end from a clean checkout.
-     -
-     -
+   * - The 256x64 memories are empty cells in the GDS of both levels,
+       because the kit has no layout for them (section 9).
+     - 1 in each partition, 4 in the top [H]
+   * - The top's DRC checks a sample of its windows. A draw with
+       ``--seed 1`` found 42 markers of rule M4.W.3 at
+       ``u_lane_yi/u_ref_mem``, the lone via pads over the empty memory's
+       supply bars (run record "Memory Shapes and Top DRC"). The
+       partition's own run, which fills that memory with its LEF pins and
+       passes, stands in for its interior. Drawing the register files' pins
+       in the GDS cleared the 216 markers of the earlier top runs.
+     - 103 of 512 windows at the top, 36 of 49 in the partition, 0 judged
+       markers in each [R]
+   * - The partition's control mutants are caught at exactly the bar. The
+       six survivors cannot change a port while the interface rules hold
+       (Bluebill-DPD Specification, section 12.5).
+     - 14 of 20 caught, bar 70% [R]
+   * - The planned 112,000 placed cells were an estimate from 24,000 cells
+       a partition (Bluebill-DPD Specification, section 10.2).
+     - 73,074 placed: 26,522 in the top and 11,638 in each partition [R]
 
 12 Sources of Figures
 =====================
 
 The measured figures of this document come from the runs of the following
-table. They will be replaced by the figures of the release run.
+table. All of them were made on a clean checkout of commit 8943034 on
+2026-12-23, in one build folder. The release runs judged the same routed
+layouts as run c1, since the layout files and their checksums in the
+release reports are the ones that run c1 built.
 
 .. list-table::
    :header-rows: 1
@@ -653,29 +676,17 @@ table. They will be replaced by the figures of the release run.
    * - Tag
      - Run
      - Record
-   * - [A]
-     - Whole sign-off run of ``dpd_ident``, commit 9275285
-     - ``runs/excerpts/dpd_ident_signoff.txt``, ``runs/signoff.csv``
-   * - [B]
-     - Whole sign-off run of ``dpd_lane``, commit c7f7f6c
-     - ``runs/excerpts/dpd_lane_signoff.txt``, ``runs/signoff.csv``
-   * - [C]
-     - Sign-off checks ``power`` and ``ir`` of ``dpd_ident``, commit
-       6dd6792, on the layout of [A]
-     - README
-   * - [D]
-     - Scan shift check ``make scan-shift-dpd_ident`` on the routed netlist
-       of the layout of [A]
-     - ``build/dpd_ident/scan_shift/chains.txt``
-   * - [E]
-     - Sign-off check ``clocks`` of ``dpd_ident`` alone, on the layout build
-       of commit 96b50f5, which carries the ECO stage
-     - ``signoff run signoff/dpd_ident.toml --only clocks``
-   * - [F]
-     - Sign-off check ``clocks`` of ``dpd_lane`` alone, on the same build
-     - ``signoff run signoff/dpd_lane.toml --only clocks``
-   * - [G]
-     - Flow reports of the same build, and the first ECO run of the
-       partition
-     - ``build/dpd_ident/reports/5_final_top_clock_*.txt``, message of
-       commit 0446b1f
+   * - [R]
+     - Run c1, ``make signoff SIGNOFF_ARGS=--record``, which rebuilt both
+       levels to GDS and ran the sign-off command and the project's own
+       checks. Then the release runs ``signoff run --release
+       signoff/dpd_lane.toml`` and ``signoff run --release
+       signoff/dpd_ident.toml``.
+     - ``build/signoff_steps/``, ``build/flat/summary.txt``,
+       ``build/BLOCK/reports/``, ``build/BLOCK/scan_shift/``,
+       ``build/signoff/BLOCK/report.json``
+   * - [H]
+     - ``make handoff`` after the release runs, run twice: the first
+       collection stopped on the empty memory cell, the second, with the
+       memory allowed as a black box, wrote both folders
+     - ``build/handoff/BLOCK/manifest.txt``, ``build/handoff/reports/``

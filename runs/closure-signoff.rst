@@ -62,13 +62,13 @@ The main figures of both runs are given in the following table.
      - 167.6 mW
    * - Static IR drop (worst rail)
      - 0.27% (VSS)
-     - TOP_IR
+     - 2.15% (VSS), 2.42% with the partition's
    * - Mutants caught, all / control
      - 30 of 30, 14 of 20
-     - TOP_MUTANTS
+     - 26 of 30, 15 of 20
    * - Coverage, lines / branches
      - 100% / 98.8%
-     - TOP_COVERAGE
+     - 99.2% / 98.0%
 
 Flat timing of the top with the four routed partitions, each level on the
 parasitics of its own sign-off run, is given in the following table
@@ -134,4 +134,26 @@ Release Runs
 
 After run c1, ``signoff run signoff/NAME.toml --release`` was run in the
 same checkout, first at ``dpd_lane``, then at ``dpd_ident``, and then
-``make handoff``. RELEASE_RESULT
+``make handoff``. Both release runs gave SIGNOFF PASS with nothing left
+unrun::
+
+    SIGNOFF PASS dpd_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS dpd_ident: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Their figures equal those of run c1, and their ``record`` check found them
+within 2% of ``runs/signoff.csv``. The top's ``levels`` check took the
+partition's release report (PASS), and its ``goals`` check held the die to
+50,409 um2 (at most 50,410) and the throughput to 44 cycles per update.
+
+The first ``make handoff`` stopped at the partition::
+
+    handoff dpd_lane: build/dpd_lane/flow/5_final.gds has cells with no shapes under dpd_lane: fakeram_256x64
+
+The collection refused every empty cell in a GDS, and the kit has no layout
+for the 256x64 memory. The check was changed to allow that memory alone as
+a black box, named in each manifest, and the second collection on the same
+files wrote 15 files for each level, all read back by ``sha256sum -c``. The
+GDS, netlists, SPEF and the partition's LEF and Liberty in them are the
+files that the sign-off runs read, as the manifests show. The cell-list
+reports found no excluded instance in the four netlists of either level
+(``runs/excerpts/cell_list_report.txt``).

@@ -25,8 +25,11 @@ through all 20 chains, four-state reset, flat timing at SS and FF in both
 modes, the Vt mix and the cell list on every handed-off netlist, the
 floorplan check (utilization, channels, pins, chains) and the clock tree
 check (spread and insertion). The release runs (`signoff run --release`)
-of the same checkout passed at both levels. Release 1.0 is the commit
-tagged `v1.0`, which adds only these records to 8943034. The figures below
+of the same checkout passed at both levels, and `make handoff` collected
+the views of both levels from them. Release 1.0 is the commit tagged
+`v1.0`, which adds to 8943034 these records and a change of the hand-off
+collection that lets the 256x64 memory stand as an empty cell (the kit has
+no layout for it). The figures below
 come from run c1 unless the row says otherwise, and are recorded in
 `runs/signoff.csv`. Memory views are typical-only, so power, IR and memory
 timing are estimates.
@@ -43,6 +46,9 @@ Open points and known weaknesses:
   stands in for its interior (`runs/closure-drc.rst`). The register files'
   pins are drawn in the GDS, which cleared the 216 markers of the earlier
   top runs.
+- The 256x64 memories are empty cells in the GDS of both levels, because
+  the kit has no layout for them; the integrator merges the memory's own
+  GDS over its LEF outline (integration notes, section 9).
 - The partition's control mutants are caught at exactly the bar (14 of
   20); the six survivors cannot change a port while the interface rules
   hold (specification, section 12.5).
@@ -71,12 +77,12 @@ measured it, in run c1 (commit 8943034) unless stated.
 | Partition utilization | 53% | 53% at floorplan, 54.9% placed | - | `scripts/check_floorplan.py` |
 | Channels | <= 12 um | - | 11.90 um | `scripts/check_floorplan.py` |
 | Routing layers | M6 / M7, M8-M9 power | M2-M6 | M2-M7, M8-M9 power | signoff routing |
-| Static IR | 0.5% + 2.5% <= 3% | 0.27% | TOP_IR | signoff ir |
+| Static IR | 0.5% + 2.5% <= 3% | 0.27% | 2.15% (2.42% with the partition) | signoff ir |
 | DRC, LVS | clean | clean | clean (sampled windows, see above) | signoff drc, lvs |
 | Throughput | <= 44 cycles per update | - | 44 | top bench, `FIGURE cycles_per_update` |
 | Cells placed / routed (estimate) | about 24,000 / 16,000; 112,000 in all | 10,546 / 11,638 | 22,422 / 26,522 own; 73,074 routed in all | flow summaries |
-| Coverage | 90% lines, branches | 100% / 98.8% | TOP_COVERAGE | signoff coverage |
-| Mutants | 85% all, 70% control | 30 of 30, 14 of 20 | TOP_MUTANTS | signoff mutants |
+| Coverage | 90% lines, branches | 100% / 98.8% | 99.2% / 98.0% | signoff coverage |
+| Mutants | 85% all, 70% control | 30 of 30, 14 of 20 | 26 of 30, 15 of 20 | signoff mutants |
 | Power at TT, workload | - | 31.6 mW | 167.6 mW | signoff power |
 
 The planned cell counts were estimates. The partition's size is set by the
