@@ -8,7 +8,7 @@ indirect learning, then exports the taps, rounded to 16 bits, to the
 transmit predistorter. It is hardened on ASAP7 at 1.0156 GHz as four
 identical `dpd_lane` partitions under the `dpd_ident` top.
 
-![Routed dpd_ident: west strip with the four loopback memories, the four dpd_lane partitions in the east column](doc/layout.png)
+![Routed dpd_ident of run c1 (commit 8943034): west strip with the four loopback memories, the four dpd_lane partitions in the east column; drawn by make readme-picture](doc/layout.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the integration notes are
