@@ -789,6 +789,13 @@ buffers, because the kit's hold cells are below x1. LVT is the base flavour,
 SLVT is used on critical paths at no more than 28% of each level's cells, and
 RVT may be used anywhere.
 
+After detailed routing, an ECO stage of each level times the routed database
+on its own extraction at SS, TT and FF and repairs what remains under 10 ps
+of setup at SS, under 15 ps of hold at SS or FF, and any slew or capacitance
+violation, with cells of the list only. It places only new and resized
+cells and routes the touched nets again. The 15 ps of hold cover the few ps
+that flat timing of the top loses against a partition's own figures.
+
 12 Verification Plan
 ====================
 
@@ -898,8 +905,10 @@ passes, rounded. The sign-off goal holds this figure to 44 or fewer.
 The project's own scripts cover the scan shift simulation through all 20
 chains, a four-state reset simulation in which no control output is unknown
 after reset, flat timing of the top with the four routed partitions, the Vt
-mix, the excluded-cell report, and a floorplan check of utilization, channel
-width, keep-outs, pin sides, macro orientation, chains and routing layers.
+mix and the excluded-cell report on every handed-off netlist, a floorplan
+check of utilization, channel width, keep-outs, pin sides, macro
+orientation, chains and routing layers, and the clock tree check of section
+10.4. ``make signoff`` runs them after the sign-off command at both levels.
 
 12.5 Mutants
 ------------
