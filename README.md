@@ -27,7 +27,7 @@ floorplan check (utilization, channels, pins, chains) and the clock tree
 check (spread and insertion). The release runs (`signoff run --release`)
 of the same checkout passed at both levels, and `make handoff` collected
 the views of both levels from them. Release 1.0 is the commit tagged
-`v1.0`, which adds to 8943034 these records and a change of the hand-off
+`v1.0`, which adds to 8943034 these records, documentation and a change of the hand-off
 collection that lets the 256x64 memory stand as an empty cell (the kit has
 no layout for it). The figures below
 come from run c1 unless the row says otherwise, and are recorded in
