@@ -20,6 +20,7 @@ include tools/flow.mk
 -include tools/sim.mk
 include mk/signoff.mk
 include mk/handoff.mk
+include mk/eco.mk
 
 .PHONY: all ci FORCE
 all: place
