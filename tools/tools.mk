@@ -82,6 +82,57 @@ endef
 $(foreach level,$(SYNTH_LEVELS),$(eval $(call level_rules,$(level))))
 
 # ----------------------------------------------------------------------------
+# Synthesis and equivalence of a patched source copy
+# ----------------------------------------------------------------------------
+# A functional ECO builds a released level again from a patched copy of its
+# sources, with the released level's settings: eco_level_rules takes the ECO's
+# build name, the released level and the copy's design description. The file
+# list is read when a rule runs, because make writes the copy itself.
+design_files = python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1)
+
+define eco_level_rules
+$(BUILD)/$(1)/synth/$(2).v: tools/synth.tcl constraints/$(2)/flow.sdc $(DONT_USE_LIST) $(3)
+	rm -rf $(BUILD)/$(1)/synth $(BUILD)/$(1)/eqcheck
+	mkdir -p $(BUILD)/$(1)/synth $(BUILD)/$(1)/reports
+	cp constraints/$(2)/flow.sdc $(BUILD)/$(1)/synth/$(2).sdc
+	$(GATESYN) tools/synth.tcl -top $(2) -out $(BUILD)/$(1)/synth -reports $(BUILD)/$(1)/reports \
+	  -sdc constraints/$(2)/flow.sdc -dont_use $(DONT_USE_LIST) -flavours "$(SYNTH_FLAVOURS)" \
+	  -effort $(SYNTH_EFFORT) -threads $(THREADS) -budget $(EQCHECK_BUDGET) $(addprefix -blackbox ,$(blackboxes_$(2))) \
+	  -- $$$$($(call design_files,$(3))) > $(BUILD)/$(1)/reports/synth.log 2>&1 \
+	  || { tail -n 30 $(BUILD)/$(1)/reports/synth.log; rm -f $$@; exit 1; }
+	grep -h '\[FLOW-040\]' $(BUILD)/$(1)/reports/synth.log || true
+	cat $(BUILD)/$(1)/reports/synth_vt.txt
+
+$(BUILD)/$(1)/eqcheck/passed: $(BUILD)/$(1)/synth/$(2).v
+	rm -f $$@
+	cd "$$$$(realpath $(BUILD)/$(1))" && $(EQCHECK) --config eqcheck/job.yaml > eqcheck/eqcheck.out 2>&1 \
+	  || { tail -n 20 eqcheck/eqcheck.out; exit 1; }
+	grep -h 'Verdict' $(BUILD)/$(1)/eqcheck/eqcheck.out | tee $$@
+
+# A netlist of the ECO's layout flow, build/ECO/flow/STAGE.v, against the
+# patched RTL, as for a released level
+$(BUILD)/$(1)/eq_%/passed: $(BUILD)/$(1)/flow/%.v $(BUILD)/$(1)/synth/$(2).v
+	rm -rf $(BUILD)/$(1)/eq_$$*
+	mkdir -p $(BUILD)/$(1)/eq_$$*
+	$(GATESYN) ref --top $(2) $$$$(sed -n 's/^[^#]/--lib &/p' $(BUILD)/$(1)/synth/libs.txt) \
+	  $(addprefix --blackbox ,$(blackboxes_$(2))) --remove-port scan_out \
+	  --findings $(BUILD)/$(1)/eq_$$*/$(2).ref.findings -o $(BUILD)/$(1)/eq_$$*/$(2).ref.v \
+	  $$$$($(call design_files,$(3))) > $(BUILD)/$(1)/eq_$$*/ref.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/$(1)/eq_$$*/ref.log; exit 1; }
+	python3 -c "$$$$scan_out_to_wire" $$< $(BUILD)/$(1)/eq_$$*/$(2).v
+	sed -e "s#synth/$(2)\.ref\.v#eq_$$*/$(2).ref.v#g" -e "s#'synth/$(2)\.v'#'eq_$$*/$(2).v'#" \
+	  -e "s#'eqcheck/#'eq_$$*/#g" $(BUILD)/$(1)/eqcheck/job.yaml > $(BUILD)/$(1)/eq_$$*/job.yaml
+	cd "$$$$(realpath $(BUILD)/$(1))" && $(EQCHECK) --config eq_$$*/job.yaml > eq_$$*/eqcheck.out 2>&1 \
+	  || { tail -n 20 eq_$$*/eqcheck.out; exit 1; }
+	grep -h 'Verdict' $(BUILD)/$(1)/eq_$$*/eqcheck.out | tee $$@
+
+synth-$(1): $(BUILD)/$(1)/synth/$(2).v
+eqcheck-$(1): $(BUILD)/$(1)/eqcheck/passed
+eqcheck-$(1)-%: $(BUILD)/$(1)/eq_%/passed ;
+.PHONY: synth-$(1) eqcheck-$(1)
+endef
+
+# ----------------------------------------------------------------------------
 # Names used outside tools/
 # ----------------------------------------------------------------------------
 # The integration checks prove the last netlist of the partition's flow
