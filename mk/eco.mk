@@ -44,3 +44,171 @@ $(ECO1_DESIGN): $(ECO1_SOURCES) $(ECO1_PATCHES) mk/eco.mk
 
 .PHONY: eco1-source
 eco1-source: $(ECO1_DESIGN)
+
+# ----------------------------------------------------------------------------
+# ECO1 synthesis
+# ----------------------------------------------------------------------------
+# The patched top, synthesized and proved against the patched RTL with the
+# released top's settings, into build/dpd_ident_eco1
+ECO1_LEVEL := dpd_ident_eco1
+$(eval $(call eco_level_rules,$(ECO1_LEVEL),dpd_ident,$(ECO1_DESIGN)))
+
+# ----------------------------------------------------------------------------
+# ECO1 layout
+# ----------------------------------------------------------------------------
+# The ECO runs the released top's scripts and settings (BLOCK dpd_ident) on
+# its own folders under build/dpd_ident_eco1, from release 1.0's signed-off
+# database, with the released partition views. As in the released flow, a
+# stage reruns only when the checksums of its inputs or its settings change.
+ECO1_BUILD   := $(BUILD)/$(ECO1_LEVEL)
+ECO1_FLOW    := $(ECO1_BUILD)/flow
+ECO1_REPORTS := $(ECO1_BUILD)/reports
+ECO1_LOGS    := $(ECO1_BUILD)/logs
+ECO1_START   := $(BUILD)/dpd_ident/flow/5_final.odb
+ECO1_NETLIST := $(ECO1_BUILD)/synth/dpd_ident.v
+ECO1_RELEASE_NETLIST := $(BUILD)/dpd_ident/synth/dpd_ident.v
+
+ECO1_STAGE_MAKE = MAKEFLAGS= make --no-print-directory -s -f flow/common/stage.mk BLOCK=dpd_ident STAGE=$(1) \
+                  RESULTS_DIR=$(ECO1_FLOW) REPORTS_DIR=$(ECO1_REPORTS) LOG_DIR=$(ECO1_LOGS)
+
+# Checksums of the prerequisites and the stage's settings
+define eco1_inputs
+	@mkdir -p $(@D)
+	@{ md5sum $(filter-out FORCE,$^); $(call ECO1_STAGE_MAKE,$(1)) vars; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(ECO1_LEVEL) $(1): inputs changed"; fi
+endef
+
+# Stage, script, make target with its own variables
+define eco1_run
+	@mkdir -p $(ECO1_FLOW) $(ECO1_REPORTS) $(ECO1_LOGS)
+	@echo "$(ECO1_LEVEL) $(1): $(2)"
+	@start=$$(date +%s); \
+	if $(call ECO1_STAGE_MAKE,$(1)) SCRIPT=$(2) $(or $(3),run) > $(ECO1_LOGS)/$(1).log 2>&1; then \
+	  seconds=$$(( $$(date +%s) - start )); \
+	  echo "$(1) $$seconds s" >> $(ECO1_LOGS)/times.txt; \
+	  echo "$(ECO1_LEVEL) $(1): done in $$seconds s"; \
+	else \
+	  tail -n 40 $(ECO1_LOGS)/$(1).log; \
+	  echo "$(ECO1_LEVEL) $(1): FAILED, log in $(ECO1_LOGS)/$(1).log"; \
+	  exit 1; \
+	fi
+endef
+
+ECO1_SETUP := $$(COMMON_TCL) $$(DONT_USE) constraints/dpd_ident/flow.sdc flow/dpd_ident/setup.tcl $$(LANE_ABSTRACT)
+
+# Changed endpoints and their cones: the released netlist's values, then the
+# patched one's against them with its cones, then the released cones
+$(ECO1_FLOW)/eco1_cones.inputs: $(ECO1_RELEASE_NETLIST) $(ECO1_NETLIST) flow/dpd_ident/eco1_cones.tcl \
+    $(ECO1_SETUP) FORCE
+	$(call eco1_inputs,eco1_cones)
+
+$(ECO1_FLOW)/eco1_patched_cones.tcl: $(ECO1_FLOW)/eco1_cones.inputs
+	@rm -f $@
+	$(call eco1_run,eco1_values_release,flow/dpd_ident/eco1_cones.tcl,run NETLIST=$(ECO1_RELEASE_NETLIST) \
+	  ECO_VERSION=release)
+	$(call eco1_run,eco1_cones_patched,flow/dpd_ident/eco1_cones.tcl,run NETLIST=$(ECO1_NETLIST) \
+	  ECO_VERSION=patched ECO_COMPARE=$(ECO1_FLOW)/eco1_release_values.txt ECO_CHANGED=$(ECO1_FLOW)/eco1_changed.txt)
+	$(call eco1_run,eco1_cones_release,flow/dpd_ident/eco1_cones.tcl,run NETLIST=$(ECO1_RELEASE_NETLIST) \
+	  ECO_VERSION=release ECO_CHANGED=$(ECO1_FLOW)/eco1_changed.txt)
+
+# Patched cones on the released routed top, placed and routed
+$(ECO1_FLOW)/4_route.inputs: $(ECO1_START) $(ECO1_FLOW)/eco1_patched_cones.tcl flow/dpd_ident/eco1.tcl \
+    flow/common/eco.tcl flow/common/layout_checks.tcl flow/common/summary.tcl $(ECO1_SETUP) FORCE
+	$(call eco1_inputs,4_route)
+
+$(ECO1_FLOW)/4_route.odb: $(ECO1_FLOW)/4_route.inputs
+	@rm -f $@
+	$(call eco1_run,4_route,flow/dpd_ident/eco1.tcl,run ECO_START=$(ECO1_START) \
+	  ECO_CONES=$(ECO1_FLOW)/eco1_patched_cones.tcl)
+
+# The released timing ECO, with its margins, on the patched routed top
+$(ECO1_FLOW)/4_eco.inputs: $(ECO1_FLOW)/4_route.odb flow/common/extract.tcl flow/common/eco.tcl \
+    flow/dpd_ident/eco.tcl $$(LATE_TCL) $$(TOP_TCL) $$(LANE_CORNER_VIEWS) $(ECO1_SETUP) FORCE
+	$(call eco1_inputs,4_eco)
+
+$(ECO1_FLOW)/4_eco.odb: $(ECO1_FLOW)/4_eco.inputs
+	@rm -f $@
+	$(call eco1_run,4_route_spef,flow/common/extract.tcl,run EXTRACT_STAGE=4_route)
+	$(call eco1_run,4_eco,flow/dpd_ident/eco.tcl)
+
+# The timing ECO's figures in each sign-off mode at SS and FF, before and after
+# Stage, mode, corner
+define eco1_timing_run
+	$(call eco1_run,$(1)_timing_$(2)_$(call lower,$(3)),flow/common/eco_timing.tcl,run \
+	  ECO_TIMING_STAGE=$(1) SDC_FILE=constraints/dpd_ident/$(2).sdc TIMING_CORNER=$(3))
+
+endef
+ECO1_TIMING_FILES = $(foreach run,$(ECO_TIMING_RUNS),$(ECO1_REPORTS)/$(call eco_timing_name,$(subst -, ,$(run)))_summary.txt)
+
+$(ECO1_REPORTS)/4_eco_timing.txt: $(ECO1_FLOW)/4_eco.odb constraints/dpd_ident/func.sdc constraints/dpd_ident/shift.sdc \
+    flow/common/corners.tcl flow/common/summary.tcl flow/common/eco_timing.tcl flow/common/extract.tcl \
+    $$(LANE_CORNER_VIEWS) $(ECO1_SETUP)
+	$(call eco1_run,4_eco_spef,flow/common/extract.tcl,run EXTRACT_STAGE=4_eco)
+	$(foreach run,$(ECO_TIMING_RUNS),$(call eco1_timing_run,$(word 1,$(subst -, ,$(run))),$(word 2,$(subst -, ,$(run))),$(word 3,$(subst -, ,$(run)))))
+	cat $(ECO1_TIMING_FILES) > $@
+
+# Fill, supplies and the final database, as the released top's finish
+$(ECO1_FLOW)/5_final.inputs: $(ECO1_FLOW)/4_eco.odb flow/dpd_ident/finish.tcl flow/dpd_ident/checks.tcl \
+    $$(LATE_TCL) $$(TOP_TCL) $$(LANE_CORNER_VIEWS) $(ECO1_SETUP) FORCE
+	$(call eco1_inputs,5_final)
+
+$(ECO1_FLOW)/5_final.odb: $(ECO1_FLOW)/5_final.inputs
+	@rm -f $@
+	$(call eco1_run,5_final,flow/dpd_ident/finish.tcl)
+
+$(ECO1_FLOW)/5_final.def $(ECO1_FLOW)/5_final.v: $(ECO1_FLOW)/5_final.odb ;
+
+# GDS with the released partition's own GDS
+$(ECO1_FLOW)/5_final.gds: $(ECO1_FLOW)/5_final.def flow/common/stream_gds.py flow/dpd_ident/stream_gds.py \
+    $(BUILD)/dpd_lane/flow/5_final.gds
+	$(call eco1_run,5_gds,flow/dpd_ident/stream_gds.py,run PNR_RUN="klayout -zz -r" \
+	  PARTITION_GDS=$(BUILD)/dpd_lane/flow/5_final.gds)
+
+# Routed timing at SS, TT and FF, each with the partition's view of its corner
+$(ECO1_REPORTS)/5_final_timing.txt: $(ECO1_FLOW)/5_final.odb flow/common/corners.tcl flow/common/clock_tree.tcl \
+    flow/common/summary.tcl flow/common/final_timing.tcl flow/dpd_ident/final_timing.tcl \
+    flow/dpd_ident/clock_figures.tcl $$(LANE_CORNER_VIEWS) $(ECO1_SETUP)
+	$(call eco1_run,5_timing_ss,flow/dpd_ident/final_timing.tcl,run TIMING_CORNER=SS)
+	$(call eco1_run,5_timing_tt,flow/dpd_ident/final_timing.tcl,run TIMING_CORNER=TT)
+	$(call eco1_run,5_timing_ff,flow/dpd_ident/final_timing.tcl,run TIMING_CORNER=FF)
+	cat $(ECO1_REPORTS)/5_final_timing_{ss,tt,ff}_summary.txt > $@
+
+# Release 1.0 against ECO1, both final, in each sign-off mode at SS and FF.
+# The released top is timed on its own final SPEF, into reports/release.
+ECO1_COMPARE_RUNS := $(foreach mode,func shift,$(foreach corner,SS FF,$(mode)-$(corner)))
+
+# Mode, corner, label, folders
+define eco1_compare_run
+	$(call eco1_run,$(3)_timing_$(1)_$(call lower,$(2)),flow/common/eco_timing.tcl,run \
+	  ECO_TIMING_STAGE=5_final SDC_FILE=constraints/dpd_ident/$(1).sdc TIMING_CORNER=$(2) $(4))
+
+endef
+
+$(ECO1_REPORTS)/eco1_timing.txt: $(ECO1_REPORTS)/5_final_timing.txt $(BUILD)/dpd_ident/reports/5_final_timing.txt \
+    constraints/dpd_ident/func.sdc constraints/dpd_ident/shift.sdc flow/common/eco_timing.tcl
+	@mkdir -p $(ECO1_REPORTS)/release
+	$(foreach run,$(ECO1_COMPARE_RUNS),$(call eco1_compare_run,$(word 1,$(subst -, ,$(run))),$(word 2,$(subst -, ,$(run))),release,RESULTS_DIR=$(BUILD)/dpd_ident/flow REPORTS_DIR=$(ECO1_REPORTS)/release))
+	$(foreach run,$(ECO1_COMPARE_RUNS),$(call eco1_compare_run,$(word 1,$(subst -, ,$(run))),$(word 2,$(subst -, ,$(run))),eco1))
+	{ echo "# Release 1.0, then ECO1, final databases, written by mk/eco.mk"; \
+	  for stage in release/5_final 5_final; do for run in func_ss func_ff shift_ss shift_ff; do \
+	    cat $(ECO1_REPORTS)/$${stage}_timing_$${run}_summary.txt; done; done; } > $@
+
+$(ECO1_REPORTS)/5_final.png: $(ECO1_FLOW)/5_final.odb flow/common/image.tcl $$(LANE_ABSTRACT)
+	$(call eco1_run,image_5_final,flow/common/image.tcl,image IMAGE_OF=5_final)
+
+# ----------------------------------------------------------------------------
+# ECO1 targets
+# ----------------------------------------------------------------------------
+.PHONY: cones-dpd_ident_eco1 route-dpd_ident_eco1 eco-dpd_ident_eco1 final-dpd_ident_eco1 gds-dpd_ident_eco1 \
+        layout-dpd_ident_eco1
+cones-dpd_ident_eco1: $(ECO1_FLOW)/eco1_patched_cones.tcl
+route-dpd_ident_eco1: $(ECO1_FLOW)/4_route.odb
+eco-dpd_ident_eco1: $(ECO1_FLOW)/4_eco.odb $(ECO1_REPORTS)/4_eco_timing.txt
+final-dpd_ident_eco1: $(ECO1_FLOW)/5_final.odb
+gds-dpd_ident_eco1: $(ECO1_FLOW)/5_final.gds
+
+# Everything that sign-off of the ECO'd top reads, with its reports
+layout-dpd_ident_eco1: gds-dpd_ident_eco1 eco-dpd_ident_eco1 $(ECO1_REPORTS)/5_final_timing.txt \
+    $(ECO1_REPORTS)/eco1_timing.txt $(ECO1_REPORTS)/5_final.png
+
+$(eval $(call signoff_run_target,dpd_ident_eco1))

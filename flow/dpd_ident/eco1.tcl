@@ -1,0 +1,295 @@
+# ============================================================================
+# eco1.tcl : ECO1 logic patch on the released routed top
+# ============================================================================
+
+# Release 1.0's signed-off database (ECO_START) is the start, and the result
+# goes to this ECO's own folder as its routed stage
+set clock_tree_built 1
+set results $::env(RESULTS_DIR)
+set ::env(RESULTS_DIR) [file dirname $::env(ECO_START)]
+set load_stage [file rootname [file tail $::env(ECO_START)]]
+source $::env(FLOW_DIR)/common/setup.tcl
+set ::env(RESULTS_DIR) $results
+source $::env(FLOW_DIR)/common/checks.tcl
+source $::env(FLOW_DIR)/common/layout_checks.tcl
+source $::env(FLOW_DIR)/common/summary.tcl
+source $::env(FLOW_DIR)/common/eco.tcl
+
+set block   [ord::get_db_block]
+set reports $::env(REPORTS_DIR)
+set log     {}
+
+# Cones of the changed endpoints in the patched netlist, with their leaves
+source $::env(ECO_CONES)
+
+# ----------------------------------------------------------------------------
+# Routed cone of the changed endpoints
+# ----------------------------------------------------------------------------
+# Registers, clock gates and macros, which have a clock pin or are blocks,
+# end a cone.
+proc is_leaf_cell {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    return 1
+  }
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc routed_cone {nets} {
+  set cells [dict create]
+  set queue $nets
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isOutputSignal] || [is_leaf_cell $inst] || [dict exists $cells [$inst getName]]} {
+        continue
+      }
+      dict set cells [$inst getName] $inst
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          lappend queue [$input getNet]
+        }
+      }
+    }
+  }
+  return $cells
+}
+
+# Every endpoint and leaf must exist here. A register that only the patched
+# netlist has would also need a place in its clock's scan chain, which this
+# stage does not make: it stops and names it.
+set missing {}
+set endpoint_pins {}
+foreach endpoint $cone_endpoints {
+  lassign $endpoint kind inst_name pin_name
+  if {$kind ne "pin"} {
+    error "eco1: output port [lindex $endpoint 1] changed, which this stage does not patch"
+  }
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    lappend missing $inst_name
+    continue
+  }
+  lappend endpoint_pins [$inst findITerm $pin_name]
+}
+dict for {net leaf} $cone_leaves {
+  if {[lindex $leaf 0] eq "pin" && [$block findInst [lindex $leaf 1]] eq "NULL"} {
+    lappend missing [lindex $leaf 1]
+  }
+}
+if {[llength $missing]} {
+  error "eco1: [llength $missing] registers of the patched netlist are not in the routed database,\
+    so they have no place in a scan chain: [join [lsort -unique $missing] {, }]"
+}
+
+set old_nets [lmap iterm $endpoint_pins {$iterm getNet}]
+set old_cone [routed_cone $old_nets]
+lappend log [format "eco1: %d endpoints, patched cone %d cells and %d leaves, routed cone %d cells" \
+               [llength $cone_endpoints] [dict size $cone_cells] [dict size $cone_leaves] [dict size $old_cone]]
+puts [lindex $log end]
+
+# ----------------------------------------------------------------------------
+# Fill out
+# ----------------------------------------------------------------------------
+# The start is filled, so no site is free for the new cells. All fill is
+# taken out here and the finish stage fills the rows again. Fill has no
+# signal pins, so no wire changes with it.
+remove_fillers
+global_route -start_incremental
+set snapshot [placement_snapshot]
+set pin_counts [net_pin_counts]
+
+# ----------------------------------------------------------------------------
+# Patched cone
+# ----------------------------------------------------------------------------
+# Leaves map to the routed nets of the same register pins and ports, every
+# other net of the cone is new, and the cone's cells are copied with their
+# masters. Names follow the cone's order.
+set net_map [dict create]
+dict for {net leaf} $cone_leaves {
+  lassign $leaf kind name pin
+  if {$kind eq "port"} {
+    set routed [[$block findBTerm $name] getNet]
+  } else {
+    set routed [[[$block findInst $name] findITerm $pin] getNet]
+  }
+  if {$routed eq "NULL"} {
+    error "eco1: the leaf [join [lrange $leaf 1 end] /] has no net in the routed database"
+  }
+  dict set net_map $net $routed
+}
+
+set index 0
+set new_cells {}
+foreach name [lsort -dictionary [dict keys $cone_cells]] {
+  lassign [dict get $cone_cells $name] master_name pins
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "eco1: no master $master_name for $name"
+  }
+  incr index
+  set inst [odb::dbInst_create $block $master eco1_cell_$index]
+  foreach {pin net} $pins {
+    if {![dict exists $net_map $net]} {
+      dict set net_map $net [odb::dbNet_create $block eco1_net_[expr {[dict size $net_map] + 1}]]
+    }
+    [$inst findITerm $pin] connect [dict get $net_map $net]
+  }
+  lappend new_cells $inst
+}
+
+# Endpoints onto the new cones
+foreach endpoint $cone_endpoints iterm $endpoint_pins {
+  $iterm disconnect
+  $iterm connect [dict get $net_map [lindex $endpoint 3]]
+}
+
+# ----------------------------------------------------------------------------
+# Dead logic of the old cones
+# ----------------------------------------------------------------------------
+# A net that drives nothing goes with its driver, and so on upstream, up to
+# registers, clock gates and macros, which stay.
+set removed {}
+set queue [lmap net $old_nets {$net getName}]
+while {[llength $queue]} {
+  set net [$block findNet [lindex $queue 0]]
+  set queue [lrange $queue 1 end]
+  if {$net eq "NULL" || [llength [$net getBTerms]]} {
+    continue
+  }
+  set drivers {}
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers [$iterm getInst]
+    } else {
+      incr loads
+    }
+  }
+  if {$loads || [llength $drivers] != 1 || [is_leaf_cell [lindex $drivers 0]]} {
+    continue
+  }
+  set driver [lindex $drivers 0]
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend queue [[$iterm getNet] getName]
+    }
+  }
+  lappend removed [list [$driver getName] [[$driver getMaster] getName]]
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+}
+lappend log "eco1: [llength $new_cells] cells added, [llength $removed] cells of the old cones removed"
+puts [lindex $log end]
+
+# ----------------------------------------------------------------------------
+# Placement of the new cells
+# ----------------------------------------------------------------------------
+# Each new cell starts at the mean of the placed cells on its nets. Cells
+# inside the cone wait for their neighbours, and one more round then draws
+# every new cell towards the others. Only the new cells are legalized.
+proc placed_neighbours {inst} {
+  set points {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set neighbour [$other getInst]
+      if {$neighbour ne $inst && [$neighbour getPlacementStatus] ni {NONE UNPLACED}} {
+        lappend points [$neighbour getLocation]
+      }
+    }
+  }
+  return $points
+}
+
+proc place_at_mean {inst points} {
+  set sum_x 0
+  set sum_y 0
+  foreach point $points {
+    incr sum_x [lindex $point 0]
+    incr sum_y [lindex $point 1]
+  }
+  $inst setLocation [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]
+  $inst setPlacementStatus PLACED
+}
+
+set waiting $new_cells
+while {[llength $waiting]} {
+  set still {}
+  foreach inst $waiting {
+    set points [placed_neighbours $inst]
+    if {[llength $points]} {
+      place_at_mean $inst $points
+    } else {
+      lappend still $inst
+    }
+  }
+  if {[llength $still] == [llength $waiting]} {
+    error "eco1: no placed neighbour for [join [lmap inst $still {$inst getName}] {, }]"
+  }
+  set waiting $still
+}
+foreach inst $new_cells {
+  place_at_mean $inst [placed_neighbours $inst]
+}
+
+set locked [lock_unchanged $snapshot]
+detailed_placement
+unlock $locked
+global_connect
+
+# ----------------------------------------------------------------------------
+# Routing of the touched nets
+# ----------------------------------------------------------------------------
+set touched [touched_nets $snapshot $pin_counts]
+set wires [remove_wires $touched]
+lappend log "eco1: [llength $touched] nets touched, wires of $wires removed for the router"
+puts [lindex $log end]
+set congestion $reports/4_route_congestion.rpt
+file delete -force $congestion
+global_route -end_incremental -congestion_report_file $congestion
+detailed_route -output_drc $reports/4_route_drc.rpt -verbose 1
+
+# ----------------------------------------------------------------------------
+# Checks and results
+# ----------------------------------------------------------------------------
+set failures {}
+if {[catch {check_placement -verbose -report_file_name $reports/4_route_placement.txt} message]} {
+  lappend failures "placement: $message"
+}
+lappend failures {*}[check_route_markers $reports/4_route_markers.rpt]
+lappend failures {*}[check_signal_wiring]
+lappend failures {*}[check_cell_list]
+
+# Written before any extraction, which drops the router's patches
+save_stage 4_route $failures 1
+
+# Report: figures, endpoints, and the cells added and removed
+lappend log "" "endpoints"
+foreach endpoint $cone_endpoints {
+  lappend log "  [lindex $endpoint 1]/[lindex $endpoint 2]"
+}
+lappend log "" "cells added"
+foreach inst $new_cells {
+  lassign [$inst getLocation] x y
+  lappend log [format "  %-16s %-24s %9.3f %9.3f" [$inst getName] [[$inst getMaster] getName] [microns $x] [microns $y]]
+}
+lappend log "" "cells removed"
+foreach cell [lsort -index 0 $removed] {
+  lappend log [format "  %-40s %s" {*}$cell]
+}
+lappend log "" "nets routed again"
+foreach net [lsort [lmap net $touched {$net getName}]] {
+  lappend log "  $net"
+}
+write_file $reports/eco1.txt "[join $log \n]\n"
