@@ -212,3 +212,7 @@ layout-dpd_ident_eco1: gds-dpd_ident_eco1 eco-dpd_ident_eco1 $(ECO1_REPORTS)/5_f
     $(ECO1_REPORTS)/eco1_timing.txt $(ECO1_REPORTS)/5_final.png
 
 $(eval $(call signoff_run_target,dpd_ident_eco1))
+
+# The whole sign-off builds and judges the ECO'd top after both released levels
+SIGNOFF_LAYOUT += layout-dpd_ident_eco1
+SIGNOFF_RUNS   += signoff-run-dpd_ident_eco1
