@@ -11,6 +11,16 @@ SHELL       := /bin/bash
 BUILD  := build
 BLOCKS := dpd_lane dpd_ident
 
+# Levels that the project's checks judge: the released blocks, and the top
+# after ECO1. That level's files lie under build/dpd_ident_eco1 with the names
+# of the released top's, and its RTL is the patched copy of make eco1-source.
+LEVELS                      := $(BLOCKS) dpd_ident_eco1
+TOPS                        := dpd_ident dpd_ident_eco1
+level_design_dpd_ident_eco1 := dpd_ident
+design_json_dpd_ident_eco1   = $(BUILD)/eco1/src/design.json
+level_design                 = $(or $(level_design_$(1)),$(1))
+level_synth                  = $(BUILD)/$(1)/synth/$(call level_design,$(1)).v
+
 export FLOW_HOME    ?= /opt/orfs/flow
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export TMPDIR       ?= /tmp
