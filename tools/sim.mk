@@ -14,8 +14,9 @@ SIM_ICG     := tb/models/ICGx1_ASAP7_75t_L.v
 
 # RTL of a level (rtl_files of tools.mk) and the partitions placed in it
 sim_rtl = $(or $(call rtl_files,$(1)),$(error no RTL list for $(1)))
-sim_partitions_dpd_lane  :=
-sim_partitions_dpd_ident := dpd_lane
+sim_partitions_dpd_lane        :=
+sim_partitions_dpd_ident       := dpd_lane
+sim_partitions_dpd_ident_eco1  := dpd_lane
 
 # Newest netlist of the layout flow, so that a flow that is rerunning from an
 # earlier stage is not judged on a later stage's stale file
@@ -63,7 +64,7 @@ scan_shift_inputs = --cells $(SIM_CELLS) $(addprefix --model ,$(SIM_MACROS)) \
 define scan_shift_rules
 .PHONY: sim-scan-shift-$(1) sim-scan-shift-selftest-$(1)
 sim-scan-shift-$(1): $(SIM_CELLS)
-	python3 scripts/scan_shift.py run --block $(1) --netlist "$$(call stitched_netlist,$(1))" \
+	python3 scripts/scan_shift.py run --block $(call level_design,$(1)) --netlist "$$(call stitched_netlist,$(1))" \
 	  $$(call scan_shift_inputs,$(1)) --out $(BUILD)/$(1)/scan_shift
 
 # One scan input reconnected in a copy of the netlist must fail both the
@@ -80,18 +81,27 @@ sim-scan-shift-selftest-$(1): $(SIM_CELLS)
 	grep -x 'BENCH FAIL' $(BUILD)/$(1)/scan_shift_broken/sim.log
 	@echo "sim-scan-shift-selftest-$(1): the broken chain fails the trace and the simulation"
 endef
-$(foreach level,dpd_lane dpd_ident,$(eval $(call scan_shift_rules,$(level))))
+$(foreach level,$(LEVELS),$(eval $(call scan_shift_rules,$(level))))
 
 # ----------------------------------------------------------------------------
 # Four-state reset
 # ----------------------------------------------------------------------------
-xcheck_bench_dpd_lane  := tb/xcheck/lane_xcheck_tb.sv
-xcheck_bench_dpd_ident := tb/xcheck/top_xcheck_tb.sv
-xcheck_top_dpd_lane    := lane_xcheck_tb
-xcheck_top_dpd_ident   := top_xcheck_tb
+xcheck_bench_dpd_lane       := tb/xcheck/lane_xcheck_tb.sv
+xcheck_bench_dpd_ident      := tb/xcheck/top_xcheck_tb.sv
+xcheck_bench_dpd_ident_eco1  = $(BUILD)/eco1/src/tb/xcheck/top_xcheck_tb.sv
+xcheck_top_dpd_lane         := lane_xcheck_tb
+xcheck_top_dpd_ident        := top_xcheck_tb
+xcheck_top_dpd_ident_eco1   := top_xcheck_tb
+
+# Runs of a level: its RTL and a netlist. The top after ECO1 runs the ECO's
+# final netlist, since its layout starts from the routed database.
+xcheck_runs_of              = $(or $(xcheck_runs_$(1)),rtl synth)
+xcheck_runs_dpd_ident_eco1 := rtl final
+xcheck_netlist_synth        = $(call level_synth,$(1))
+xcheck_netlist_final        = $(BUILD)/$(1)/flow/5_final.v
 
 # Partitions of a netlist run: their synthesized netlist, else their RTL
-xcheck_partition = $(or $(wildcard $(BUILD)/$(1)/synth/$(1).v),$(call sim_rtl,$(1)))
+xcheck_partition = $(or $(wildcard $(call level_synth,$(1))),$(call sim_rtl,$(1)))
 
 # Argument file: DIR, top module, files
 define xcheck_args
@@ -100,21 +110,29 @@ define xcheck_args
 	  $(3) > $(1)/sim.f
 endef
 
-sim-xcheck-%-rtl:
+# The design description is a prerequisite, since the patched copy's is built
+sim-xcheck-%-rtl: $$(call design_json,$$*)
 	$(call xcheck_args,$(BUILD)/$*/xcheck/rtl,$(xcheck_top_$*),$(call sim_rtl,$*) $(SIM_ICG) $(SIM_MACROS) $(xcheck_bench_$*))
 	$(call sim_run,$(BUILD)/$*/xcheck/rtl)
 
-sim-xcheck-%-synth: $(SIM_CELLS)
-	@test -f $(BUILD)/$*/synth/$*.v || { echo "$@: no $(BUILD)/$*/synth/$*.v"; exit 1; }
-	@if [ -n "$$(find $(call sim_rtl,$*) -newer $(BUILD)/$*/synth/$*.v)" ]; then \
-	  echo "$@: note: $(BUILD)/$*/synth/$*.v is older than its RTL (make synth-$*)"; fi
-	$(call xcheck_args,$(BUILD)/$*/xcheck/synth,$(xcheck_top_$*),$(SIM_CELLS) $(SIM_MACROS) \
-	  $(foreach part,$(sim_partitions_$*),$(call xcheck_partition,$(part))) $(BUILD)/$*/synth/$*.v $(xcheck_bench_$*))
-	$(call sim_run,$(BUILD)/$*/xcheck/synth)
+# Netlist run: run name, as in xcheck_netlist_RUN
+define xcheck_netlist_rule
+sim-xcheck-%-$(1): $$(SIM_CELLS) $$$$(call design_json,$$$$*)
+	@test -f $$(call xcheck_netlist_$(1),$$*) || { echo "$$@: no $$(call xcheck_netlist_$(1),$$*)"; exit 1; }
+	@if [ -n "$$$$(find $$(call sim_rtl,$$*) -newer $$(call xcheck_netlist_$(1),$$*))" ]; then \
+	  echo "$$@: note: $$(call xcheck_netlist_$(1),$$*) is older than its RTL"; fi
+	$$(call xcheck_args,$$(BUILD)/$$*/xcheck/$(1),$$(xcheck_top_$$*),$$(SIM_CELLS) $$(SIM_MACROS) \
+	  $$(foreach part,$$(sim_partitions_$$*),$$(call xcheck_partition,$$(part))) $$(call xcheck_netlist_$(1),$$*) \
+	  $$(xcheck_bench_$$*))
+	$$(call sim_run,$$(BUILD)/$$*/xcheck/$(1))
+endef
+$(foreach run,synth final,$(eval $(call xcheck_netlist_rule,$(run))))
 
-.PHONY: sim-xcheck-dpd_lane sim-xcheck-dpd_ident
-sim-xcheck-dpd_lane: sim-xcheck-dpd_lane-rtl sim-xcheck-dpd_lane-synth
-sim-xcheck-dpd_ident: sim-xcheck-dpd_ident-rtl sim-xcheck-dpd_ident-synth
+define xcheck_level
+.PHONY: sim-xcheck-$(1)
+sim-xcheck-$(1): $(addprefix sim-xcheck-$(1)-,$(call xcheck_runs_of,$(1)))
+endef
+$(foreach level,$(LEVELS),$(eval $(call xcheck_level,$(level))))
 
 # ----------------------------------------------------------------------------
 # Four-state reset on a broken copy

@@ -17,8 +17,9 @@ EQCHECK_BUDGET ?= 3600
 SYNTH_LEVELS         := dpd_lane dpd_ident
 blackboxes_dpd_ident := dpd_lane
 
-# RTL of a level, in the order of its design description
-design_json = $(if $(filter dpd_ident,$(1)),design.json,designs/$(1).json)
+# RTL of a level, in the order of its design description. A level may name
+# its own description (design_json_LEVEL), as a patched copy does.
+design_json = $(or $(design_json_$(1)),$(if $(filter dpd_ident,$(1)),design.json,designs/$(1).json))
 rtl_files = $(if $(wildcard $(call design_json,$(1))),$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(call design_json,$(1))))
 
 # A stitched netlist drives scan_out, which the RTL ties low: in a copy for
