@@ -73,31 +73,44 @@ $(foreach block,$(BLOCKS),$(eval $(call excluded_target,$(block))))
 # Scan shift, four-state reset and Vt mix
 # ----------------------------------------------------------------------------
 # The simulations run from tools/sim.mk. The Vt mix is held on the synthesized
-# netlist and on the newest netlist of the layout flow.
-define level_checks
-.PHONY: scan-shift-$(1) scan-shift-selftest-$(1) xcheck-$(1) xcheck-selftest-$(1) vt-mix-$(1)
-scan-shift-$(1): sim-scan-shift-$(1)
+# netlist and on the newest netlist of the layout flow. The self-tests run on
+# the released blocks.
+define level_selftests
+.PHONY: scan-shift-selftest-$(1) xcheck-selftest-$(1)
 scan-shift-selftest-$(1): sim-scan-shift-selftest-$(1)
-xcheck-$(1): sim-xcheck-$(1)
 xcheck-selftest-$(1): sim-xcheck-selftest-$(1)
+endef
+$(foreach block,$(BLOCKS),$(eval $(call level_selftests,$(block))))
+
+define level_checks
+.PHONY: scan-shift-$(1) xcheck-$(1) vt-mix-$(1)
+scan-shift-$(1): sim-scan-shift-$(1)
+xcheck-$(1): sim-xcheck-$(1)
 
 vt-mix-$(1):
-	python3 scripts/vt_mix.py --top $(1) --report $(BUILD)/$(1)/reports/vt_mix.txt \
-	  $(BUILD)/$(1)/synth/$(1).v $$$$(ls -t $(BUILD)/$(1)/flow/*.v 2>/dev/null | head -n 1)
+	python3 scripts/vt_mix.py --top $(call level_design,$(1)) --report $(BUILD)/$(1)/reports/vt_mix.txt \
+	  $(call level_synth,$(1)) $$$$(ls -t $(BUILD)/$(1)/flow/*.v 2>/dev/null | head -n 1)
 
 # Every netlist that is handed off
 .PHONY: vt-mix-handoff-$(1)
 vt-mix-handoff-$(1):
-	python3 scripts/vt_mix.py --top $(1) --report $(BUILD)/$(1)/reports/vt_mix_handoff.txt \
-	  $(BUILD)/$(1)/synth/$(1).v $(BUILD)/$(1)/flow/2_place.v $(BUILD)/$(1)/flow/4_eco.v $(BUILD)/$(1)/flow/5_final.v
+	python3 scripts/vt_mix.py --top $(call level_design,$(1)) --report $(BUILD)/$(1)/reports/vt_mix_handoff.txt \
+	  $$(call handoff_netlists,$(1))
 endef
-$(foreach block,$(BLOCKS),$(eval $(call level_checks,$(block))))
+$(foreach level,$(LEVELS),$(eval $(call level_checks,$(level))))
 
-# Clock tree spread and insertion, from the routed runs' clock reports
+# Clock tree spread and insertion, from the routed runs' clock reports of
+# each top and of the partition
+define clock_check_target
+.PHONY: clock-check-$(1)
+clock-check-$(1):
+	python3 scripts/clock_check.py --top $(BUILD)/$(1)/reports --lane $(BUILD)/dpd_lane/reports \
+	  --report $(BUILD)/$(1)/reports/clock_check.txt
+endef
+$(foreach top,$(TOPS),$(eval $(call clock_check_target,$(top))))
+
 .PHONY: clock-check clock-check-selftest
-clock-check:
-	python3 scripts/clock_check.py --top $(BUILD)/dpd_ident/reports --lane $(BUILD)/dpd_lane/reports \
-	  --report $(BUILD)/dpd_ident/reports/clock_check.txt
+clock-check: clock-check-dpd_ident
 
 # The bad case's axi_clk lies 62 ps from clk at SS and must fail on that alone
 clock-check-selftest:
@@ -329,20 +342,31 @@ $(BUILD)/dpd_ident/reports/5_final_timing.txt: $(BUILD)/dpd_ident/flow/5_final.o
 # Targets by block
 # ----------------------------------------------------------------------------
 define block_targets
-.PHONY: floorplan-$(1) gpl-$(1) place-$(1) image-$(1) check-floorplan-$(1)
+.PHONY: floorplan-$(1) gpl-$(1) place-$(1) image-$(1)
 floorplan-$(1): $(BUILD)/$(1)/flow/1_floorplan.odb
 gpl-$(1): $(BUILD)/$(1)/flow/2_1_gpl.odb
 place-$(1): $(BUILD)/$(1)/flow/2_place.odb
 image-$(1): $(BUILD)/$(1)/reports/1_floorplan.png $(BUILD)/$(1)/reports/2_place.png
-
-# Floorplan and scan targets, held on the newest placed DEF of the block
-check-floorplan-$(1):
-	@def=$$$$({ ls -t $(BUILD)/$(1)/flow/2_place.def $(BUILD)/$(1)/flow/2_1_gpl.def 2>/dev/null || true; } | head -n 1); \
-	if [ -z "$$$$def" ]; then echo "check-floorplan-$(1): no placed DEF under $(BUILD)/$(1)/flow"; exit 1; fi; \
-	python3 scripts/check_floorplan.py --block $(1) --def $$$$def --config flow/$(1)/config.mk \
-	  --report $(BUILD)/$(1)/reports/check_floorplan.txt
 endef
 $(foreach block,$(BLOCKS),$(eval $(call block_targets,$(block))))
+
+# Floorplan and scan targets, held on the newest placed DEF of a level. The
+# top after ECO1 starts from the routed database and has only its final DEF,
+# from which the fill stage has removed the channel blockages.
+floorplan_defs = $(or $(floorplan_defs_$(1)),$(addprefix $(BUILD)/$(1)/flow/,2_place.def 2_1_gpl.def))
+floorplan_defs_dpd_ident_eco1 := $(BUILD)/dpd_ident_eco1/flow/5_final.def
+floorplan_args_dpd_ident_eco1 := --filled
+
+define floorplan_check
+.PHONY: check-floorplan-$(1)
+check-floorplan-$(1):
+	@def=$$$$({ ls -t $(call floorplan_defs,$(1)) 2>/dev/null || true; } | head -n 1); \
+	if [ -z "$$$$def" ]; then echo "check-floorplan-$(1): no placed DEF under $(BUILD)/$(1)/flow"; exit 1; fi; \
+	python3 scripts/check_floorplan.py --block $(call level_design,$(1)) --def $$$$def \
+	  --config flow/$(call level_design,$(1))/config.mk $(floorplan_args_$(1)) \
+	  --report $(BUILD)/$(1)/reports/check_floorplan.txt
+endef
+$(foreach level,$(LEVELS),$(eval $(call floorplan_check,$(level))))
 
 # Stages from the placement to GDS
 define layout_targets

@@ -14,7 +14,6 @@ HANDOFF         := $(BUILD)/handoff
 HANDOFF_VIEWS   := $(HANDOFF)/views
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES   := func shift
-HANDOFF_STAGES  := synthesis placed eco final
 
 handoff_out    = $(or $(HANDOFF_SIGNOFF_$(1)),$(BUILD)/signoff/$(1))
 handoff_spef   = $(call handoff_out,$(1))/parasitics/$(2).spef
@@ -22,19 +21,23 @@ handoff_report = $(HANDOFF)/reports/$(1)_cell_list_report.txt
 handoff_lower  = $(subst S,s,$(subst T,t,$(subst F,f,$(1))))
 
 # Netlists handed off, each one checked by the cell-list report. The final
-# netlist keeps the level's own name.
-handoff_netlist_synthesis = $(BUILD)/$(1)/synth/$(1).v
-handoff_netlist_placed    = $(BUILD)/$(1)/flow/2_place.v
-handoff_netlist_eco       = $(BUILD)/$(1)/flow/4_eco.v
-handoff_netlist_final     = $(BUILD)/$(1)/flow/5_final.v
-handoff_netlist_name      = $(1)$(if $(filter final,$(2)),,_$(2)).v
+# netlist keeps the design's own name. The top after ECO1 has no placed or
+# ECO netlist of its own, since its layout starts from the routed database.
+handoff_stages                = $(or $(handoff_stages_$(1)),synthesis placed eco final)
+handoff_stages_dpd_ident_eco1 := synthesis final
+handoff_netlist_synthesis     = $(call level_synth,$(1))
+handoff_netlist_placed        = $(BUILD)/$(1)/flow/2_place.v
+handoff_netlist_eco           = $(BUILD)/$(1)/flow/4_eco.v
+handoff_netlist_final         = $(BUILD)/$(1)/flow/5_final.v
+handoff_netlist_name          = $(call level_design,$(1))$(if $(filter final,$(2)),,_$(2)).v
+handoff_netlists              = $(foreach stage,$(call handoff_stages,$(1)),$(call handoff_netlist_$(stage),$(1)))
 
 # ----------------------------------------------------------------------------
 # Cell-list reports
 # ----------------------------------------------------------------------------
 # A netlist that is missing fails the report, as an excluded instance does
-cell_list_report = python3 scripts/cell_list.py report --block $(1) --cells $(CELL_LIST)/cells.tsv \
-  $(foreach stage,$(HANDOFF_STAGES),--netlist $(stage)=$(call handoff_netlist_$(stage),$(1))) \
+cell_list_report = python3 scripts/cell_list.py report --block $(call level_design,$(1)) --cells $(CELL_LIST)/cells.tsv \
+  $(foreach stage,$(call handoff_stages,$(1)),--netlist $(stage)=$(call handoff_netlist_$(stage),$(1))) \
   --out $(call handoff_report,$(1))
 
 define cell_list_report_target
@@ -42,7 +45,7 @@ define cell_list_report_target
 cell-list-report-$(1):
 	$$(call cell_list_report,$(1))
 endef
-$(foreach block,$(BLOCKS),$(eval $(call cell_list_report_target,$(block))))
+$(foreach level,$(LEVELS),$(eval $(call cell_list_report_target,$(level))))
 
 # ----------------------------------------------------------------------------
 # Hand-off views
@@ -50,7 +53,7 @@ $(foreach block,$(BLOCKS),$(eval $(call cell_list_report_target,$(block))))
 # Views that both levels hand off. The GDS and the synthesized netlist must
 # be the files that sign-off judged.
 handoff_items = --item gds:$(1).gds=$(BUILD)/$(1)/flow/5_final.gds \
-  $(foreach stage,$(HANDOFF_STAGES),--item netlist:$(call handoff_netlist_name,$(1),$(stage))=$(call handoff_netlist_$(stage),$(1))) \
+  $(foreach stage,$(call handoff_stages,$(1)),--item netlist:$(call handoff_netlist_name,$(1),$(stage))=$(call handoff_netlist_$(stage),$(1))) \
   $(foreach corner,$(HANDOFF_CORNERS),--item spef:$(1)_$(corner).spef=$(call handoff_spef,$(1),$(corner))) \
   $(foreach mode,$(HANDOFF_MODES),--item sdc:$(1)_$(mode).sdc=constraints/$(1)/$(mode).sdc) \
   --item report:cell_list_report.txt=$(call handoff_report,$(1)) \

@@ -457,7 +457,7 @@ def check_lane_macros(design, masters, report):
     report.item(not missing, "pin-side bands", f"missing at {' '.join(missing)}" if missing else f"{len(found)} memories")
 
 
-def check_top_macros(design, masters, config, targets, report):
+def check_top_macros(design, masters, config, targets, report, filled):
     core = core_of(design)
     lanes = []
     for lane in LANES:
@@ -477,7 +477,10 @@ def check_top_macros(design, masters, config, targets, report):
                 " ".join(f"{c:.3f}" for c in channels) + f" um, at most {targets['channel_max_um']}")
     soft = [b for kind, b in design.blockages if kind == "soft"]
     covered = sum(1 for i in range(3) if any(overlaps(b, (boxes[i][0], boxes[i + 1][3], boxes[i][2], boxes[i][1])) for b in soft))
-    report.item(covered == 3, "soft blockages in channels", f"{covered} of 3 channels")
+    if filled:
+        report.note("soft blockages in channels", f"{covered} of 3 channels, since the fill stage removes them")
+    else:
+        report.item(covered == 3, "soft blockages in channels", f"{covered} of 3 channels")
 
     memories = sorted((box_of(c, masters), c, n) for n, c in design.components.items() if c["master"] == "fakeram_256x64")
     report.item(len(memories) == 4, "loopback memories", f"{len(memories)} found")
@@ -665,6 +668,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--report")
+    parser.add_argument("--filled", action="store_true",
+                        help="the DEF is after the fill stage, which removes the placement blockages")
     args = parser.parse_args()
 
     platform = os.environ.get("PLATFORM_DIR", os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7"))
@@ -688,7 +693,7 @@ def main():
         check_lane_pins(design, targets, config, report)
         check_supply_pins(design, {targets["supply_pin_layer"]}, report)
     else:
-        check_top_macros(design, masters, config, targets, report)
+        check_top_macros(design, masters, config, targets, report, args.filled)
         check_top_pins(design, config, report)
         check_supply_pins(design, {"M9"}, report)
     check_layers(design, targets, config, report)
