@@ -18,6 +18,7 @@ HANDOFF_MODES   := func shift
 handoff_out    = $(or $(HANDOFF_SIGNOFF_$(1)),$(BUILD)/signoff/$(1))
 handoff_spef   = $(call handoff_out,$(1))/parasitics/$(2).spef
 handoff_report = $(HANDOFF)/reports/$(1)_cell_list_report.txt
+handoff_sdc    = $(HANDOFF)/sdc/$(1)/$(call level_design,$(1))_$(2).sdc
 handoff_lower  = $(subst S,s,$(subst T,t,$(subst F,f,$(1))))
 
 # Netlists handed off, each one checked by the cell-list report. The final
@@ -46,6 +47,80 @@ cell-list-report-$(1):
 	$$(call cell_list_report,$(1))
 endef
 $(foreach level,$(LEVELS),$(eval $(call cell_list_report_target,$(level))))
+
+# ----------------------------------------------------------------------------
+# Self-contained SDCs
+# ----------------------------------------------------------------------------
+# The constraints take their port delays from the mean clock arrival through
+# a helper of the sign-off installation. One session on the routed layout of
+# a level picks the reference registers and writes a copy of each mode's SDC
+# with them written out. Each copy is then read in the timer with the level's
+# final netlist and Liberty views, where any warning or error stops the
+# collection. Both run through the stage's make, for the level's kit and
+# macro views.
+TIMER_RUN := sta -no_init -no_splash -exit
+SDC_RUN   := openroad -no_init -no_splash -threads 8 -exit
+
+define handoff_sdc_copies
+	$(call STAGE_MAKE,$(call level_design,$(1)),handoff_sdc) SCRIPT=scripts/handoff_sdc.tcl run PNR_RUN="$(SDC_RUN)" \
+	  HANDOFF_SDC_SOURCES="$(foreach mode,$(HANDOFF_MODES),constraints/$(call level_design,$(1))/$(mode).sdc)" \
+	  HANDOFF_SDC_OUTPUTS="$(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc,$(1),$(mode)))" \
+	  HANDOFF_SDC_DEF=$(BUILD)/$(1)/flow/5_final.def HANDOFF_SDC_SPEF=$(call handoff_spef,$(1),%) \
+	  > $(HANDOFF)/logs/$(1)_sdc.log 2>&1 || { tail -n 20 $(HANDOFF)/logs/$(1)_sdc.log; exit 1; }
+	@grep '^handoff sdc: ' $(HANDOFF)/logs/$(1)_sdc.log
+endef
+
+# One read in the timer: block of the views, design, SDC, netlist
+sdc_read = $(call STAGE_MAKE,$(1),sdc_read) SCRIPT=scripts/sdc_read_check.tcl run PNR_RUN="$(TIMER_RUN)" \
+  DESIGN_NAME=$(2) CHECK_SDC=$(3) CHECK_NETLIST=$(4)
+
+# The same with its log: design, SDC, netlist, log
+define sdc_read_check
+	@$(call sdc_read,$(1),$(1),$(2),$(3)) > $(4) 2>&1; status=$$?; \
+	  grep '^sdc read ' $(4) || tail -n 5 $(4); exit $$status
+
+endef
+
+handoff_sdc_read = $(call sdc_read_check,$(call level_design,$(1)),$(call handoff_sdc,$(1),$(2)),$(BUILD)/$(1)/flow/5_final.v,$(HANDOFF)/logs/$(1)_$(2)_sdc_read.log)
+
+define handoff_sdc_target
+.PHONY: handoff-sdc-$(1)
+handoff-sdc-$(1):
+	@rm -rf $(HANDOFF)/sdc/$(1)
+	@mkdir -p $(HANDOFF)/sdc/$(1) $(HANDOFF)/logs
+	$$(call handoff_sdc_copies,$(1))
+	$$(foreach mode,$(HANDOFF_MODES),$$(call handoff_sdc_read,$(1),$$(mode)))
+endef
+$(foreach level,$(LEVELS),$(eval $(call handoff_sdc_target,$(level))))
+
+# The read on a case of its own, with no layout: the good SDC must pass, and
+# copies with a misspelled reference pin, with the helper's source line kept,
+# or with its call left in must each fail with their own message.
+SDC_CASE          := tests/cases/handoff_sdc
+SDC_SELFTEST      := $(HANDOFF)/sdc_selftest
+sdc_selftest_read  = $(call sdc_read,dpd_lane,carry_bit,$(SDC_SELFTEST)/$(1).sdc,$(SDC_CASE)/carry_bit.v) \
+                     > $(SDC_SELFTEST)/$(1).log 2>&1
+
+.PHONY: handoff-sdc-selftest
+handoff-sdc-selftest:
+	@rm -rf $(SDC_SELFTEST)
+	@mkdir -p $(SDC_SELFTEST)
+	cp $(SDC_CASE)/carry_bit.sdc $(SDC_SELFTEST)/good.sdc
+	sed 's#u_b_reg/CLK#u_b_reg/CKL#' $(SDC_CASE)/carry_bit.sdc > $(SDC_SELFTEST)/misspelled.sdc
+	sed 's#^set clk_outside .*#source /opt/signoff/sdc.tcl\nset clk_outside [at_mean_arrival clk]#' \
+	  $(SDC_CASE)/carry_bit.sdc > $(SDC_SELFTEST)/helper.sdc
+	sed 's#^set clk_outside .*#set clk_outside [at_mean_arrival clk]#' $(SDC_CASE)/carry_bit.sdc \
+	  > $(SDC_SELFTEST)/unsourced.sdc
+
+	$(call sdc_selftest_read,good)
+	grep -E '^sdc read good\.sdc: PASS .*, 1 reference register$$' $(SDC_SELFTEST)/good.log
+	! $(call sdc_selftest_read,misspelled)
+	grep -F "pin 'u_b_reg/CKL' not found" $(SDC_SELFTEST)/misspelled.log
+	! $(call sdc_selftest_read,helper)
+	grep -F 'sources /opt/signoff/sdc.tcl, which the hand-off does not carry' $(SDC_SELFTEST)/helper.log
+	! $(call sdc_selftest_read,unsourced)
+	grep -F 'invalid command name "at_mean_arrival"' $(SDC_SELFTEST)/unsourced.log
+	@echo "hand-off SDC self-test: every bad copy failed the read"
 
 # ----------------------------------------------------------------------------
 # Hand-off views

@@ -48,6 +48,7 @@ step cell_list_rejects_bad make cell-list-selftest
 step vt_mix_rejects_bad make vt-mix-selftest
 step clock_check_rejects_bad make clock-check-selftest
 step handoff_rejects_bad make handoff-selftest
+step handoff_sdc_rejects_bad make handoff-sdc-selftest
 
 # Sign-off: lock, design and bench at both levels, mutants once benches pass
 step signoff_lane_bench signoff_step signoff_lane_bench signoff run signoff/dpd_lane.toml --only lock,design,bench,mutants,coverage -j 8 --out build/ci/signoff_lane
