@@ -1,23 +1,35 @@
 # ============================================================================
-# handoff.mk : hand-off views and cell-list reports of both levels
+# handoff.mk : hand-off views and cell-list reports of each release
 # ============================================================================
+
+# ----------------------------------------------------------------------------
+# Releases
+# ----------------------------------------------------------------------------
+# Release 1.1 is the top after ECO1 over the partition of release 1.0, whose
+# views it hands off again, checked by checksum against release 1.0's. Each
+# level goes to build/handoff/release-R/DESIGN.
+HANDOFF          := $(BUILD)/handoff
+HANDOFF_RELEASES := 1.0 1.1
+HANDOFF_CORNERS  := SS TT FF
+HANDOFF_MODES    := func shift
+
+handoff_levels_1.0 := dpd_lane dpd_ident
+handoff_levels_1.1 := dpd_lane dpd_ident_eco1
+handoff_folder      = $(HANDOFF)/release-$(1)/$(call level_design,$(2))
 
 # ----------------------------------------------------------------------------
 # Sources
 # ----------------------------------------------------------------------------
 # The collection reads the views that exist and builds none, like the other
-# checks, so it never starts a layout stage. Only the top's own abstract and
-# timing views are written here, afresh from its routed database. Parasitics
-# come from the sign-off run of each level, and a view that a sign-off run
-# read must be the same file. handoff_spef takes the level and the corner.
-HANDOFF         := $(BUILD)/handoff
-HANDOFF_VIEWS   := $(HANDOFF)/views
-HANDOFF_CORNERS := SS TT FF
-HANDOFF_MODES   := func shift
-
+# checks, so it never starts a layout stage. Only the tops' own abstract and
+# timing views and the self-contained SDCs are written here, afresh from the
+# routed layouts. Parasitics come from the sign-off run of each level, and a
+# view that a sign-off run read must be the same file. handoff_spef takes the
+# level and the corner.
 handoff_out    = $(or $(HANDOFF_SIGNOFF_$(1)),$(BUILD)/signoff/$(1))
 handoff_spef   = $(call handoff_out,$(1))/parasitics/$(2).spef
 handoff_report = $(HANDOFF)/reports/$(1)_cell_list_report.txt
+handoff_views  = $(HANDOFF)/views/$(1)
 handoff_sdc    = $(HANDOFF)/sdc/$(1)/$(call level_design,$(1))_$(2).sdc
 handoff_lower  = $(subst S,s,$(subst T,t,$(subst F,f,$(1))))
 
@@ -123,55 +135,86 @@ handoff-sdc-selftest:
 	@echo "hand-off SDC self-test: every bad copy failed the read"
 
 # ----------------------------------------------------------------------------
-# Hand-off views
+# Top views
 # ----------------------------------------------------------------------------
-# Views that both levels hand off. The GDS and the synthesized netlist must
-# be the files that sign-off judged.
-handoff_items = --item gds:$(1).gds=$(BUILD)/$(1)/flow/5_final.gds \
-  $(foreach stage,$(call handoff_stages,$(1)),--item netlist:$(call handoff_netlist_name,$(1),$(stage))=$(call handoff_netlist_$(stage),$(1))) \
-  $(foreach corner,$(HANDOFF_CORNERS),--item spef:$(1)_$(corner).spef=$(call handoff_spef,$(1),$(corner))) \
-  $(foreach mode,$(HANDOFF_MODES),--item sdc:$(1)_$(mode).sdc=constraints/$(1)/$(mode).sdc) \
-  --item report:cell_list_report.txt=$(call handoff_report,$(1)) \
-  $(foreach level,$(BLOCKS),--signoff-report $(call handoff_out,$(level))/report.json) \
-  --judged $(1).gds --judged $(call handoff_netlist_name,$(1),synthesis)
+# One session a corner, each with the partition's view of that corner. The
+# stage reads the level's own routed database.
+handoff_stage_dirs = RESULTS_DIR=$(BUILD)/$(1)/flow REPORTS_DIR=$(BUILD)/$(1)/reports LOG_DIR=$(BUILD)/$(1)/logs
 
-.PHONY: handoff handoff-dpd_lane handoff-dpd_ident
-handoff: handoff-dpd_lane handoff-dpd_ident
-
-# A collection that fails leaves no folder behind. The partition's abstract
-# and timing views are the ones the top was placed and signed off with. The
-# kit has no layout for the 256x64 memory, whose cell stays empty in both
-# GDS files; the register files carry their LEF pins.
-handoff-dpd_lane:
-	@rm -rf $(HANDOFF)/dpd_lane
-	$(call cell_list_report,dpd_lane)
-	python3 scripts/handoff.py --block dpd_lane --out $(HANDOFF)/dpd_lane $(call handoff_items,dpd_lane) \
-	  --item lef:dpd_lane.lef=$(BUILD)/dpd_lane/abstract/dpd_lane.lef \
-	  --item liberty:dpd_lane_SS.lib=$(BUILD)/dpd_lane/abstract/dpd_lane.lib \
-	  --item liberty:dpd_lane_TT.lib=$(BUILD)/dpd_lane/abstract/dpd_lane_tt.lib \
-	  --item liberty:dpd_lane_FF.lib=$(BUILD)/dpd_lane/abstract/dpd_lane_ff.lib \
-	  --judged dpd_lane.lef --judged dpd_lane_SS.lib --judged dpd_lane_TT.lib --judged dpd_lane_FF.lib \
-	  --holds fakeregfile_32x46=2 --holds fakeram_256x64=1 --black-box fakeram_256x64
-
-# One session a corner, each with the partition's view of that corner
 define handoff_top_view
-	$(call STAGE_MAKE,dpd_ident,views_$(1)) SCRIPT=flow/dpd_ident/views.tcl run VIEW_CORNER=$(1) \
-	  VIEW_DIR=$(HANDOFF_VIEWS) > $(HANDOFF)/logs/dpd_ident_views_$(1).log 2>&1 \
-	  || { tail -n 20 $(HANDOFF)/logs/dpd_ident_views_$(1).log; exit 1; }
+	$(call STAGE_MAKE,$(call level_design,$(1)),views_$(2)) SCRIPT=flow/dpd_ident/views.tcl run VIEW_CORNER=$(2) \
+	  VIEW_DIR=$(call handoff_views,$(1)) $(call handoff_stage_dirs,$(1)) > $(HANDOFF)/logs/$(1)_views_$(2).log 2>&1 \
+	  || { tail -n 20 $(HANDOFF)/logs/$(1)_views_$(2).log; exit 1; }
 
 endef
 
-handoff-dpd_ident:
-	@rm -rf $(HANDOFF)/dpd_ident
-	$(call cell_list_report,dpd_ident)
-	@test -s $(BUILD)/dpd_ident/flow/5_final.odb || { echo "handoff dpd_ident: no routed database"; exit 1; }
-	@rm -rf $(HANDOFF_VIEWS)
-	@mkdir -p $(HANDOFF_VIEWS) $(HANDOFF)/logs
-	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_top_view,$(corner)))
-	python3 scripts/handoff.py --block dpd_ident --out $(HANDOFF)/dpd_ident $(call handoff_items,dpd_ident) \
-	  --item lef:dpd_ident.lef=$(HANDOFF_VIEWS)/dpd_ident.lef \
-	  $(foreach corner,$(HANDOFF_CORNERS),--item liberty:dpd_ident_$(corner).lib=$(HANDOFF_VIEWS)/dpd_ident_$(call handoff_lower,$(corner)).lib) \
-	  --holds dpd_lane=4 --holds fakeram_256x64=4 --black-box fakeram_256x64
+define handoff_top_views_target
+.PHONY: handoff-views-$(1)
+handoff-views-$(1):
+	@test -s $(BUILD)/$(1)/flow/5_final.odb || { echo "handoff $(1): no routed database"; exit 1; }
+	@rm -rf $(call handoff_views,$(1))
+	@mkdir -p $(call handoff_views,$(1)) $(HANDOFF)/logs
+	$$(foreach corner,$(HANDOFF_CORNERS),$$(call handoff_top_view,$(1),$$(corner)))
+endef
+$(foreach top,$(TOPS),$(eval $(call handoff_top_views_target,$(top))))
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# Views that every level hands off: release, level. The GDS and the
+# synthesized netlist must be the files that sign-off judged.
+handoff_items = --item gds:$(call level_design,$(2)).gds=$(BUILD)/$(2)/flow/5_final.gds \
+  $(foreach stage,$(call handoff_stages,$(2)),--item netlist:$(call handoff_netlist_name,$(2),$(stage))=$(call handoff_netlist_$(stage),$(2))) \
+  $(foreach corner,$(HANDOFF_CORNERS),--item spef:$(call level_design,$(2))_$(corner).spef=$(call handoff_spef,$(2),$(corner))) \
+  $(foreach mode,$(HANDOFF_MODES),--item sdc:$(call level_design,$(2))_$(mode).sdc=$(call handoff_sdc,$(2),$(mode))) \
+  --item report:cell_list_report.txt=$(call handoff_report,$(2)) \
+  $(foreach level,$(handoff_levels_$(1)),--signoff-report $(call handoff_out,$(level))/report.json) \
+  --judged $(call level_design,$(2)).gds --judged $(call handoff_netlist_name,$(2),synthesis)
+
+# The partition's abstract and timing views are the ones the tops were placed
+# and signed off with. The kit has no layout for the 256x64 memory, whose cell
+# stays empty in every GDS; the register files carry their LEF pins.
+handoff_level_items_dpd_lane = \
+  --item lef:dpd_lane.lef=$(BUILD)/dpd_lane/abstract/dpd_lane.lef \
+  --item liberty:dpd_lane_SS.lib=$(BUILD)/dpd_lane/abstract/dpd_lane.lib \
+  --item liberty:dpd_lane_TT.lib=$(BUILD)/dpd_lane/abstract/dpd_lane_tt.lib \
+  --item liberty:dpd_lane_FF.lib=$(BUILD)/dpd_lane/abstract/dpd_lane_ff.lib \
+  --judged dpd_lane.lef --judged dpd_lane_SS.lib --judged dpd_lane_TT.lib --judged dpd_lane_FF.lib \
+  --holds fakeregfile_32x46=2 --holds fakeram_256x64=1 --black-box fakeram_256x64
+
+handoff_top_items = \
+  --item lef:$(call level_design,$(1)).lef=$(call handoff_views,$(1))/$(call level_design,$(1)).lef \
+  $(foreach corner,$(HANDOFF_CORNERS),--item liberty:$(call level_design,$(1))_$(corner).lib=$(call handoff_views,$(1))/$(call level_design,$(1))_$(call handoff_lower,$(corner)).lib) \
+  --holds dpd_lane=4 --holds fakeram_256x64=4 --black-box fakeram_256x64
+handoff_level_items_dpd_ident      = $(call handoff_top_items,dpd_ident)
+handoff_level_items_dpd_ident_eco1 = $(call handoff_top_items,dpd_ident_eco1)
+
+# Inputs that a level's collection writes first
+handoff_inputs = cell-list-report-$(1) handoff-sdc-$(1) $(if $(filter $(1),$(TOPS)),handoff-views-$(1))
+
+# A level that an earlier release handed off must hand off the same files
+handoff_same_1.1_dpd_lane := --same-as $(call handoff_folder,1.0,dpd_lane)
+handoff_after_1.1_dpd_lane := handoff-1.0-dpd_lane
+
+# A collection that fails leaves no folder behind
+define handoff_target
+.PHONY: handoff-$(1)-$(2)
+handoff-$(1)-$(2): $(call handoff_inputs,$(2)) $(handoff_after_$(1)_$(2))
+	@rm -rf $(call handoff_folder,$(1),$(2))
+	python3 scripts/handoff.py --block $(call level_design,$(2)) --out $(call handoff_folder,$(1),$(2)) \
+	  $$(call handoff_items,$(1),$(2)) $$(handoff_level_items_$(2)) $(handoff_same_$(1)_$(2))
+endef
+$(foreach release,$(HANDOFF_RELEASES),$(foreach level,$(handoff_levels_$(release)),\
+  $(eval $(call handoff_target,$(release),$(level)))))
+
+define handoff_release_target
+.PHONY: handoff-release-$(1)
+handoff-release-$(1): $(addprefix handoff-$(1)-,$(handoff_levels_$(1)))
+endef
+$(foreach release,$(HANDOFF_RELEASES),$(eval $(call handoff_release_target,$(release))))
+
+.PHONY: handoff
+handoff: $(addprefix handoff-release-,$(HANDOFF_RELEASES))
 
 # ----------------------------------------------------------------------------
 # Self-test
@@ -179,8 +222,9 @@ handoff-dpd_ident:
 # Each bad input must stop the collection or the report with its own message:
 # a view of another level, an empty file, a missing netlist, an excluded
 # instance, a failed report, a GDS with an empty memory cell or a wrong count
-# of memories, and views that differ from what sign-off read or that it never
-# read. The good inputs then pass, and their checksums hold.
+# of memories, views that differ from what sign-off read or that it never
+# read, and a collection that changes or drops a file of an earlier release.
+# The good inputs then pass, and their checksums hold.
 HANDOFF_SELFTEST := $(HANDOFF)/selftest
 
 define handoff_test_gds
@@ -258,4 +302,22 @@ handoff-selftest: $$(DONT_USE)
 	  --signoff-report $(HANDOFF_SELFTEST)/judged.json --judged carry_bit_func.sdc
 	grep -E '^carry_bit_func\.sdc +sdc .* judged ' $(HANDOFF_SELFTEST)/good/manifest.txt
 	cd $(HANDOFF_SELFTEST)/good && sha256sum -c --quiet SHA256SUMS
+
+	! python3 scripts/handoff.py --block carry_bit --out $(HANDOFF_SELFTEST)/changed \
+	  --item sdc:carry_bit_func.sdc=constraints/dpd_lane/shift.sdc \
+	  --item report:cell_list_report.txt=$(HANDOFF_SELFTEST)/clean_report.txt \
+	  --item gds:carry_bit.gds=$(HANDOFF_SELFTEST)/full.gds --holds memory=2 \
+	  --same-as $(HANDOFF_SELFTEST)/good 2> $(HANDOFF_SELFTEST)/changed.log
+	grep -F 'shift.sdc differs from carry_bit_func.sdc of $(HANDOFF_SELFTEST)/good' $(HANDOFF_SELFTEST)/changed.log
+	! python3 scripts/handoff.py --block carry_bit --out $(HANDOFF_SELFTEST)/dropped \
+	  --item sdc:carry_bit_func.sdc=constraints/dpd_lane/func.sdc \
+	  --item gds:carry_bit.gds=$(HANDOFF_SELFTEST)/full.gds --holds memory=2 \
+	  --same-as $(HANDOFF_SELFTEST)/good 2> $(HANDOFF_SELFTEST)/dropped.log
+	grep -F 'cell_list_report.txt of $(HANDOFF_SELFTEST)/good is not handed off again' $(HANDOFF_SELFTEST)/dropped.log
+	python3 scripts/handoff.py --block carry_bit --out $(HANDOFF_SELFTEST)/again \
+	  --item sdc:carry_bit_func.sdc=constraints/dpd_lane/func.sdc \
+	  --item report:cell_list_report.txt=$(HANDOFF_SELFTEST)/clean_report.txt \
+	  --item gds:carry_bit.gds=$(HANDOFF_SELFTEST)/full.gds --holds memory=2 \
+	  --same-as $(HANDOFF_SELFTEST)/good
+	grep -E '^# same files as .*: 3 checksums compared$$' $(HANDOFF_SELFTEST)/again/manifest.txt
 	@echo "hand-off self-test: every bad input was refused"

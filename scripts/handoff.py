@@ -7,7 +7,9 @@
 Each item is KIND:NAME=SOURCE. Every source must exist, be non-empty and name
 the level where its format says which design it holds. A GDS must hold the
 level as its only top cell, with no empty cell beneath it but the black
-boxes named, memories without a layout in the kit. The folder gets
+boxes named, memories without a layout in the kit. A level that an earlier
+release handed off names that release's folder, and every file listed there
+must be handed off again with the same checksum. The folder gets
 manifest.txt (file, kind, size, SHA-256, the sign-off runs that read the same
 file, source) and SHA256SUMS, which 'sha256sum -c' reads.
 """
@@ -117,6 +119,15 @@ def read_runs(paths):
     return runs
 
 
+def read_sums(folder):
+    """{name: sha256} of a collection's SHA256SUMS."""
+    sums = {}
+    for line in (folder / "SHA256SUMS").read_text().splitlines():
+        digest, name = line.split(maxsplit=1)
+        sums[name] = digest
+    return sums
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--block", required=True)
@@ -130,6 +141,8 @@ def main():
                         help="report.json of a sign-off run: every item that the run read must be the same file")
     parser.add_argument("--judged", action="append", default=[],
                         help="NAME of an item that one of the sign-off runs must have read")
+    parser.add_argument("--same-as", type=pathlib.Path,
+                        help="folder of an earlier release's collection whose files must all be handed off unchanged")
     args = parser.parse_args()
 
     holds = dict(args.holds)
@@ -162,6 +175,20 @@ def main():
     problems += [f"{name} was read by none of the sign-off runs given" for name in args.judged
                  if name in names and name not in read_by and name not in differing]
 
+    # Views against an earlier release
+    earlier = {}
+    if args.same_as:
+        if not (args.same_as / "SHA256SUMS").is_file():
+            problems.append(f"no SHA256SUMS in {args.same_as}")
+        else:
+            earlier = read_sums(args.same_as)
+    sources = {name: source for _, name, source in args.item}
+    for name, digest in sorted(earlier.items()):
+        if name not in sources:
+            problems.append(f"{name} of {args.same_as} is not handed off again")
+        elif sources[name].is_file() and sha256(sources[name]) != digest:
+            problems.append(f"{sources[name]} differs from {name} of {args.same_as}")
+
     if problems:
         for problem in problems:
             print(f"handoff {args.block}: {problem}", file=sys.stderr)
@@ -183,6 +210,8 @@ def main():
     lines += [f"# sign-off run {run}: {verdict}" for run, verdict, _ in runs]
     lines += [f"# black box {cell}: an empty cell in the GDS, since the kit has no layout for it; "
               f"its shapes come from the memory's own GDS over its LEF" for cell in args.black_box]
+    if args.same_as:
+        lines.append(f"# same files as {args.same_as}: {len(earlier)} checksums compared")
     for row in [header] + rows:
         lines.append("  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip())
     (args.out / "manifest.txt").write_text("\n".join(lines) + "\n")
