@@ -547,15 +547,46 @@ through all 20 chains of the routed netlists, 12,405 flops in all [R].
 9 Hand-off Views
 ================
 
-The views of both levels are collected by
+9.1 Releases
+------------
+
+Release 1.0 is the signed-off block. Release 1.1 is the top after ECO1, in
+which a STOP cancels an armed capture whose loopback snapshot has not
+started. Its layout is an ECO on the routed top of release 1.0, and it holds
+the partition of release 1.0 unchanged. Both releases are collected by
 
     make handoff
 
-after both levels have been laid out and signed off. The command builds no
-layout. It writes the top's abstract and its timing views at SS, TT and FF
-from the routed database, one corner a session, and copies every view into
-``build/handoff/dpd_lane`` and ``build/handoff/dpd_ident``. The files of each
-folder are given in the following table, with BLOCK the level's name.
+after every level has been laid out and signed off. The command builds no
+layout. It writes each top's abstract and its timing views at SS, TT and FF
+from the routed database, one corner a session, writes the self-contained
+constraints of section 9.3, and copies every view into one folder a design,
+as given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Release
+     - Partition
+     - Top
+   * - 1.0
+     - ``build/handoff/release-1.0/dpd_lane``
+     - ``build/handoff/release-1.0/dpd_ident``
+   * - 1.1
+     - ``build/handoff/release-1.1/dpd_lane``, the same files as release
+       1.0's
+     - ``build/handoff/release-1.1/dpd_ident``, the top after ECO1
+
+The design keeps its name, ``dpd_ident``, in release 1.1, so its views
+replace those of release 1.0 at the chip without a change of instance or
+cell name.
+
+9.2 Files
+---------
+
+The files of each folder are given in the following table, with BLOCK the
+design's name.
 
 .. list-table::
    :header-rows: 1
@@ -570,16 +601,18 @@ folder are given in the following table, with BLOCK the level's name.
    * - ``BLOCK.lef``
      - Abstract.
    * - ``BLOCK_SS.lib``, ``BLOCK_TT.lib``, ``BLOCK_FF.lib``
-     - Timing views. The partition's are the ones the top was placed and
+     - Timing views. The partition's are the ones each top was placed and
        signed off with.
    * - ``BLOCK.v``
      - Final netlist.
    * - ``BLOCK_synthesis.v``, ``BLOCK_placed.v``, ``BLOCK_eco.v``
-     - Netlists of synthesis, detailed placement and the ECO stage.
+     - Netlists of synthesis, detailed placement and the ECO stage. The top
+       of release 1.1 has ``BLOCK_synthesis.v`` only, synthesized from the
+       patched RTL, because its layout starts from the routed database.
    * - ``BLOCK_SS.spef``, ``BLOCK_TT.spef``, ``BLOCK_FF.spef``
      - Parasitics of the final layout from its sign-off run.
    * - ``BLOCK_func.sdc``, ``BLOCK_shift.sdc``
-     - Constraints of each mode, times in ps.
+     - Self-contained constraints of each mode, times in ps (section 9.3).
    * - ``cell_list_report.txt``
      - Excluded instances in each netlist above, and the cells that the
        list removes from the kit, by rule.
@@ -591,10 +624,12 @@ The collection stops, and leaves no folder, when a view is missing or empty
 or names another design, when a GDS has a cell with no shapes other than
 the 256x64 memory (which the kit has without a layout) or the wrong number
 of partitions or memories, when a view differs from the file that a sign-off
-run read, or when a netlist is missing or holds an excluded cell.
+run read, when a netlist is missing or holds an excluded cell, when an SDC
+fails its read (section 9.3), or when a file of the partition differs from
+the one of the same name in release 1.0.
 
-In the release run the first collection stopped at the partition, because
-the check then refused every empty cell::
+In the release run of release 1.0 the first collection stopped at the
+partition, because the check then refused every empty cell::
 
     handoff dpd_lane: build/dpd_lane/flow/5_final.gds has cells with no shapes under dpd_lane: fakeram_256x64
 
@@ -603,10 +638,62 @@ manifest, and the second collection on the same files wrote 15 files for
 each level, whose checksums ``sha256sum -c`` confirmed [H]. The integrator
 merges the 256x64 memory's own GDS over its LEF outline at both levels.
 
-The constraints take the port delays from the mean clock arrival through
-the procedure ``at_mean_arrival``, which they source from the sign-off
-command's installation (``/opt/signoff/sdc.tcl``). A tool needs that file
-to read them.
+9.3 Self-contained Constraints
+------------------------------
+
+The constraints in the repository take their port delays from the mean
+clock arrival at the level's registers through a procedure of the sign-off
+command's installation, which a chip's timer does not have. The handed-off
+SDCs carry no such call. ``scripts/handoff_sdc.tcl`` times the routed level
+at SS, TT and FF together with the sign-off parasitics, takes for each clock
+the register whose clock pin lies nearest the mean arrival at every corner,
+and writes a copy of each mode's SDC in which that pin stands as the
+``-reference_pin`` of every port delay on the clock. The first lines of each
+copy name the generator and its inputs. Both modes use the same pins, since
+the tree is the same in each.
+
+Each copy is then read by OpenSTA with the level's final netlist and the
+kit's, memories' and partition's Liberty views. Any warning or error of the
+read, such as an object that matches nothing or an unknown command, and any
+file that the SDC sources stop the collection. ``make handoff-sdc-selftest``
+shows that a misspelled pin, a kept source line of the procedure and a call
+of it left in each fail the read.
+
+The reference registers of release 1.0 are given in the following table,
+with the distance of each register's arrival from the mean at SS, TT and FF
+[S]. The top of release 1.1 gets its own from its own layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 46 28
+
+   * - Level
+     - Clock
+     - Reference register clock pin
+     - From the mean (ps)
+   * - ``dpd_lane``
+     - ``clk``
+     - ``u_tap_engine.g_slice[0].u_tap_slice.u_filter_multiplier.product[2]$_DFF_P_/CLK``
+     - -0.29, -0.03, +0.32
+   * - ``dpd_ident``
+     - ``clk``
+     - ``u_tap_exporter.g_entry[4].entry_q[41]$_DFF_P_/CLK``
+     - +0.07, -0.01, -0.05
+   * - ``dpd_ident``
+     - ``axi_clk``
+     - ``u_axi_slave.rdata_q[2]$_DFFE_PP_/CLK``
+     - -0.01, -0.01, +0.01
+
+Sign-off reads one corner a session and so takes, at each corner, the
+register nearest that corner's mean, which is a different register from the
+one above. The difference is small. Timed at SS and FF with the sign-off
+parasitics, the worst setup and hold paths from ``lpb_data[0]``,
+``s_axi_wdata[0]`` and to ``tex_data[0]``, ``s_axi_rdata[0]`` of the top
+had slacks within 0.46 ps of those under the repository's constraints (at SS
+from ``lpb_data[0]``, setup 301.6 ps against 302.1 ps). In the partition,
+paths from ``smp_data[0]`` and ``ctl_start`` and to ``err_data[0]`` and
+``tap_rd_valid`` at SS were within 0.31 ps for setup and 0.89 ps for hold
+[S].
 
 10 Estimates
 ============
@@ -641,7 +728,7 @@ open are given in the following table.
    * - Item
      - Figure
    * - The 256x64 memories are empty cells in the GDS of both levels,
-       because the kit has no layout for them (section 9).
+       because the kit has no layout for them (section 9.2).
      - 1 in each partition, 4 in the top [H]
    * - The top's DRC checks a sample of its windows. A draw with
        ``--seed 1`` found 42 markers of rule M4.W.3 at
@@ -656,6 +743,10 @@ open are given in the following table.
        six survivors cannot change a port while the interface rules hold
        (Bluebill-DPD Specification, section 12.5).
      - 14 of 20 caught, bar 70% [R]
+   * - Release 1.1 has not yet been collected from the ECO's own layout and
+       sign-off run. The rules of section 9 were run with copies of release
+       1.0's top in their place.
+     - 13 files in the top's folder, 15 in the partition's [S]
    * - The planned 112,000 placed cells were an estimate from 24,000 cells
        a partition (Bluebill-DPD Specification, section 10.2).
      - 73,074 placed: 26,522 in the top and 11,638 in each partition [R]
@@ -664,10 +755,11 @@ open are given in the following table.
 =====================
 
 The measured figures of this document come from the runs of the following
-table. All of them were made on a clean checkout of commit 8943034 on
-2026-12-23, in one build folder. The release runs judged the same routed
-layouts as run c1, since the layout files and their checksums in the
-release reports are the ones that run c1 built.
+table. Those tagged [R] and [H] were made on a clean checkout of commit
+8943034 on 2026-12-23, in one build folder. The release runs judged the same
+routed layouts as run c1, since the layout files and their checksums in the
+release reports are the ones that run c1 built. The runs tagged [S] read a
+build of release 1.0 with the same layouts.
 
 .. list-table::
    :header-rows: 1
@@ -690,3 +782,10 @@ release reports are the ones that run c1 built.
        collection stopped on the empty memory cell, the second, with the
        memory allowed as a black box, wrote both folders
      - ``build/handoff/BLOCK/manifest.txt``, ``build/handoff/reports/``
+       (now ``build/handoff/release-1.0/BLOCK/``)
+   * - [S]
+     - ``make handoff-sdc-dpd_lane`` and ``make handoff-sdc-dpd_ident`` on
+       the routed layouts of release 1.0, with the parasitics of new
+       sign-off runs of both levels (SIGNOFF PASS), and the ports' worst
+       paths timed in OpenROAD under each SDC, one corner a session
+     - ``build/handoff/sdc/``, ``build/handoff/logs/``

@@ -48,7 +48,7 @@ Open points and known weaknesses:
   top runs.
 - The 256x64 memories are empty cells in the GDS of both levels, because
   the kit has no layout for them; the integrator merges the memory's own
-  GDS over its LEF outline (integration notes, section 9).
+  GDS over its LEF outline (integration notes, section 9.2).
 - The partition's control mutants are caught at exactly the bar (14 of
   20); the six survivors cannot change a port while the interface rules
   hold (specification, section 12.5).
@@ -112,11 +112,11 @@ Other targets:
 | Target | Result |
 |--------|--------|
 | `make layout-dpd_lane`, `make layout-dpd_ident` | each level to GDS through the ECO stage, with its views, in `build/BLOCK/` |
-| `make signoff` | both levels rebuilt, the sign-off command at each level, and the project's own checks; `SIGNOFF_ARGS=--record` records the figures |
+| `make signoff` | both levels and the top after ECO1 rebuilt, the sign-off command at each level, and the project's own checks; `SIGNOFF_ARGS=--record` records the figures |
 | `make signoff-excerpts` | the run-record excerpts of the last `make signoff` in `runs/excerpts/` |
-| `make flat-timing` | flat timing of the top with the four routed partitions, SS and FF, both modes |
-| `make clock-check` | clock tree spread and insertion at both levels against the specification, section 10.4 |
-| `make handoff` | GDS, LEF, Liberty (SS, TT, FF), netlists, SPEF, SDC and the cell-list report of each level in `build/handoff/BLOCK/` |
+| `make flat-timing`, `make flat-timing-dpd_ident_eco1` | flat timing of the top, or of the top after ECO1, with the four routed partitions, SS and FF, both modes |
+| `make clock-check`, `make clock-check-dpd_ident_eco1` | clock tree spread and insertion of each top and the partition against the specification, section 10.4 |
+| `make handoff` | GDS, LEF, Liberty (SS, TT, FF), netlists, SPEF, self-contained SDCs and the cell-list report of each level of releases 1.0 and 1.1 in `build/handoff/release-R/BLOCK/` |
 
 `build/` is a link to a folder outside the checkout (for example
 `ln -s /var/cache/bluebill/build build`); nothing in it is committed.
