@@ -1439,6 +1439,10 @@ module dpd_ident_tb;
     end
     if (!seen_step) note("the step phase ended between two STATUS reads");
     refuse_all("adaptation");
+    refuse_command("adaptation, STOP with EXPORT", CMD_STOP | CMD_EXPORT, REF_CMD);
+    reg_write(REG_TAP_ADDR, CMD_STOP);
+    reg_write(REG_MU, 32'h0000_4000 | CMD_STOP);
+    reg_check(REG_STATUS, 32'h0000_0104, "STATUS after a refused STOP and writes of bit 1 elsewhere");
     reg_write(REG_CMD, CMD_STOP);
     reg_check(REG_REFUSED, 32'd0, "REFUSED after STOP during a window");
     reg_check(REG_POWER, 32'(pattern_power(0)), "POWER of the refusal window");
