@@ -55,7 +55,8 @@
       "+test=reset_mid +case=delay40",
       "+test=reset_edges",
       "+test=random_start +verilator+rand+reset+2 +verilator+seed+11",
-      "+test=tap_port +verilator+rand+reset+2 +verilator+seed+23"
+      "+test=tap_port +verilator+rand+reset+2 +verilator+seed+23",
+      "+test=rounding"
     ]
   },
   "spec": "doc/spec.rst",

@@ -831,6 +831,85 @@ module dpd_lane_tb;
     wait_reads();
   endtask
 
+  // Taps on a grid of 2^16 LSB put the row sum of about half the passes
+  // exactly on a rounding edge of the error, where a filter product that is
+  // a few LSB too large already lowers the error by one. A step mantissa of
+  // zero keeps the taps, so the bench works out every error itself.
+  localparam int     EDGE_PASSES = 240;
+  localparam int     EDGE_GRID   = 1 << 16;
+  localparam longint ROUND_HALF  = 64'sd1 <<< 16;
+  localparam longint ROUND_STEP  = 64'sd1 <<< 17;
+
+  function automatic longint edge_row_sum(int pass);
+    longint acc;
+    acc = 0;
+    for (int index = 0; index < TAPS; index++) begin
+      if (pass >= index / 4) begin
+        acc += longint'($signed(taps_init_lines[index][22:0]))
+             * longint'($signed(sample_lines[pass - index / 4][8 * (index % 4) +: 8]));
+      end
+    end
+    return acc;
+  endfunction
+
+  function automatic logic [11:0] edge_error(int pass, longint acc);
+    longint difference;
+    longint error;
+    int     sample;
+    sample     = pass - ref_delay;
+    difference = (longint'($signed(ref_lines[sample / 8][8 * (sample % 8) +: 8])) <<< 20) - acc;
+    error      = (difference + ROUND_HALF) >>> 17;
+    if (error > 2047) begin
+      error = 2047;
+    end else if (error < -2048) begin
+      error = -2048;
+    end
+    return 12'(error);
+  endfunction
+
+  task automatic test_rounding_edge();
+    int     grid_steps;
+    int     edges;
+    longint acc;
+
+    // Window settings, taps of -2 to 2 grid steps, random samples and reference
+    passes           = EDGE_PASSES;
+    ref_delay        = int'($urandom_range(0, 40));
+    step_mant        = 0;
+    step_shift       = int'($urandom_range(0, 31));
+    first_error_pass = (ref_delay > DELAYS - 1) ? ref_delay : DELAYS - 1;
+    error_total      = passes - first_error_pass;
+    foreach (taps_init_lines[index]) begin
+      grid_steps              = int'($urandom_range(0, 4)) - 2;
+      taps_init_lines[index]  = {1'b0, 23'(grid_steps * EDGE_GRID)};
+      taps_final_lines[index] = taps_init_lines[index];
+    end
+    for (int pass = 0; pass < passes; pass++) begin
+      sample_lines[pass] = {4'h0, $urandom()};
+    end
+    foreach (ref_lines[word]) begin
+      ref_lines[word] = {4'h0, $urandom(), $urandom()};
+    end
+
+    // Expected errors, and how many lie on an edge
+    edges = 0;
+    for (int pass = first_error_pass; pass < passes; pass++) begin
+      acc                                  = edge_row_sum(pass);
+      error_lines[pass - first_error_pass] = {4'h0, edge_error(pass, acc)};
+      if ((ROUND_HALF - acc) % ROUND_STEP == 0) begin
+        edges++;
+      end
+    end
+    $display("rounding edge: D %0d, shift %0d, %0d errors, %0d of them on an edge", ref_delay, step_shift,
+             error_total, edges);
+
+    reset_lane();
+    forget_taps();
+    write_initial_taps();
+    write_reference();
+    run_window(START_LEAD, 1'b0);
+  endtask
+
   // ==========================================================================
   // Main sequence
   // ==========================================================================
@@ -898,6 +977,10 @@ module dpd_lane_tb;
       "tap_port": begin
         case_name = "none";
         test_tap_port();
+      end
+      "rounding": begin
+        case_name = "none";
+        test_rounding_edge();
       end
       default:        bench_fault($sformatf("unknown test %s", test_name));
     endcase
