@@ -471,10 +471,53 @@ A capture follows these rules.
    mode when no stop is pending. The memories hold a partly written window,
    and POWER, STEP, MSE0 to MSE3 and WINDOWS keep their values.
 7. Valid and data outside an armed capture are ignored, without error.
+8. In release 1.1, a STOP acted on while the capture is armed and the
+   loopback snapshot has not started cancels the capture (section 4.1).
 
 The block pairs loopback sample m with reference sample m of the stored
 snapshots. REF_OFFSET tells software how far apart the two snapshots were, so
 that it can choose the reference delay D (REF_DELAY) for the next window.
+
+4.1 Stop Before the Snapshot
+----------------------------
+
+In release 1.1 a STOP is decided in the ``clk`` cycle in which it is acted
+on (section 6.1). If PHASE is then 1 and the loopback snapshot has not
+started, because the capture still waits for a rising ``lpb_valid`` or is
+being armed in that cycle, the capture is cancelled. PHASE returns to 0,
+STOP_PENDING reads 0, no CAPTURE_ERROR is set and nothing is written to the
+memories. POWER, STEP, MSE0 to MSE3, WINDOWS and the taps keep their values.
+This holds in single and in continuous mode, and nothing from an earlier
+capture decides it.
+
+The outcome against the cycle c_L of rule 2, in which ``lpb_valid`` is 1 at
+the pin after a cycle at 0, is given in the following table. The pin
+register delays the rising ``lpb_valid`` by one cycle, so the block starts
+writing the snapshot in cycle c_L + 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Cycle in which the STOP is acted on
+     - Outcome
+   * - c_L or earlier, while PHASE is 1
+     - The capture is cancelled.
+   * - c_L + 1 or later
+     - The snapshot has started. STOP_PENDING is set, and the window and
+       its export complete.
+
+A STOP that is acted on in the last cycle of PHASE 4 or 5, or in the cycle
+in which a capture fails, ends the loop of continuous mode, so PHASE returns
+to 0 when that window (and its automatic export) ends and no further window
+is armed. A STOP acted on one cycle later finds the next capture being armed
+and cancels it.
+
+In release 1.0 a STOP while PHASE is 1 only sets STOP_PENDING, whether the
+snapshot has started or not. The capture then stays armed until a rising
+``lpb_valid`` arrives, so a loopback that never delivers keeps PHASE at 1
+until a reset. The same holds for a capture that continuous mode armed in
+the cycle before the STOP was acted on.
 
 5 Export Framing
 ================
@@ -535,8 +578,34 @@ cases of SLVERR are listed in the following table.
        slave
      - Section 10.2.
 
-A write to a read-only register is ignored and answered OKAY. The response
-latency is not specified.
+A write to a read-only register is ignored and answered OKAY.
+
+6.1 Latency
+-----------
+
+The latency of an access through the idle port is given in the following
+table, counted in ``clk`` periods from the rising edge E at which the later
+of the write's AW and W handshakes (or the read's AR handshake) completes. E
+is an ``axi_clk`` edge and also a ``clk`` edge. The figures hold in both
+releases for every register but a TAP_DATA read, whose answer waits for the
+partition.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 64 36
+
+   * - Event
+     - Time after E
+   * - The register file acts on the request
+     - Cycle that begins at E + 2
+   * - The sequencer acts on a START, STOP, EXPORT or CLEAR command
+     - Cycle that begins at E + 3
+   * - PHASE takes its new value, and ``s_axi_bvalid`` or ``s_axi_rvalid``
+       rises
+     - Edge E + 4
+
+So a STOP that cancels a capture has set PHASE to 0 at the edge at which its
+write response is offered.
 
 7 Registers
 ===========
@@ -690,7 +759,8 @@ The fields are listed in the following table. Bits that are not listed read
      - WO
      - 0
      - Write 1 to end continuous mode after the current window and its
-       export.
+       export. In release 1.1 it cancels a capture whose loopback snapshot
+       has not started (section 4.1).
    * - CMD
      - [2]
      - EXPORT
@@ -721,7 +791,10 @@ The fields are listed in the following table. Bits that are not listed read
      - RO
      - 0
      - 1 from an accepted STOP while PHASE is not 0 until PHASE returns
-       to 0.
+       to 0. In release 1.1 it clears at the same edge as PHASE, so no read
+       returns PHASE 0 with STOP_PENDING 1, and a cancelled capture never
+       sets it. In release 1.0 it clears one cycle after PHASE returns to
+       0.
    * - IRQ_STATUS
      - [0]
      - WINDOW_DONE
@@ -912,6 +985,12 @@ refused.
 IRQ_ENABLE. It is driven by an ``axi_clk`` flop and follows IRQ_STATUS and
 IRQ_ENABLE within one ``axi_clk`` period. The delay from an event to its
 IRQ_STATUS bit is a few ``clk`` cycles and is not specified.
+
+A cancelled capture (section 4.1) sets no IRQ_STATUS bit, so software that
+writes STOP reads STATUS after the write's response rather than waiting for
+``irq``. PHASE 0 there means that the capture was cancelled or that the
+window had already ended, and STOP_PENDING 1 means that a started window
+will end after its export.
 
 8 Partition ``dpd_lane``
 ========================
@@ -1170,9 +1249,21 @@ request is acted on first, the table says that the order is free.
      - Never meet, because the read is refused while PHASE is 5.
    * - A clear and the tap engine
      - Never meet, because CLEAR is refused while PHASE is not 0.
-   * - STOP while PHASE is not 0
+   * - STOP while PHASE is 1 and the loopback snapshot has not started
+       (release 1.1)
+     - The capture is cancelled and PHASE is 0 when the write's response is
+       offered (section 4.1). No IRQ_STATUS bit is set.
+   * - STOP acted on in the cycle in which the loopback snapshot starts
+       (release 1.1)
+     - The snapshot wins. STOP_PENDING is set, and the window and its
+       export complete (section 4.1).
+   * - STOP while PHASE is not 0 otherwise (and in release 1.0 in every
+       phase)
      - Accepted. STOP_PENDING is set, the current window and its export
        complete, and no further window starts.
+   * - START, EXPORT or CLEAR written right after the response of a STOP
+       that cancelled a capture (release 1.1)
+     - Accepted, because PHASE is already 0.
    * - STOP while PHASE is 0
      - No effect, answered OKAY.
    * - A command acted on in the cycle in which PHASE changes

@@ -384,6 +384,11 @@ PHASE 0, or in continuous mode with no stop pending starts the next
 capture. An EXPORT command while idle runs an export alone, and a CLEAR
 command while idle runs PHASE 6 for 40 cycles.
 
+A STOP ends continuous mode. In release 1.1 it also cancels a capture whose
+loopback snapshot has not started, which section 5.4 describes. In release
+1.0 a STOP in any phase only sets STOP_PENDING, and the window ends in its
+own time.
+
 5.3 Throughput
 --------------
 
@@ -392,6 +397,36 @@ cycles. The tap memory organization (two taps per word, two memories) fixes
 P = ``TAPS_PER_CYCLE`` = 4, so all 512 taps are adapted once every 44 cycles,
 and a window's adaptation takes 90,112 cycles (88.7 us at 1.0156 GHz). The
 workload run of the top testbench measures this figure (section 12).
+
+5.4 Stop and Cancel (Release 1.1)
+---------------------------------
+
+Release 1.1 changes only the sequencer's response to a STOP. The register
+file passes the STOP to ``capture_ctrl`` as ``cmd_stop``, which the
+sequencer decides in that same cycle. ``capture_writer`` reports
+``waiting`` while it is being armed (``cap_begin``) or waits in its WAIT
+state with no rising ``lpb_valid`` in the current cycle. A ``cmd_stop`` with
+``waiting`` set moves the sequencer from CAPTURE to IDLE. Because the
+writer's own state decides, a flag left from an earlier capture cannot keep
+a capture armed. A failed capture and a complete capture take precedence in
+the same cycle, and neither can meet a waiting writer.
+
+On the return to IDLE ``cap_arm`` falls, so the writer and the reference
+distributor drop to their idle states in the next cycle. No memory write is
+pending, because the writer writes only from its snapshot start. No result
+register is touched, because POWER and STEP change only in their own phases
+and MSE0 to MSE3 and WINDOWS only at the end of an adaptation.
+
+STOP_PENDING now clears at every transition to IDLE, at the same edge as
+PHASE. In release 1.0 it cleared in the first IDLE cycle, so STATUS could
+show PHASE 0 with STOP_PENDING 1 for one cycle.
+
+The command's latency through the register port (Bluebill-DPD Interface
+Specification, section 6.1) places the cancel before the write's response.
+The outcome against the rising ``lpb_valid`` follows from the pin register,
+which delays the rising edge by one cycle (same document, section 4.1). A
+STOP in the snapshot's first cycle finds the snapshot started, so that a
+started snapshot is never cut after its first write.
 
 6 Memories
 ==========
@@ -694,6 +729,20 @@ The column and the die follow from s, with channel c = 12 um and edge margin
 e between the column and the north and south die edges.
 
     H = 4 s + 3 c + 2 e,    W = H / 2
+
+The number of taps updated per cycle, P, is 4 by the following derivation.
+The throughput target is one adaptation of all 512 taps per 44 cycles, and a
+sample takes ceil(128 / P) + 12 cycles, so P must be at least 4 (P = 3 gives
+43 + 12 = 55 cycles). Each tap-state memory is a 32x46 register file with
+one read and one write port, and a word holds two 23-bit taps, so one
+memory supplies two taps per cycle and the two memories four. The 128 taps
+of a lane fill exactly the 32 words of the two memories at P = 4, one word of
+each per cycle. P = 5 or 6 would need a third memory, leave 128 / P
+fractional so that the last cycle of each pass runs part empty, and need
+five or six tap slices, each with its own update and filter multipliers, for
+38 or 34 cycles that no requirement asks for. P = 4 is the smallest value in the
+accepted range of 3 to 6 that meets the target, and the only one that
+matches the memories' ports with no idle slot.
 
 At the planned 24,000 cells of 0.145 um2 each, s is about 91 um and the die
 about 205 um by 410 um. The first synthesis gives 9,800 cells per partition,

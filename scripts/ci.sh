@@ -53,6 +53,10 @@ step handoff_rejects_bad make handoff-selftest
 step signoff_lane_bench signoff_step signoff_lane_bench signoff run signoff/dpd_lane.toml --only lock,design,bench,mutants,coverage -j 8 --out build/ci/signoff_lane
 step signoff_top_bench signoff_step signoff_top_bench signoff run signoff/dpd_ident.toml --only lock,design,bench,mutants,coverage -j 8 --out build/ci/signoff_top
 
+# ECO1: the patched copy's lock, design and bench
+step eco1_source make eco1-source
+step signoff_eco1_bench signoff_step signoff_eco1_bench signoff run signoff/dpd_ident_eco1.toml --only lock,design,bench -j 8 --out build/ci/signoff_eco1
+
 # Partition flow through global placement, with its own checks
 step lane_synth make synth-dpd_lane
 step lane_excluded_cells make excluded-dpd_lane
