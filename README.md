@@ -26,10 +26,11 @@ modes, the Vt mix and the cell list on every handed-off netlist, the
 floorplan check (utilization, channels, pins, chains) and the clock tree
 check (spread and insertion). The release runs (`signoff run --release`)
 of the same checkout passed at both levels, and `make handoff` collected
-the views of both levels from them. Release 1.0 is the commit tagged
-`v1.0`, which adds to 8943034 these records, documentation and a change of the hand-off
+the views of both levels from them. Release 1.0 is commit a5896ec, which
+adds to 8943034 these records, documentation and a change of the hand-off
 collection that lets the 256x64 memory stand as an empty cell (the kit has
-no layout for it). The figures below
+no layout for it). Releases are named by their commit, because a tag does
+not travel with the branch. The figures below
 come from run c1 unless the row says otherwise, and are recorded in
 `runs/signoff.csv`. Memory views are typical-only, so power, IR and memory
 timing are estimates.
