@@ -93,10 +93,10 @@ index 2ee4fed..6fc6335 100644
  
 diff --git a/tb/top/eco1_stop_tests.svh b/tb/top/eco1_stop_tests.svh
 new file mode 100644
-index 0000000..e643e00
+index 0000000..b3cdb7b
 --- /dev/null
 +++ b/tb/top/eco1_stop_tests.svh
-@@ -0,0 +1,772 @@
+@@ -0,0 +1,774 @@
 +// ============================================================================
 +// eco1_stop_tests.svh : STOP against armed captures and window ends
 +// ============================================================================
@@ -104,10 +104,11 @@ index 0000000..e643e00
 +  // ==========================================================================
 +  // Parts and check counts
 +  // ==========================================================================
-+  string stop_part_name   = "";
-+  int    stop_part_checks = 0;
-+  int    stop_part_errors = 0;
-+  int    stop_checks      = 0;
++  string  stop_part_name   = "";
++  int     stop_part_checks = 0;
++  int     stop_part_errors = 0;
++  longint stop_part_start  = 0;
++  int     stop_checks      = 0;
 +
 +  function automatic void stop_expect(input bit ok, input string message);
 +    stop_checks++;
@@ -123,8 +124,8 @@ index 0000000..e643e00
 +
 +  task automatic stop_part_end();
 +    if (stop_part_name == "") return;
-+    note($sformatf("part %s: %0d checks, %0d errors", stop_part_name, stop_checks - stop_part_checks,
-+                   errors - stop_part_errors));
++    note($sformatf("part %s: %0d checks, %0d errors, %0d cycles", stop_part_name, stop_checks - stop_part_checks,
++                   errors - stop_part_errors, cycle - stop_part_start));
 +    stop_part_name = "";
 +    watchdog       = cycle + 2000;
 +  endtask
@@ -134,6 +135,7 @@ index 0000000..e643e00
 +    stop_part_name   = name;
 +    stop_part_checks = stop_checks;
 +    stop_part_errors = errors;
++    stop_part_start  = cycle;
 +    watchdog         = cycle + cycles;
 +  endtask
 +
