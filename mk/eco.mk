@@ -44,3 +44,92 @@ $(ECO1_DESIGN): $(ECO1_SOURCES) $(ECO1_PATCHES) mk/eco.mk
 
 .PHONY: eco1-source
 eco1-source: $(ECO1_DESIGN)
+
+# ----------------------------------------------------------------------------
+# ECO1 bench on the released and the patched RTL
+# ----------------------------------------------------------------------------
+# The patched bench runs every plusargs entry of the copy's design description
+# on the released RTL (release) and on the copy's (eco1), with no limit on
+# errors, so that every part of every run reports. summary.txt gives each
+# run's and each part's result on both.
+ECO1_BENCH := $(ECO1)/bench
+
+define eco_bench_inputs
+import json, sys
+bench = json.load(open(sys.argv[1]))
+rtl = json.load(open(sys.argv[2]))
+folder = sys.argv[3]
+with open(folder + "/files.txt", "w") as handle:
+    handle.write("\n".join(rtl["files"] + bench["bench"]["files"]) + "\n")
+with open(folder + "/runs.txt", "w") as handle:
+    handle.write("\n".join(bench["bench"]["plusargs"]) + "\n")
+endef
+export eco_bench_inputs
+
+define eco_bench_summary
+import glob, os, re, sys
+root = sys.argv[1]
+rtls = ("release", "eco1")
+results = {}
+order = []
+missing = []
+for rtl in rtls:
+    for status_path in sorted(glob.glob(f"{root}/{rtl}/run_*.status"), key=lambda p: int(re.findall(r"\d+", os.path.basename(p))[0])):
+        status, seconds, args = open(status_path).read().split(" ", 2)
+        run = ",".join(arg.lstrip("+") for arg in args.split())
+        log = open(status_path[:-len(".status")] + ".log").read()
+        verdicts = re.findall(r"^BENCH (PASS|FAIL)(?: \((\d+) errors\))?", log, re.M)
+        if not verdicts:
+            missing.append(f"{rtl} {run}")
+            verdicts = [("no verdict", "0")]
+        total = int(verdicts[-1][1] or 0)
+        parts = re.findall(r"part (\w+): (\d+) checks, (\d+) errors, (\d+) cycles", log)
+        outside = total - sum(int(errors) for _, _, errors, _ in parts)
+        rows = [("(released tests)", None, outside, None)]
+        rows += [(name, int(checks), int(errors), int(cycles)) for name, checks, errors, cycles in parts]
+        for name, checks, errors, cycles in rows:
+            key = (run, name)
+            if key not in results:
+                results[key] = {}
+                order.append(key)
+            results[key][rtl] = (checks, errors, cycles)
+        results[(run, "")] = results.get((run, ""), {})
+        results[(run, "")][rtl] = (verdicts[-1][0], int(seconds))
+        if (run, "") not in order:
+            order.insert(order.index((run, rows[0][0])), (run, ""))
+def cell(value, whole):
+    if value is None:
+        return "not run"
+    if whole:
+        return f"{value[0]} in {value[1]} s"
+    checks, errors, cycles = value
+    result = "pass" if errors == 0 else f"fail ({errors} errors)"
+    return result if checks is None else f"{result}, {checks} checks, {cycles} cycles"
+width = max(len(run) for run, _ in order)
+print(f"{'run':<{width}}  {'part':<36}  {'release 1.0 RTL':<42}  ECO1 RTL")
+for run, name in order:
+    whole = name == ""
+    values = results[(run, name)]
+    print(f"{run:<{width}}  {name or '(whole run)':<36}  {cell(values.get('release'), whole):<42}  "
+          f"{cell(values.get('eco1'), whole)}")
+for entry in missing:
+    print(f"no verdict: {entry}")
+sys.exit(1 if missing else 0)
+endef
+export eco_bench_summary
+
+.PHONY: eco1-bench-on-release eco1-bench-on-eco1 eco1-bench-record
+eco1-bench-on-release: $(ECO1_DESIGN)
+	rm -rf $(ECO1_BENCH)/release
+	mkdir -p $(ECO1_BENCH)/release
+	python3 -c "$$eco_bench_inputs" $(ECO1_DESIGN) design.json $(ECO1_BENCH)/release
+	$(MAKE) --no-print-directory sim-bench-runs BENCH_DIR=$(ECO1_BENCH)/release BENCH_ARGS=+max_errors=1000000
+
+eco1-bench-on-eco1: $(ECO1_DESIGN)
+	rm -rf $(ECO1_BENCH)/eco1
+	mkdir -p $(ECO1_BENCH)/eco1
+	python3 -c "$$eco_bench_inputs" $(ECO1_DESIGN) $(ECO1_DESIGN) $(ECO1_BENCH)/eco1
+	$(MAKE) --no-print-directory sim-bench-runs BENCH_DIR=$(ECO1_BENCH)/eco1 BENCH_ARGS=+max_errors=1000000
+
+eco1-bench-record: eco1-bench-on-release eco1-bench-on-eco1
+	python3 -c "$$eco_bench_summary" $(ECO1_BENCH) | tee $(ECO1_BENCH)/summary.txt
