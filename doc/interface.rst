@@ -513,6 +513,22 @@ to 0 when that window (and its automatic export) ends and no further window
 is armed. A STOP acted on one cycle later finds the next capture being armed
 and cancels it.
 
+The cycles named above are placed against the ports by the latencies of the
+following table, which hold in both releases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 64 36
+
+   * - Cycle
+     - Place at the ports
+   * - Last cycle of PHASE 4 with CTRL.AUTO_EXPORT at 1
+     - 9 cycles before the first cycle with ``tex_valid`` at 1
+   * - Last cycle of PHASE 5
+     - Begins at the edge that takes transfer 31
+   * - Cycle in which a capture fails because ``lpb_valid`` fell
+     - 2 cycles after the first pin cycle with ``lpb_valid`` at 0
+
 In release 1.0 a STOP while PHASE is 1 only sets STOP_PENDING, whether the
 snapshot has started or not. The capture then stays armed until a rising
 ``lpb_valid`` arrives, so a loopback that never delivers keeps PHASE at 1
