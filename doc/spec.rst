@@ -944,6 +944,43 @@ following table.
      - Reset values from a random start state, each reset alone and both
        together, then an export and a capture.
 
+The release 1.1 bench is this bench with ``eco/eco1/tb.patch`` applied. It
+keeps the twelve runs, which is the most that sign-off takes, and adds the
+STOP parts of the following table, each of which prints its checks, errors
+and cycles. Every STOP is placed by the register port's latency against a
+pin cycle (Bluebill-DPD Interface Specification, sections 4.1 and 6.1). The
+last window of ``test=twowindow`` and ``test=busmap`` is stopped after its
+snapshot has started, and the STOP of ``test=capture`` with no loopback
+expects the cancel.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - Parts added in release 1.1
+   * - ``test=capture``
+     - STOP while armed and waiting, in single and continuous mode. STOP one
+       cycle before, in and after the snapshot's start. The same three
+       cycles around a failed capture in continuous mode. STATUS read in
+       every cycle around a window's end, an export's end and a failed
+       capture's end with a stop pending.
+   * - ``test=export``
+     - STOP one cycle before, in and after the last cycle of an automatic
+       export and of PHASE 4, and in the last cycle of PHASE 4 with
+       AUTO_EXPORT, each checking WINDOWS, ``tex_valid`` and PHASE. STOP
+       during a started capture, and STATUS read around a window's end.
+   * - ``test=refusals``
+     - START, EXPORT and CLEAR written straight after the response of a STOP
+       that cancelled a capture.
+   * - ``test=resets``
+     - ``rst_n`` alone and ``axi_rst_n`` alone during a cancel, each followed
+       by an access.
+
+``make eco1-bench-record`` runs the patched bench on the released RTL as
+well. Every part of changed behaviour fails there and every other part
+passes on both, as ``runs/eco1-bench.rst`` records.
+
 The workload run reads PASSES twice while a window adapts, at two ``clk``
 cycle counts far apart, and prints the cycles divided by the difference in
 passes, rounded. The sign-off goal holds this figure to 44 or fewer.
