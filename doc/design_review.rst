@@ -193,3 +193,81 @@ The cases of the second review are listed in the following table.
      - Signoff sdc at the partition level. Flat timing of the top with the
        four routed partitions (``make flat-timing``), with the worst paths
        through partition pins reported.
+
+4 Review of ECO1 (Release 1.1)
+==============================
+
+The ECO1 plan, in which a STOP cancels an armed capture that has not
+started, was reviewed against the requirements, the released specifications
+and the released control RTL. Its cases are listed in the following table,
+and each fix is part of release 1.1. The parts named in the last column
+belong to the release 1.1 bench (Bluebill-DPD Specification, section 12.3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - In continuous mode with no loopback, a STOP acted on in the cycle of
+       the adaptation's end reaches the sequencer one cycle later, after
+       the next window is armed. Release 1.0 then only sets STOP_PENDING
+       and the new window waits for ever. The same holds at the end of an
+       automatic export and at the re-arm after a failed capture. A
+       "snapshot started" flag from the earlier capture would keep the
+       hang.
+     - High
+     - The sequencer decides a STOP in the cycle it arrives, and cancels
+       whenever it is in CAPTURE and the writer has not started (waiting, or
+       being armed in that cycle), from the writer's own state. A STOP in
+       the last cycle of PHASE 4 or 5 or of a failed capture ends in PHASE 0
+       with no further window.
+     - Runs test=export and test=capture, STOP one cycle before, in and
+       after each of these cycles, checking WINDOWS, ``tex_valid`` and
+       PHASE.
+   * - E2
+     - The register port's response latency was unstated, so a bench written
+       from the specification could not place a STOP before, on or after
+       the rising ``lpb_valid``.
+     - Medium
+     - The interface specification states the latency from the write's
+       handshake to the cycle in which the STOP is acted on, and the outcome
+       against the pin cycle of the rising ``lpb_valid`` (Interface
+       Specification, sections 4.1 and 6.1).
+     - Run test=capture, STOP one cycle before, in and after the
+       snapshot's start.
+   * - E3
+     - A START in the first cycle after the cancel cannot be issued, because
+       the STOP's response and a new write take about eight ``clk`` cycles.
+     - Low
+     - PHASE is 0 when the STOP's write response is offered, so START,
+       EXPORT and CLEAR written straight after it are accepted.
+     - Run test=refusals, each command right after the response.
+   * - E4
+     - "The new runs fail on the unpatched RTL" is false for a STOP after
+       the snapshot's start, whose behaviour does not change.
+     - Low
+     - The record states which runs fail on release 1.0 (the changed
+       behaviour) and which pass on both.
+     - ``make eco1-bench-record`` and ``runs/eco1-bench.rst``.
+   * - E5
+     - A window ends with a stop pending, and in the next cycle STATUS reads
+       PHASE 0 with STOP_PENDING 1, against the field's definition.
+     - Low
+     - STOP_PENDING clears at every transition to PHASE 0, the cancel
+       included.
+     - Run test=capture, STATUS read in every cycle around a window's end,
+       an export's end and a failed capture's end.
+   * - E6
+     - A driver that waits for ``irq`` after STOP waits for ever once the
+       capture is cancelled.
+     - Low
+     - The interface specification states that a cancel raises no event and
+       is complete when the STOP's response is returned, so software reads
+       STATUS then.
+     - Every cancel part checks IRQ_STATUS unchanged and PHASE 0 at the
+       response.
