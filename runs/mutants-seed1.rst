@@ -276,6 +276,13 @@ Coverage is as in release 1.0 at both levels. The partition bench now has
 build. The top bench keeps its 12 runs, took 38 s and still reports
 ``cycles_per_update`` 44.
 
+The release 1.1 bench patch (``eco/eco1/tb.patch``) still applies to the
+changed top bench, with its later hunks four lines down, and sign-off's
+bench check of the ECO1 configuration passes on the patched copy (16 of 16
+items, 41 s)::
+
+    signoff run signoff/dpd_ident_eco1.toml --only bench -j 4 --out build/eco1_bench_try
+
 Not Checked
 ===========
 
