@@ -885,6 +885,10 @@ are listed in the following table.
        that the first windows left.
    * - ``test=random_start``
      - The ``delay40`` case from a random start state.
+   * - ``test=rounding``
+     - Taps on a grid of 2^16 LSB with a zero step, so that about half of
+       the errors lie exactly on a rounding edge, each error worked out by
+       the bench.
    * - ``test=reset_mid``
      - Reset in the middle of a pass, then a window from the same taps.
    * - ``test=tap_port``
@@ -925,6 +929,8 @@ following table.
    * - ``test=refusals``
      - Every request in every phase, including a clear and an export
        stalled at transfer 10, with the refusal status and unchanged taps.
+       A STOP inside a refused command of several bits, and bit 1 written
+       to other registers, leave STOP_PENDING clear.
    * - ``test=axi``
      - Reset values, every access type, SLVERR cases, write-one-to-clear and
        ``irq``, address and data in either order, one access at a time,
@@ -999,44 +1005,111 @@ orientation, chains and routing layers, and the clock tree check of section
 12.5 Mutants
 ------------
 
-The mutants of the sign-off draw (default seed) that the testbenches did not
-catch are listed in the following table, each with the test that now catches
-it or the reason why no port can show it while the stream and control rules
-of the Bluebill-DPD Interface Specification, section 8.2, are kept. Which of
-them are drawn can change from run to run, because a mutant is replaced only
-when its proof of no effect ends in time.
+Sign-off draws its mutants at each level with the default seed, and the
+draw with seed 1 (``--seed 1``) is judged as well. The figures of the
+benches on the released RTL are given in the following table as caught of
+drawn. The bars are 26 of 30 over all modules and 14 of 20 in control
+logic.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 17 33 40
+   :widths: 25 25 25 25
 
    * - Level
+     - Seed
+     - All modules
+     - Control logic
+   * - ``dpd_lane``
+     - default
+     - 30 of 30
+     - 14 of 20
+   * - ``dpd_lane``
+     - 1
+     - 30 of 30
+     - 17 of 20
+   * - ``dpd_ident``
+     - default
+     - 26 of 30
+     - 15 of 20
+   * - ``dpd_ident``
+     - 1
+     - 28 of 30
+     - 17 of 20
+
+The mutants that the benches first missed and that a later test catches are
+listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 20 32 30
+
+   * - Level
+     - Seed
      - Mutant
      - Change
-     - Test or reason
+     - Test
    * - ``dpd_lane``
+     - default
      - 26, ``lane_ctrl.sv`` line 105
-     - ``update_enable`` stuck at 1, so every pass writes its tap words back.
-     - Caught by ``test=bigstep``. The first window is followed in the next
-       pass slot by two passes of another window, whose beats from before
-       its start are not zero, and every tap must keep the value that the
-       first window left.
+     - ``update_enable`` stuck at 1, so every pass writes its tap words
+       back.
+     - ``test=bigstep``. The first window is followed in the next pass slot
+       by two passes of another window, whose beats from before its start
+       are not zero, and every tap must keep the value that the first
+       window left.
    * - ``dpd_lane``
+     - 1
+     - 22, ``booth_multiplier.sv`` line 63 (slice 3, filter multiplier)
+     - Bit 1 of the single multiple of Booth digit 2 inverted, so every
+       filter product of input YQ is off by 2^5 LSB.
+     - ``test=rounding``. Taps on a grid of 2^16 LSB put about half of the
+       statistics passes exactly on a rounding edge of the error, where
+       such an offset moves the error by one.
+   * - ``dpd_ident``
+     - 1
+     - 96, ``reg_file.sv`` line 272
+     - The STOP decode matches every address, so a write of any register
+       whose data bits 3 to 0 are 0010 acts as a STOP.
+     - ``test=refusals``. During adaptation, a refused CMD write of STOP
+       with EXPORT and writes of 0x2 to TAP_ADDR and 0x4002 to MU must
+       leave STOP_PENDING at 0.
+
+The mutants that no port can show while the stream and control rules of the
+Bluebill-DPD Interface Specification, section 8.2, are kept are listed in
+the following table, each with its reason. Which of them are drawn can
+change from run to run, because a mutant is replaced only when its proof of
+no effect ends in time. Mutants marked as set aside were replaced by the
+sign-off rule for memory pins without a proof.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 20 30 32
+
+   * - Level
+     - Seed
+     - Mutant
+     - Change
+     - Reason
+   * - ``dpd_lane``
+     - default
      - 100, ``lane_ctrl.sv`` line 122
      - ``update_enable`` follows ``statistics`` in every cycle, so the taps
        are also written in pass N0.
-     - The scaled error used in pass N0 comes from pass N0 - 1, which has no
-       error, so it is zero and every word is written back unchanged. A
+     - The scaled error used in pass N0 comes from pass N0 - 1, which has
+       no error, so it is zero and every word is written back unchanged. A
        single-tap write that the engine write would block cannot come while
        a pass runs (rule 6).
    * - ``dpd_lane``
+     - default
      - 104 and 106, ``tap_port.sv`` line 78
      - The pending tap index and data are loaded at every edge of the port
        clock, not only with a write request.
-     - They are used only in the cycle after a request, when they hold that
-       request's values in both versions. In other cycles they reach only
-       the tap memory's address and data while its write enable is low.
+     - They are used only in the cycle after a request, when they hold
+       that request's values in both versions. In other cycles they reach
+       only the tap memory's address and data while its write enable is
+       low.
    * - ``dpd_lane``
+     - default
      - 107, ``lane_ctrl.sv`` line 112
      - The first statistics pass is taken from ``ctl_ref_delay`` in every
        cycle, not only at ``ctl_start``.
@@ -1044,6 +1117,7 @@ when its proof of no effect ends in time.
        window (rule 2), so every pass start sees the value taken at
        ``ctl_start``.
    * - ``dpd_lane``
+     - default
      - 109, ``lane_ctrl.sv`` line 66
      - The phase resets to 32, so after a reset the control runs phases 33
        to 47 of a pass that never started.
@@ -1051,54 +1125,92 @@ when its proof of no effect ends in time.
        ``update_enable`` and their error needs ``statistics``, which the
        same reset clears. A new pass restarts the phase at 1.
    * - ``dpd_lane``
+     - default
      - 110, ``tap_port.sv`` line 100
-     - ``tap_rd_data`` is loaded from the tap memory in every cycle, not only
-       before ``tap_rd_valid``.
+     - ``tap_rd_data`` is loaded from the tap memory in every cycle, not
+       only before ``tap_rd_valid``.
      - Both versions load the same word for the ``tap_rd_valid`` cycle, and
        ``tap_rd_data`` is specified in that cycle only (section 8.3 of the
        Interface Specification).
+   * - ``dpd_lane``
+     - 1
+     - 94, ``ref_store.sv`` line 44
+     - ``read_pending`` loses its reset.
+     - The reset opens the store's clock gate, and ``read_pending`` copies
+       ``ref_read``, which the same reset clears, so it is 0 from the
+       second reset edge. A reference loaded during the reset is replaced
+       by the next pass's own read before the error stage uses it.
+   * - ``dpd_lane``
+     - 1
+     - 96, ``error_unit.sv`` line 107
+     - ``carry_save_valid`` loses its reset.
+     - It copies ``error_stage_valid``, which the reset clears, so it is 0
+       from the second reset edge, and the stages after it keep their own
+       reset.
+   * - ``dpd_lane``
+     - 1
+     - 103, ``ref_store.sv`` line 46
+     - ``read_pending`` is set in every clocked cycle without a reference
+       write, so the reference register reloads from the memory output.
+     - The memory output changes only with an access. Reference writes
+       come only while no pass runs (rule 6), and every pass reads its own
+       word before its error stage, so the value used is the same.
+   * - ``dpd_lane``
+     - 1
+     - 102, ``ref_store.sv`` line 36 (set aside)
+     - The reference memory is enabled in every cycle.
+     - The extra reads take the word that the pass reads anyway, and the
+       reference register loads only after the pass's own read.
    * - ``dpd_ident``
+     - default
      - 6, ``lane_ctrl.sv`` line 92 (``u_lane_yq``)
      - ``ref_read`` is asserted in every cycle except the one in which the
        pass reads the reference.
-     - The reference register is reloaded from the same word until the error
-       stage uses it, and the reference memory is written only during a
-       capture, while no pass runs.
+     - The reference register is reloaded from the same word until the
+       error stage uses it, and the reference memory is written only during
+       a capture, while no pass runs.
    * - ``dpd_ident``
+     - default
      - 98, ``lane_ctrl.sv`` line 75 (``u_lane_xi``)
      - ``ref_read`` inverted.
      - As mutant 6. The extra reads during a reset are not kept.
    * - ``dpd_ident``
+     - default
      - 10, ``sample_streamer.sv`` line 221
      - ``smp_valid`` of lane YI stuck at 1, which also holds the streamer's
        clock gate open.
      - A partition starts a pass only on ``smp_valid`` and ``smp_first``
-       together, and ``smp_first`` is 1 only on a valid beat. The streamer's
-       registers reload their idle values, and ``smp_data`` is used only in
-       a pass.
+       together, and ``smp_first`` is 1 only on a valid beat. The
+       streamer's registers reload their idle values, and ``smp_data`` is
+       used only in a pass.
    * - ``dpd_ident``
-     - 109, ``dpd_lane.sv`` line 68 (``u_lane_xi``)
+     - default
+     - 109, ``dpd_lane.sv`` line 68 (``u_lane_xi``, set aside)
      - The registered ``smp_valid`` of the partition stuck at 1.
      - As mutant 10. The top sends ``smp_first`` only on a valid beat.
    * - ``dpd_ident``
+     - default
      - 12, ``row_sum.sv`` line 78 (``u_lane_yq``)
      - ``row_sum_valid`` resets to 1, so the error stages run once after
        every reset.
      - The same reset clears ``statistics``, so no error is output and the
        scaled error stays zero.
    * - ``dpd_ident``
+     - default
      - 27, ``tap_exporter.sv`` line 85
-     - The export tap read request is 1 during a core reset and in the cycle
-       after it.
+     - The export tap read request is 1 during a core reset and in the
+       cycle after it.
      - The request is 1 only in cycles in which every partition's ``rst_n``
        is low, and a partition takes no tap request then.
    * - ``dpd_ident``
+     - default
      - 96, ``capture_ctrl.sv`` line 237
      - ``ctl_step_shift`` loads the normalizer's shift in every cycle, not
        only when the step phase ends.
      - The normalizer changes its shift only with ``step_done``, so both
        versions hold the same value in every cycle.
    * - ``dpd_ident``
+     - default
      - 101, ``lane_ctrl.sv`` line 72 (``u_lane_yi``)
      - The tap engine's clock gate stays closed in the first cycle of a pass
        that starts from idle, so the filter of group 0 misses beat 0.
@@ -1106,15 +1218,62 @@ when its proof of no effect ends in time.
        of a window starts from idle. Pass 0 has no error output, because
        N0 is at least 31, and updates no tap.
    * - ``dpd_ident``
+     - default
      - 110, ``ref_distributor.sv`` line 70
      - The reference word counter resets to 1.
      - A capture sets the counter to 0 before its first write, so the reset
        value reaches the partitions only while ``ref_wen`` is low.
    * - ``dpd_ident``
-     - 112, ``clock_gate.sv`` line 15 (``u_lane_xq``, slice 0)
-     - The clock gate of a tap slice stays open.
-     - No register behind the gate has an enable of its own, and each is
-       reloaded in a pass before its value is used.
+     - default
+     - 112, ``clock_gate.sv`` line 15 (``u_lane_xq``, tap engine)
+     - The tap engine's clock gate, in front of the beat delay line and the
+       scaled error register, stays open.
+     - In a window the gate is open from the first pass start to the end of
+       the last pass in both versions. Outside it the delay line takes idle
+       beats, which every pass replaces before its first filter product,
+       and the scaled error register loads only with ``scaled_error_valid``,
+       at the end of a pass, and is cleared by ``ctl_start``.
+   * - ``dpd_ident``
+     - 1
+     - 4, ``lane_ctrl.sv`` line 75 (``u_lane_yq``)
+     - ``accumulate`` stuck at 1, so the row accumulator adds in every
+       cycle.
+     - The first product cycle of every pass clears the accumulator's
+       feedback, and the resolve takes the sum at the end of the last
+       product cycle, before any extra addition.
+   * - ``dpd_ident``
+     - 1
+     - 31, ``sample_streamer.sv`` line 222
+     - ``smp_valid`` resets to 1.
+     - ``smp_valid`` is 1 only during the core reset and its first cycle
+       out, while every partition's registered ``rst_n`` is still low, and
+       ``smp_first`` stays 0, as for mutant 10.
+   * - ``dpd_ident``
+     - 1
+     - 93, ``capture_writer.sv`` line 43
+     - ``cap_begin`` inverted in the capture writer's clock gate enable, so
+       the gate is open in every cycle but those of ``cap_begin``.
+     - ``cap_begin`` is 1 only in capture cycles, in which ``cap_arm`` keeps
+       the gate open. The extra cycles reload the writer's idle state and
+       change the loopback memories' write data and the writer's address
+       while its write enable is low, and the memories take that address
+       only with the enable.
+   * - ``dpd_ident``
+     - 1
+     - 97, ``lane_ctrl.sv`` line 122 (``u_lane_xi``)
+     - ``update_enable`` follows ``statistics`` in every cycle but a pass
+       start, so the taps are also written in pass N0.
+     - As partition mutant 100.
+   * - ``dpd_ident``
+     - 1
+     - 106, ``capture_ctrl.sv`` line 176
+     - A window that follows its adaptation in continuous mode without
+       AUTO_EXPORT keeps the loopback-complete flag of the window before.
+     - The reference snapshot starts no earlier than the loopback snapshot
+       and is as long (Interface Specification, section 4, rule 3), so it
+       never completes first, and a failed snapshot ends the capture no
+       later, because a failure takes priority. The stale flag never
+       decides when a capture ends.
 
 13 Sign-off by Level
 ====================
