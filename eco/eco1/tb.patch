@@ -2,7 +2,7 @@
 # tb.patch : ECO1 bench runs of a STOP that cancels an armed capture
 # ============================================================================
 diff --git a/tb/top/dpd_ident_tb.sv b/tb/top/dpd_ident_tb.sv
-index 2ee4fed..6fc6335 100644
+index e615f0a..8ed230e 100644
 --- a/tb/top/dpd_ident_tb.sv
 +++ b/tb/top/dpd_ident_tb.sv
 @@ -1083,15 +1083,18 @@ module dpd_ident_tb;
@@ -28,7 +28,7 @@ index 2ee4fed..6fc6335 100644
  
        // Register writes during adaptation
        if (rewrite) begin
-@@ -1748,15 +1751,16 @@ module dpd_ident_tb;
+@@ -1752,15 +1755,16 @@ module dpd_ident_tb;
      reg_check(REG_PASSES, 32'd2048, "continuous window: PASSES");
      reg_write(REG_IRQ_STATUS, IRQ_WINDOW_DONE);
  
@@ -52,7 +52,7 @@ index 2ee4fed..6fc6335 100644
      reg_write(REG_IRQ_STATUS, 32'hF);
      reg_write(REG_CTRL, 32'd0);
  
-@@ -2183,6 +2187,8 @@ module dpd_ident_tb;
+@@ -2187,6 +2191,8 @@ module dpd_ident_tb;
      reg_check(REG_POWER, 32'(pattern_power(0)), "POWER after a random start");
    endtask
  
@@ -61,7 +61,7 @@ index 2ee4fed..6fc6335 100644
    // ==========================================================================
    // Main
    // ==========================================================================
-@@ -2221,12 +2227,14 @@ module dpd_ident_tb;
+@@ -2225,12 +2231,14 @@ module dpd_ident_tb;
    initial begin : run_export
      wait (test_number == 4);
      test_export();
@@ -76,7 +76,7 @@ index 2ee4fed..6fc6335 100644
      tests_done++;
    end
  
-@@ -2239,12 +2247,14 @@ module dpd_ident_tb;
+@@ -2243,12 +2251,14 @@ module dpd_ident_tb;
    initial begin : run_capture
      wait (test_number == 7);
      test_capture();
