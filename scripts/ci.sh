@@ -48,10 +48,15 @@ step cell_list_rejects_bad make cell-list-selftest
 step vt_mix_rejects_bad make vt-mix-selftest
 step clock_check_rejects_bad make clock-check-selftest
 step handoff_rejects_bad make handoff-selftest
+step handoff_sdc_rejects_bad make handoff-sdc-selftest
 
 # Sign-off: lock, design and bench at both levels, mutants once benches pass
 step signoff_lane_bench signoff_step signoff_lane_bench signoff run signoff/dpd_lane.toml --only lock,design,bench,mutants,coverage -j 8 --out build/ci/signoff_lane
 step signoff_top_bench signoff_step signoff_top_bench signoff run signoff/dpd_ident.toml --only lock,design,bench,mutants,coverage -j 8 --out build/ci/signoff_top
+
+# ECO1: the patched copy's lock, design and bench
+step eco1_source make eco1-source
+step signoff_eco1_bench signoff_step signoff_eco1_bench signoff run signoff/dpd_ident_eco1.toml --only lock,design,bench -j 8 --out build/ci/signoff_eco1
 
 # Partition flow through global placement, with its own checks
 step lane_synth make synth-dpd_lane
