@@ -121,7 +121,9 @@ $(ECO1_FLOW)/4_route.odb: $(ECO1_FLOW)/4_route.inputs
 	$(call eco1_run,4_route,flow/dpd_ident/eco1.tcl,run ECO_START=$(ECO1_START) \
 	  ECO_CONES=$(ECO1_FLOW)/eco1_patched_cones.tcl)
 
-# The released timing ECO, with its margins, on the patched routed top
+# The released timing ECO, with its margins, on the patched routed top. With
+# nothing to repair it copies the routed database with its time, so the time
+# is renewed here.
 $(ECO1_FLOW)/4_eco.inputs: $(ECO1_FLOW)/4_route.odb flow/common/extract.tcl flow/common/eco.tcl \
     flow/dpd_ident/eco.tcl $$(LATE_TCL) $$(TOP_TCL) $$(LANE_CORNER_VIEWS) $(ECO1_SETUP) FORCE
 	$(call eco1_inputs,4_eco)
@@ -130,6 +132,7 @@ $(ECO1_FLOW)/4_eco.odb: $(ECO1_FLOW)/4_eco.inputs
 	@rm -f $@
 	$(call eco1_run,4_route_spef,flow/common/extract.tcl,run EXTRACT_STAGE=4_route)
 	$(call eco1_run,4_eco,flow/dpd_ident/eco.tcl)
+	@touch $@
 
 # The timing ECO's figures in each sign-off mode at SS and FF, before and after
 # Stage, mode, corner
