@@ -13,6 +13,20 @@ dpd_ident,setup_slack_ns,0.019438
 dpd_ident,synth_cells,17852
 dpd_ident,timed_endpoints,26611
 dpd_ident,wire_length_um,300842
+dpd_ident_eco1,bench_cycles_per_update,44
+dpd_ident_eco1,cell_area_um2,3982.06
+dpd_ident_eco1,core_area_um2,48370.6
+dpd_ident_eco1,die_area_um2,50409.5
+dpd_ident_eco1,excepted_endpoints,48
+dpd_ident_eco1,exceptions,8
+dpd_ident_eco1,hold_slack_ns,0.018063
+dpd_ident_eco1,max_delays_ns,0.9846
+dpd_ident_eco1,period_ns,0.9846
+dpd_ident_eco1,power_mw,167.559
+dpd_ident_eco1,setup_slack_ns,0.019438
+dpd_ident_eco1,synth_cells,17881
+dpd_ident_eco1,timed_endpoints,26611
+dpd_ident_eco1,wire_length_um,301141
 dpd_lane,cell_area_um2,1634.56
 dpd_lane,core_area_um2,4483.64
 dpd_lane,die_area_um2,4777.57
