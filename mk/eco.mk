@@ -112,7 +112,8 @@ $(ECO1_FLOW)/eco1_patched_cones.tcl: $(ECO1_FLOW)/eco1_cones.inputs
 	  ECO_VERSION=release ECO_CHANGED=$(ECO1_FLOW)/eco1_changed.txt)
 
 # Patched cones on the released routed top, placed and routed
-$(ECO1_FLOW)/4_route.inputs: $(ECO1_START) $(ECO1_FLOW)/eco1_patched_cones.tcl flow/dpd_ident/eco1.tcl \
+$(ECO1_FLOW)/4_route.inputs: $(ECO1_START) $(BUILD)/dpd_ident/reports/scan_chains.txt \
+    $(ECO1_FLOW)/eco1_patched_cones.tcl flow/dpd_ident/eco1.tcl \
     flow/common/eco.tcl flow/common/layout_checks.tcl flow/common/summary.tcl $(ECO1_SETUP) FORCE
 	$(call eco1_inputs,4_route)
 

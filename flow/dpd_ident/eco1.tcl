@@ -271,6 +271,78 @@ lappend failures {*}[check_route_markers $reports/4_route_markers.rpt]
 lappend failures {*}[check_signal_wiring]
 lappend failures {*}[check_cell_list]
 
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+# No register is new, so every chain must still run as in the start's report,
+# from scan_in through SI and QN, and through any buffers, to scan_out. The
+# traced chains are written as this stage's report.
+# The next scan input or the scan output from a net, through buffers and
+# inverters, which may also lead into logic: breadth first
+proc next_scan_pin {net index} {
+  set queue [list $net]
+  set seen {}
+  while {[llength $queue] && [llength $seen] < 64} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    lappend seen $net
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq "scan_out\[$index\]"} {
+        return [list port $bterm]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        return [list flop $inst]
+      }
+      if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return {}
+}
+
+proc trace_chain {block index} {
+  set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+  set flops {}
+  while {1} {
+    lassign [next_scan_pin $net $index] kind object
+    switch -- $kind {
+      port    { return $flops }
+      flop    {
+        lappend flops [$object getName]
+        set net [[$object findITerm QN] getNet]
+      }
+      default { error "eco1: scan chain $index breaks after [llength $flops] flops" }
+    }
+    if {[llength $flops] > [llength [$block getInsts]]} {
+      error "eco1: scan chain $index runs in a loop"
+    }
+  }
+}
+
+set chain_report {}
+set released [read_file [file dirname [file dirname $::env(ECO_START)]]/reports/scan_chains.txt]
+foreach line [split [string trim $released] \n] {
+  regexp {^chain\s+(\d+)\s+(\S+)} $line -> index clock
+  set flops [trace_chain $block $index]
+  lappend chain_report [format "chain %2d  %-8s %5d flops  %s ... %s" $index $clock [llength $flops] \
+                          [lindex $flops 0] [lindex $flops end]]
+  if {[lindex $chain_report end] ne $line} {
+    lappend failures "scan chains: chain $index differs from the start: [lindex $chain_report end]"
+  }
+}
+write_file $reports/scan_chains.txt "[join $chain_report \n]\n"
+
 # Written before any extraction, which drops the router's patches
 save_stage 4_route $failures 1
 
