@@ -107,6 +107,61 @@ endef
 $(foreach block,$(BLOCKS),$(eval $(call signoff_run_target,$(block))))
 
 # ----------------------------------------------------------------------------
+# DRC draws
+# ----------------------------------------------------------------------------
+# The top's DRC on another draw of its sampled windows, and the place of each
+# marker on the layout. Each seed runs in its own folder under the heavy lock.
+# DRC_CONFIG=signoff/dpd_ident_eco1.toml draws the ECO'd top.
+DRC_CONFIG        ?= signoff/dpd_ident.toml
+DRC_JOBS          ?= 4
+DRC_PARTITION_DEF ?= $(BUILD)/dpd_lane/flow/5_final.def
+DRC_LOCK          ?= /var/cache/bluebill/heavy.lock
+DRC_TAG           := $(patsubst dpd_ident%,%,$(basename $(notdir $(DRC_CONFIG))))
+DRC_LEFS          := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                     $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef \
+                     $(BUILD)/dpd_lane/abstract/dpd_lane.lef
+
+drc_title = signoff run $(DRC_CONFIG) --only drc --seed $* -j $(DRC_JOBS)
+
+# Run folder, output file, title
+drc_markers = python3 scripts/drc_markers.py $(1) --block dpd_lane=$(DRC_PARTITION_DEF) \
+  $(addprefix --lef ,$(DRC_LEFS)) --empty fakeram_256x64 --out $(2) --title "$(3)"
+
+# The sign-off run fails on any judged marker, so its exit status is not
+# taken here. The placement fails on a drc check that did not finish.
+.PHONY: drc-draw-% drc-place-%
+drc-draw-%:
+	flock $(DRC_LOCK) /usr/bin/time -v -o $(BUILD)/drc$(DRC_TAG)_seed$*.time \
+	  signoff run $(DRC_CONFIG) --only drc --seed $* -j $(DRC_JOBS) --out $(BUILD)/drc$(DRC_TAG)_seed$* \
+	  > $(BUILD)/drc$(DRC_TAG)_seed$*.log 2>&1 || true
+	tail -n 3 $(BUILD)/drc$(DRC_TAG)_seed$*.log
+	$(MAKE) --no-print-directory drc-place-$*
+
+drc-place-%:
+	$(call drc_markers,$(BUILD)/drc$(DRC_TAG)_seed$*,$(BUILD)/drc$(DRC_TAG)_seed$*/markers.txt,$(drc_title))
+	sed -n '4,10p' $(BUILD)/drc$(DRC_TAG)_seed$*/markers.txt
+
+# The good case places one marker of each kind, and the bad one, a marker
+# list cut off inside a line, must be refused
+DRC_SELFTEST := $(BUILD)/selftest/drc_markers
+DRC_CASES    := tests/cases/drc_markers
+drc_markers_case = python3 scripts/drc_markers.py $(1) --block lane_test=$(DRC_CASES)/lane.def \
+  --lef $(DRC_CASES)/cells.lef --empty memory_test
+
+.PHONY: drc-markers-selftest
+drc-markers-selftest:
+	@rm -rf $(DRC_SELFTEST)
+	@mkdir -p $(DRC_SELFTEST)
+	$(call drc_markers_case,$(DRC_CASES)/good) --out $(DRC_SELFTEST)/good.txt
+	diff $(DRC_CASES)/good.expected $(DRC_SELFTEST)/good.txt
+	cp -r $(DRC_CASES)/good $(DRC_SELFTEST)/bad
+	cp $(DRC_CASES)/bad_violations.txt $(DRC_SELFTEST)/bad/drc/violations.txt
+	! $(call drc_markers_case,$(DRC_SELFTEST)/bad) --out $(DRC_SELFTEST)/bad.txt 2> $(DRC_SELFTEST)/bad.log
+	grep -F 'violations.txt:3: not a marker line: M4.S.2 12.5 5.5 12.6' $(DRC_SELFTEST)/bad.log
+	test ! -e $(DRC_SELFTEST)/bad.txt
+	@echo "drc markers self-test: the cut marker list was refused"
+
+# ----------------------------------------------------------------------------
 # Whole sign-off
 # ----------------------------------------------------------------------------
 # Layout of each level to GDS, the partition first, then both sign-off runs,

@@ -47,6 +47,7 @@ step model_selftest python3 model/dpd_model.py --selftest
 step cell_list_rejects_bad make cell-list-selftest
 step vt_mix_rejects_bad make vt-mix-selftest
 step clock_check_rejects_bad make clock-check-selftest
+step drc_markers_rejects_bad make drc-markers-selftest
 step handoff_rejects_bad make handoff-selftest
 
 # Sign-off: lock, design and bench at both levels, mutants once benches pass
