@@ -281,8 +281,11 @@ class Level:
                 path, over = block.place(local_box(box, component, block.size))
                 return [component["name"]] + path, over
         for component, placed in self.macros:
-            if touches(box, placed):
+            if inside(centre(box), placed):
                 return [], ("memory", component)
+        for component, placed in self.macros:
+            if touches(box, placed):
+                return [], ("memory edge", component)
         cell = self.cell_at(centre(box))
         if cell is not None:
             return [], ("cell", cell)
@@ -302,6 +305,8 @@ def describe(path, over, empty):
         if path and component["master"] in empty:
             return level, what, f"empty memory in a partition, {component['name']}"
         return level, what, f"{where} memory, {component['name']}"
+    if kind == "memory edge":
+        return level, f"edge of {component['name']} ({component['master']})", f"{where} memory edge, {component['name']}"
     if kind == "cell":
         return level, f"{component['name']} ({component['master']})", f"{where} cell"
     return level, "no cell", f"{where}, no cell"
