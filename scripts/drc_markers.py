@@ -428,6 +428,8 @@ def main():
     lines.append(f"{'rule':<14} {'level':<14} {'over':<48} {'markers':>7}")
     for (rule, level, place), count in sorted(summary.items()):
         lines.append(f"{rule:<14} {level:<14} {place:<48} {count:>7}")
+    if not summary:
+        lines.append("none")
     lines.append("")
 
     if grid is not None:
@@ -439,12 +441,16 @@ def main():
             box = window_box(cell, top.die, grid)
             lines.append(f"{draw:>4} {cell[0]:>6} {cell[1]:>4} {box[0]:9.3f} {box[1]:9.3f} {box[2]:9.3f} {box[3]:9.3f} "
                          f"{count:>7}")
+        if not per_draw:
+            lines.append("none")
         lines.append("")
 
     lines.append("Judged markers (window: draw@column,row)")
     lines.append(f"{'rule':<14} {'x1':>9} {'y1':>9} {'x2':>9} {'y2':>9}  {'window':<10} {'level':<14} {'over'}")
     for rule, box, window, level, what, kind in sorted(rows, key=lambda r: (r[0], r[3], r[1][1], r[1][0])):
         lines.append(f"{rule:<14} {box[0]:9.3f} {box[1]:9.3f} {box[2]:9.3f} {box[3]:9.3f}  {window:<10} {level:<14} {what}")
+    if not rows:
+        lines.append("none")
     lines.append("")
 
     lines.append("Stock markers by rule, not judged")
