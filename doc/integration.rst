@@ -643,15 +643,17 @@ open are given in the following table.
    * - The 256x64 memories are empty cells in the GDS of both levels,
        because the kit has no layout for them (section 9).
      - 1 in each partition, 4 in the top [H]
-   * - The top's DRC checks a sample of its windows. A draw with
-       ``--seed 1`` found 42 markers of rule M4.W.3 at
-       ``u_lane_yi/u_ref_mem``, the lone via pads over the empty memory's
-       supply bars (run record "Memory Shapes and Top DRC"). The
-       partition's own run, which fills that memory with its LEF pins and
-       passes, stands in for its interior. Drawing the register files' pins
-       in the GDS cleared the 216 markers of the earlier top runs.
+   * - The top's DRC checks a sample of its windows. Draws with
+       ``--seed 1``, ``2`` and ``3`` found 42, 420 and 364 markers of rule
+       M4.W.3, every one over the ``u_ref_mem`` of a partition, the lone
+       via pads over the empty memory's supply bars (run records "Memory
+       Shapes and Top DRC" and "DRC Draws of the Top"). No marker lay
+       elsewhere. The partition's own run, which fills that memory with its
+       LEF pins and passes, stands in for its interior. Drawing the register
+       files' pins in the GDS cleared the 216 markers of the earlier top
+       runs.
      - 103 of 512 windows at the top, 36 of 49 in the partition, 0 judged
-       markers in each [R]
+       markers in each [R]. 207 windows in four draws [D]
    * - The partition's control mutants are caught at exactly the bar. The
        six survivors cannot change a port while the interface rules hold
        (Bluebill-DPD Specification, section 12.5).
@@ -664,10 +666,11 @@ open are given in the following table.
 =====================
 
 The measured figures of this document come from the runs of the following
-table. All of them were made on a clean checkout of commit 8943034 on
-2026-12-23, in one build folder. The release runs judged the same routed
+table. The runs [R] and [H] were made on a clean checkout of commit 8943034
+on 2026-12-23, in one build folder. The release runs judged the same routed
 layouts as run c1, since the layout files and their checksums in the
-release reports are the ones that run c1 built.
+release reports are the ones that run c1 built. The draws [D] read layout
+files with the same checksums.
 
 .. list-table::
    :header-rows: 1
@@ -690,3 +693,8 @@ release reports are the ones that run c1 built.
        collection stopped on the empty memory cell, the second, with the
        memory allowed as a black box, wrote both folders
      - ``build/handoff/BLOCK/manifest.txt``, ``build/handoff/reports/``
+   * - [D]
+     - The top's DRC alone, ``signoff run signoff/dpd_ident.toml --only
+       drc --seed N`` for N = 1 to 3, on the routed top of release 1.0
+       (``make drc-draw-N``)
+     - ``build/drc_seedN/markers.txt``, ``runs/excerpts/drc_seedN_markers.txt``

@@ -159,11 +159,45 @@ given once the stage that produces them has run (a dash before that).
      - 25,896.6
      - 22,422 / 26,522
      - `closure-signoff.rst`
+   * - 2026-12-23-d1
+     - dpd_ident
+     - DRC, seed 1 (release 1.0)
+     - -
+     - -
+     - -
+     - -
+     - 42
+     - 25,896.6
+     - 22,422 / 26,522
+     - `drc-draws.rst`
+   * - 2026-12-23-d2
+     - dpd_ident
+     - DRC, seed 2 (release 1.0)
+     - -
+     - -
+     - -
+     - -
+     - 420
+     - 25,896.6
+     - 22,422 / 26,522
+     - `drc-draws.rst`
+   * - 2026-12-23-d3
+     - dpd_ident
+     - DRC, seed 3 (release 1.0)
+     - -
+     - -
+     - -
+     - -
+     - 364
+     - 25,896.6
+     - 22,422 / 26,522
+     - `drc-draws.rst`
 
 Areas are cell area plus macros (for the top, plus the four partitions'
 outlines). Cell counts leave out taps, fill and macros; placed counts are
 those of the detailed placement, routed counts those of the final database,
 with hold and ECO buffers. Runs e1 are the flow's own figures on its
 extraction; runs c1 are the whole ``make signoff`` of commit 8943034 from a
-clean checkout. Synthesis slack is the synthesis tool's estimate with wires
+clean checkout. Runs d1 to d3 are the top's DRC alone on other draws of its
+windows, on the routed top of release 1.0. Synthesis slack is the synthesis tool's estimate with wires
 counted by fan-out.

@@ -37,11 +37,13 @@ timing are estimates.
 
 Open points and known weaknesses:
 
-- The top's DRC checks 103 of its 512 windows. A draw with `--seed 1`
-  finds 42 markers of rule M4.W.3 at `u_lane_yi/u_ref_mem`: the kit has no
-  layout for the 256x64 memory, and the sign-off command fills a black box
-  with its LEF pins only at the level it checks, so inside a partition the
-  grid's via pads over that memory's bars stand alone. Drawing its LEF pins
+- The top's DRC checks 103 of its 512 windows. Draws with `--seed 1`, `2`
+  and `3` find 42, 420 and 364 markers of rule M4.W.3, every one over the
+  `u_ref_mem` of a partition (`runs/drc-draws.rst`): the kit has no layout
+  for the 256x64 memory, and the sign-off command fills a black box with its
+  LEF pins only at the level it checks, so inside a partition the grid's via
+  pads over that memory's bars stand alone. A check of every window would
+  find 6,160. Drawing its LEF pins
   in the GDS exposes the LEF's own 24 nm gaps between bars and pins
   (M4.S.2). The partition's own run, which fills that memory and passes,
   stands in for its interior (`runs/closure-drc.rst`). The register files'
