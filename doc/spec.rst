@@ -1295,6 +1295,10 @@ table. The partition is signed off first, and the top accepts its abstracts.
      - ``signoff run signoff/dpd_ident.toml``
      - IR 2.5%, signals to M7 and supply to M9, top port budgets,
        ``cycles_per_update`` at most 44.
+   * - ``dpd_ident_eco1``
+     - ``signoff run signoff/dpd_ident_eco1.toml``
+     - The top's limits, unchanged, with the ECO's frozen table and size
+       goals (section 13.2).
 
 Both levels share the clocks, corners, uncertainty, Vt mix and cell list of
 section 11. The checks cover the testbench on RTL and netlists, coverage and
@@ -1316,3 +1320,54 @@ whole sign-off run each. A later RTL change needs a reason from a report, a
 review or a failing test. The outline that follows from the frozen RTL is the
 die of section 10.2, 158.76 um by 317.52 um (50,409 um2), with partitions of
 69.12 um square.
+
+13.2 ECO1 (Release 1.1)
+-----------------------
+
+Release 1.1 is a functional ECO on release 1.0's routed top. The released
+RTL, flow and constraints stay as they are, so ``make`` still rebuilds
+release 1.0's databases. ``make eco1-source`` applies the patches of
+``eco/eco1`` to a copy of the sources under ``build/eco1/src``, the copy is
+synthesized with the released settings, and the stage
+``flow/dpd_ident/eco1.tcl`` patches release 1.0's final database. It finds
+the registers whose next state changed by evaluating every endpoint of both
+synthesized netlists over the same random leaf values, copies their fan-in
+cones from the new netlist, sweeps the gates that lose their last load,
+places only the new cells with all others held, routes only the touched
+nets, checks that the scan chains are unchanged, and then runs release
+1.0's timing ECO with its margins (10 ps setup, 15 ps hold). The four
+partitions are reused with their released views.
+
+The changed registers are ``u_capture_ctrl.state[0]`` and
+``u_capture_ctrl.stop_pending``. Every new transition leads to IDLE (code 0)
+from CAPTURE (code 1) or from a later phase's end, which changes only bit 0
+of the state. The size goals of the ECO's configuration follow from the
+cones, as given in the following table. Fill is not counted in these
+figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Figure
+     - Bound
+     - Derivation
+   * - ``cells_added``
+     - <= 101
+     - The patched cone has 66 cells over 33 leaves, all register outputs.
+       Every new cell is a cone cell, and the timing ECO may add at most one
+       buffer on each net at the cone's edge (33 leaves and 2 endpoints).
+   * - ``cells_removed``
+     - <= 47
+     - Only cells of the released cone (47 cells over 28 leaves) can be
+       left without a load.
+   * - ``nets_rerouted``
+     - <= 310
+     - The new cone's nets and leaves (66 + 33), the released cone's nets
+       and leaves (47 + 28), both nets of each allowed buffer (2 x 35), and
+       at most one neighbour that the router moves for each new cell (66).
+
+The ``[frozen]`` table starts from release 1.0's final DEF and keeps ports,
+pins, pin order, outline, placement and clock tree. Its exceptions are the
+nine removed gates of the released next-state logic, named with their
+reason. ``runs/eco1-layout.rst`` records the figures of the ECO.

@@ -192,6 +192,39 @@ given once the stage that produces them has run (a dash before that).
      - 25,896.6
      - 22,422 / 26,522
      - `drc-draws.rst`
+   * - 2026-12-23-k1
+     - dpd_ident_eco1
+     - ECO1 (flow's timing)
+     - +13.9
+     - 0
+     - +18.3
+     - 0
+     - 0
+     - 25,901.3
+     - 26,579 routed
+     - `eco1-layout.rst`
+   * - 2026-12-23-k1
+     - dpd_ident_eco1
+     - sign-off FAIL (bench, coverage, mutants, gatesim with the released bench; record)
+     - +19.4
+     - 0
+     - +18.1
+     - 0
+     - 0
+     - 25,901.3
+     - 26,579 routed
+     - `eco1-layout.rst`
+   * - 2026-12-23-k2
+     - dpd_ident_eco1
+     - sign-off PASS, with --record and --release
+     - +19.4
+     - 0
+     - +18.1
+     - 0
+     - 0
+     - 25,901.3
+     - 26,579 routed
+     - `eco1-layout.rst`
 
 Areas are cell area plus macros (for the top, plus the four partitions'
 outlines). Cell counts leave out taps, fill and macros; placed counts are
@@ -199,5 +232,8 @@ those of the detailed placement, routed counts those of the final database,
 with hold and ECO buffers. Runs e1 are the flow's own figures on its
 extraction; runs c1 are the whole ``make signoff`` of commit 8943034 from a
 clean checkout. Runs d1 to d3 are the top's DRC alone on other draws of its
-windows, on the routed top of release 1.0. Synthesis slack is the synthesis tool's estimate with wires
+windows, on the routed top of release 1.0. Runs k1 and k2 are the ECO1
+stage on the routed top of release 1.0 and its sign-off runs, in a working
+build before the stage's scan-chain trace was added (commit dcd493f for k2),
+which left the DEF and GDS byte for byte the same. Synthesis slack is the synthesis tool's estimate with wires
 counted by fan-out.
