@@ -160,6 +160,20 @@ The largest process is the maximum resident size of ``/usr/bin/time -v``.
 The whole run's peak is the sum over the run's processes, sampled every
 5 s.
 
+The Top After ECO1
+==================
+
+The same three draws were run on the top after ECO1 (release 1.1) with
+``make drc-draw-N DRC_CONFIG=signoff/dpd_ident_eco1.toml`` for N = 1 to 3,
+on the layout of commit 851d84c's ECO stage, whose final DEF and GDS are
+those of the whole run c2. They found 42, 420 and 364 markers of rule
+M4.W.3, every one over a partition's ``u_ref_mem``, at exactly the
+coordinates of release 1.0's draws. No marker lies elsewhere, so none is a
+fault of the ECO. Each draw took about 15
+minutes, with a largest process of 2.83 GB. The per-marker lists are
+``runs/excerpts/drc_eco1_seedN_markers.txt``, written by
+``scripts/drc_markers.py``.
+
 What Was Not Checked
 ====================
 

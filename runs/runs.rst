@@ -225,6 +225,50 @@ given once the stage that produces them has run (a dash before that).
      - 25,901.3
      - 26,579 routed
      - `eco1-layout.rst`
+   * - 2026-12-23-d4
+     - dpd_ident_eco1
+     - DRC, seed 1 (release 1.1)
+     - -
+     - -
+     - -
+     - -
+     - 42
+     - 25,901.3
+     - 26,579 routed
+     - `drc-draws.rst`
+   * - 2026-12-23-d5
+     - dpd_ident_eco1
+     - DRC, seed 2 (release 1.1)
+     - -
+     - -
+     - -
+     - -
+     - 420
+     - 25,901.3
+     - 26,579 routed
+     - `drc-draws.rst`
+   * - 2026-12-23-d6
+     - dpd_ident_eco1
+     - DRC, seed 3 (release 1.1)
+     - -
+     - -
+     - -
+     - -
+     - 364
+     - 25,901.3
+     - 26,579 routed
+     - `drc-draws.rst`
+   * - 2026-12-23-c2
+     - dpd_ident_eco1
+     - sign-off PASS, whole run of commit 851d84c
+     - +19.4
+     - 0
+     - +18.1
+     - 0
+     - 0
+     - 25,901.3
+     - 26,579 routed
+     - `release-1.1.rst`
 
 Areas are cell area plus macros (for the top, plus the four partitions'
 outlines). Cell counts leave out taps, fill and macros; placed counts are
@@ -235,5 +279,8 @@ clean checkout. Runs d1 to d3 are the top's DRC alone on other draws of its
 windows, on the routed top of release 1.0. Runs k1 and k2 are the ECO1
 stage on the routed top of release 1.0 and its sign-off runs, in a working
 build before the stage's scan-chain trace was added (commit dcd493f for k2),
-which left the DEF and GDS byte for byte the same. Synthesis slack is the synthesis tool's estimate with wires
+which left the DEF and GDS byte for byte the same. Runs d4 to d6 are the
+draws of runs d1 to d3 on the top after ECO1, and run c2 is the whole
+``make signoff`` of commit 851d84c from a clean checkout, at all three
+levels. Synthesis slack is the synthesis tool's estimate with wires
 counted by fan-out.
