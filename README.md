@@ -17,21 +17,35 @@ are in [doc/interface.rst](doc/interface.rst), the integration notes are
 
 ## Status
 
-Both levels are signed off. One `make signoff` from a clean checkout of
-commit 8943034 (run c1 of 2026-12-23, `runs/closure-signoff.rst`) rebuilt
-both levels from the RTL to GDS, gave SIGNOFF PASS at `dpd_lane` and at
-`dpd_ident`, and passed every check of the project's own: scan shift
-through all 20 chains, four-state reset, flat timing at SS and FF in both
-modes, the Vt mix and the cell list on every handed-off netlist, the
-floorplan check (utilization, channels, pins, chains) and the clock tree
-check (spread and insertion). The release runs (`signoff run --release`)
-of the same checkout passed at both levels, and `make handoff` collected
-the views of both levels from them. Release 1.0 is commit a5896ec, which
-adds to 8943034 these records, documentation and a change of the hand-off
-collection that lets the 256x64 memory stand as an empty cell (the kit has
-no layout for it). Releases are named by their commit, because a tag does
-not travel with the branch. The figures below
-come from run c1 unless the row says otherwise, and are recorded in
+Release 1.1 is the current release. It is release 1.0 with one functional
+ECO on the top (ECO1): a STOP now cancels an armed capture whose loopback
+snapshot has not started, so a loopback that never delivers can no longer
+hold the block in PHASE 1, and STOP_PENDING clears at every return to
+PHASE 0 (interface specification, section 4.1). The released RTL, flow and
+constraints are unchanged. The change is the patches of `eco/eco1/`, which
+`make eco1-source` applies to a copy, and the stage
+`flow/dpd_ident/eco1.tcl`, which patches release 1.0's routed top: 66 cells
+added, 9 removed, 124 nets routed again, with the four partitions of
+release 1.0 reused unchanged (`runs/eco1-layout.rst`, specification section
+13.2). Its sign-off configuration is `signoff/dpd_ident_eco1.toml`.
+
+All three levels are signed off. One `make signoff SIGNOFF_ARGS=--record`
+from a clean checkout of commit 851d84c (run c2 of 2026-12-23,
+`runs/release-1.1.rst`) rebuilt `dpd_lane`, `dpd_ident` and the top after
+ECO1 from the RTL to GDS, gave SIGNOFF PASS at `dpd_lane`, `dpd_ident` and
+`dpd_ident_eco1`, and passed every check of the project's own at each
+level: scan shift through all 20 chains, four-state reset, flat timing at
+SS and FF in both modes, the Vt mix and the cell list on every handed-off
+netlist, the floorplan check and the clock tree check. `signoff run
+--release` passed on `dpd_ident_eco1`, and `make handoff` collected both
+releases. The commit of release 1.1 is named in `runs/release-1.1.rst` and
+in the integration notes, section 9.1. Releases are named by their commit,
+because a tag does not travel with the branch.
+
+Release 1.0 is commit a5896ec, signed off by run c1 of commit 8943034
+(`runs/closure-signoff.rst`), and `make` still rebuilds its databases
+exactly. The figures below come from run c1 for release 1.0 and from run c2
+for the top after ECO1 unless the row says otherwise, and are recorded in
 `runs/signoff.csv`. Memory views are typical-only, so power, IR and memory
 timing are estimates.
 
@@ -43,7 +57,8 @@ Open points and known weaknesses:
   for the 256x64 memory, and the sign-off command fills a black box with its
   LEF pins only at the level it checks, so inside a partition the grid's via
   pads over that memory's bars stand alone. A check of every window would
-  find 6,160. Drawing its LEF pins
+  find 6,160. The same draws on the top after ECO1 find the same markers
+  at the same places. Drawing its LEF pins
   in the GDS exposes the LEF's own 24 nm gaps between bars and pins
   (M4.S.2). The partition's own run, which fills that memory and passes,
   stands in for its interior (`runs/closure-drc.rst`). The register files'
@@ -53,8 +68,10 @@ Open points and known weaknesses:
   the kit has no layout for them; the integrator merges the memory's own
   GDS over its LEF outline (integration notes, section 9.2).
 - The partition's control mutants are caught at exactly the bar (14 of
-  20); the six survivors cannot change a port while the interface rules
-  hold (specification, section 12.5).
+  20) in the default draw. A draw with `--seed 1` at both levels gave two
+  survivors that a port can show, and both are now caught; no test written
+  from the specification can catch the others (specification, section 12.5,
+  `runs/mutants-seed1.rst`).
 - The planned 112,000 placed cells were an estimate from 24,000 cells per
   partition; the design places 73,074 (specification, section 10.2).
 
@@ -64,7 +81,11 @@ The RTL is frozen at commit ca79bf0. The die is 158.76 um by 317.52 um
 ## Targets and results
 
 The targets are the requirements'; each result names the check that
-measured it, in run c1 (commit 8943034) unless stated.
+measured it, in run c1 (commit 8943034) unless stated. The top after ECO1
+(release 1.1, run c2 of commit 851d84c) gives the `dpd_ident` figures in
+every row but three: 26,579 routed cells of its own logic, coverage of
+99.3% lines and 98.3% branches, and 16 of 20 control mutants caught. Its
+own goals are in the last row.
 
 | Target | Required | dpd_lane | dpd_ident | Measured by |
 |--------|----------|----------|-----------|-------------|
@@ -87,6 +108,7 @@ measured it, in run c1 (commit 8943034) unless stated.
 | Coverage | 90% lines, branches | 100% / 98.8% | 99.2% / 98.0% | signoff coverage |
 | Mutants | 85% all, 70% control | 30 of 30, 14 of 20 | 26 of 30, 15 of 20 | signoff mutants |
 | Power at TT, workload | - | 31.6 mW | 167.6 mW | signoff power |
+| ECO1 size: cells added / removed, nets routed again | <= 101 / 47 / 310 (specification, 13.2) | - | 66 / 9 / 124 (release 1.1, run c2) | signoff frozen, goals |
 
 The planned cell counts were estimates. The partition's size is set by the
 four taps it updates each cycle and by its tap state, which lies in the two
@@ -102,19 +124,23 @@ The test command, which CI runs on every landing, is
     bash .ci/run
 
 It installs what is missing and runs `make ci`: the model's self-test, the
-self-tests of the cell-list, Vt-mix, clock-tree and hand-off scripts, the
-sign-off command's `lock`, `design`, `bench`, `mutants` and `coverage` checks
-at both levels, synthesis of both levels, the partition's flow through
+self-tests of the cell-list, Vt-mix, clock-tree, DRC-marker, hand-off and
+hand-off SDC scripts, the sign-off command's `lock`, `design`, `bench`,
+`mutants` and `coverage` checks at both levels, `lock`, `design` and `bench`
+on the patched copy of ECO1, synthesis of both levels, the partition's flow through
 global placement with its floorplan and scan check, equivalence of that
 netlist with the RTL, the scan shift and four-state reset simulations, and
 the early sign-off of both levels. It ends with a line `N passed, N failed`
-(22 steps, about 11 minutes).
+(26 steps, about 9 minutes on commit 851d84c).
 
 Other targets:
 
 | Target | Result |
 |--------|--------|
-| `make layout-dpd_lane`, `make layout-dpd_ident` | each level to GDS through the ECO stage, with its views, in `build/BLOCK/` |
+| `make layout-dpd_lane`, `make layout-dpd_ident` | each level of release 1.0 to GDS through the timing ECO stage, with its views, in `build/BLOCK/` |
+| `make eco1-source`, `make layout-dpd_ident_eco1` | the patched source copy of ECO1, and the top after ECO1 from release 1.0's routed top, in `build/dpd_ident_eco1/` |
+| `make eco1-bench-record` | the ECO1 bench on the released and the patched RTL (`runs/eco1-bench.rst`) |
+| `make drc-draw-N` | the top's DRC on draw N of its windows, each marker placed on the layout; `DRC_CONFIG=signoff/dpd_ident_eco1.toml` for the top after ECO1 |
 | `make signoff` | both levels and the top after ECO1 rebuilt, the sign-off command at each level, and the project's own checks; `SIGNOFF_ARGS=--record` records the figures |
 | `make signoff-excerpts` | the run-record excerpts of the last `make signoff` in `runs/excerpts/` |
 | `make flat-timing`, `make flat-timing-dpd_ident_eco1` | flat timing of the top, or of the top after ECO1, with the four routed partitions, SS and FF, both modes |
