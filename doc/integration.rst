@@ -550,9 +550,10 @@ through all 20 chains of the routed netlists, 12,405 flops in all [R].
 9.1 Releases
 ------------
 
-Release 1.0 is the signed-off block. Release 1.1 is the top after ECO1, in
+Release 1.0 is commit a5896ec. Release 1.1 is the top after ECO1, in
 which a STOP cancels an armed capture whose loopback snapshot has not
-started. Its layout is an ECO on the routed top of release 1.0, and it holds
+started, signed off by the whole run c2 of commit 851d84c
+(``runs/release-1.1.rst``); the README names the commit that records it. Its layout is an ECO on the routed top of release 1.0, and it holds
 the partition of release 1.0 unchanged. Both releases are collected by
 
     make handoff
@@ -661,7 +662,8 @@ of it left in each fail the read.
 
 The reference registers of release 1.0 are given in the following table,
 with the distance of each register's arrival from the mean at SS, TT and FF
-[S]. The top of release 1.1 gets its own from its own layout.
+[S]. The top of release 1.1 picks its own from its own layout, and in run
+c2 it picked the same two registers as release 1.0's top.
 
 .. list-table::
    :header-rows: 1
@@ -745,10 +747,6 @@ open are given in the following table.
        six survivors cannot change a port while the interface rules hold
        (Bluebill-DPD Specification, section 12.5).
      - 14 of 20 caught, bar 70% [R]
-   * - Release 1.1 has not yet been collected from the ECO's own layout and
-       sign-off run. The rules of section 9 were run with copies of release
-       1.0's top in their place.
-     - 13 files in the top's folder, 15 in the partition's [S]
    * - The planned 112,000 placed cells were an estimate from 24,000 cells
        a partition (Bluebill-DPD Specification, section 10.2).
      - 73,074 placed: 26,522 in the top and 11,638 in each partition [R]
