@@ -552,8 +552,8 @@ through all 20 chains of the routed netlists, 12,405 flops in all [R].
 
 Release 1.0 is commit a5896ec. Release 1.1 is the top after ECO1, in
 which a STOP cancels an armed capture whose loopback snapshot has not
-started, signed off by the whole run c2 of commit 851d84c
-(``runs/release-1.1.rst``); the README names the commit that records it. Its layout is an ECO on the routed top of release 1.0, and it holds
+started. It is commit 851d84c, signed off by the whole run c2 of that
+commit (``runs/release-1.1.rst``). Its layout is an ECO on the routed top of release 1.0, and it holds
 the partition of release 1.0 unchanged. Both releases are collected by
 
     make handoff

@@ -38,9 +38,9 @@ level: scan shift through all 20 chains, four-state reset, flat timing at
 SS and FF in both modes, the Vt mix and the cell list on every handed-off
 netlist, the floorplan check and the clock tree check. `signoff run
 --release` passed on `dpd_ident_eco1`, and `make handoff` collected both
-releases. The commit of release 1.1 is named in `runs/release-1.1.rst` and
-in the integration notes, section 9.1. Releases are named by their commit,
-because a tag does not travel with the branch.
+releases. Release 1.1 is commit 851d84c, the commit that run c2 signed
+off; the commits after it add only records and documentation. Releases are
+named by their commit, because a tag does not travel with the branch.
 
 Release 1.0 is commit a5896ec, signed off by run c1 of commit 8943034
 (`runs/closure-signoff.rst`), and `make` still rebuilds its databases
