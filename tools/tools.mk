@@ -140,3 +140,8 @@ endef
 .PHONY: equivalence-dpd_lane equivalence-dpd_ident
 equivalence-dpd_lane: eqcheck-dpd_lane-2_1_gpl
 equivalence-dpd_ident: eqcheck-dpd_ident
+
+# The top after ECO1: its patched synthesis and the ECO's final netlist
+.PHONY: equivalence-dpd_ident_eco1 equivalence-dpd_ident_eco1-final
+equivalence-dpd_ident_eco1: eqcheck-dpd_ident_eco1
+equivalence-dpd_ident_eco1-final: eqcheck-dpd_ident_eco1-5_final
