@@ -216,8 +216,8 @@ Checks Made and Not Made
 ========================
 
 The patched synthesis was proved equal to the patched RTL (``make
-eqcheck-dpd_ident_eco1``), and so was the final netlist of the ECO (``make
-eqcheck-dpd_ident_eco1-5_final``), while release 1.0's final netlist against
+equivalence-dpd_ident_eco1``), and so was the final netlist of the ECO
+(``make equivalence-dpd_ident_eco1-final``), while release 1.0's final netlist against
 the patched RTL is not equivalent (2,356 points differ, which shows that the
 proof sees the change). ``make layout-dpd_ident`` rebuilds release 1.0
 exactly after these changes: in a fresh clone with an empty build folder,
