@@ -200,6 +200,14 @@ $(ECO1_REPORTS)/eco1_timing.txt: $(ECO1_REPORTS)/5_final_timing.txt $(BUILD)/dpd
 $(ECO1_REPORTS)/5_final.png: $(ECO1_FLOW)/5_final.odb flow/common/image.tcl $$(LANE_ABSTRACT)
 	$(call eco1_run,image_5_final,flow/common/image.tcl,image IMAGE_OF=5_final)
 
+# The run record's pictures: the die and a window around the patch, with the
+# added cells highlighted and the wires hidden
+ECO1_PICTURE := runs/eco1-layout.png
+
+.PHONY: eco1-picture
+eco1-picture: $(ECO1_FLOW)/5_final.odb flow/dpd_ident/eco1_image.tcl $(LANE_ABSTRACT)
+	$(call eco1_run,image_eco1,flow/dpd_ident/eco1_image.tcl,image IMAGE_PIXELS=800 IMAGE_FILE=$(CURDIR)/$(ECO1_PICTURE))
+
 # ----------------------------------------------------------------------------
 # ECO1 targets
 # ----------------------------------------------------------------------------

@@ -104,6 +104,20 @@ DRT-1231 did not occur. The stage's summary::
     routing: 0 markers
     stage 4_route: all checks passed
 
+The patch's cells lie together in the top's logic area, just east of the
+second loopback memory (``u_lpb_mem1``) and west of the partitions' column.
+The pictures below, drawn by ``make eco1-picture``
+(``flow/dpd_ident/eco1_image.tcl``) from the final DEF of run c2 (commit
+851d84c), show the 66 added cells in green with the wires hidden: the whole
+die, and a window 10 um around the added cells' bounding box, (54.4, 180.6)
+to (73.3, 204.7) um.
+
+.. image:: eco1-layout.png
+   :alt: Top after ECO1, whole die, added cells highlighted (run c2)
+
+.. image:: eco1-layout_window.png
+   :alt: Top after ECO1, window around the added cells (run c2)
+
 No register is new, so the scan chains are unchanged. The stage would stop
 and name a register of the patched netlist that the routed top lacks.
 

@@ -140,6 +140,7 @@ Other targets:
 | `make layout-dpd_lane`, `make layout-dpd_ident` | each level of release 1.0 to GDS through the timing ECO stage, with its views, in `build/BLOCK/` |
 | `make eco1-source`, `make layout-dpd_ident_eco1` | the patched source copy of ECO1, and the top after ECO1 from release 1.0's routed top, in `build/dpd_ident_eco1/` |
 | `make eco1-bench-record` | the ECO1 bench on the released and the patched RTL (`runs/eco1-bench.rst`) |
+| `make eco1-picture` | the pictures of the top after ECO1 in `runs/`, with the added cells highlighted |
 | `make drc-draw-N` | the top's DRC on draw N of its windows, each marker placed on the layout; `DRC_CONFIG=signoff/dpd_ident_eco1.toml` for the top after ECO1 |
 | `make signoff` | both levels and the top after ECO1 rebuilt, the sign-off command at each level, and the project's own checks; `SIGNOFF_ARGS=--record` records the figures |
 | `make signoff-excerpts` | the run-record excerpts of the last `make signoff` in `runs/excerpts/` |
