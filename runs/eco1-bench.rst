@@ -268,3 +268,10 @@ reads its chains from a netlist, so it was run on the routed ECO1 netlist of
 the ECO stage then in progress and passed (20 chains, 12,405 flops), and the
 four-state reset bench passed on the patched RTL. Gate-level runs, coverage
 and mutants of the patched bench were not run here.
+
+The bench opens its test cases by the fixed path ``tests/cases/top``, and
+sign-off runs it from the project's root, so the top's bench after ECO1
+reads the released cases, not the copy under ``build/eco1/src``. ECO1
+changes no test case, so the two are the same files here; a later ECO that
+patches a case would not reach the bench this way (the command lines in
+``build/signoff/dpd_ident_eco1/bench/*.cmd`` of run c2 show the folder).

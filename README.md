@@ -72,6 +72,11 @@ Open points and known weaknesses:
   survivors that a port can show, and both are now caught; no test written
   from the specification can catch the others (specification, section 12.5,
   `runs/mutants-seed1.rst`).
+- The top's bench opens its test cases by the fixed path `tests/cases/top`
+  from the project's root, so the bench after ECO1 reads the released
+  cases, not the patched copy's. ECO1 changes no case; a later ECO that
+  patches one would need the bench to take the folder as an argument
+  (`runs/eco1-bench.rst`).
 - The planned 112,000 placed cells were an estimate from 24,000 cells per
   partition; the design places 73,074 (specification, section 10.2).
 
