@@ -9,7 +9,8 @@
 # build/eco1/src and the patches of eco/eco1 are applied there in name order.
 # The copy's design descriptions name the copied files, so that sign-off and
 # synthesis of the ECO read the patched sources while the released ones stay
-# as they are.
+# as they are. Each run of the top's bench is given +cases with the copy's
+# case folder, so that it reads the copied cases, patched or not.
 ECO1          := $(BUILD)/eco1
 ECO1_SRC      := $(ECO1)/src
 ECO1_PATCHES  := $(sort $(wildcard eco/eco1/*.patch))
@@ -26,6 +27,11 @@ design["files"] = [moved(name) for name in design["files"]]
 bench = design.get("bench", {})
 bench["files"] = [moved(name) for name in bench.get("files", [])]
 bench["data"] = [moved(name) for name in bench.get("data", [])]
+# The top's bench opens its cases from the folder given by +cases (added by
+# tb_cases.patch), so every run names the copy's folder
+cases = prefix + "tests/cases/top"
+if cases in bench["data"]:
+    bench["plusargs"] = [f"{args} +cases={cases}" for args in bench.get("plusargs", [])]
 if "model" in design:
     design["model"] = moved(design["model"])
 with open(path, "w") as handle:
@@ -34,7 +40,15 @@ with open(path, "w") as handle:
 endef
 export eco_relocate
 
-$(ECO1_DESIGN): $(ECO1_SOURCES) $(ECO1_PATCHES) mk/eco.mk
+# The list of patches, rewritten only when it changes, so that a patch taken
+# away also renews the copy
+ECO1_PATCH_LIST := $(ECO1)/patches.txt
+$(ECO1_PATCH_LIST): FORCE
+	@mkdir -p $(@D)
+	@echo "$(ECO1_PATCHES)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO1_DESIGN): $(ECO1_SOURCES) $(ECO1_PATCHES) $(ECO1_PATCH_LIST) mk/eco.mk
 	rm -rf $(ECO1_SRC)
 	mkdir -p $(ECO1_SRC)
 	cp --parents $(ECO1_SOURCES) $(ECO1_SRC)
@@ -311,3 +325,41 @@ eco1-bench-on-eco1: $(ECO1_DESIGN)
 
 eco1-bench-record: eco1-bench-on-release eco1-bench-on-eco1
 	python3 -c "$$eco_bench_summary" $(ECO1_BENCH) | tee $(ECO1_BENCH)/summary.txt
+
+# ----------------------------------------------------------------------------
+# ECO1 bench case folder, self-test
+# ----------------------------------------------------------------------------
+# The patched bench runs test=workload three times: with the copy's case
+# folder, which passes; with a copy of that folder in which the expected POWER
+# of the window case is one higher, which must fail on that word; and with an
+# empty folder, which must fail on the missing case file. The bad runs show
+# that the bench reads the folder that +cases names, and no other.
+ECO1_CASES_TEST := $(ECO1)/cases_selftest
+
+.PHONY: eco1-cases-selftest
+eco1-cases-selftest: $(ECO1_DESIGN)
+	rm -rf $(ECO1_CASES_TEST)
+	mkdir -p $(ECO1_CASES_TEST)/bad $(ECO1_CASES_TEST)/empty
+	cp -r $(ECO1_SRC)/tests/cases/top/window $(ECO1_CASES_TEST)/bad/
+	python3 -c "$$eco_bump_power" $(ECO1_CASES_TEST)/bad/window/exp0.hex
+	python3 -c "$$eco_bench_inputs" $(ECO1_DESIGN) $(ECO1_DESIGN) $(ECO1_CASES_TEST)
+	printf '%s\n' "+test=workload +cases=$(ECO1_SRC)/tests/cases/top" "+test=workload +cases=$(ECO1_CASES_TEST)/bad" \
+	  "+test=workload +cases=$(ECO1_CASES_TEST)/empty" > $(ECO1_CASES_TEST)/runs.txt
+	$(MAKE) --no-print-directory sim-bench-runs BENCH_DIR=$(ECO1_CASES_TEST)
+	grep -q '^BENCH PASS' $(ECO1_CASES_TEST)/run_1.log
+	grep -q '^BENCH FAIL' $(ECO1_CASES_TEST)/run_2.log
+	grep -q 'case window window 0: bench model gives POWER' $(ECO1_CASES_TEST)/run_2.log
+	grep -q '^BENCH FAIL' $(ECO1_CASES_TEST)/run_3.log
+	grep -q 'case file $(ECO1_CASES_TEST)/empty/window/cfg.hex missing or short' $(ECO1_CASES_TEST)/run_3.log
+	@echo "eco1-cases-selftest: the copy's cases pass, a changed case and an empty folder fail"
+
+# Adds one to the first data word (POWER) of an expected-values file
+define eco_bump_power
+import sys
+path = sys.argv[1]
+lines = open(path).read().splitlines()
+first = next(k for k, line in enumerate(lines) if line.strip() and not line.startswith("//"))
+lines[first] = f"{int(lines[first], 16) + 1:08x}"
+open(path, "w").write("\n".join(lines) + "\n")
+endef
+export eco_bump_power

@@ -57,6 +57,7 @@ step signoff_top_bench signoff_step signoff_top_bench signoff run signoff/dpd_id
 
 # ECO1: the patched copy's lock, design and bench
 step eco1_source make eco1-source
+step eco1_cases_rejects_bad make eco1-cases-selftest
 step signoff_eco1_bench signoff_step signoff_eco1_bench signoff run signoff/dpd_ident_eco1.toml --only lock,design,bench -j 8 --out build/ci/signoff_eco1
 
 # Partition flow through global placement, with its own checks
