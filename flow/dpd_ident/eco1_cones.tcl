@@ -212,11 +212,14 @@ if {[info exists ::env(ECO_COMPARE)] && $::env(ECO_COMPARE) ne ""} {
     }
   }
   set changed {}
+  set new_endpoints {}
+  set gone_endpoints {}
   set lines {}
   foreach entry [lsort -index 0 $signatures] {
     lassign $entry endpoint value
     if {![dict exists $other $endpoint]} {
       lappend changed $endpoint
+      lappend new_endpoints $endpoint
       lappend lines [list new $endpoint]
     } elseif {[dict get $other $endpoint] ne $value} {
       lappend changed $endpoint
@@ -225,6 +228,7 @@ if {[info exists ::env(ECO_COMPARE)] && $::env(ECO_COMPARE) ne ""} {
   }
   dict for {endpoint value} $other {
     if {![dict exists $endpoints $endpoint]} {
+      lappend gone_endpoints $endpoint
       lappend lines [list gone $endpoint]
     }
   }
@@ -233,9 +237,13 @@ if {[info exists ::env(ECO_COMPARE)] && $::env(ECO_COMPARE) ne ""} {
   puts "eco1 cones: [llength $lines] endpoints differ\n[join $lines \n]"
 } elseif {[info exists ::env(ECO_CHANGED)] && $::env(ECO_CHANGED) ne ""} {
   set changed {}
+  set new_endpoints {}
+  set gone_endpoints {}
   foreach line [split [read_file $::env(ECO_CHANGED)] \n] {
-    if {[lindex $line 0] in {new changed}} {
-      lappend changed [lindex $line 1]
+    switch -- [lindex $line 0] {
+      new     { lappend changed [lindex $line 1]; lappend new_endpoints [lindex $line 1] }
+      changed { lappend changed [lindex $line 1] }
+      gone    { lappend gone_endpoints [lindex $line 1] }
     }
   }
 } else {
@@ -302,11 +310,61 @@ foreach endpoint $changed {
   }
 }
 
+# ----------------------------------------------------------------------------
+# New registers
+# ----------------------------------------------------------------------------
+# A register with an endpoint that the other netlist lacks is new. Each is
+# given with its master, its nets by pin (clock aside) and its clock siblings:
+# the registers on the same clock net whose endpoints both netlists have,
+# so that the routed database can give it a clock net and a place in the scan
+# chain of its clock gate group.
+set cone_registers [dict create]
+foreach endpoint $new_endpoints {
+  if {[lindex $endpoint 0] eq "port"} {
+    continue
+  }
+  set inst_name [string range $endpoint 0 [expr {[string last / $endpoint] - 1}]]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL" || [dict exists $cone_registers $inst_name]} {
+    continue
+  }
+  set master [[$inst getMaster] getName]
+  set pins {}
+  set clock_net ""
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pin [[$iterm getMTerm] getName]
+    set lib_pin [get_lib_pins -quiet */$master/$pin]
+    if {$lib_pin ne "" && [get_property $lib_pin is_clock]} {
+      set clock_net $net
+    } else {
+      lappend pins $pin [$net getName]
+    }
+  }
+  if {$clock_net eq ""} {
+    error "eco1 cones: the new register $inst_name has no clock net"
+  }
+  set siblings {}
+  foreach iterm [$clock_net getITerms] {
+    set other [[$iterm getInst] getName]
+    if {$other ne $inst_name && ![$iterm isOutputSignal] && [dict exists $endpoints "$other/D"]
+        && "$other/D" ni $new_endpoints} {
+      lappend siblings $other
+    }
+  }
+  dict set cone_registers $inst_name [list $master $pins [lsort $siblings]]
+}
+
 set file [open $results/eco1_${version}_cones.tcl w]
 puts $file "# Cones of the changed endpoints in $::env(NETLIST), written by flow/dpd_ident/eco1_cones.tcl"
 puts $file [list set cone_endpoints $cone_endpoints]
 puts $file [list set cone_cells $cone_cells]
 puts $file [list set cone_leaves $cone_leaves]
+puts $file [list set cone_registers $cone_registers]
+puts $file [list set cone_gone [lsort $gone_endpoints]]
 close $file
 
 # Report: endpoints, then the cone's cells by master
@@ -319,7 +377,9 @@ foreach endpoint $cone_endpoints {
   lappend lines [format "endpoint  %s" [join [lrange $endpoint 1 end-1] /]]
 }
 lappend lines "" [format "%-28s %6d" "cells" [dict size $cone_cells]] \
-  [format "%-28s %6d" "leaves" [dict size $cone_leaves]] ""
+  [format "%-28s %6d" "leaves" [dict size $cone_leaves]] \
+  [format "%-28s %6d" "new registers" [dict size $cone_registers]] \
+  [format "%-28s %6d" "endpoints gone" [llength $gone_endpoints]] ""
 foreach master [lsort [dict keys $masters]] {
   lappend lines [format "%-28s %6d" $master [dict get $masters $master]]
 }
