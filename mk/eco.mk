@@ -363,3 +363,35 @@ lines[first] = f"{int(lines[first], 16) + 1:08x}"
 open(path, "w").write("\n".join(lines) + "\n")
 endef
 export eco_bump_power
+
+# ----------------------------------------------------------------------------
+# ECO stage test with new registers
+# ----------------------------------------------------------------------------
+# ECO1 adds no register, so the stage's handling of new registers is run on a
+# test patch instead: eco/tests/stitch.patch adds one register on the
+# register file's gated clock and one on axi_clk. The files that git tracks
+# are copied to ECO_TEST_DIR, with a repository of their own for the file
+# lists, which rebuilds release 1.0 there and runs the ECO
+# stage through the final database with the test patch in place of ECO1's.
+# The final netlist must pass the scan shift through all 20 chains and the
+# equivalence proof against the patched RTL, and the stage's report must
+# name both registers in their chains. Nothing of it is a release.
+ECO_TEST_DIR   := $(BUILD)/eco_stitch_test
+ECO_TEST_PATCH := eco/tests/stitch.patch
+ECO_TEST_MAKE   = $(MAKE) --no-print-directory -C $(ECO_TEST_DIR) ECO1_PATCHES=$(ECO_TEST_PATCH)
+ECO_TEST_REPORT = $(ECO_TEST_DIR)/$(BUILD)/$(ECO1_LEVEL)/reports
+
+.PHONY: eco-stitch-test
+eco-stitch-test:
+	mkdir -p $(ECO_TEST_DIR)
+	git ls-files | grep -v '^build$$' | rsync -a --files-from=- . $(ECO_TEST_DIR)/
+	cd $(ECO_TEST_DIR) && { test -d .git || git init -q .; } && git add -A .
+	$(ECO_TEST_MAKE) layout-dpd_lane layout-dpd_ident
+	$(ECO_TEST_MAKE) final-dpd_ident_eco1 eco-dpd_ident_eco1
+	$(ECO_TEST_MAKE) scan-shift-dpd_ident_eco1 equivalence-dpd_ident_eco1-final
+	grep -q '^eco1: 2 new registers put into their chains' $(ECO_TEST_REPORT)/eco1.txt
+	grep -A2 '^new registers' $(ECO_TEST_REPORT)/eco1.txt
+	grep -q 'u_reg_file\.irq_level.* chain [0-2] ' $(ECO_TEST_REPORT)/eco1.txt
+	grep -q 'u_axi_slave\.irq_stage.* chain 3 ' $(ECO_TEST_REPORT)/eco1.txt
+	cat $(ECO_TEST_REPORT)/scan_chains.txt
+	@echo "eco-stitch-test: two new registers placed, clocked and stitched; scan shift and equivalence passed"
