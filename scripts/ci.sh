@@ -60,6 +60,11 @@ step eco1_source make eco1-source
 step eco1_cases_rejects_bad make eco1-cases-selftest
 step signoff_eco1_bench signoff_step signoff_eco1_bench signoff run signoff/dpd_ident_eco1.toml --only lock,design,bench -j 8 --out build/ci/signoff_eco1
 
+# The ECO stage on a test patch with a new register on each clock: release
+# 1.0 rebuilt in a copy, the stage through the final database, scan shift
+# and equivalence
+step eco_new_registers make eco-stitch-test
+
 # Partition flow through global placement, with its own checks
 step lane_synth make synth-dpd_lane
 step lane_excluded_cells make excluded-dpd_lane
