@@ -987,6 +987,15 @@ expects the cancel.
 well. Every part of changed behaviour fails there and every other part
 passes on both, as ``runs/eco1-bench.rst`` records.
 
+A second bench patch, ``eco/eco1/tb_cases.patch``, lets the bench take the
+folder of its test cases as ``+cases=FOLDER``; without it the bench opens
+``tests/cases/top`` from the folder the simulator runs in, as the released
+bench does. The copy's design description adds the copy's own case folder to
+every run, so that a case patched by an ECO reaches the bench.
+``make eco1-cases-selftest`` runs ``test=workload`` with the copy's cases
+(pass), with a copy in which one expected POWER word is one higher (fail)
+and with an empty folder (fail).
+
 The workload run reads PASSES twice while a window adapts, at two ``clk``
 cycle counts far apart, and prints the cycles divided by the difference in
 passes, rounded. The sign-off goal holds this figure to 44 or fewer.
@@ -1334,9 +1343,21 @@ the registers whose next state changed by evaluating every endpoint of both
 synthesized netlists over the same random leaf values, copies their fan-in
 cones from the new netlist, sweeps the gates that lose their last load,
 places only the new cells with all others held, routes only the touched
-nets, checks that the scan chains are unchanged, and then runs release
+nets, traces the scan chains against the start's, and then runs release
 1.0's timing ECO with its margins (10 ps setup, 15 ps hold). The four
 partitions are reused with their released views.
+
+A register that only the patched netlist has is made as the scan twin of
+its master and placed with the new cells. It takes the clock net and the
+scan enable net of its nearest clock sibling (a register on the same
+clock net of the patched netlist), and goes into that sibling's scan chain
+next to it: after it, or before it where the sibling ends its chain. Each
+clock gate group thus stays together in its chain, as the stitching of
+section 9 orders it, and no chain changes its ends. The stage then checks
+that every chain is the start's with the new registers in their places. A
+register that only the released netlist has stops the stage, which does not
+take registers out. ECO1 adds and removes no register, so this is run on a
+test patch (``make eco-stitch-test``, ``runs/eco-new-registers.rst``).
 
 The changed registers are ``u_capture_ctrl.state[0]`` and
 ``u_capture_ctrl.stop_pending``. Every new transition leads to IDLE (code 0)

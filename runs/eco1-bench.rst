@@ -269,9 +269,49 @@ the ECO stage then in progress and passed (20 chains, 12,405 flops), and the
 four-state reset bench passed on the patched RTL. Gate-level runs, coverage
 and mutants of the patched bench were not run here.
 
-The bench opens its test cases by the fixed path ``tests/cases/top``, and
-sign-off runs it from the project's root, so the top's bench after ECO1
-reads the released cases, not the copy under ``build/eco1/src``. ECO1
-changes no test case, so the two are the same files here; a later ECO that
-patches a case would not reach the bench this way (the command lines in
-``build/signoff/dpd_ident_eco1/bench/*.cmd`` of run c2 show the folder).
+Case Folder
+===========
+
+Release 1.1 was signed off with a bench that opened its test cases by the
+fixed path ``tests/cases/top``. Sign-off runs the bench from the project's
+root, so the bench after ECO1 read the released cases and not the copy under
+``build/eco1/src`` (the command lines of run c2 show it). ECO1 changes no
+test case, so the files were the same, but a later ECO that patched a case
+would not have reached the bench.
+
+Commit 6abb89a adds ``eco/eco1/tb_cases.patch``, which lets the bench take
+the folder as ``+cases=FOLDER`` and keeps ``tests/cases/top`` when the
+argument is absent. ``make eco1-source`` adds
+``+cases=build/eco1/src/tests/cases/top`` to every run of the copy's design
+description. The record above was made again at commit 403e3eb with
+``make eco1-bench-record``. Every part gave the same result, checks and
+cycles on both RTLs as in the table, and each of the 24 runs named the
+copy's folder.
+
+``make eco1-cases-selftest``, which CI runs, gave the following results at
+commit 403e3eb::
+
+    run 1 (+test=workload +cases=build/eco1/src/tests/cases/top): BENCH PASS
+    run 2 (+test=workload +cases=build/eco1/cases_selftest/bad): BENCH FAIL (2 errors)
+    ERROR at 129.9 ns, cycle 132: case window window 0: bench model gives POWER 12947624 STEP 0x05a5db, vectors 12947625 0x05a5db
+    ERROR at 90211.2 ns, cycle 91678: case window window 0 POWER: register 0x028 reads 0x00c590a8, expected 0x00c590a9
+    run 3 (+test=workload +cases=build/eco1/cases_selftest/empty): BENCH FAIL (1 errors)
+    ERROR at 15.5 ns, cycle 16: case file build/eco1/cases_selftest/empty/window/cfg.hex missing or short
+
+In run 2 the expected POWER of the window case is one higher in a copy of
+that case. In run 3 the folder is empty. With ``tb_cases.patch`` taken
+away, runs 2 and 3 pass, because the bench then reads the released cases, so
+the self-test fails. This was run once, in the working tree before commit
+6abb89a. The sign-off bench check of the copy passed in that working tree,
+with the bench and copy of commit 6abb89a::
+
+    signoff run signoff/dpd_ident_eco1.toml --only lock,design,bench -j 8 --out build/s15_eco1_bench
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 28 s
+    PASS  bench        16 of 16 items passed, 61 s
+
+CI ran the same check and the self-test at commit 403e3eb, and both passed.
+
+The case files of the partition's bench are not copied, because ECO1
+patches only the top.

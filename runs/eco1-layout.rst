@@ -118,8 +118,12 @@ to (73.3, 204.7) um.
 .. image:: eco1-layout_window.png
    :alt: Top after ECO1, window around the added cells (run c2)
 
-No register is new, so the scan chains are unchanged. The stage would stop
-and name a register of the patched netlist that the routed top lacks.
+No register is new, so the scan chains are unchanged. At commit 851d84c the
+stage stopped and named a register of the patched netlist that the routed
+top lacks; from commit 359c775 it makes such a register, clocks it and puts
+it into its scan chain, which ``runs/eco-new-registers.rst`` records on a
+test patch. ECO1's routed database is the same with either version of the
+stage (the same ``4_route.def``).
 
 Timing ECO
 ==========

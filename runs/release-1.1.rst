@@ -104,3 +104,34 @@ The ECO's timing repair branch did not run, because nothing missed its
 margins. The top's DRC samples 103 of 512 windows in each run; the draws of
 ``runs/drc-draws.rst`` found on the top after ECO1 exactly the markers of
 release 1.0, all over the partitions' empty 256x64 memories.
+
+Run c4 After the Changes to the ECO Stage and Bench
+===================================================
+
+After release 1.1, commit 6abb89a let the ECO1 bench take its case folder
+as an argument (``eco/eco1/tb_cases.patch``), and commit 359c775 let the
+ECO stage make, clock and stitch new registers
+(``runs/eco-new-registers.rst``). Neither changes a design file or a
+release 1.0 file. Run c4 is ``make signoff SIGNOFF_ARGS=--record`` on a
+fresh clone of commit 403e3eb with an empty build folder. Every step
+passed::
+
+    layout-dpd_lane                passed       64 s
+    layout-dpd_ident               passed      117 s
+    layout-dpd_ident_eco1          passed      132 s
+    signoff-run-dpd_lane           passed      233 s  SIGNOFF PASS
+    signoff-run-dpd_ident          passed      942 s  SIGNOFF PASS
+    signoff-run-dpd_ident_eco1     passed      997 s  SIGNOFF PASS
+    ...                            (19 own checks of the three levels, all passed)
+
+The whole run took 42 minutes 15 seconds. The recorded figures equal those
+of run c2, so ``runs/signoff.csv`` did not change. The top after ECO1 gave
+the same ``4_route.def``, ``5_final.def``, ``5_final.v`` and GDS as run c2
+(md5 of the final DEF 4cd1dabfa911494e3951e32985521b35), and release 1.0's
+top the same final DEF (528b39be69c29b30d819c26be0bb6ec2). Setup at SS was
++19.4 ps and hold at FF +18.1 ps, with 66 cells added, 9 removed and 124
+nets routed again. ``signoff run --release`` and ``make handoff`` were not
+run again at commit 403e3eb. CI on the same commit (``bash .ci/run`` with an
+empty HOME, run beside run c4) passed 28 steps of 28 in 13 minutes 56
+seconds.
+

@@ -269,6 +269,28 @@ given once the stage that produces them has run (a dash before that).
      - 25,901.3
      - 26,579 routed
      - `release-1.1.rst`
+   * - 2026-12-23-t1
+     - dpd_ident (test patch)
+     - ECO stage with two new registers, final
+     - +13.9
+     - 0
+     - +18.3
+     - 0
+     - 0
+     - -
+     - -
+     - `eco-new-registers.rst`
+   * - 2026-12-23-c4
+     - dpd_ident_eco1
+     - sign-off PASS, whole run of commit 403e3eb
+     - +19.4
+     - 0
+     - +18.1
+     - 0
+     - 0
+     - 25,901.3
+     - 26,579 routed
+     - `release-1.1.rst`
 
 Areas are cell area plus macros (for the top, plus the four partitions'
 outlines). Cell counts leave out taps, fill and macros; placed counts are
@@ -282,5 +304,8 @@ build before the stage's scan-chain trace was added (commit dcd493f for k2),
 which left the DEF and GDS byte for byte the same. Runs d4 to d6 are the
 draws of runs d1 to d3 on the top after ECO1, and run c2 is the whole
 ``make signoff`` of commit 851d84c from a clean checkout, at all three
-levels. Synthesis slack is the synthesis tool's estimate with wires
+levels. Run t1 is ``make eco-stitch-test`` at commit 148432b: the ECO stage
+on a test patch, not a release, with the timing ECO's own figures (its
+area and cell counts were not taken). Run c4 is the whole ``make signoff``
+of commit 403e3eb from a clean checkout. Synthesis slack is the synthesis tool's estimate with wires
 counted by fan-out.

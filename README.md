@@ -39,8 +39,18 @@ SS and FF in both modes, the Vt mix and the cell list on every handed-off
 netlist, the floorplan check and the clock tree check. `signoff run
 --release` passed on `dpd_ident_eco1`, and `make handoff` collected both
 releases. Release 1.1 is commit 851d84c, the commit that run c2 signed
-off; the commits after it add only records and documentation. Releases are
-named by their commit, because a tag does not travel with the branch.
+off. Releases are named by their commit, because a tag does not travel with
+the branch.
+
+After release 1.1, the ECO1 bench reads the test cases of its patched copy
+(`eco/eco1/tb_cases.patch`, checked by `make eco1-cases-selftest`), and the
+ECO stage makes, clocks and stitches a register that a patch adds, which
+`make eco-stitch-test` runs on a test patch with a new register on each
+clock (`runs/eco-new-registers.rst`). Neither changes a design file. Run c4,
+the same whole `make signoff` from a clean checkout of commit 403e3eb, gave
+SIGNOFF PASS at all three levels and every own check, with the figures and
+the final DEF and GDS of run c2 (`runs/release-1.1.rst`); `signoff run
+--release` and `make handoff` were not run again there.
 
 Release 1.0 is commit a5896ec, signed off by run c1 of commit 8943034
 (`runs/closure-signoff.rst`), and `make` still rebuilds its databases
@@ -72,11 +82,11 @@ Open points and known weaknesses:
   survivors that a port can show, and both are now caught; no test written
   from the specification can catch the others (specification, section 12.5,
   `runs/mutants-seed1.rst`).
-- The top's bench opens its test cases by the fixed path `tests/cases/top`
-  from the project's root, so the bench after ECO1 reads the released
-  cases, not the patched copy's. ECO1 changes no case; a later ECO that
-  patches one would need the bench to take the folder as an argument
-  (`runs/eco1-bench.rst`).
+- The top's timing ECO found nothing to repair in ECO1 and in the ECO
+  stage's new-register test, so on the top its repair branch has not run;
+  its procedures are those that repaired hold in the partition's release 1.0
+  ECO. The ECO stage stops on a register that the patch removes or that
+  sits on a clock net with no released register (`runs/eco-new-registers.rst`).
 - The planned 112,000 placed cells were an estimate from 24,000 cells per
   partition; the design places 73,074 (specification, section 10.2).
 
@@ -132,11 +142,12 @@ It installs what is missing and runs `make ci`: the model's self-test, the
 self-tests of the cell-list, Vt-mix, clock-tree, DRC-marker, hand-off and
 hand-off SDC scripts, the sign-off command's `lock`, `design`, `bench`,
 `mutants` and `coverage` checks at both levels, `lock`, `design` and `bench`
-on the patched copy of ECO1, synthesis of both levels, the partition's flow through
+on the patched copy of ECO1 and the self-test of its bench's case folder,
+the ECO stage's new-register test, synthesis of both levels, the partition's flow through
 global placement with its floorplan and scan check, equivalence of that
 netlist with the RTL, the scan shift and four-state reset simulations, and
 the early sign-off of both levels. It ends with a line `N passed, N failed`
-(26 steps, about 9 minutes on commit 851d84c).
+(28 steps, 14 minutes on commit 403e3eb beside a sign-off run).
 
 Other targets:
 
@@ -145,6 +156,8 @@ Other targets:
 | `make layout-dpd_lane`, `make layout-dpd_ident` | each level of release 1.0 to GDS through the timing ECO stage, with its views, in `build/BLOCK/` |
 | `make eco1-source`, `make layout-dpd_ident_eco1` | the patched source copy of ECO1, and the top after ECO1 from release 1.0's routed top, in `build/dpd_ident_eco1/` |
 | `make eco1-bench-record` | the ECO1 bench on the released and the patched RTL (`runs/eco1-bench.rst`) |
+| `make eco-stitch-test` | the ECO stage on a test patch that adds a register on each clock, in `build/eco_stitch_test`, with scan shift and equivalence of its final netlist (`runs/eco-new-registers.rst`) |
+| `make eco1-cases-selftest` | the ECO1 bench with the copy's test cases, a changed case and an empty case folder; the last two must fail |
 | `make eco1-picture` | the pictures of the top after ECO1 in `runs/`, with the added cells highlighted |
 | `make drc-draw-N` | the top's DRC on draw N of its windows, each marker placed on the layout; `DRC_CONFIG=signoff/dpd_ident_eco1.toml` for the top after ECO1 |
 | `make signoff` | both levels and the top after ECO1 rebuilt, the sign-off command at each level, and the project's own checks; `SIGNOFF_ARGS=--record` records the figures |
@@ -179,3 +192,5 @@ the steps each one runs, are described in [tools/README.rst](tools/README.rst).
 | `signoff/` | sign-off configurations and the specification's limits |
 | `runs/` | run table, run records and sign-off excerpts |
 | `doc/` | specification, interface, integration notes and design review |
+| `eco/` | patches of each functional ECO (`eco1/`), applied to a copy, and the ECO stage's test patch (`tests/`) |
+| `mk/` | make rules of the ECO, sign-off steps and hand-off |
