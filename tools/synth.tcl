@@ -98,7 +98,8 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-read_sdc -read_dir /opt/signoff $sdc_file
+# The SDC reads its speed grade's periods from constraints/grades.tcl
+read_sdc -read_dir /opt/signoff -read_dir constraints $sdc_file
 
 # ----------------------------------------------------------------------------
 # Synthesis

@@ -34,22 +34,30 @@ open(sys.argv[2], "w").write(head + body)
 endef
 export scan_out_to_wire
 
+# gatesyn takes an SDC line that it cannot run as a warning (SDC-002). A
+# clock period missing that way would synthesize the level at no clock, so it
+# fails the synthesis here.
+define no_sdc_warnings
+	@if grep -h '\[SDC-002\]' $(1); then echo "synthesis: the SDC was not read whole"; rm -f $$@; exit 1; fi
+endef
+
 # ----------------------------------------------------------------------------
 # Synthesis and equivalence of one level
 # ----------------------------------------------------------------------------
 # eqcheck refuses a path through a link and inputs in its working folder, so it
 # runs in the real build folder of the level, with its inputs in synth/.
 define level_rules
-$(BUILD)/$(1)/synth/$(1).v: tools/synth.tcl constraints/$(1)/flow.sdc $(DONT_USE_LIST) $(call design_json,$(1)) $(call rtl_files,$(1))
+$(BUILD)/$(1)/synth/$(1).v: tools/synth.tcl constraints/$(1)/flow.sdc constraints/grades.tcl $(DONT_USE_LIST) $(call design_json,$(1)) $(call rtl_files,$(1))
 	rm -rf $(BUILD)/$(1)/synth $(BUILD)/$(1)/eqcheck
 	mkdir -p $(BUILD)/$(1)/synth $(BUILD)/$(1)/reports
 	cp constraints/$(1)/flow.sdc $(BUILD)/$(1)/synth/$(1).sdc
-	$(GATESYN) tools/synth.tcl -top $(1) -out $(BUILD)/$(1)/synth -reports $(BUILD)/$(1)/reports \
+	GRADE=$(call level_grade,$(1)) $(GATESYN) tools/synth.tcl -top $(1) -out $(BUILD)/$(1)/synth -reports $(BUILD)/$(1)/reports \
 	  -sdc constraints/$(1)/flow.sdc -dont_use $(DONT_USE_LIST) -flavours "$(SYNTH_FLAVOURS)" \
 	  -effort $(SYNTH_EFFORT) -threads $(THREADS) -budget $(EQCHECK_BUDGET) $(addprefix -blackbox ,$(blackboxes_$(1))) \
 	  -- $(call rtl_files,$(1)) > $(BUILD)/$(1)/reports/synth.log 2>&1 \
 	  || { tail -n 30 $(BUILD)/$(1)/reports/synth.log; rm -f $$@; exit 1; }
 	grep -h '\[FLOW-040\]' $(BUILD)/$(1)/reports/synth.log || true
+	$(call no_sdc_warnings,$(BUILD)/$(1)/reports/synth.log)
 	cat $(BUILD)/$(1)/reports/synth_vt.txt
 
 $(BUILD)/$(1)/eqcheck/passed: $(BUILD)/$(1)/synth/$(1).v
@@ -87,21 +95,23 @@ $(foreach level,$(SYNTH_LEVELS),$(eval $(call level_rules,$(level))))
 # ----------------------------------------------------------------------------
 # A functional ECO builds a released level again from a patched copy of its
 # sources, with the released level's settings: eco_level_rules takes the ECO's
-# build name, the released level and the copy's design description. The file
+# build name, the released level and the copy's design description. A speed
+# grade builds a level again the same way, with the grade as fourth word. The file
 # list is read when a rule runs, because make writes the copy itself.
 design_files = python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1)
 
 define eco_level_rules
-$(BUILD)/$(1)/synth/$(2).v: tools/synth.tcl constraints/$(2)/flow.sdc $(DONT_USE_LIST) $(3)
+$(BUILD)/$(1)/synth/$(2).v: tools/synth.tcl constraints/$(2)/flow.sdc constraints/grades.tcl $(DONT_USE_LIST) $(3)
 	rm -rf $(BUILD)/$(1)/synth $(BUILD)/$(1)/eqcheck
 	mkdir -p $(BUILD)/$(1)/synth $(BUILD)/$(1)/reports
 	cp constraints/$(2)/flow.sdc $(BUILD)/$(1)/synth/$(2).sdc
-	$(GATESYN) tools/synth.tcl -top $(2) -out $(BUILD)/$(1)/synth -reports $(BUILD)/$(1)/reports \
+	GRADE=$(4) $(GATESYN) tools/synth.tcl -top $(2) -out $(BUILD)/$(1)/synth -reports $(BUILD)/$(1)/reports \
 	  -sdc constraints/$(2)/flow.sdc -dont_use $(DONT_USE_LIST) -flavours "$(SYNTH_FLAVOURS)" \
 	  -effort $(SYNTH_EFFORT) -threads $(THREADS) -budget $(EQCHECK_BUDGET) $(addprefix -blackbox ,$(blackboxes_$(2))) \
 	  -- $$$$($(call design_files,$(3))) > $(BUILD)/$(1)/reports/synth.log 2>&1 \
 	  || { tail -n 30 $(BUILD)/$(1)/reports/synth.log; rm -f $$@; exit 1; }
 	grep -h '\[FLOW-040\]' $(BUILD)/$(1)/reports/synth.log || true
+	$(call no_sdc_warnings,$(BUILD)/$(1)/reports/synth.log)
 	cat $(BUILD)/$(1)/reports/synth_vt.txt
 
 $(BUILD)/$(1)/eqcheck/passed: $(BUILD)/$(1)/synth/$(2).v
