@@ -9,17 +9,34 @@ SHELL       := /bin/bash
 .SECONDEXPANSION:
 
 BUILD  := build
-BLOCKS := dpd_lane dpd_ident
 
-# Levels that the project's checks judge: the released blocks, and the top
-# after ECO1. That level's files lie under build/dpd_ident_eco1 with the names
-# of the released top's, and its RTL is the patched copy of make eco1-source.
-LEVELS                      := $(BLOCKS) dpd_ident_eco1
-TOPS                        := dpd_ident dpd_ident_eco1
-level_design_dpd_ident_eco1 := dpd_ident
-design_json_dpd_ident_eco1   = $(BUILD)/eco1/src/design.json
-level_design                 = $(or $(level_design_$(1)),$(1))
-level_synth                  = $(BUILD)/$(1)/synth/$(call level_design,$(1)).v
+# Blocks that the layout flow builds: the released grade's partition and top,
+# and the 140 GBd grade's, each in its own build folder. A grade's level runs
+# its design's scripts and constraints with GRADE set.
+RELEASED_BLOCKS := dpd_lane dpd_ident
+GRADE_BLOCKS    := dpd_lane_140gbd dpd_ident_140gbd
+BLOCKS          := $(RELEASED_BLOCKS) $(GRADE_BLOCKS)
+PARTITIONS      := dpd_lane dpd_lane_140gbd
+GRADE_TOPS      := dpd_ident dpd_ident_140gbd
+
+# Levels that the project's checks judge: the released blocks, the top after
+# ECO1 and the 140 GBd grade. The ECO's files lie under build/dpd_ident_eco1
+# with the names of the released top's, and its RTL is the patched copy of make
+# eco1-source, which the grade's top reads too.
+LEVELS                         := $(RELEASED_BLOCKS) dpd_ident_eco1 $(GRADE_BLOCKS)
+TOPS                           := dpd_ident dpd_ident_eco1 dpd_ident_140gbd
+level_design_dpd_ident_eco1    := dpd_ident
+level_design_dpd_lane_140gbd   := dpd_lane
+level_design_dpd_ident_140gbd  := dpd_ident
+level_grade_dpd_lane_140gbd    := 140gbd
+level_grade_dpd_ident_140gbd   := 140gbd
+design_json_dpd_ident_eco1      = $(BUILD)/eco1/src/design.json
+design_json_dpd_lane_140gbd     = $(BUILD)/grade_140gbd/dpd_lane.json
+design_json_dpd_ident_140gbd    = $(BUILD)/grade_140gbd/dpd_ident.json
+level_design                    = $(or $(level_design_$(1)),$(1))
+level_grade                     = $(level_grade_$(1))
+level_partition                 = dpd_lane$(if $(call level_grade,$(1)),_$(call level_grade,$(1)))
+level_synth                     = $(BUILD)/$(1)/synth/$(call level_design,$(1)).v
 
 export FLOW_HOME    ?= /opt/orfs/flow
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -31,6 +48,7 @@ include tools/flow.mk
 include mk/signoff.mk
 include mk/handoff.mk
 include mk/eco.mk
+include mk/grade.mk
 
 .PHONY: all ci FORCE
 all: place
@@ -67,7 +85,7 @@ excluded-$(1): $(BUILD)/$(1)/synth/$(1).v $(DONT_USE)
 	python3 scripts/cell_list.py check $$< --cells $(CELL_LIST)/cells.tsv \
 	  --report $(BUILD)/$(1)/reports/excluded_cells.txt
 endef
-$(foreach block,$(BLOCKS),$(eval $(call excluded_target,$(block))))
+$(foreach block,$(RELEASED_BLOCKS),$(eval $(call excluded_target,$(block))))
 
 # ----------------------------------------------------------------------------
 # Scan shift, four-state reset and Vt mix
@@ -80,7 +98,7 @@ define level_selftests
 scan-shift-selftest-$(1): sim-scan-shift-selftest-$(1)
 xcheck-selftest-$(1): sim-xcheck-selftest-$(1)
 endef
-$(foreach block,$(BLOCKS),$(eval $(call level_selftests,$(block))))
+$(foreach block,$(RELEASED_BLOCKS),$(eval $(call level_selftests,$(block))))
 
 define level_checks
 .PHONY: scan-shift-$(1) xcheck-$(1) vt-mix-$(1)
@@ -104,7 +122,7 @@ $(foreach level,$(LEVELS),$(eval $(call level_checks,$(level))))
 define clock_check_target
 .PHONY: clock-check-$(1)
 clock-check-$(1):
-	python3 scripts/clock_check.py --top $(BUILD)/$(1)/reports --lane $(BUILD)/dpd_lane/reports \
+	python3 scripts/clock_check.py --top $(BUILD)/$(1)/reports --lane $(BUILD)/$(call level_partition,$(1))/reports \
 	  --report $(BUILD)/$(1)/reports/clock_check.txt
 endef
 $(foreach top,$(TOPS),$(eval $(call clock_check_target,$(top))))
@@ -135,8 +153,10 @@ vt-mix-selftest:
 
 # The stage runs through a plain make without the caller's flags, so that a
 # dry run stays dry and -d or -o do not reach the stage's own settings.
-STAGE_MAKE = MAKEFLAGS= make --no-print-directory -s -f flow/common/stage.mk BLOCK=$(1) STAGE=$(2)
-COMMON_TCL = flow/common/setup.tcl flow/common/checks.tcl flow/common/procs.tcl $(wildcard tools/hooks/*.tcl)
+STAGE_MAKE = MAKEFLAGS= make --no-print-directory -s -f flow/common/stage.mk BLOCK=$(1) STAGE=$(2) \
+             DESIGN=$(call level_design,$(1)) GRADE=$(call level_grade,$(1))
+COMMON_TCL = flow/common/setup.tcl flow/common/checks.tcl flow/common/procs.tcl $(wildcard tools/hooks/*.tcl) \
+             constraints/grades.tcl
 
 define stage_inputs
 	@mkdir -p $(@D)
@@ -161,22 +181,28 @@ define run_stage
 endef
 
 # Partition views that the top is placed from
-LANE_ABSTRACT := $(BUILD)/dpd_lane/abstract/dpd_lane.lef $(BUILD)/dpd_lane/abstract/dpd_lane.lib
-FLOORPLAN_VIEWS_dpd_lane  :=
-FLOORPLAN_VIEWS_dpd_ident := $(LANE_ABSTRACT)
+lane_abstract     = $(BUILD)/$(1)/abstract/dpd_lane.lef $(BUILD)/$(1)/abstract/dpd_lane.lib
+lane_corner_views = $(BUILD)/$(1)/abstract/dpd_lane_tt.lib $(BUILD)/$(1)/abstract/dpd_lane_ff.lib
+LANE_ABSTRACT     := $(call lane_abstract,dpd_lane)
+LANE_CORNER_VIEWS := $(call lane_corner_views,dpd_lane)
+
+FLOORPLAN_VIEWS_dpd_lane         :=
+FLOORPLAN_VIEWS_dpd_ident        := $(LANE_ABSTRACT)
+FLOORPLAN_VIEWS_dpd_lane_140gbd  :=
+FLOORPLAN_VIEWS_dpd_ident_140gbd := $(call lane_abstract,dpd_lane_140gbd)
 
 # Floorplan, power grid and scan flops
-$(BUILD)/%/flow/1_floorplan.inputs: $(BUILD)/$$*/synth/$$*.v constraints/%/flow.sdc $(DONT_USE) \
+$(BUILD)/%/flow/1_floorplan.inputs: $(BUILD)/$$*/synth/$$(call level_design,$$*).v constraints/$$(call level_design,$$*)/flow.sdc $(DONT_USE) \
     $(COMMON_TCL) flow/common/pins.tcl flow/common/ties.tcl flow/common/scan_swap.tcl \
-    flow/%/setup.tcl flow/%/floorplan.tcl flow/%/pdn.tcl $$(FLOORPLAN_VIEWS_$$*) FORCE
+    flow/$$(call level_design,$$*)/setup.tcl flow/$$(call level_design,$$*)/floorplan.tcl flow/$$(call level_design,$$*)/pdn.tcl $$(FLOORPLAN_VIEWS_$$*) FORCE
 	$(call stage_inputs,$*,1_floorplan)
 
 $(BUILD)/%/flow/1_floorplan.odb: $(BUILD)/%/flow/1_floorplan.inputs
-	$(call run_stage,$*,1_floorplan,flow/$*/floorplan.tcl)
+	$(call run_stage,$*,1_floorplan,flow/$(call level_design,$*)/floorplan.tcl)
 
 # Global placement and scan chains
-$(BUILD)/%/flow/2_1_gpl.inputs: $(BUILD)/%/flow/1_floorplan.odb constraints/%/flow.sdc $(DONT_USE) \
-    $(COMMON_TCL) flow/common/global_place.tcl flow/common/scan_stitch.tcl flow/%/setup.tcl \
+$(BUILD)/%/flow/2_1_gpl.inputs: $(BUILD)/%/flow/1_floorplan.odb constraints/$$(call level_design,$$*)/flow.sdc $(DONT_USE) \
+    $(COMMON_TCL) flow/common/global_place.tcl flow/common/scan_stitch.tcl flow/$$(call level_design,$$*)/setup.tcl \
     $$(FLOORPLAN_VIEWS_$$*) FORCE
 	$(call stage_inputs,$*,2_1_gpl)
 
@@ -184,8 +210,8 @@ $(BUILD)/%/flow/2_1_gpl.odb: $(BUILD)/%/flow/2_1_gpl.inputs
 	$(call run_stage,$*,2_1_gpl,flow/common/global_place.tcl)
 
 # Repair, detailed placement and placed timing
-$(BUILD)/%/flow/2_place.inputs: $(BUILD)/%/flow/2_1_gpl.odb constraints/%/flow.sdc $(DONT_USE) \
-    $(COMMON_TCL) flow/common/detail_place.tcl flow/%/setup.tcl $$(FLOORPLAN_VIEWS_$$*) FORCE
+$(BUILD)/%/flow/2_place.inputs: $(BUILD)/%/flow/2_1_gpl.odb constraints/$$(call level_design,$$*)/flow.sdc $(DONT_USE) \
+    $(COMMON_TCL) flow/common/detail_place.tcl flow/$$(call level_design,$$*)/setup.tcl $$(FLOORPLAN_VIEWS_$$*) FORCE
 	$(call stage_inputs,$*,2_place)
 
 $(BUILD)/%/flow/2_place.odb: $(BUILD)/%/flow/2_place.inputs
@@ -196,55 +222,55 @@ LATE_TCL = flow/common/corners.tcl flow/common/clock_tree.tcl flow/common/layout
            flow/common/summary.tcl
 
 # Timing repair on the placement
-$(BUILD)/%/flow/3_1_repair.inputs: $(BUILD)/%/flow/2_place.odb constraints/%/flow.sdc $(DONT_USE) \
-    $(COMMON_TCL) $(LATE_TCL) flow/%/setup.tcl flow/%/repair.tcl $$(FLOORPLAN_VIEWS_$$*) FORCE
+$(BUILD)/%/flow/3_1_repair.inputs: $(BUILD)/%/flow/2_place.odb constraints/$$(call level_design,$$*)/flow.sdc $(DONT_USE) \
+    $(COMMON_TCL) $(LATE_TCL) flow/$$(call level_design,$$*)/setup.tcl flow/$$(call level_design,$$*)/repair.tcl $$(FLOORPLAN_VIEWS_$$*) FORCE
 	$(call stage_inputs,$*,3_1_repair)
 
 $(BUILD)/%/flow/3_1_repair.odb: $(BUILD)/%/flow/3_1_repair.inputs
-	$(call run_stage,$*,3_1_repair,flow/$*/repair.tcl)
+	$(call run_stage,$*,3_1_repair,flow/$(call level_design,$*)/repair.tcl)
 
 # Clock tree, then setup and hold repair with propagated clocks
-$(BUILD)/%/flow/3_cts.inputs: $(BUILD)/%/flow/3_1_repair.odb constraints/%/flow.sdc $(DONT_USE) \
-    $(COMMON_TCL) $(LATE_TCL) flow/%/setup.tcl flow/%/cts.tcl $$(FLOORPLAN_VIEWS_$$*) FORCE
+$(BUILD)/%/flow/3_cts.inputs: $(BUILD)/%/flow/3_1_repair.odb constraints/$$(call level_design,$$*)/flow.sdc $(DONT_USE) \
+    $(COMMON_TCL) $(LATE_TCL) flow/$$(call level_design,$$*)/setup.tcl flow/$$(call level_design,$$*)/cts.tcl $$(FLOORPLAN_VIEWS_$$*) FORCE
 	$(call stage_inputs,$*,3_cts)
 
 $(BUILD)/%/flow/3_cts.odb: $(BUILD)/%/flow/3_cts.inputs
-	$(call run_stage,$*,3_cts,flow/$*/cts.tcl)
+	$(call run_stage,$*,3_cts,flow/$(call level_design,$*)/cts.tcl)
 
 # Global route and the repair on its wires
-$(BUILD)/%/flow/4_1_grt.inputs: $(BUILD)/%/flow/3_cts.odb constraints/%/flow.sdc $(DONT_USE) \
-    $(COMMON_TCL) $(LATE_TCL) flow/%/setup.tcl flow/%/global_route.tcl $$(FLOORPLAN_VIEWS_$$*) FORCE
+$(BUILD)/%/flow/4_1_grt.inputs: $(BUILD)/%/flow/3_cts.odb constraints/$$(call level_design,$$*)/flow.sdc $(DONT_USE) \
+    $(COMMON_TCL) $(LATE_TCL) flow/$$(call level_design,$$*)/setup.tcl flow/$$(call level_design,$$*)/global_route.tcl $$(FLOORPLAN_VIEWS_$$*) FORCE
 	$(call stage_inputs,$*,4_1_grt)
 
 $(BUILD)/%/flow/4_1_grt.odb: $(BUILD)/%/flow/4_1_grt.inputs
-	$(call run_stage,$*,4_1_grt,flow/$*/global_route.tcl)
+	$(call run_stage,$*,4_1_grt,flow/$(call level_design,$*)/global_route.tcl)
 
 # Detailed route
-$(BUILD)/%/flow/4_route.inputs: $(BUILD)/%/flow/4_1_grt.odb constraints/%/flow.sdc $(DONT_USE) \
-    $(COMMON_TCL) $(LATE_TCL) flow/%/setup.tcl flow/%/route.tcl $$(FLOORPLAN_VIEWS_$$*) FORCE
+$(BUILD)/%/flow/4_route.inputs: $(BUILD)/%/flow/4_1_grt.odb constraints/$$(call level_design,$$*)/flow.sdc $(DONT_USE) \
+    $(COMMON_TCL) $(LATE_TCL) flow/$$(call level_design,$$*)/setup.tcl flow/$$(call level_design,$$*)/route.tcl $$(FLOORPLAN_VIEWS_$$*) FORCE
 	$(call stage_inputs,$*,4_route)
 
 $(BUILD)/%/flow/4_route.odb: $(BUILD)/%/flow/4_route.inputs
-	$(call run_stage,$*,4_route,flow/$*/route.tcl)
+	$(call run_stage,$*,4_route,flow/$(call level_design,$*)/route.tcl)
 
 # ECO on the routed database: timing on its extracted wires, repair of what
 # misses, and the touched nets routed again
-$(BUILD)/%/flow/4_eco.inputs: $(BUILD)/%/flow/4_route.odb constraints/%/flow.sdc $(DONT_USE) \
-    $(COMMON_TCL) $(LATE_TCL) flow/common/extract.tcl flow/common/eco.tcl flow/%/setup.tcl \
-    flow/%/eco.tcl $$(FLOORPLAN_VIEWS_$$*) FORCE
+$(BUILD)/%/flow/4_eco.inputs: $(BUILD)/%/flow/4_route.odb constraints/$$(call level_design,$$*)/flow.sdc $(DONT_USE) \
+    $(COMMON_TCL) $(LATE_TCL) flow/common/extract.tcl flow/common/eco.tcl flow/$$(call level_design,$$*)/setup.tcl \
+    flow/$$(call level_design,$$*)/eco.tcl $$(FLOORPLAN_VIEWS_$$*) FORCE
 	$(call stage_inputs,$*,4_eco)
 
 $(BUILD)/%/flow/4_eco.odb: $(BUILD)/%/flow/4_eco.inputs
 	$(call run_stage,$*,4_route_spef,flow/common/extract.tcl,run EXTRACT_STAGE=4_route)
-	$(call run_stage,$*,4_eco,flow/$*/eco.tcl)
+	$(call run_stage,$*,4_eco,flow/$(call level_design,$*)/eco.tcl)
 
 # The ECO's timing in each sign-off mode at the slow and fast corner, before
 # and after, one session each
 ECO_TIMING_RUNS := $(foreach stage,4_route 4_eco,$(foreach mode,func shift,$(foreach corner,SS FF,$(stage)-$(mode)-$(corner))))
 
-$(BUILD)/%/reports/4_eco_timing.txt: $(BUILD)/%/flow/4_eco.odb constraints/%/func.sdc constraints/%/shift.sdc \
+$(BUILD)/%/reports/4_eco_timing.txt: $(BUILD)/%/flow/4_eco.odb constraints/$$(call level_design,$$*)/func.sdc constraints/$$(call level_design,$$*)/shift.sdc \
     $(COMMON_TCL) flow/common/corners.tcl flow/common/summary.tcl flow/common/eco_timing.tcl flow/common/extract.tcl \
-    flow/%/setup.tcl $$(FLOORPLAN_VIEWS_$$*)
+    flow/$$(call level_design,$$*)/setup.tcl $$(FLOORPLAN_VIEWS_$$*)
 	$(call run_stage,$*,4_eco_spef,flow/common/extract.tcl,run EXTRACT_STAGE=4_eco)
 	$(foreach run,$(ECO_TIMING_RUNS),$(call eco_timing_run,$*,$(subst -, ,$(run))))
 	cat $(foreach run,$(ECO_TIMING_RUNS),$(BUILD)/$*/reports/$(call eco_timing_name,$(subst -, ,$(run)))_summary.txt) > $@
@@ -252,17 +278,17 @@ $(BUILD)/%/reports/4_eco_timing.txt: $(BUILD)/%/flow/4_eco.odb constraints/%/fun
 eco_timing_name = $(word 1,$(1))_timing_$(word 2,$(1))_$(call lower,$(word 3,$(1)))
 lower = $(subst S,s,$(subst F,f,$(1)))
 define eco_timing_run
-	$(call run_stage,$(1),$(call eco_timing_name,$(2)),flow/common/eco_timing.tcl,run ECO_TIMING_STAGE=$(word 1,$(2)) SDC_FILE=constraints/$(1)/$(word 2,$(2)).sdc TIMING_CORNER=$(word 3,$(2)))
+	$(call run_stage,$(1),$(call eco_timing_name,$(2)),flow/common/eco_timing.tcl,run ECO_TIMING_STAGE=$(word 1,$(2)) SDC_FILE=constraints/$(call level_design,$(1))/$(word 2,$(2)).sdc TIMING_CORNER=$(word 3,$(2)))
 
 endef
 
 # Fill, supplies and the final database, DEF and netlist
-$(BUILD)/%/flow/5_final.inputs: $(BUILD)/%/flow/4_eco.odb constraints/%/flow.sdc $(DONT_USE) \
-    $(COMMON_TCL) $(LATE_TCL) flow/%/setup.tcl flow/%/finish.tcl $$(FLOORPLAN_VIEWS_$$*) FORCE
+$(BUILD)/%/flow/5_final.inputs: $(BUILD)/%/flow/4_eco.odb constraints/$$(call level_design,$$*)/flow.sdc $(DONT_USE) \
+    $(COMMON_TCL) $(LATE_TCL) flow/$$(call level_design,$$*)/setup.tcl flow/$$(call level_design,$$*)/finish.tcl $$(FLOORPLAN_VIEWS_$$*) FORCE
 	$(call stage_inputs,$*,5_final)
 
 $(BUILD)/%/flow/5_final.odb: $(BUILD)/%/flow/5_final.inputs
-	$(call run_stage,$*,5_final,flow/$*/finish.tcl)
+	$(call run_stage,$*,5_final,flow/$(call level_design,$*)/finish.tcl)
 
 $(BUILD)/%/flow/5_final.def: $(BUILD)/%/flow/5_final.odb ;
 
@@ -271,9 +297,9 @@ $(BUILD)/%/flow/5_final.gds: $(BUILD)/%/flow/5_final.def flow/common/stream_gds.
 	$(call run_stage,$*,5_gds,flow/common/stream_gds.py,run PNR_RUN="klayout -zz -r")
 
 # Routed timing with extracted wires, one session for each corner
-$(BUILD)/%/reports/5_final_timing.txt: $(BUILD)/%/flow/5_final.odb constraints/%/flow.sdc \
+$(BUILD)/%/reports/5_final_timing.txt: $(BUILD)/%/flow/5_final.odb constraints/$$(call level_design,$$*)/flow.sdc \
     $(COMMON_TCL) flow/common/corners.tcl flow/common/clock_tree.tcl flow/common/summary.tcl \
-    flow/common/final_timing.tcl flow/%/setup.tcl $$(FLOORPLAN_VIEWS_$$*)
+    flow/common/final_timing.tcl flow/$$(call level_design,$$*)/setup.tcl $$(FLOORPLAN_VIEWS_$$*)
 	$(call run_stage,$*,5_timing_ss,flow/common/final_timing.tcl,run TIMING_CORNER=SS)
 	$(call run_stage,$*,5_timing_tt,flow/common/final_timing.tcl,run TIMING_CORNER=TT)
 	$(call run_stage,$*,5_timing_ff,flow/common/final_timing.tcl,run TIMING_CORNER=FF)
@@ -282,18 +308,21 @@ $(BUILD)/%/reports/5_final_timing.txt: $(BUILD)/%/flow/5_final.odb constraints/%
 # Partition abstract and timing views for the top, from the routed partition.
 # Each corner is written in a session of its own, since with several corners
 # loaded a view takes the slow corner's clock to output.
-LANE_CORNER_VIEWS := $(BUILD)/dpd_lane/abstract/dpd_lane_tt.lib $(BUILD)/dpd_lane/abstract/dpd_lane_ff.lib
-
-$(BUILD)/dpd_lane/abstract/views.inputs: $(BUILD)/dpd_lane/flow/5_final.odb \
+define partition_views
+$(BUILD)/$(1)/abstract/views.inputs: $(BUILD)/$(1)/flow/5_final.odb \
     constraints/dpd_lane/flow.sdc $(COMMON_TCL) flow/common/corners.tcl flow/dpd_lane/views.tcl \
     flow/dpd_lane/setup.tcl FORCE
-	$(call stage_inputs,dpd_lane,views)
+	$$(call stage_inputs,$(1),views)
 
-$(LANE_ABSTRACT) &: $(BUILD)/dpd_lane/abstract/views.inputs
-	$(call run_stage,dpd_lane,views_ss,flow/dpd_lane/views.tcl,run VIEW_CORNER=SS)
+$(call lane_abstract,$(1)) &: $(BUILD)/$(1)/abstract/views.inputs
+	$$(call run_stage,$(1),views_ss,flow/dpd_lane/views.tcl,run VIEW_CORNER=SS)
 
-$(BUILD)/dpd_lane/abstract/dpd_lane_%.lib: $(BUILD)/dpd_lane/abstract/views.inputs
-	$(call run_stage,dpd_lane,views_$*,flow/dpd_lane/views.tcl,run VIEW_CORNER=$*)
+$(BUILD)/$(1)/abstract/dpd_lane_%.lib: $(BUILD)/$(1)/abstract/views.inputs
+	$$(call run_stage,$(1),views_$$*,flow/dpd_lane/views.tcl,run VIEW_CORNER=$$*)
+
+$(BUILD)/$(1)/reports/2_place_power.txt: $(BUILD)/$(1)/flow/2_place.odb ;
+endef
+$(foreach partition,$(PARTITIONS),$(eval $(call partition_views,$(partition))))
 
 # Pictures, drawn by OpenROAD from the stage's DEF
 $(BUILD)/%/reports/2_place.png: $(BUILD)/%/flow/2_place.odb flow/common/image.tcl $$(FLOORPLAN_VIEWS_$$*)
@@ -305,38 +334,39 @@ $(BUILD)/%/reports/5_final.png: $(BUILD)/%/flow/5_final.odb flow/common/image.tc
 $(BUILD)/%/reports/1_floorplan.png: $(BUILD)/%/flow/1_floorplan.odb flow/common/image.tcl $$(FLOORPLAN_VIEWS_$$*)
 	$(call run_stage,$*,image_1_floorplan,flow/common/image.tcl,image IMAGE_OF=1_floorplan)
 
-# Static drop of the top floorplan with the macro powers and bump sources
-$(BUILD)/dpd_ident/reports/ir/ir.inputs: $(BUILD)/dpd_ident/flow/2_place.odb \
-    $(BUILD)/dpd_lane/reports/2_place_power.txt $(COMMON_TCL) flow/dpd_ident/ir.tcl \
-    flow/dpd_ident/setup.tcl $(LANE_ABSTRACT) FORCE
-	$(call stage_inputs,dpd_ident,ir)
-
-$(BUILD)/dpd_ident/reports/ir/summary.txt: $(BUILD)/dpd_ident/reports/ir/ir.inputs
-	$(call run_stage,dpd_ident,ir,flow/dpd_ident/ir.tcl)
-
-$(BUILD)/dpd_lane/reports/2_place_power.txt: $(BUILD)/dpd_lane/flow/2_place.odb ;
-
 # Top stages from the placement repair on also read helpers of the top's own
 # and the partition's views of every corner
 TOP_TCL := flow/dpd_ident/corners.tcl flow/dpd_ident/checks.tcl flow/dpd_ident/clock_figures.tcl
 
-$(addprefix $(BUILD)/dpd_ident/flow/,$(addsuffix .inputs,3_1_repair 3_cts 4_1_grt 4_route 4_eco 5_final)): \
-    $(TOP_TCL) $(LANE_CORNER_VIEWS)
+# Rules of a top over the partition of its grade: the static drop of its
+# floorplan, its GDS with the partition's own GDS in each partition instance,
+# and its routed timing, each corner with the partition's view of that corner
+define top_rules
+$(BUILD)/$(1)/reports/ir/ir.inputs: $(BUILD)/$(1)/flow/2_place.odb \
+    $(BUILD)/$(2)/reports/2_place_power.txt $(COMMON_TCL) flow/dpd_ident/ir.tcl \
+    flow/dpd_ident/setup.tcl $(call lane_abstract,$(2)) FORCE
+	$$(call stage_inputs,$(1),ir)
 
-# Top GDS, with the partition's own GDS in each partition instance
-$(BUILD)/dpd_ident/flow/5_final.gds: $(BUILD)/dpd_ident/flow/5_final.def flow/common/stream_gds.py \
-    flow/dpd_ident/stream_gds.py $(BUILD)/dpd_lane/flow/5_final.gds
-	$(call run_stage,dpd_ident,5_gds,flow/dpd_ident/stream_gds.py,run PNR_RUN="klayout -zz -r" PARTITION_GDS=$(BUILD)/dpd_lane/flow/5_final.gds)
+$(BUILD)/$(1)/reports/ir/summary.txt: $(BUILD)/$(1)/reports/ir/ir.inputs
+	$$(call run_stage,$(1),ir,flow/dpd_ident/ir.tcl)
 
-# Top routed timing, each corner with the partition's view of that corner
-$(BUILD)/dpd_ident/reports/5_final_timing.txt: $(BUILD)/dpd_ident/flow/5_final.odb \
+$(addprefix $(BUILD)/$(1)/flow/,$(addsuffix .inputs,3_1_repair 3_cts 4_1_grt 4_route 4_eco 5_final)): \
+    $(TOP_TCL) $(call lane_corner_views,$(2))
+
+$(BUILD)/$(1)/flow/5_final.gds: $(BUILD)/$(1)/flow/5_final.def flow/common/stream_gds.py \
+    flow/dpd_ident/stream_gds.py $(BUILD)/$(2)/flow/5_final.gds
+	$$(call run_stage,$(1),5_gds,flow/dpd_ident/stream_gds.py,run PNR_RUN="klayout -zz -r" PARTITION_GDS=$(BUILD)/$(2)/flow/5_final.gds)
+
+$(BUILD)/$(1)/reports/5_final_timing.txt: $(BUILD)/$(1)/flow/5_final.odb \
     constraints/dpd_ident/flow.sdc $(COMMON_TCL) flow/common/corners.tcl flow/common/clock_tree.tcl \
     flow/common/summary.tcl flow/common/final_timing.tcl flow/dpd_ident/final_timing.tcl \
-    flow/dpd_ident/clock_figures.tcl flow/dpd_ident/setup.tcl $(LANE_ABSTRACT) $(LANE_CORNER_VIEWS)
-	$(call run_stage,dpd_ident,5_timing_ss,flow/dpd_ident/final_timing.tcl,run TIMING_CORNER=SS)
-	$(call run_stage,dpd_ident,5_timing_tt,flow/dpd_ident/final_timing.tcl,run TIMING_CORNER=TT)
-	$(call run_stage,dpd_ident,5_timing_ff,flow/dpd_ident/final_timing.tcl,run TIMING_CORNER=FF)
-	cat $(BUILD)/dpd_ident/reports/5_final_timing_{ss,tt,ff}_summary.txt > $@
+    flow/dpd_ident/clock_figures.tcl flow/dpd_ident/setup.tcl $(call lane_abstract,$(2)) $(call lane_corner_views,$(2))
+	$$(call run_stage,$(1),5_timing_ss,flow/dpd_ident/final_timing.tcl,run TIMING_CORNER=SS)
+	$$(call run_stage,$(1),5_timing_tt,flow/dpd_ident/final_timing.tcl,run TIMING_CORNER=TT)
+	$$(call run_stage,$(1),5_timing_ff,flow/dpd_ident/final_timing.tcl,run TIMING_CORNER=FF)
+	cat $(BUILD)/$(1)/reports/5_final_timing_{ss,tt,ff}_summary.txt > $$@
+endef
+$(foreach top,$(GRADE_TOPS),$(eval $(call top_rules,$(top),$(call level_partition,$(top)))))
 
 # ----------------------------------------------------------------------------
 # Targets by block
@@ -350,8 +380,8 @@ image-$(1): $(BUILD)/$(1)/reports/1_floorplan.png $(BUILD)/$(1)/reports/2_place.
 endef
 $(foreach block,$(BLOCKS),$(eval $(call block_targets,$(block))))
 
-# Floorplan and scan targets, held on the newest placed DEF of a level. The
-# top after ECO1 starts from the routed database and has only its final DEF,
+# Floorplan and scan targets, held on the newest placed DEF of a level with
+# the level's own settings, as its flow reads them. The top after ECO1 starts from the routed database and has only its final DEF,
 # from which the fill stage has removed the channel blockages.
 floorplan_defs = $(or $(floorplan_defs_$(1)),$(addprefix $(BUILD)/$(1)/flow/,2_place.def 2_1_gpl.def))
 floorplan_defs_dpd_ident_eco1 := $(BUILD)/dpd_ident_eco1/flow/5_final.def
@@ -362,8 +392,10 @@ define floorplan_check
 check-floorplan-$(1):
 	@def=$$$$({ ls -t $(call floorplan_defs,$(1)) 2>/dev/null || true; } | head -n 1); \
 	if [ -z "$$$$def" ]; then echo "check-floorplan-$(1): no placed DEF under $(BUILD)/$(1)/flow"; exit 1; fi; \
+	mkdir -p $(BUILD)/$(1)/reports; \
+	$(call STAGE_MAKE,$(1),1_floorplan) vars > $(BUILD)/$(1)/reports/floorplan_settings.txt; \
 	python3 scripts/check_floorplan.py --block $(call level_design,$(1)) --def $$$$def \
-	  --config flow/$(call level_design,$(1))/config.mk $(floorplan_args_$(1)) \
+	  --config $(BUILD)/$(1)/reports/floorplan_settings.txt $(floorplan_args_$(1)) \
 	  --report $(BUILD)/$(1)/reports/check_floorplan.txt
 endef
 $(foreach level,$(LEVELS),$(eval $(call floorplan_check,$(level))))
@@ -383,17 +415,23 @@ final-image-$(1): $(BUILD)/$(1)/reports/5_final.png
 endef
 $(foreach block,$(BLOCKS),$(eval $(call layout_targets,$(block))))
 
-# Everything of the partition that sign-off and the top read
-.PHONY: layout-dpd_lane
-layout-dpd_lane: gds-dpd_lane eco-dpd_lane abstract-dpd_lane final-timing-dpd_lane final-image-dpd_lane
+# Everything of a partition that sign-off and the top read, and everything of
+# a top that sign-off reads
+define level_layout
+.PHONY: layout-$(1) abstract-$(1)
+layout-$(1): gds-$(1) eco-$(1) abstract-$(1) final-timing-$(1) final-image-$(1)
+abstract-$(1): $(call lane_abstract,$(1)) $(call lane_corner_views,$(1))
+endef
+$(foreach partition,$(PARTITIONS),$(eval $(call level_layout,$(partition))))
 
-# Everything of the top that sign-off reads
-.PHONY: layout-dpd_ident
-layout-dpd_ident: gds-dpd_ident eco-dpd_ident final-timing-dpd_ident final-image-dpd_ident
+define top_layout
+.PHONY: layout-$(1) ir-$(1)
+layout-$(1): gds-$(1) eco-$(1) final-timing-$(1) final-image-$(1)
+ir-$(1): $(BUILD)/$(1)/reports/ir/summary.txt
+endef
+$(foreach top,$(GRADE_TOPS),$(eval $(call top_layout,$(top))))
 
-.PHONY: abstract-dpd_lane ir-dpd_ident place images
-abstract-dpd_lane: $(LANE_ABSTRACT) $(LANE_CORNER_VIEWS)
-ir-dpd_ident: $(BUILD)/dpd_ident/reports/ir/summary.txt
+.PHONY: place images
 place: $(addprefix place-,$(BLOCKS))
 images: $(addprefix image-,$(BLOCKS))
 
@@ -401,7 +439,7 @@ FORCE:
 
 .PHONY: clean-flow
 clean-flow:
-	rm -rf $(addprefix $(BUILD)/,$(addsuffix /flow,$(BLOCKS)) dpd_lane/abstract)
+	rm -rf $(addprefix $(BUILD)/,$(addsuffix /flow,$(BLOCKS)) $(addsuffix /abstract,$(PARTITIONS)))
 
 # ----------------------------------------------------------------------------
 # Picture of the routed top for the README (committed, generated here)

@@ -6,9 +6,11 @@
 # Clocks
 # ----------------------------------------------------------------------------
 # axi_clk is clk divided by two outside the block, its rising edges aligned
-# with those of clk. Both are port clocks timed as one synchronous pair.
-create_clock -name clk     -period 984.6  [get_ports clk]
-create_clock -name axi_clk -period 1969.2 -waveform {0 984.6} [get_ports axi_clk]
+# with those of clk. Both are port clocks timed as one synchronous pair. The
+# periods are those of the speed grade that GRADE names.
+source constraints/grades.tcl
+create_clock -name clk     -period $clk_period [get_ports clk]
+create_clock -name axi_clk -period $axi_period -waveform [list 0 $clk_period] [get_ports axi_clk]
 set_clock_uncertainty -setup 30 [get_clocks {clk axi_clk}]
 set_clock_uncertainty -hold  10 [get_clocks {clk axi_clk}]
 
@@ -107,7 +109,7 @@ set_input_delay 0 -clock axi_clk [get_ports axi_rst_n]
 # An asynchronous assertion cannot be timed against a clock edge, so its delay to
 # the synchronizers is bounded to one clk period instead, well inside the
 # 16-cycle minimum reset.
-set_max_delay 984.6 -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}]
 # Hold and removal at the clears go unchecked: the two synchronizer stages take
 # the release to a clock edge.
 set_false_path -hold -from [get_ports {rst_n axi_rst_n}]

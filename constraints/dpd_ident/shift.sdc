@@ -105,10 +105,13 @@ set_output_delay {*}$axi_outside -min 0            [get_ports {scan_out[3]}]
 set_input_delay 0 -clock clk     [get_ports rst_n]
 set_input_delay 0 -clock axi_clk [get_ports axi_rst_n]
 
+# Functional clk period of the speed grade that GRADE names
+source constraints/grades.tcl
+
 # An asynchronous assertion cannot be timed against a clock edge, so its delay to
 # the synchronizers and their bypass is bounded to one functional clk period,
 # as in functional mode.
-set_max_delay 984.6 -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}]
 # Hold and removal at the clears go unchecked: the two synchronizer stages take
 # the release to a clock edge, and the tester holds both pins while it shifts.
 set_false_path -hold -from [get_ports {rst_n axi_rst_n}]

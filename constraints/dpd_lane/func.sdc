@@ -5,7 +5,9 @@
 # ----------------------------------------------------------------------------
 # Clock clk
 # ----------------------------------------------------------------------------
-create_clock -name clk -period 984.6 [get_ports clk]
+# Periods and budgets of the speed grade that GRADE names
+source constraints/grades.tcl
+create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold  10 [get_clocks clk]
 
@@ -47,8 +49,8 @@ set_load 4.0 [all_outputs]
 # ----------------------------------------------------------------------------
 source /opt/signoff/sdc.tcl
 set clk_outside [at_mean_arrival clk]
-set input_max   600
-set output_max  650
+set input_max   $partition_input_max
+set output_max  $partition_output_max
 
 # Reset, registered at the pin like every input
 set_input_delay  {*}$clk_outside -max $input_max [get_ports rst_n]

@@ -47,8 +47,11 @@ set_load 4.0 [all_outputs]
 # ----------------------------------------------------------------------------
 source /opt/signoff/sdc.tcl
 set clk_outside [at_mean_arrival clk]
-set input_max   600
-set output_max  650
+
+# Boundary budgets of the speed grade that GRADE names
+source constraints/grades.tcl
+set input_max   $partition_input_max
+set output_max  $partition_output_max
 
 # Reset, registered at the pin like every input
 set_input_delay  {*}$clk_outside -max $input_max [get_ports rst_n]

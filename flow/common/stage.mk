@@ -2,17 +2,23 @@
 # stage.mk : environment and run of one layout stage
 # ============================================================================
 # The top Makefile runs every stage through this file, so that the variables
-# of one block's config.mk reach that block's runs only.
+# of one block's config.mk reach that block's runs only. BLOCK names the build
+# folder, DESIGN the design whose scripts and constraints it runs, and GRADE
+# the speed grade (empty for the released grade).
 
 BLOCK  ?= dpd_lane
+DESIGN ?= $(BLOCK)
+GRADE  ?=
 STAGE  ?= 1_floorplan
 SCRIPT ?=
+
+export GRADE
 
 export FLOW_HOME    ?= /opt/orfs/flow
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 include tools/flow.mk
-include flow/$(BLOCK)/config.mk
+include flow/$(DESIGN)/config.mk
 
 # ----------------------------------------------------------------------------
 # Kit views, slow corner, all three Vt flavours
@@ -39,19 +45,19 @@ export FLOW_DIR      = flow
 export RESULTS_DIR   = build/$(BLOCK)/flow
 export REPORTS_DIR   = build/$(BLOCK)/reports
 export LOG_DIR       = build/$(BLOCK)/logs
-export NETLIST       = build/$(BLOCK)/synth/$(BLOCK).v
-export SDC_FILE      = constraints/$(BLOCK)/flow.sdc
+export NETLIST       = build/$(BLOCK)/synth/$(DESIGN).v
+export SDC_FILE      = constraints/$(DESIGN)/flow.sdc
 export DONT_USE_FILE = build/cell_list/dont_use.txt
 export NUM_CORES     = $(PNR_THREADS)
-export TOOL_HOOK_TCL ?= $(TOOL_HOOK_$(BLOCK))
+export TOOL_HOOK_TCL ?= $(TOOL_HOOK_$(DESIGN))
 
 # ----------------------------------------------------------------------------
 # Settings that each stage reads, for the content check of its inputs
 # ----------------------------------------------------------------------------
-VARS_every       = PNR PNR_THREADS DESIGN_NAME PLATFORM_DIR ADDITIONAL_LEFS ADDITIONAL_LIBS \
+VARS_every       = PNR PNR_THREADS DESIGN_NAME GRADE PLATFORM_DIR ADDITIONAL_LEFS ADDITIONAL_LIBS \
                    MIN_ROUTING_LAYER MAX_ROUTING_LAYER TOOL_HOOK_TCL
 VARS_1_floorplan = CORE_UTILIZATION CORE_MARGIN MACRO_HALO TAP_DISTANCE PIN_LAYERS \
-                   NORTH_PIN_LAYERS PARTITION_CHANNEL
+                   NORTH_PIN_LAYERS PARTITION_CHANNEL DIE_SIZE
 VARS_2_1_gpl     = PLACE_DENSITY GPL_TIMING_DRIVEN SCAN_CHAINS
 VARS_ir          = MACRO_POWER BUMP_PITCH BUMP_SIZE SUPPLY_VOLTAGE
 

@@ -2,12 +2,13 @@
 # config.mk : dpd_ident layout settings
 # ============================================================================
 
-# Design, memory views and the partition's abstract
+# Design, memory views and the abstract of the same grade's partition
 export DESIGN_NAME       = dpd_ident
+export PARTITION_BUILD   = build/dpd_lane$(if $(GRADE),_$(GRADE))
 export ADDITIONAL_LEFS   = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
-                           build/dpd_lane/abstract/dpd_lane.lef
+                           $(PARTITION_BUILD)/abstract/dpd_lane.lef
 export ADDITIONAL_LIBS   = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
-                           build/dpd_lane/abstract/dpd_lane.lib
+                           $(PARTITION_BUILD)/abstract/dpd_lane.lib
 
 # Floorplan
 export CORE_MARGIN       = 2.16
@@ -31,3 +32,13 @@ export MACRO_POWER       = fakeram_256x64 0.006 fakeregfile_32x46 0.003
 export SUPPLY_VOLTAGE    = 0.63
 export BUMP_PITCH        = 50
 export BUMP_SIZE         = 16
+
+# ----------------------------------------------------------------------------
+# Speed grades
+# ----------------------------------------------------------------------------
+# The 140 GBd grade keeps release 1.1's outline, and its memories draw power
+# in proportion to the clock.
+ifeq ($(GRADE),140gbd)
+export DIE_SIZE          = 158.76 317.52
+export MACRO_POWER       = fakeram_256x64 0.0065 fakeregfile_32x46 0.00325
+endif

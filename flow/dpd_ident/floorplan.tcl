@@ -36,6 +36,16 @@ set column_top [expr {$column_y + 3 * $lane_pitch + $lane_height}]
 # whole rows and sites
 set die_height [snap_up [expr {$column_top + $margin}] 2.16]
 set die_width  [expr {$die_height / 2.0}]
+
+# A speed grade that drops into the released chip takes the released outline
+# (DIE_SIZE) instead, which must still hold the column.
+if {[info exists ::env(DIE_SIZE)] && $::env(DIE_SIZE) ne ""} {
+  puts [format "  derived die               %8.2f x %.2f um" $die_width $die_height]
+  lassign $::env(DIE_SIZE) die_width die_height
+  if {$die_height < $column_top + $margin} {
+    error "floorplan: DIE_SIZE $::env(DIE_SIZE) does not hold the partition column"
+  }
+}
 set core_box   [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
 
 puts "outline derivation"

@@ -17,7 +17,7 @@ file mkdir $reports
 # the figures of its three memories.
 set macro_power [dict create {*}$::env(MACRO_POWER)]
 set lane_logic 0.0
-foreach line [split [read_file build/dpd_lane/reports/2_place_power.txt] \n] {
+foreach line [split [read_file $::env(PARTITION_BUILD)/reports/2_place_power.txt] \n] {
   if {[regexp {^(Sequential|Combinational|Clock)\s+\S+\s+\S+\s+\S+\s+(\S+)} $line -> group total]} {
     set lane_logic [expr {$lane_logic + $total}]
   }

@@ -24,3 +24,12 @@ export MAX_ROUTING_LAYER = M6
 export PLACE_DENSITY     = 0.60
 export GPL_TIMING_DRIVEN = 1
 export SCAN_CHAINS       = clk 4
+
+# ----------------------------------------------------------------------------
+# Speed grades
+# ----------------------------------------------------------------------------
+# The 140 GBd grade keeps release 1.1's outline, so that it drops into the
+# released top.
+ifeq ($(GRADE),140gbd)
+export DIE_SIZE          = 69.12 69.12
+endif

@@ -64,6 +64,18 @@ puts [format "  at %.0f %% utilization: side %.2f um, rounded to %.2f um" \
         [expr {$utilization * 100}] $side $core_side]
 puts [format "  macro halos of %.2f um, kept free           %10.1f um2" $halo $halo_area]
 
+# A speed grade that drops into the released top takes the released outline
+# (DIE_SIZE) instead, and the derivation above only shows the utilization
+# that the netlist asks for.
+if {[info exists ::env(DIE_SIZE)] && $::env(DIE_SIZE) ne ""} {
+  lassign $::env(DIE_SIZE) die_width die_height
+  if {$die_width != $die_height} {
+    error "floorplan: the partition outline must be square, DIE_SIZE is $::env(DIE_SIZE)"
+  }
+  set core_side [expr {$die_width - 2 * $margin}]
+  puts [format "  outline given: die %.2f um, core side %.2f um" $die_width $core_side]
+}
+
 set die_side [expr {$core_side + 2 * $margin}]
 initialize_floorplan -site $::env(PLACE_SITE) \
   -die_area  [list 0 0 $die_side $die_side] \

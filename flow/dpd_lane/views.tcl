@@ -15,7 +15,7 @@ set clock_tree_built 1
 set load_stage 5_final
 source $::env(FLOW_DIR)/common/setup.tcl
 
-set abstract_dir build/$::env(DESIGN_NAME)/abstract
+set abstract_dir [file dirname $::env(RESULTS_DIR)]/abstract
 file mkdir $abstract_dir
 
 # ----------------------------------------------------------------------------
