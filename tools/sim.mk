@@ -17,6 +17,8 @@ sim_rtl = $(or $(call rtl_files,$(1)),$(error no RTL list for $(1)))
 sim_partitions_dpd_lane        :=
 sim_partitions_dpd_ident       := dpd_lane
 sim_partitions_dpd_ident_eco1  := dpd_lane
+sim_partitions_dpd_lane_140gbd  :=
+sim_partitions_dpd_ident_140gbd := dpd_lane_140gbd
 
 # Newest netlist of the layout flow, so that a flow that is rerunning from an
 # earlier stage is not judged on a later stage's stale file
@@ -92,6 +94,13 @@ xcheck_bench_dpd_ident_eco1  = $(BUILD)/eco1/src/tb/xcheck/top_xcheck_tb.sv
 xcheck_top_dpd_lane         := lane_xcheck_tb
 xcheck_top_dpd_ident        := top_xcheck_tb
 xcheck_top_dpd_ident_eco1   := top_xcheck_tb
+
+# The 140 GBd grade runs the benches of its RTL: the released partition's and
+# the top's of the ECO1 copy
+xcheck_bench_dpd_lane_140gbd  := $(xcheck_bench_dpd_lane)
+xcheck_bench_dpd_ident_140gbd  = $(xcheck_bench_dpd_ident_eco1)
+xcheck_top_dpd_lane_140gbd    := lane_xcheck_tb
+xcheck_top_dpd_ident_140gbd   := top_xcheck_tb
 
 # Runs of a level: its RTL and a netlist. The top after ECO1 runs the ECO's
 # final netlist, since its layout starts from the routed database.
