@@ -155,3 +155,9 @@ equivalence-dpd_ident: eqcheck-dpd_ident
 .PHONY: equivalence-dpd_ident_eco1 equivalence-dpd_ident_eco1-final
 equivalence-dpd_ident_eco1: eqcheck-dpd_ident_eco1
 equivalence-dpd_ident_eco1-final: eqcheck-dpd_ident_eco1-5_final
+
+# The 140 GBd grade: the last netlist of its partition's flow in CI, and each
+# level's synthesis
+.PHONY: equivalence-dpd_lane_140gbd equivalence-dpd_ident_140gbd
+equivalence-dpd_lane_140gbd: eqcheck-dpd_lane_140gbd-2_1_gpl
+equivalence-dpd_ident_140gbd: eqcheck-dpd_ident_140gbd
