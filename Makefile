@@ -49,6 +49,7 @@ include mk/signoff.mk
 include mk/handoff.mk
 include mk/eco.mk
 include mk/grade.mk
+include mk/abstracts.mk
 
 .PHONY: all ci FORCE
 all: place
@@ -81,11 +82,11 @@ cell-list-selftest: $(DONT_USE)
 
 define excluded_target
 .PHONY: excluded-$(1)
-excluded-$(1): $(BUILD)/$(1)/synth/$(1).v $(DONT_USE)
+excluded-$(1): $(call level_synth,$(1)) $(DONT_USE)
 	python3 scripts/cell_list.py check $$< --cells $(CELL_LIST)/cells.tsv \
 	  --report $(BUILD)/$(1)/reports/excluded_cells.txt
 endef
-$(foreach block,$(RELEASED_BLOCKS),$(eval $(call excluded_target,$(block))))
+$(foreach block,$(BLOCKS),$(eval $(call excluded_target,$(block))))
 
 # ----------------------------------------------------------------------------
 # Scan shift, four-state reset and Vt mix

@@ -6,15 +6,17 @@
 # Releases
 # ----------------------------------------------------------------------------
 # Release 1.1 is the top after ECO1 over the partition of release 1.0, whose
-# views it hands off again, checked by checksum against release 1.0's. Each
-# level goes to build/handoff/release-R/DESIGN.
+# views it hands off again, checked by checksum against release 1.0's.
+# Release 1.2 is the 140 GBd grade, both levels built afresh. Each level goes
+# to build/handoff/release-R/DESIGN.
 HANDOFF          := $(BUILD)/handoff
-HANDOFF_RELEASES := 1.0 1.1
+HANDOFF_RELEASES := 1.0 1.1 1.2
 HANDOFF_CORNERS  := SS TT FF
 HANDOFF_MODES    := func shift
 
 handoff_levels_1.0 := dpd_lane dpd_ident
 handoff_levels_1.1 := dpd_lane dpd_ident_eco1
+handoff_levels_1.2 := dpd_lane_140gbd dpd_ident_140gbd
 handoff_folder      = $(HANDOFF)/release-$(1)/$(call level_design,$(2))
 
 # ----------------------------------------------------------------------------
@@ -74,7 +76,8 @@ TIMER_RUN := sta -no_init -no_splash -exit
 SDC_RUN   := openroad -no_init -no_splash -threads 8 -exit
 
 define handoff_sdc_copies
-	$(call STAGE_MAKE,$(call level_design,$(1)),handoff_sdc) SCRIPT=scripts/handoff_sdc.tcl run PNR_RUN="$(SDC_RUN)" \
+	$(call STAGE_MAKE,$(call level_design,$(1)),handoff_sdc) GRADE=$(call level_grade,$(1)) \
+	  SCRIPT=scripts/handoff_sdc.tcl run PNR_RUN="$(SDC_RUN)" \
 	  HANDOFF_SDC_SOURCES="$(foreach mode,$(HANDOFF_MODES),constraints/$(call level_design,$(1))/$(mode).sdc)" \
 	  HANDOFF_SDC_OUTPUTS="$(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc,$(1),$(mode)))" \
 	  HANDOFF_SDC_DEF=$(BUILD)/$(1)/flow/5_final.def HANDOFF_SDC_SPEF=$(call handoff_spef,$(1),%) \
@@ -82,18 +85,19 @@ define handoff_sdc_copies
 	@grep '^handoff sdc: ' $(HANDOFF)/logs/$(1)_sdc.log
 endef
 
-# One read in the timer: block of the views, design, SDC, netlist
-sdc_read = $(call STAGE_MAKE,$(1),sdc_read) SCRIPT=scripts/sdc_read_check.tcl run PNR_RUN="$(TIMER_RUN)" \
+# One read in the timer: block of the views, design, SDC, netlist, and the
+# grade whose views are read
+sdc_read = $(call STAGE_MAKE,$(1),sdc_read) GRADE=$(5) SCRIPT=scripts/sdc_read_check.tcl run PNR_RUN="$(TIMER_RUN)" \
   DESIGN_NAME=$(2) CHECK_SDC=$(3) CHECK_NETLIST=$(4)
 
-# The same with its log: design, SDC, netlist, log
+# The same with its log: design, SDC, netlist, log, grade
 define sdc_read_check
-	@$(call sdc_read,$(1),$(1),$(2),$(3)) > $(4) 2>&1; status=$$?; \
+	@$(call sdc_read,$(1),$(1),$(2),$(3),$(5)) > $(4) 2>&1; status=$$?; \
 	  grep '^sdc read ' $(4) || tail -n 5 $(4); exit $$status
 
 endef
 
-handoff_sdc_read = $(call sdc_read_check,$(call level_design,$(1)),$(call handoff_sdc,$(1),$(2)),$(BUILD)/$(1)/flow/5_final.v,$(HANDOFF)/logs/$(1)_$(2)_sdc_read.log)
+handoff_sdc_read = $(call sdc_read_check,$(call level_design,$(1)),$(call handoff_sdc,$(1),$(2)),$(BUILD)/$(1)/flow/5_final.v,$(HANDOFF)/logs/$(1)_$(2)_sdc_read.log,$(call level_grade,$(1)))
 
 define handoff_sdc_target
 .PHONY: handoff-sdc-$(1)
@@ -142,7 +146,8 @@ handoff-sdc-selftest:
 handoff_stage_dirs = RESULTS_DIR=$(BUILD)/$(1)/flow REPORTS_DIR=$(BUILD)/$(1)/reports LOG_DIR=$(BUILD)/$(1)/logs
 
 define handoff_top_view
-	$(call STAGE_MAKE,$(call level_design,$(1)),views_$(2)) SCRIPT=flow/dpd_ident/views.tcl run VIEW_CORNER=$(2) \
+	$(call STAGE_MAKE,$(call level_design,$(1)),views_$(2)) GRADE=$(call level_grade,$(1)) \
+	  SCRIPT=flow/dpd_ident/views.tcl run VIEW_CORNER=$(2) \
 	  VIEW_DIR=$(call handoff_views,$(1)) $(call handoff_stage_dirs,$(1)) > $(HANDOFF)/logs/$(1)_views_$(2).log 2>&1 \
 	  || { tail -n 20 $(HANDOFF)/logs/$(1)_views_$(2).log; exit 1; }
 
@@ -174,13 +179,15 @@ handoff_items = --item gds:$(call level_design,$(2)).gds=$(BUILD)/$(2)/flow/5_fi
 # The partition's abstract and timing views are the ones the tops were placed
 # and signed off with. The kit has no layout for the 256x64 memory, whose cell
 # stays empty in every GDS; the register files carry their LEF pins.
-handoff_level_items_dpd_lane = \
-  --item lef:dpd_lane.lef=$(BUILD)/dpd_lane/abstract/dpd_lane.lef \
-  --item liberty:dpd_lane_SS.lib=$(BUILD)/dpd_lane/abstract/dpd_lane.lib \
-  --item liberty:dpd_lane_TT.lib=$(BUILD)/dpd_lane/abstract/dpd_lane_tt.lib \
-  --item liberty:dpd_lane_FF.lib=$(BUILD)/dpd_lane/abstract/dpd_lane_ff.lib \
+handoff_partition_items = \
+  --item lef:dpd_lane.lef=$(BUILD)/$(1)/abstract/dpd_lane.lef \
+  --item liberty:dpd_lane_SS.lib=$(BUILD)/$(1)/abstract/dpd_lane.lib \
+  --item liberty:dpd_lane_TT.lib=$(BUILD)/$(1)/abstract/dpd_lane_tt.lib \
+  --item liberty:dpd_lane_FF.lib=$(BUILD)/$(1)/abstract/dpd_lane_ff.lib \
   --judged dpd_lane.lef --judged dpd_lane_SS.lib --judged dpd_lane_TT.lib --judged dpd_lane_FF.lib \
   --holds fakeregfile_32x46=2 --holds fakeram_256x64=1 --black-box fakeram_256x64
+handoff_level_items_dpd_lane        = $(call handoff_partition_items,dpd_lane)
+handoff_level_items_dpd_lane_140gbd = $(call handoff_partition_items,dpd_lane_140gbd)
 
 handoff_top_items = \
   --item lef:$(call level_design,$(1)).lef=$(call handoff_views,$(1))/$(call level_design,$(1)).lef \
@@ -188,6 +195,7 @@ handoff_top_items = \
   --holds dpd_lane=4 --holds fakeram_256x64=4 --black-box fakeram_256x64
 handoff_level_items_dpd_ident      = $(call handoff_top_items,dpd_ident)
 handoff_level_items_dpd_ident_eco1 = $(call handoff_top_items,dpd_ident_eco1)
+handoff_level_items_dpd_ident_140gbd = $(call handoff_top_items,dpd_ident_140gbd)
 
 # Inputs that a level's collection writes first
 handoff_inputs = cell-list-report-$(1) handoff-sdc-$(1) $(if $(filter $(1),$(TOPS)),handoff-views-$(1))

@@ -82,9 +82,25 @@ step top_excluded_cells make excluded-dpd_ident
 step top_vt_mix make vt-mix-dpd_ident
 step top_reset_xcheck make xcheck-dpd_ident
 
-# Early sign-off on both levels
+# 140 GBd grade: lock and design at both levels, and the partition's flow
+# through global placement with its checks. The top's grade layout is left to
+# make signoff, since it needs the routed partition.
+step grade_source make grade-140gbd-source
+step signoff_lane_140gbd_design signoff_step signoff_lane_140gbd_design signoff run signoff/dpd_lane_140gbd.toml --only lock,design -j 8 --out build/ci/signoff_lane_140gbd
+step signoff_top_140gbd_design signoff_step signoff_top_140gbd_design signoff run signoff/dpd_ident_140gbd.toml --only lock,design -j 8 --out build/ci/signoff_top_140gbd
+step lane_140gbd_synth make synth-dpd_lane_140gbd
+step lane_140gbd_excluded_cells make excluded-dpd_lane_140gbd
+step lane_140gbd_global_place make gpl-dpd_lane_140gbd
+step lane_140gbd_floorplan_check make check-floorplan-dpd_lane_140gbd
+step lane_140gbd_equivalence make equivalence-dpd_lane_140gbd
+step abstracts_rejects_bad make compare-abstracts-selftest
+step ir_split_rejects_bad make ir-split-selftest
+step release_layouts_rejects_bad make release-layouts-selftest
+
+# Early sign-off on both levels, and on the grade's partition
 step signoff_lane_early signoff_step signoff_lane_early signoff run signoff/dpd_lane.toml --early build/dpd_lane/flow/2_1_gpl.def -j 8 --out build/ci/early_lane
 step signoff_top_early signoff_step signoff_top_early signoff run signoff/dpd_ident.toml --early build/dpd_ident/synth/dpd_ident.v -j 8 --out build/ci/early_top
+step signoff_lane_140gbd_early signoff_step signoff_lane_140gbd_early signoff run signoff/dpd_lane_140gbd.toml --early build/dpd_lane_140gbd/flow/2_1_gpl.def -j 8 --out build/ci/early_lane_140gbd
 
 echo
 if [ $failed -gt 0 ]; then

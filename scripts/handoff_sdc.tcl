@@ -90,6 +90,21 @@ proc reference_pin {clock} {
 }
 
 # ----------------------------------------------------------------------------
+# Speed grade
+# ----------------------------------------------------------------------------
+# The grade table's numbers for GRADE, which the copies carry as plain
+# assignments in place of the table's source line
+proc grade_numbers {} {
+  source constraints/grades.tcl
+  set numbers {}
+  foreach name {clk_period axi_period partition_input_max partition_output_max} {
+    lappend numbers $name [set $name]
+  }
+  return $numbers
+}
+puts "handoff sdc: grade numbers [grade_numbers]"
+
+# ----------------------------------------------------------------------------
 # Self-contained copies
 # ----------------------------------------------------------------------------
 # The banner names the copy, and the lines below it name the generator and
@@ -100,7 +115,14 @@ set picked {}
 foreach source_sdc $sources out_sdc $outputs {
   set lines {}
   foreach line [split [string trimright [read_file $source_sdc] \n] \n] {
-    if {[regexp {^\s*source\s+(\S+)\s*$} $line -> sourced]} {
+    if {[regexp {^(\s*)source\s+(\S+)\s*$} $line -> indent sourced]} {
+      if {$sourced eq "constraints/grades.tcl"} {
+        lappend lines "${indent}# From constraints/grades.tcl, grade [expr {[info exists ::env(GRADE)] && $::env(GRADE) ne {} ? $::env(GRADE) : {130gbd}}]"
+        foreach {name value} [grade_numbers] {
+          lappend lines "${indent}set $name $value"
+        }
+        continue
+      }
       if {[file tail $sourced] ne "sdc.tcl"} {
         error "handoff sdc: $source_sdc sources $sourced, which the hand-off cannot carry"
       }
