@@ -332,3 +332,61 @@ closed in release 1.1.
        with its reason (specification, section 12.5).
      - Partition run test=rounding, top run test=refusals, and
        ``runs/mutants-seed1.rst``.
+
+6 Review of the 140 GBd Speed Grade (Release 1.2)
+=================================================
+
+The 140 GBd grade (Bluebill-DPD Specification, section 14), built at
+914.2 ps on the same RTL and outlines, was reviewed against the requirements
+and the rest of the specification for failures against the budgets and at
+mode changes. The port and boundary budgets, the error-to-tap loop, the IR
+scaling, the SLVT share, scan shift, the reset paths and the rebuild of the
+released grades gave no failing case. The two faults that were shown are
+listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The gap list took 70.4 ps off every top path. A path from
+       ``axi_clk`` to ``axi_clk``, or an AXI4-Lite port path, loses the
+       whole difference of the ``axi_clk`` periods, 1,969.2 - 1,828.4 =
+       140.8 ps, so such a path with +78 ps at 130 GBd would fall to
+       -62.8 ps, worse than the normalizer path listed as the worst
+       (-51 ps). Only the five worst paths of each level had been read.
+     - High
+     - The gap list is built from release 1.1's routed databases by
+       capture clock before any fix. It holds every ``clk`` and crossing
+       path under +70.4 ps, every ``axi_clk`` and AXI4-Lite port path under
+       +140.8 ps and every partition path under +70.4 ps, each with its
+       cause and fix. The top's worst ``axi_clk`` path at SS in the sign-off
+       of release 1.1 has +355.6 ps, about +215 ps at the grade, so no such
+       path is expected in the gap.
+     - Gap list run g0 (``runs/gap-list-140gbd.rst``). The grade's first
+       routed run q1 and its sign-off slack by clock group
+       (``runs/grade-140gbd.rst``).
+   * - G2
+     - The size goals hold both outlines from below and above. A fresh
+       synthesis at a 7% shorter period, upsizing and wider repair margins
+       add cell area, and each 1% of it raises the partition's
+       utilization by about a third of a point. A floorplan derived from
+       utilization would then grow past the outline (259 rows against
+       248), so either the outline goal or the floorplan check fails.
+     - Medium
+     - The grade's floorplan takes release 1.1's outline (``DIE_SIZE``)
+       instead of deriving it. Utilization at the floorplan stays at 53%
+       within the floorplan check's band, so the synthesized cell area is
+       held near release 1.1's. Timing is won by Vt swaps first, which keep
+       the footprint, and upsizing is paid for by area recovery on paths
+       with time to spare.
+     - ``make check-floorplan-dpd_lane_140gbd`` and
+       ``make check-floorplan-dpd_ident_140gbd`` after the grade's first
+       synthesis and after every closure run, with cell area and
+       utilization in the run table (``runs/runs.rst``) and in
+       ``runs/grade-140gbd.rst``.

@@ -1411,3 +1411,47 @@ transfer is given in the following table.
 
 The taps and the contents of the loopback and reference memories are never
 cleared by a reset.
+
+11 Speed Grade 140 GBd (Release 1.2)
+====================================
+
+The 140 GBd grade has the ports, pin placement, bit maps, registers and
+framing of release 1.1, and every latency and minimum length in cycles is
+unchanged. Only the clock periods and the time left inside each level
+differ, as given in the following table. The outside delays and the
+partition's 300 ps from clock to output are those of sections 1.4 and 8.4.
+The Bluebill-DPD Specification, section 14.3, derives them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Item
+     - Release 1.1
+     - 140 GBd
+   * - ``clk`` period in ``func``
+     - 984.6 ps
+     - 914.2 ps
+   * - ``axi_clk`` period in ``func``
+     - 1,969.2 ps
+     - 1,828.4 ps
+   * - Inside, ``lpb_*``, ``ref_*``, ``tex_*`` (390 ps outside)
+     - 564.6 ps
+     - 494.2 ps
+   * - Inside, ``s_axi_*``, ``irq`` (1,080 ps outside)
+     - 859.2 ps
+     - 718.4 ps
+   * - Partition inputs, inside the partition (600 ps at the top)
+     - 354.6 ps
+     - 284.2 ps
+   * - Partition outputs, output delay of the partition
+     - 650 ps
+     - 580 ps
+   * - Partition outputs, top's wire and logic to its capture flop
+     - 654.6 ps
+     - 584.2 ps
+   * - Minimum length of each reset (8 ``axi_clk`` periods)
+     - 15.75 ns
+     - 14.63 ns
+
+Scan shift keeps 10 ns clocks and 4 ns outside delays.

@@ -1392,3 +1392,289 @@ The ``[frozen]`` table starts from release 1.0's final DEF and keeps ports,
 pins, pin order, outline, placement and clock tree. Its exceptions are the
 nine removed gates of the released next-state logic, named with their
 reason. ``runs/eco1-layout.rst`` records the figures of the ECO.
+
+14 Speed Grade 140 GBd (Release 1.2)
+====================================
+
+Release 1.2 is the block of release 1.1 for a 140 GBd carrier. With 128
+samples per cycle the core clock becomes 140/128 = 1.09375 GHz, a period of
+914.2 ps (rounded down), and ``axi_clk`` stays ``clk`` divided by two with
+rising edges aligned. The grade is a new implementation of release 1.1's
+function, not an ECO. The partition is built from the released RTL and the
+top from the copy with the ECO1 patches that ``make eco1-source`` writes,
+each with its own synthesis, floorplan, clock tree and route. No RTL or
+testbench file changes. The throughput in cycles is that of section 5.3, so
+a window's adaptation takes 90,112 cycles, or 82.4 us at the grade.
+
+14.1 Levels, Clocks and Modes
+-----------------------------
+
+The grade adds the two levels of the following table. Their ports,
+instances, resets and scan chains are those of the released levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 60
+
+   * - Level
+     - Module
+     - Source
+   * - ``dpd_lane_140gbd``
+     - ``dpd_lane``
+     - Released RTL.
+   * - ``dpd_ident_140gbd``
+     - ``dpd_ident``
+     - RTL of release 1.1 (ECO1 applied), over four instances of
+       ``dpd_lane_140gbd``.
+
+The modes and their clocks are given in the following table. The two
+clocks are timed together as in section 7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 15 25 30
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - ``clk``
+     - ``axi_clk``
+   * - ``func``
+     - 0
+     - 0
+     - 914.2 ps
+     - 1,828.4 ps
+   * - ``shift``
+     - 1
+     - 1
+     - 10 ns
+     - 10 ns
+
+14.2 Build
+----------
+
+The grade is a parameter of the constraints and the flow, and the released
+grade's numbers and settings keep their values, so releases 1.0 and 1.1
+rebuild from the same files to the same final DEF and GDS.
+``constraints/grades.tcl`` holds the one table of each grade's clock periods
+and partition boundary budgets. Every SDC of both levels sources it and
+takes the grade from the environment variable ``GRADE``. An unset or empty
+``GRADE`` selects the released 130 GBd grade.
+
+The layout settings that depend on the grade are placed in each block's
+``config.mk`` under ``GRADE`` = ``140gbd``. Both levels take release 1.1's
+die size (``DIE_SIZE``) instead of deriving it from utilization, and the top
+takes the memory power of section 14.6. Each grade level is built in its own
+folder (``build/dpd_lane_140gbd``, ``build/dpd_ident_140gbd``), and the top
+reads the abstract of its own grade's partition.
+
+``scripts/grade_design.py`` writes the grade's design descriptions
+(``make grade-140gbd-source``) from those of the partition and of the ECO1
+top, with the grade's periods and ``+period_ns=0.9142`` on every bench run.
+The benches count every delay and reset length in cycles or in fractions
+of the period, so they run unchanged at the new clock. Each level is signed off by its own
+configuration, ``signoff/dpd_lane_140gbd.toml`` and
+``signoff/dpd_ident_140gbd.toml``. Their limits are the released ones
+except for the periods, the memory power and the die area goals, which hold
+each level to release 1.1's outline from below and above.
+
+14.3 Port and Boundary Budgets
+------------------------------
+
+The budgets are derived as in section 11, at SS with 5% OCV and 30 ps setup
+uncertainty, and count from the mean clock arrival at the port registers.
+They are given in the following table beside those of release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 20 16 30
+
+   * - Path
+     - Outside
+     - 130 GBd inside
+     - 140 GBd inside
+   * - Wide port (``lpb_``, ``ref_``, ``tex_``), registered at the pin
+     - 390 ps
+     - 564.6 ps
+     - 914.2 - 390 - 30 = 494.2 ps
+   * - AXI4-Lite (``s_axi_``, ``irq``), one ``axi_clk`` period
+     - 1,080 ps
+     - 859.2 ps
+     - 1,828.4 - 1,080 - 30 = 718.4 ps
+   * - Partition input, registered at the pin
+     - 600 ps after the edge
+     - 354.6 ps
+     - 914.2 - 30 - 600 = 284.2 ps
+   * - Partition output, from a flop
+     - 650 ps (130 GBd) or 580 ps (140 GBd) before the next edge
+     - 304.6 ps
+     - 914.2 - 30 - 580 = 304.2 ps
+   * - Reset ports to the synchronizers (``rst_n``, ``axi_rst_n``)
+     - 0 ps
+     - 984.6 ps
+     - 914.2 ps (one ``clk`` period)
+
+The top's share of a partition input stays at 600 ps, because it covers the
+flop beside the partition and the wire across the channel, which do not
+shorten with the clock. The partition's inputs are registered at the pin and
+need little of their 284.2 ps. For the outputs the whole 70.4 ps comes out
+of the top's share, which falls from 650 ps to 580 ps. The partition then
+keeps 304.2 ps inside against 304.6 ps in release 1.1, and its output flops
+still drive the pins within 300 ps. The top keeps 914.2 - 300 - 30 =
+584.2 ps from the partition pin to its capture flop, well above 300 ps.
+
+The reset ports are bounded by one ``clk`` period because their assertion is
+asynchronous. The minimum length of each reset stays 8 ``axi_clk`` periods
+(16 ``clk`` cycles) by section 8.3, which is 14.63 ns at the grade against
+15.75 ns in release 1.1. A reset of at least 15.75 ns therefore serves both
+grades.
+
+14.4 Tap Memory Access
+----------------------
+
+The read lead of 2 cycles and the write lag of 1 cycle (section 4.3) are in
+cycles and do not change, and the error-to-tap loop of section 4.4 stays at
+12 cycles. Each access keeps one whole stage of 914.2 ps. The 32x46 view
+gives 218 ps from clock to output and 50 ps of setup, at typical only. Both
+are taken 10% slower here, as the constraints take the memory delays. The
+stages are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Access
+     - Memory
+     - Left in the stage
+   * - Read, from the memory clock to the tap word register (cycle U + 1)
+     - 239.8 ps
+     - 914.2 - 30 - 239.8 = 644.4 ps for wire and register setup
+   * - Write-back, from a register to the memory pins (cycle U + 3)
+     - 55 ps
+     - 914.2 - 30 - 55 = 829.2 ps for the register and wire
+
+These figures rest on the typical-only view and are estimates.
+
+14.5 Floorplan, Area and Vt
+---------------------------
+
+The grade drops into the chip in place of release 1.1. The top's outline
+(158.76 um by 317.52 um), its pin positions and layers, the partitions'
+outline (69.12 um square with a 66.96 um core) and their places in the top,
+the bump model and the IR sources are all release 1.1's. Inside the
+outlines the macro placement, the pin order within an edge group of the
+partition, placement, clock tree, Vt and sizing may change.
+
+Because the outline is fixed, utilization at the floorplan must stay at 53%
+within the band of the floorplan check, and the synthesized cell area is
+held near release 1.1's. At 53% the partition's core of 4,483.6 um2 holds
+2,376.3 um2, of which the macros take 906.5 um2, which leaves 1,469.8 um2
+for standard and tap cells. Every 1% of added cell area raises utilization
+by about 0.33 points. Timing is therefore won by the following means, in
+this order:
+
+1. Vt swaps to SLVT on the critical cones, which keep the footprint, at no
+   more than 28% of each level's cells (release 1.1 routed at 0.84% in the
+   partition and 3.32% at the top).
+2. Upsizing, paid for by area recovery on paths with time to spare.
+3. Placement of each critical cone's registers and logic together, such as
+   the normalizer beside its squarers and the loopback memories.
+4. Clock skew, only where a proof of hold at FF backs it.
+
+The first run of the grade's partition (run q1) meets this expectation.
+Synthesis at 914.2 ps gives 9,803 cells and 2,198.0 um2 against release
+1.1's 9,791 cells and 2,195.8 um2, and the floorplan's utilization is the
+released 53.5% of the 66.96 um core. Its routed figures are given in the
+following table. They come from the flow's own timer on the typical-only
+memory views, so they are estimates and not sign-off figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Figure (run q1)
+     - Value
+   * - Setup slack at SS
+     - +15.8 ps
+   * - Hold slack at FF
+     - +16.7 ps
+   * - Cells
+     - 11,556
+   * - Cell area
+     - 1,625.0 um2
+   * - SLVT share
+     - 1.8%
+
+14.6 Power and IR Drop
+----------------------
+
+Memory power rises with the access rate. For IR analysis each macro draws
+140/130 of the figure of section 6, rounded up, as given in the following
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Macro
+     - 130 GBd
+     - 140 GBd
+   * - ``fakeram_256x64``
+     - 6 mW
+     - 6.5 mW
+   * - ``fakeregfile_32x46``
+     - 3 mW
+     - 3.25 mW
+
+Scaled with the clock, the static drops of release 1.1 (run c2) give the
+expectations of the following table against each level's share of the 3%
+limit. The top's grid therefore keeps its straps, and SLVT is spent only
+where a path needs it, because it adds leakage. The grade's own sign-off
+measures the drop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 20 25 30
+
+   * - Level
+     - Share
+     - Release 1.1 (run c2)
+     - 140 GBd, expected
+   * - ``dpd_lane_140gbd``
+     - 0.5%
+     - 0.27%
+     - About 0.29%
+   * - ``dpd_ident_140gbd``
+     - 2.5%
+     - 2.15%
+     - About 2.32%
+
+14.7 Timing Closure
+-------------------
+
+A path captured on ``clk``, or crossing between the clocks, loses 70.4 ps at
+the grade. A path from ``axi_clk`` to ``axi_clk`` and every AXI4-Lite port
+path lose 140.8 ps, because the whole ``axi_clk`` period shrinks. Before any
+fix the gap list is built from release 1.1's routed partition and top by
+capture clock, with the thresholds of the following table, and gives each
+listed path its cause and fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 20 25
+
+   * - Paths
+     - Loss
+     - Listed below, at 130 GBd
+   * - Captured on ``clk`` at the top, crossings, every partition path
+     - 70.4 ps
+     - +70.4 ps
+   * - ``axi_clk`` to ``axi_clk``, ``s_axi_`` and ``irq`` ports
+     - 140.8 ps
+     - +140.8 ps
+
+The means of section 14.5 are the only ones, and the RTL is not changed for
+the grade. A path that three well-founded implementation attempts leave
+short stays pending with its best figure. Hold targets, corners, the cell
+list, the Vt rule, layers, channel width and the clock tree targets of
+section 10.4 are those of the released grade.
