@@ -50,6 +50,7 @@ include mk/handoff.mk
 include mk/eco.mk
 include mk/grade.mk
 include mk/abstracts.mk
+include mk/gaps.mk
 
 .PHONY: all ci FORCE
 all: place

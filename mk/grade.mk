@@ -75,3 +75,10 @@ ir-split-selftest:
 	! python3 scripts/ir_split.py --top $(IR_CASES)/top_good.json --partition $(IR_CASES)/lane_high.json --limit $(IR_LIMIT_PCT)
 	! python3 scripts/ir_split.py --top $(IR_CASES)/top_good.json --partition $(IR_CASES)/lane_missing.json --limit $(IR_LIMIT_PCT)
 	@echo "ir split self-test: the drop over the limit and the missing figure failed"
+
+# ----------------------------------------------------------------------------
+# Picture of the grade's routed top (committed, generated here)
+# ----------------------------------------------------------------------------
+.PHONY: grade-140gbd-picture
+grade-140gbd-picture: $(BUILD)/dpd_ident_140gbd/flow/5_final.odb flow/common/image.tcl
+	$(call run_stage,dpd_ident_140gbd,image_picture,flow/common/image.tcl,image IMAGE_OF=5_final IMAGE_PIXELS=480 IMAGE_FILE=$(CURDIR)/runs/grade-140gbd-layout.png)

@@ -96,6 +96,7 @@ step lane_140gbd_equivalence make equivalence-dpd_lane_140gbd
 step abstracts_rejects_bad make compare-abstracts-selftest
 step ir_split_rejects_bad make ir-split-selftest
 step release_layouts_rejects_bad make release-layouts-selftest
+step gap_list_rejects_bad make gap-list-selftest
 
 # Early sign-off on both levels, and on the grade's partition
 step signoff_lane_early signoff_step signoff_lane_early signoff run signoff/dpd_lane.toml --early build/dpd_lane/flow/2_1_gpl.def -j 8 --out build/ci/early_lane
