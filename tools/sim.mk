@@ -60,7 +60,7 @@ $(BUILD)/%/sim.passed: $(BUILD)/%/sim.f $(SIM_CELLS)
 # ----------------------------------------------------------------------------
 scan_shift_inputs = --cells $(SIM_CELLS) $(addprefix --model ,$(SIM_MACROS)) \
   --chains $(BUILD)/$(1)/reports/scan_chains.txt \
-  $(foreach part,$(sim_partitions_$(1)),--partition $(part)=$(call stitched_netlist,$(part)),$(BUILD)/$(part)/reports/scan_chains.txt) \
+  $(foreach part,$(sim_partitions_$(1)),--partition $(call level_design,$(part))=$(call stitched_netlist,$(part)),$(BUILD)/$(part)/reports/scan_chains.txt) \
   $(if $(sim_partitions_$(1)),--define SCAN_TOP)
 
 define scan_shift_rules
