@@ -15,7 +15,7 @@ LANES = ["xi", "xq", "yi", "yq"]
 ASYNC_FLOP = re.compile(r"^DFFASRHQN")
 SCAN_FLOP = re.compile(r"^SDFH")
 PLAIN_FLOP = re.compile(r"^(DFF|DHL|DLL|SDFL)")
-BUFFER = re.compile(r"^(BUF|INV|HB)")
+BUFFER = re.compile(r"^(BUF|INV|CKINV|HB)")
 
 # Targets of each level
 TARGETS = {
