@@ -37,8 +37,10 @@ export BUMP_SIZE         = 16
 # Speed grades
 # ----------------------------------------------------------------------------
 # The 140 GBd grade keeps release 1.1's outline, and its memories draw power
-# in proportion to the clock.
+# in proportion to the clock. Its partitions' shorter trees need the clock
+# trim of the tree stage.
 ifeq ($(GRADE),140gbd)
-export DIE_SIZE          = 158.76 317.52
-export MACRO_POWER       = fakeram_256x64 0.0065 fakeregfile_32x46 0.00325
+export DIE_SIZE             = 158.76 317.52
+export MACRO_POWER          = fakeram_256x64 0.0065 fakeregfile_32x46 0.00325
+export PARTITION_CLOCK_TRIM = 1
 endif

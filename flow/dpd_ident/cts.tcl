@@ -109,6 +109,51 @@ attach_macro_clocks $macro_clocks BUFx12_ASAP7_75t_L
 detailed_placement
 
 # ----------------------------------------------------------------------------
+# Partition clock trim
+# ----------------------------------------------------------------------------
+# The tree builder balances each partition pin by its view's insertion, but
+# left the registers of the 140 GBd partition, whose own tree is 25 ps
+# shorter, up to 44 ps ahead of the strip's at the slow corner, past the 30 ps
+# window. Where PARTITION_CLOCK_TRIM is set, buffers in front of each early
+# partition's clock pin bring the mean arrival at its registers to within
+# half a buffer of the strip's registers.
+if {[info exists ::env(PARTITION_CLOCK_TRIM)] && $::env(PARTITION_CLOCK_TRIM)} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set view [lsearch -inline $::env(ADDITIONAL_LIBS) */dpd_lane.lib]
+  set trim_buffer BUFx4_ASAP7_75t_L
+  proc partition_offset {lane view} {
+    set pin [get_pins [get_full_name $lane]/clk]
+    lassign [partition_insertion $view [get_property $pin slew_max]] early late
+    return [expr {[clock_pin_latency $pin ss] + ($early + $late) / 2.0 - [mean_register_latency clk ss]}]
+  }
+  foreach lane [get_cells u_lane_*] {
+    set name [get_full_name $lane]
+    set lane_inst [sta::sta_to_db_inst $lane]
+    lassign [[$lane_inst findITerm clk] getAvgXY] found pin_x pin_y
+    set start [partition_offset $lane $view]
+    set step 20.0
+    set trims 0
+    while {[partition_offset $lane $view] + $step / 2.0 < 0} {
+      set before [partition_offset $lane $view]
+      set buffer [insert_buffer -buffer_cell $trim_buffer -load_pins [get_pins $name/clk] \
+                    -location [list [expr {[microns $pin_x] - 3.0}] [microns $pin_y]] \
+                    -buffer_name clk_trim_$name -net_name clk_trim_$name]
+      set_dont_touch $buffer
+      estimate_parasitics -placement
+      set step [expr {[partition_offset $lane $view] - $before}]
+      incr trims
+      if {$step <= 0 || $trims > 4} {
+        error "clock tree: the clock trim of $name does not converge ($trims buffers, last step $step ps)"
+      }
+    }
+    puts [format "clock tree: %-10s registers %+6.1f ps against clk, %d trim buffers, now %+6.1f ps" \
+            $name $start $trims [partition_offset $lane $view]]
+  }
+  detailed_placement
+}
+
+# ----------------------------------------------------------------------------
 # axi_clk insertion
 # ----------------------------------------------------------------------------
 # The axi_clk registers sit at the strip's north end, so their own tree is far
