@@ -201,6 +201,7 @@ report_stage_summary 3_cts_tree
 report_top_clocks $reports/3_cts_tree_clock.txt
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+buffer_port_loads
 detailed_placement
 
 # ----------------------------------------------------------------------------

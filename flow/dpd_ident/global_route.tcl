@@ -62,6 +62,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+buffer_port_loads
 detailed_placement
 file delete -force $congestion
 global_route -end_incremental -congestion_report_file $congestion

@@ -83,6 +83,7 @@ estimate_parasitics -placement
 report_stage_summary 3_1_repair_placed
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+buffer_port_loads
 detailed_placement
 
 # ----------------------------------------------------------------------------
