@@ -14,7 +14,7 @@ import time
 
 SCAN_FLOP = re.compile(r"^SDFH")
 BUFFER = re.compile(r"^(BUF|HB)")
-INVERTER = re.compile(r"^INV")
+INVERTER = re.compile(r"^(INV|CKINV)")
 SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL)")
 SYNCHRONIZER = re.compile(r"^DFFASRHQN")
 
