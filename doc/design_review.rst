@@ -368,9 +368,12 @@ listed in the following table.
        cause and fix. The top's worst ``axi_clk`` path at SS in the sign-off
        of release 1.1 has +355.6 ps, about +215 ps at the grade, so no such
        path is expected in the gap.
-     - Gap list run g0 (``runs/gap-list-140gbd.rst``). The grade's first
-       routed run q1 and its sign-off slack by clock group
-       (``runs/grade-140gbd.rst``).
+     - Gap list run g0 (``runs/gap-list-140gbd.rst``): 65 partition and 4
+       top endpoints, all ``clk`` to ``clk``, and no ``axi_clk`` or
+       AXI4-Lite path. The worst ``axi_clk`` capture is a crossing from
+       ``clk`` and keeps +285.2 ps at the grade. The grade's routed runs q1
+       to q3 and their sign-off slack by clock group
+       (``runs/grade-140gbd.rst``), and run c7 (``runs/release-1.2.rst``).
    * - G2
      - The size goals hold both outlines from below and above. A fresh
        synthesis at a 7% shorter period, upsizing and wider repair margins
@@ -389,4 +392,6 @@ listed in the following table.
        ``make check-floorplan-dpd_ident_140gbd`` after the grade's first
        synthesis and after every closure run, with cell area and
        utilization in the run table (``runs/runs.rst``) and in
-       ``runs/grade-140gbd.rst``.
+       ``runs/grade-140gbd.rst``. Runs q1 and c7: 53.5% at the floorplan
+       and 54.9% placed, as in release 1.1, with 1,625.0 um2 of cells
+       against 1,634.6 um2.

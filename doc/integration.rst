@@ -578,6 +578,9 @@ as given in the following table.
      - ``build/handoff/release-1.1/dpd_lane``, the same files as release
        1.0's
      - ``build/handoff/release-1.1/dpd_ident``, the top after ECO1
+   * - 1.2
+     - ``build/handoff/release-1.2/dpd_lane``, the 140 GBd partition
+     - ``build/handoff/release-1.2/dpd_ident``, the 140 GBd top (section 13)
 
 The design keeps its name, ``dpd_ident``, in release 1.1, so its views
 replace those of release 1.0 at the chip without a change of instance or
@@ -795,3 +798,100 @@ files with the same checksums.
        drc --seed N`` for N = 1 to 3, on the routed top of release 1.0
        (``make drc-draw-N``)
      - ``build/drc_seedN/markers.txt``, ``runs/excerpts/drc_seedN_markers.txt``
+
+13 Speed Grade 140 GBd (Release 1.2)
+====================================
+
+13.1 What Changes at the Chip
+-----------------------------
+
+Release 1.2 is the block of release 1.1 for a 140 GBd carrier. Its
+function, registers, ports, pin positions and layers, outlines, partition
+places and bump model are release 1.1's, so it replaces release 1.1 at the
+chip without a floorplan change. The design keeps its names, ``dpd_ident``
+and ``dpd_lane``. The clocks are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Clock
+     - Release 1.1
+     - Release 1.2
+   * - ``clk``
+     - 984.6 ps (1.0156 GHz)
+     - 914.2 ps (1.09375 GHz)
+   * - ``axi_clk``, ``clk`` divided by two, rising edges aligned
+     - 1,969.2 ps
+     - 1,828.4 ps
+   * - Scan shift, both clocks
+     - 10 ns
+     - 10 ns
+
+An integrator swaps every view of both levels, as given in the following
+table. Each file lies in ``build/handoff/release-1.2/DESIGN/`` under the
+names of section 9.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Files
+     - Change against release 1.1
+   * - GDS, netlists, SPEF
+     - New layouts of both levels, built afresh for the clock.
+   * - LEF
+     - The same outline, pin names, layers and positions at both levels
+       (``make compare-abstracts-LEVEL``) [G]. The partition's LEF is the
+       released one byte for byte.
+   * - Liberty, SS, TT and FF
+     - New arcs of both levels at the new clock. The partition's clock
+       insertion is about 25 ps shorter at SS.
+   * - Self-contained SDCs
+     - The grade's periods, the reset bound of one ``clk`` period
+       (914.2 ps) and the partition output budget of 580 ps.
+
+The port budgets are those of section 7 with the shorter periods. A wide
+port keeps 494.2 ps inside the block and an AXI4-Lite port 718.4 ps
+(Bluebill-DPD Interface Specification, section 11). The minimum reset
+length stays 16 ``clk`` cycles, 14.63 ns at the new clock.
+
+13.2 Power and IR Drop
+----------------------
+
+The memories draw 6.5 mW for each ``fakeram_256x64`` and 3.25 mW for each
+``fakeregfile_32x46`` in the IR analysis, 140/130 of the figures of
+section 4.2. The sign-off figures of the grade are given in the following
+table. They rest on the memories' typical-only views and are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - ``dpd_lane``
+     - ``dpd_ident``
+     - Source
+   * - Power, workload at TT
+     - 33.9 mW
+     - 180.3 mW
+     - [G]
+   * - Static IR drop, worst rail (share)
+     - 0.29% (0.5%)
+     - 2.31% (2.5%)
+     - [G]
+   * - Both levels (limit 3%)
+     - 2.60%
+     -
+     - [G]
+
+The bump model of section 4.2 is unchanged, so a chip that meets it for
+release 1.1 meets it for release 1.2 with the figures above.
+
+13.3 Sources
+------------
+
+The figures tagged [G] come from run c7, ``make signoff
+SIGNOFF_ARGS=--record`` on a clean checkout of commit 21803f0, which built
+and signed off all five levels, and from ``make handoff`` on its build
+(``runs/release-1.2.rst``).

@@ -1581,29 +1581,35 @@ this order:
    the normalizer beside its squarers and the loopback memories.
 4. Clock skew, only where a proof of hold at FF backs it.
 
-The first run of the grade's partition (run q1) meets this expectation.
-Synthesis at 914.2 ps gives 9,803 cells and 2,198.0 um2 against release
-1.1's 9,791 cells and 2,195.8 um2, and the floorplan's utilization is the
-released 53.5% of the 66.96 um core. Its routed figures are given in the
-following table. They come from the flow's own timer on the typical-only
-memory views, so they are estimates and not sign-off figures.
+The grade met this expectation. Synthesis at 914.2 ps gives 9,803 cells
+and 2,198.0 um2 against release 1.1's 9,791 cells and 2,195.8 um2, and the
+floorplan's utilization is the released 53.5% of the 66.96 um core. No Vt
+swap, sizing or placement change was needed beyond the flow's repair. The
+sign-off figures of both levels (run c7) are given in the following table.
+They rest on the typical-only memory views and are estimates.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 40 30 30
 
-   * - Figure (run q1)
-     - Value
-   * - Setup slack at SS
-     - +15.8 ps
+   * - Figure
+     - ``dpd_lane_140gbd``
+     - ``dpd_ident_140gbd``
+   * - Setup slack at SS, ``func``
+     - +19.5 ps
+     - +43.3 ps
    * - Hold slack at FF
-     - +16.7 ps
-   * - Cells
+     - +15.8 ps
+     - +18.1 ps
+   * - Routed cells
      - 11,556
+     - 26,030
    * - Cell area
      - 1,625.0 um2
-   * - SLVT share
-     - 1.8%
+     - 3,954.9 um2
+   * - SLVT share, routed
+     - 1.77%
+     - 4.58%
 
 14.6 Power and IR Drop
 ----------------------
@@ -1678,3 +1684,18 @@ the grade. A path that three well-founded implementation attempts leave
 short stays pending with its best figure. Hold targets, corners, the cell
 list, the Vt rule, layers, channel width and the clock tree targets of
 section 10.4 are those of the released grade.
+
+The gap list of release 1.1 (run g0) holds 65 partition endpoints, in six
+causes led by the tap update of the error-to-tap loop (-32.6 ps at the
+grade), and 4 top endpoints of the normalizer's total sum (-51.0 ps). No
+``axi_clk``, crossing or AXI4-Lite path is in it. The grade's own synthesis
+and repair at 914.2 ps closed every listed cause at both levels, so none
+stays pending.
+
+The grade's partition has a clock tree about 25 ps shorter than the
+released one, and the tree builder, which balances each partition pin by
+its view's insertion, left three partitions' registers up to 47 ps ahead of
+the top's at SS, outside the 30 ps window of section 10.4. The grade's top
+therefore trims each early partition after the tree
+(``PARTITION_CLOCK_TRIM``): buffers in front of its clock pin bring the mean
+arrival at its registers to within half a buffer, about 13 ps, of the top's.

@@ -291,6 +291,105 @@ given once the stage that produces them has run (a dash before that).
      - 25,901.3
      - 26,579 routed
      - `release-1.1.rst`
+   * - 2026-12-23-g0
+     - dpd_lane
+     - gap list of release 1.1 at 914.2 ps
+     - -32.6 (at 914.2)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 65 endpoints in the gap
+     - `gap-list-140gbd.rst`
+   * - 2026-12-23-g0
+     - dpd_ident_eco1
+     - gap list of release 1.1 at 914.2 ps
+     - -51.0 (at 914.2)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 4 endpoints in the gap
+     - `gap-list-140gbd.rst`
+   * - 2026-12-23-q1
+     - dpd_lane_140gbd
+     - synthesis
+     - 0 (est.)
+     - 0
+     - -
+     - -
+     - -
+     - 2,198.0 synth.
+     - 9,803 synth.
+     - `grade-140gbd.rst`
+   * - 2026-12-23-q1
+     - dpd_lane_140gbd
+     - sign-off PASS
+     - +19.5
+     - 0
+     - +15.8
+     - 0
+     - 0
+     - 2,531.6
+     - 10,614 / 11,556
+     - `grade-140gbd.rst`
+   * - 2026-12-23-q1
+     - dpd_ident_140gbd
+     - sign-off PASS, clock check FAIL
+     - +28.3
+     - 0
+     - +18.1
+     - 0
+     - 0
+     - 25,882.3
+     - - / 26,344
+     - `grade-140gbd.rst`
+   * - 2026-12-23-q2
+     - dpd_ident_140gbd
+     - sign-off FAIL (electrical: tex_ready)
+     - +46.5
+     - 0
+     - +13.8
+     - 0
+     - 0
+     - 25,883.6
+     - -
+     - `grade-140gbd.rst`
+   * - 2026-12-23-q3
+     - dpd_ident_140gbd
+     - sign-off PASS
+     - +43.3
+     - 0
+     - +18.1
+     - 0
+     - 0
+     - 25,874.2
+     - 22,597 / 26,030
+     - `grade-140gbd.rst`
+   * - 2026-12-23-c7
+     - dpd_lane_140gbd
+     - sign-off PASS, whole run of commit 21803f0
+     - +19.5
+     - 0
+     - +15.8
+     - 0
+     - 0
+     - 2,531.6
+     - 10,614 / 11,556
+     - `release-1.2.rst`
+   * - 2026-12-23-c7
+     - dpd_ident_140gbd
+     - sign-off PASS, whole run of commit 21803f0
+     - +43.3
+     - 0
+     - +18.1
+     - 0
+     - 0
+     - 25,874.2
+     - 22,597 / 26,030
+     - `release-1.2.rst`
 
 Areas are cell area plus macros (for the top, plus the four partitions'
 outlines). Cell counts leave out taps, fill and macros; placed counts are
@@ -307,5 +406,11 @@ draws of runs d1 to d3 on the top after ECO1, and run c2 is the whole
 levels. Run t1 is ``make eco-stitch-test`` at commit 148432b: the ECO stage
 on a test patch, not a release, with the timing ECO's own figures (its
 area and cell counts were not taken). Run c4 is the whole ``make signoff``
-of commit 403e3eb from a clean checkout. Synthesis slack is the synthesis tool's estimate with wires
+of commit 403e3eb from a clean checkout. Run g0 is the gap list of release
+1.1's routed levels at the 140 GBd grade's periods, read from run c4's
+build, with the worst slack timed at 914.2 ps. Runs q1 to q3 are the 140
+GBd grade's implementation runs in a working build with their sign-off
+runs, and run c7 is the whole ``make signoff`` of commit 21803f0 from a
+clean checkout, at all five levels, whose 140 GBd layouts are those of
+runs q1 (partition) and q3 (top) byte for byte. Synthesis slack is the synthesis tool's estimate with wires
 counted by fan-out.
