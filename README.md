@@ -38,7 +38,9 @@ All five levels are signed off. One `make signoff SIGNOFF_ARGS=--record`
 from a clean checkout of commit 21803f0 (run c7 of 2026-12-23,
 `runs/release-1.2.rst`) rebuilt `dpd_lane`, `dpd_ident`, `dpd_ident_eco1`,
 `dpd_lane_140gbd` and `dpd_ident_140gbd` to GDS, gave SIGNOFF PASS at each,
-and passed every check of the project's own at each level. Releases 1.0
+and passed every check of the project's own at each level. `signoff run
+--release` passed on both 140 GBd levels, and `make handoff` collected
+releases 1.0, 1.1 and 1.2 in `build/handoff/`. Releases 1.0
 and 1.1 rebuilt to the final DEF and GDS of their sign-off
 (`runs/release-layouts.sha256`, `make release-layouts-check`). Release 1.2
 is commit 21803f0. Releases are named by their commit, because a tag does
@@ -54,8 +56,9 @@ top, with its own sign-off configuration `signoff/dpd_ident_eco1.toml`.
 Release 1.0 is commit a5896ec, signed off by run c1 of commit 8943034
 (`runs/closure-signoff.rst`).
 
-The figures below come from run c7 unless the row says otherwise, and are
-recorded in `runs/signoff.csv`. Memory views are typical-only, so power, IR
+The figures below come from runs c1 and c2 for releases 1.0 and 1.1 and
+from run c7 for release 1.2, as the table says, and are recorded in
+`runs/signoff.csv`; run c7 gave the released levels the same figures. Memory views are typical-only, so power, IR
 and memory timing are estimates.
 
 Open points and known weaknesses:
@@ -152,7 +155,8 @@ synthesis and flow through global placement with its floorplan check and
 equivalence, and the early sign-off of both released levels and of the 140
 GBd partition. The 140 GBd top's flow is left to `make signoff`, because it
 needs the routed partition. It ends with a line `N passed, N failed` (41
-steps, CI_TIME on commit CI_COMMIT).
+steps, 15 minutes 46 seconds on commit e28e982 from a fresh clone with an
+empty HOME).
 
 Other targets:
 
