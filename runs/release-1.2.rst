@@ -151,16 +151,16 @@ within 2% of ``runs/signoff.csv`` (14 of 14 and 16 of 16 figures)::
     SIGNOFF PASS dpd_lane_140gbd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS dpd_ident_140gbd: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-In run c7's clone the check lock found no locked limits to compare beside
-the checkout and was not applicable, while in the working build it passed
-(3 of 3 items). ``make handoff`` on run c7's build collected releases 1.0,
+In run c7's clone, which has no locked limits beside it, the check lock was
+not applicable, while in the working build it passed (3 of 3 items). ``make handoff`` on run c7's build collected releases 1.0,
 1.1 and 1.2: release 1.2's partition and top have 15 files each, with their
 SHA256SUMS, and each self-contained SDC of the grade carries its periods
 (914.2 and 1,828.4 ps) and the partition output budget of 580 ps and passed
 its read in the timer with the level's final netlist. Release 1.1's
 partition files equal release 1.0's by checksum, as before.
 ``runs/excerpts/dpd_lane_140gbd_*.txt`` and ``dpd_ident_140gbd_*.txt`` are
-the sign-off excerpts of run c7 (``make signoff-excerpts``).
+the excerpts of these two release runs, written by
+``scripts/signoff_excerpt.py`` from their reports and logs.
 
 Not Checked
 ===========
