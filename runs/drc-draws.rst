@@ -174,6 +174,35 @@ minutes, with a largest process of 2.83 GB. The per-marker lists are
 ``runs/excerpts/drc_eco1_seedN_markers.txt``, written by
 ``scripts/drc_markers.py``.
 
+The 140 GBd Top
+===============
+
+Draws with seeds 1 and 2 were run on the 140 GBd top (release 1.2) with
+``make drc-draw-N DRC_CONFIG=signoff/dpd_ident_140gbd.toml`` for N = 1 and
+2 (runs d7 and d8), in the build of run c8 of ``release-1.2.rst``, whose
+140 GBd final DEFs have the checksums of run c7's. They ran beside that run's
+sign-off steps, so their times are upper bounds: 34 min 31 s and 33 min 28 s,
+with a largest process of 2.83 and 2.85 GB. The markers were placed on the
+140 GBd partition's DEF and abstract, which ``mk/signoff.mk`` now takes
+from the level that ``DRC_CONFIG`` names. The results equal those of the
+same seeds on releases 1.0 and 1.1::
+
+    seed 1  judged 42 markers, rules M4.W.3
+            known  42 over an empty memory in a partition
+                   (u_lane_yi, window 94 at column 15, row 15)
+            other  0 elsewhere
+    seed 2  judged 420 markers, rules M4.W.3
+            known  420 over an empty memory in a partition
+                   (u_lane_yi, windows 95 at (15, 14) and 101 at (14, 15);
+                   u_lane_xi, window 96 at (14, 29))
+            other  0 elsewhere
+
+The windows are those of the same seeds on release 1.0, by column and row
+(a window's number counts within its run). No marker lies over the grade's
+own top cells or wiring. The per-marker
+lists are ``runs/excerpts/drc_140gbd_seedN_markers.txt``, written by
+``scripts/drc_markers.py``. Seed 3 was not run on the 140 GBd top.
+
 What Was Not Checked
 ====================
 

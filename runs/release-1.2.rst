@@ -162,10 +162,63 @@ partition files equal release 1.0's by checksum, as before.
 the excerpts of these two release runs, written by
 ``scripts/signoff_excerpt.py`` from their reports and logs.
 
+Run c8: the Whole Sign-off Again
+=================================
+
+Run c8 is ``make signoff SIGNOFF_ARGS=--record`` on a fresh clone of commit
+33e43ed (records only since commit 21803f0) with an empty build folder, in
+a later session on a newly started machine of the same kind, with the same
+tool versions (``tools/README.rst``) and sign-off 1.6d. All 49 steps passed
+and every level gave SIGNOFF PASS::
+
+    layout-dpd_lane                passed      132 s
+    layout-dpd_ident               passed      237 s
+    layout-dpd_ident_eco1          passed      328 s
+    layout-dpd_lane_140gbd         passed      127 s
+    layout-dpd_ident_140gbd        passed      282 s
+    signoff-run-dpd_lane           passed      509 s  SIGNOFF PASS
+    signoff-run-dpd_ident          passed     1930 s  SIGNOFF PASS
+    signoff-run-dpd_ident_eco1     passed     1990 s  SIGNOFF PASS
+    signoff-run-dpd_lane_140gbd    passed      499 s  SIGNOFF PASS
+    signoff-run-dpd_ident_140gbd   passed     1942 s  SIGNOFF PASS
+    ...                            (flat timing of the three tops and
+                                    36 checks of the five levels)
+    SIGNOFF STEPS PASS
+
+The run took 2 hours 16 minutes 43 seconds, with the DRC draws d7 and d8
+of ``drc-draws.rst`` beside it for most of that time, against run c7's 79
+minutes alone; its largest process held 9.0 GB. The six released final
+DEF and GDS files matched ``runs/release-layouts.sha256``, the 140 GBd
+final DEFs had run c7's checksums (``18c2d29aab6b851c687c898b416ea3ec`` and
+``9c1651076f5bdfa04f0cfde5f3d81d51``), and the recorded figures left
+``runs/signoff.csv`` unchanged.
+
+Partition Timing Views by Corner
+================================
+
+With several corners loaded in one session, a block's fast timing view can
+take the slow corner's clock-to-output and hide hold misses at the top.
+``flow/dpd_lane/views.tcl`` writes each corner's view in a session of its
+own (``VIEW_CORNER``), from constraints without port drivers, and the
+hand-off writes the tops' views the same way. In run c8's build the
+clock-to-output of the partition's 220 output arcs (the first entry of each
+rising-edge ``cell_rise`` table) reads as follows, so each view carries its
+own corner's delays::
+
+    view                 SS (dpd_lane.lib)   TT (dpd_lane_tt.lib)   FF (dpd_lane_ff.lib)
+    dpd_lane             248.8 / 271.3 / 318.1  176.5 / 189.4 / 221.6  133.8 / 143.0 / 167.3 ps
+    dpd_lane_140gbd      239.1 / 260.9 / 327.3  167.0 / 181.4 / 228.5  126.3 / 136.5 / 172.8 ps
+                         (least / median / largest)
+
+The figures were read with a short Python reading of the three files; no
+project check was added for them.
+
 Not Checked
 ===========
 
-The top's DRC sampled 103 of 512 windows at each top, and no draw with
-another seed was run on the 140 GBd top. The memories' views are typical
+The top's DRC sampled 103 of 512 windows at each top. On the 140 GBd top,
+draws with seeds 1 and 2 (runs d7 and d8 of ``drc-draws.rst``) found the
+same 42 and 420 markers over the partitions' empty 256x64 memories as on
+releases 1.0 and 1.1, and none elsewhere; seed 3 was not run there. The memories' views are typical
 only, so power, IR drop and memory timing are estimates. The ECO stage's
 timing repair branch found nothing to repair at the 140 GBd grade either.

@@ -390,6 +390,39 @@ given once the stage that produces them has run (a dash before that).
      - 25,874.2
      - 22,597 / 26,030
      - `release-1.2.rst`
+   * - 2026-12-24-d7
+     - dpd_ident_140gbd
+     - DRC, seed 1 (release 1.2)
+     - -
+     - -
+     - -
+     - -
+     - 42
+     - 25,874.2
+     - 22,597 / 26,030
+     - `drc-draws.rst`
+   * - 2026-12-24-d8
+     - dpd_ident_140gbd
+     - DRC, seed 2 (release 1.2)
+     - -
+     - -
+     - -
+     - -
+     - 420
+     - 25,874.2
+     - 22,597 / 26,030
+     - `drc-draws.rst`
+   * - 2026-12-24-c8
+     - dpd_ident_140gbd
+     - sign-off PASS, whole run of commit 33e43ed
+     - +43.3
+     - 0
+     - +18.1
+     - 0
+     - 0
+     - 25,874.2
+     - 22,597 / 26,030
+     - `release-1.2.rst`
 
 Areas are cell area plus macros (for the top, plus the four partitions'
 outlines). Cell counts leave out taps, fill and macros; placed counts are
@@ -412,5 +445,9 @@ build, with the worst slack timed at 914.2 ps. Runs q1 to q3 are the 140
 GBd grade's implementation runs in a working build with their sign-off
 runs, and run c7 is the whole ``make signoff`` of commit 21803f0 from a
 clean checkout, at all five levels, whose 140 GBd layouts are those of
-runs q1 (partition) and q3 (top) byte for byte. Synthesis slack is the synthesis tool's estimate with wires
+runs q1 (partition) and q3 (top) byte for byte. Run c8 is the whole
+``make signoff`` of commit 33e43ed from a clean checkout in a later session,
+whose layouts at all five levels are run c7's byte for byte, and runs d7
+and d8 are the 140 GBd top's DRC alone on the draws of runs d1 and d2, in
+run c8's build. Synthesis slack is the synthesis tool's estimate with wires
 counted by fan-out.

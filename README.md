@@ -44,7 +44,10 @@ releases 1.0, 1.1 and 1.2 in `build/handoff/`. Releases 1.0
 and 1.1 rebuilt to the final DEF and GDS of their sign-off
 (`runs/release-layouts.sha256`, `make release-layouts-check`). Release 1.2
 is commit 21803f0. Releases are named by their commit, because a tag does
-not travel with the branch.
+not travel with the branch. The same whole run on a clean checkout of commit
+33e43ed in a later session (run c8) passed all 49 steps again, with every
+layout byte for byte run c7's and the recorded figures unchanged
+(`runs/release-1.2.rst`).
 
 Release 1.1 is commit 851d84c, signed off by run c2 (`runs/release-1.1.rst`).
 It is release 1.0 with one functional ECO on the top (ECO1): a STOP cancels
@@ -68,8 +71,9 @@ Open points and known weaknesses:
   M4.W.3, every one over the `u_ref_mem` of a partition (`runs/drc-draws.rst`):
   the kit has no layout for the 256x64 memory, and the sign-off command
   fills a black box with its LEF pins only at the level it checks. A check
-  of every window would find about 6,160. No draw with another seed was run
-  on the 140 GBd top. The partition's own run, which fills that memory and
+  of every window would find about 6,160. On the 140 GBd top, seeds 1 and 2
+  found the same 42 and 420 markers over the same memories and none
+  elsewhere (runs d7 and d8); seed 3 was not run there. The partition's own run, which fills that memory and
   passes, stands in for its interior (`runs/closure-drc.rst`).
 - The 256x64 memories are empty cells in the GDS of every level, because
   the kit has no layout for them; the integrator merges the memory's own
