@@ -160,7 +160,9 @@ equivalence, and the early sign-off of both released levels and of the 140
 GBd partition. The 140 GBd top's flow is left to `make signoff`, because it
 needs the routed partition. It ends with a line `N passed, N failed` (41
 steps, 15 minutes 46 seconds on commit e28e982 from a fresh clone with an
-empty HOME).
+empty HOME; 27 minutes 38 seconds on commit afb4486 in a later session,
+whose machine took 2 hours 17 minutes for run c8, with two DRC draws
+beside it, against run c7's 79 minutes).
 
 Other targets:
 
