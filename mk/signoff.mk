@@ -181,6 +181,42 @@ drc-markers-selftest:
 	test ! -e $(DRC_SELFTEST)/bad.txt
 	@echo "drc markers self-test: the cut marker list was refused"
 
+# Windows of the die that the level's default draw (its sign-off run) and
+# every draw made so far checked, and how many of the windows over each
+# partition
+DRC_COVERAGE_RUNS = $(wildcard $(BUILD)/signoff/$(DRC_LEVEL)/drc) $(wildcard $(BUILD)/drc$(DRC_TAG)_seed*/drc)
+
+.PHONY: drc-coverage
+drc-coverage:
+	python3 scripts/drc_coverage.py $(patsubst %/drc,%,$(DRC_COVERAGE_RUNS)) \
+	  --def $(BUILD)/$(DRC_LEVEL)/flow/5_final.def --lef $(BUILD)/$(DRC_PARTITION)/abstract/dpd_lane.lef \
+	  --out $(BUILD)/drc$(DRC_TAG)_coverage.txt
+	cat $(BUILD)/drc$(DRC_TAG)_coverage.txt
+
+# Two draws of the marker cases' die (4 of 8 windows each) must give 6
+# windows, 3 of the 4 over the partition; a window whose shapes lie evenly in
+# two squares, and a run with a window file missing, must be refused
+COVERAGE_SELFTEST := $(BUILD)/selftest/drc_coverage
+coverage_case = python3 scripts/drc_coverage.py $(1) --def $(DRC_CASES)/good/layout/final.def \
+  --lef $(DRC_CASES)/cells.lef
+
+.PHONY: drc-coverage-selftest
+drc-coverage-selftest:
+	@rm -rf $(COVERAGE_SELFTEST)
+	@mkdir -p $(COVERAGE_SELFTEST)
+	for draw in a b c d; do cp -r $(DRC_CASES)/good $(COVERAGE_SELFTEST)/draw_$$draw; rm -f $(COVERAGE_SELFTEST)/draw_$$draw/drc/*.lyrdb; done
+	python3 scripts/drc_coverage_case.py $(COVERAGE_SELFTEST)/draw_a 0,0 1,0 2,1 3,1
+	python3 scripts/drc_coverage_case.py $(COVERAGE_SELFTEST)/draw_b 0,0 3,0 2,1 1,1
+	python3 scripts/drc_coverage_case.py $(COVERAGE_SELFTEST)/draw_c 0,0 1,0:tied 2,1 3,1
+	python3 scripts/drc_coverage_case.py $(COVERAGE_SELFTEST)/draw_d 0,0 1,0 2,1
+	$(call coverage_case,$(COVERAGE_SELFTEST)/draw_a $(COVERAGE_SELFTEST)/draw_b) --out $(COVERAGE_SELFTEST)/good.txt
+	diff tests/cases/drc_coverage/good.expected $(COVERAGE_SELFTEST)/good.txt
+	! $(call coverage_case,$(COVERAGE_SELFTEST)/draw_a $(COVERAGE_SELFTEST)/draw_c) 2> $(COVERAGE_SELFTEST)/tied.log
+	grep -F 'window1.gds: windows (1, 0) and (2, 0) are not told apart' $(COVERAGE_SELFTEST)/tied.log
+	! $(call coverage_case,$(COVERAGE_SELFTEST)/draw_d) 2> $(COVERAGE_SELFTEST)/missing.log
+	grep -F 'the report ran 4 windows, 3 window files found' $(COVERAGE_SELFTEST)/missing.log
+	@echo "drc coverage self-test: the tied window and the missing window file were refused"
+
 # ----------------------------------------------------------------------------
 # Whole sign-off
 # ----------------------------------------------------------------------------

@@ -48,6 +48,7 @@ step cell_list_rejects_bad make cell-list-selftest
 step vt_mix_rejects_bad make vt-mix-selftest
 step clock_check_rejects_bad make clock-check-selftest
 step drc_markers_rejects_bad make drc-markers-selftest
+step drc_coverage_rejects_bad make drc-coverage-selftest
 step handoff_rejects_bad make handoff-selftest
 step handoff_sdc_rejects_bad make handoff-sdc-selftest
 

@@ -1,0 +1,149 @@
+#!/usr/bin/env python3
+# ============================================================================
+# drc_coverage.py : which windows of the die the DRC runs of a level checked
+# ============================================================================
+# A sampled DRC run writes one GDS a window (drc/windowN.gds). The window's
+# shapes are clipped to its square plus a small margin, while the die's
+# boundary and some long wires reach beyond it. Each grid square, widened by
+# a margin, gets as votes the area of every layer's bounding box that lies
+# within it; the square with the most is the window. A window whose
+# runner-up has over half the winner's votes, or whose layers all reach
+# beyond one square, stops the script, and so do a run without window files or a count that
+# differs from the run's report.
+#
+# The output lists, for each run and for all runs together, the windows
+# checked, and for each hardened block placed in the level how many of the
+# windows that touch it were checked.
+# ============================================================================
+
+import argparse
+import collections
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from drc_markers import (ReadError, placed_box, read_def, read_lef, read_report,  # noqa: E402
+                         window_box, window_grid)
+
+# A window's clipped shapes reach this part of its width beyond its square,
+# since cells that cross its edge come whole
+MARGIN = 0.25
+# The runner-up must have under this part of the window's votes
+CLEAR = 0.5
+
+
+def overlaps(a, b):
+    """Boxes that share area, not only an edge."""
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def window_cell(path, die, grid):
+    try:
+        import klayout.db as db
+    except ImportError as error:
+        raise ReadError(f"the klayout module is needed to read {path}: {error}")
+    layout = db.Layout()
+    try:
+        layout.read(str(path))
+    except RuntimeError as error:
+        raise ReadError(f"{path}: {error}")
+    tops = layout.top_cells()
+    if len(tops) != 1:
+        raise ReadError(f"{path}: {len(tops)} top cells")
+    top = tops[0]
+    columns, rows = grid
+    votes = collections.Counter()
+    for index in layout.layer_indexes():
+        region = db.Region(top.begin_shapes_rec(index))
+        if region.is_empty():
+            continue
+        box = region.bbox()
+        box = (box.left * layout.dbu, box.bottom * layout.dbu, box.right * layout.dbu, box.top * layout.dbu)
+        area = (box[2] - box[0]) * (box[3] - box[1])
+        if area <= 0.0:
+            continue
+        for column in range(columns):
+            for row in range(rows):
+                square = window_box((column, row), die, grid)
+                margin = MARGIN * (square[2] - square[0])
+                if (box[0] >= square[0] - margin and box[1] >= square[1] - margin
+                        and box[2] <= square[2] + margin and box[3] <= square[3] + margin):
+                    votes[(column, row)] += area
+    if not votes:
+        raise ReadError(f"{path}: no layer's shapes lie within one window")
+    ranked = votes.most_common(2)
+    if len(ranked) == 2 and ranked[1][1] > CLEAR * ranked[0][1]:
+        raise ReadError(f"{path}: windows {ranked[0][0]} and {ranked[1][0]} are not told apart "
+                        f"({ranked[0][1]:.1f} and {ranked[1][1]:.1f} um2)")
+    return ranked[0][0]
+
+
+def run_windows(run, die):
+    report = read_report(run)
+    if report["windows"] is None:
+        raise ReadError(f"{run}: the drc check ran on the whole die, not on windows")
+    ran, count = report["windows"]
+    grid = window_grid(die, count)
+    files = sorted((run / "drc").glob("window*.gds"), key=lambda p: int(p.stem[len("window"):]))
+    if len(files) != ran:
+        raise ReadError(f"{run}: the report ran {ran} windows, {len(files)} window files found")
+    cells = [window_cell(path, die, grid) for path in files]
+    if len(set(cells)) != len(cells):
+        twice = [cell for cell, seen in collections.Counter(cells).items() if seen > 1]
+        raise ReadError(f"{run}: window {twice[0]} found twice")
+    return count, grid, set(cells)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Windows of the die that sampled DRC runs checked.")
+    parser.add_argument("runs", type=Path, nargs="+", help="folders of sign-off runs (their --out) that ran drc")
+    parser.add_argument("--def", dest="definition", type=Path, required=True, help="DEF of the checked level")
+    parser.add_argument("--lef", action="append", default=[], help="LEF of the blocks to count windows over")
+    parser.add_argument("--out", type=Path, help="file for the list (default: standard output)")
+    arguments = parser.parse_args()
+
+    try:
+        level = read_def(arguments.definition)
+        die = level["die"]
+        masters = {}
+        for path in arguments.lef:
+            read_lef(path, masters)
+        blocks = [(component, placed_box(component, masters[component["master"]]["size"]))
+                  for component in level["components"]
+                  if component["master"] in masters and masters[component["master"]]["class"] == "BLOCK"]
+
+        lines = [f"# Generated by scripts/drc_coverage.py from {len(arguments.runs)} DRC runs of {level['design']}",
+                 f"{'run':<40} {'windows':>8}  {'new':>4}"]
+        union, grid, count = set(), None, None
+        for run in arguments.runs:
+            run_count, run_grid, cells = run_windows(run, die)
+            if grid is not None and (run_count, run_grid) != (count, grid):
+                raise ReadError(f"{run}: {run_count} windows, not {count} as in the other runs")
+            count, grid = run_count, run_grid
+            lines.append(f"{run.name:<40} {len(cells):>8}  {len(cells - union):>4}")
+            union |= cells
+        lines.append(f"{'together':<40} {len(union):>8}  of {count} ({grid[0]} columns, {grid[1]} rows)")
+
+        if blocks:
+            lines.append("")
+            lines.append(f"{'block':<24} {'touching':>8} {'checked':>8}")
+            every = set()
+            for component, box in sorted(blocks, key=lambda item: item[0]["name"]):
+                near = {(c, r) for c in range(grid[0]) for r in range(grid[1])
+                        if overlaps(window_box((c, r), die, grid), box)}
+                every |= near
+                lines.append(f"{component['name']:<24} {len(near):>8} {len(near & union):>8}")
+            lines.append(f"{'any block':<24} {len(every):>8} {len(every & union):>8}")
+        text = "\n".join(lines) + "\n"
+    except ReadError as error:
+        print(f"drc_coverage: {error}", file=sys.stderr)
+        return 1
+    if arguments.out:
+        arguments.out.write_text(text)
+    else:
+        sys.stdout.write(text)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
