@@ -129,14 +129,15 @@ $(foreach level,$(LEVELS),$(eval $(call signoff_run_target,$(level))))
 # marker on the layout. Each seed runs in its own folder under the heavy lock.
 # DRC_CONFIG=signoff/dpd_ident_eco1.toml draws the ECO'd top, and
 # signoff/dpd_ident_140gbd.toml the 140 GBd top, whose markers are placed on
-# that grade's partition.
+# that grade's partition. A partition's config (signoff/dpd_lane*.toml) draws
+# the partition on its own, into build/drc_lane*_seedN.
 DRC_CONFIG        ?= signoff/dpd_ident.toml
 DRC_JOBS          ?= 4
 DRC_LEVEL         := $(basename $(notdir $(DRC_CONFIG)))
 DRC_PARTITION     := $(call level_partition,$(DRC_LEVEL))
 DRC_PARTITION_DEF ?= $(BUILD)/$(DRC_PARTITION)/flow/5_final.def
 DRC_LOCK          ?= /var/cache/bluebill/heavy.lock
-DRC_TAG           := $(patsubst dpd_ident%,%,$(DRC_LEVEL))
+DRC_TAG           := $(patsubst dpd_ident%,%,$(patsubst dpd_lane%,_lane%,$(DRC_LEVEL)))
 DRC_LEFS          := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
                      $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef \
                      $(BUILD)/$(DRC_PARTITION)/abstract/dpd_lane.lef
