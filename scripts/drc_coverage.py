@@ -4,16 +4,17 @@
 # ============================================================================
 # A sampled DRC run writes one GDS a window (drc/windowN.gds). The window's
 # shapes are clipped to its square plus a small margin, while the die's
-# boundary and some long wires reach beyond it. Each grid square, widened by
-# a margin, gets as votes the area of every layer's bounding box that lies
-# within it; the square with the most is the window. A window whose
-# runner-up has over half the winner's votes, or whose layers all reach
-# beyond one square, stops the script, and so do a run without window files or a count that
-# differs from the run's report.
+# boundary and some long wires reach beyond it. Each layer's bounding box
+# that lies within a grid square widened by a margin gives that square, as
+# votes, the part of its area inside the square itself; the square with the
+# most is the window. A window whose runner-up has over half the winner's
+# votes, or whose layers all reach beyond one square, stops the script, and
+# so do a run without window files and a count that differs from the run's
+# report.
 #
 # The output lists, for each run and for all runs together, the windows
-# checked, and for each hardened block placed in the level how many of the
-# windows that touch it were checked.
+# checked, those that no run checked, and for each hardened block placed in
+# the level how many of the windows that touch it were checked.
 # ============================================================================
 
 import argparse
@@ -35,6 +36,12 @@ CLEAR = 0.5
 def overlaps(a, b):
     """Boxes that share area, not only an edge."""
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def overlap_area(a, b):
+    width = min(a[2], b[2]) - max(a[0], b[0])
+    height = min(a[3], b[3]) - max(a[1], b[1])
+    return width * height if width > 0.0 and height > 0.0 else 0.0
 
 
 def window_cell(path, die, grid):
@@ -59,16 +66,13 @@ def window_cell(path, die, grid):
             continue
         box = region.bbox()
         box = (box.left * layout.dbu, box.bottom * layout.dbu, box.right * layout.dbu, box.top * layout.dbu)
-        area = (box[2] - box[0]) * (box[3] - box[1])
-        if area <= 0.0:
-            continue
         for column in range(columns):
             for row in range(rows):
                 square = window_box((column, row), die, grid)
                 margin = MARGIN * (square[2] - square[0])
                 if (box[0] >= square[0] - margin and box[1] >= square[1] - margin
                         and box[2] <= square[2] + margin and box[3] <= square[3] + margin):
-                    votes[(column, row)] += area
+                    votes[(column, row)] += overlap_area(box, square)
     if not votes:
         raise ReadError(f"{path}: no layer's shapes lie within one window")
     ranked = votes.most_common(2)
@@ -123,6 +127,11 @@ def main():
             lines.append(f"{run.name:<40} {len(cells):>8}  {len(cells - union):>4}")
             union |= cells
         lines.append(f"{'together':<40} {len(union):>8}  of {count} ({grid[0]} columns, {grid[1]} rows)")
+        lines.append("")
+        lines.append("Windows not checked, by column (rows counted from the bottom)")
+        for column in range(grid[0]):
+            missing = [row for row in range(grid[1]) if (column, row) not in union]
+            lines.append(f"column {column:<3} {len(missing):>3}  {' '.join(str(row) for row in missing) or '-'}")
 
         if blocks:
             lines.append("")
