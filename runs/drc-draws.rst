@@ -201,15 +201,123 @@ The windows are those of the same seeds on release 1.0, by column and row
 (a window's number counts within its run). No marker lies over the grade's
 own top cells or wiring. The per-marker
 lists are ``runs/excerpts/drc_140gbd_seedN_markers.txt``, written by
-``scripts/drc_markers.py``. Seed 3 was not run on the 140 GBd top.
+``scripts/drc_markers.py``.
+
+In a later session, seeds 3, 4 and 5 were run on the same top in the same
+build (runs d9, d10 and d11, 2026-12-24), after ``make
+release-layouts-check`` had passed there and with the 140 GBd final DEFs
+still at run c7's checksums. They ran side by side, each under a lock of
+its own (``make drc-draw-N DRC_CONFIG=signoff/dpd_ident_140gbd.toml
+DRC_LOCK=...``), with four deck processes each and a partition draw beside
+them, in 29 min 54 s, 29 min 1 s and 29 min 25 s, with a largest process
+of 2.85 GB each::
+
+    seed 3  judged 364 markers, rules M4.W.3
+            known  364 over an empty memory in a partition
+                   (u_lane_xq, window 97 at (14, 20);
+                   u_lane_yi, window 98 at (15, 12))
+            other  0 elsewhere
+    seed 4  judged 586 markers, rules M4.W.3
+            known  586 over an empty memory in a partition
+                   (u_lane_xi, window 98 at (15, 29); u_lane_xq, window
+                   94 at (15, 23); u_lane_yi, window 96 at (14, 12);
+                   u_lane_yq, window 95 at (15, 6))
+            other  0 elsewhere
+    seed 5  judged 340 markers, rules M4.W.3
+            known  340 over an empty memory in a partition
+                   (u_lane_xq, windows 96 at (14, 22) and 102 at (15, 19))
+            other  0 elsewhere
+
+Seed 3 gives the 364 markers of the same seed on releases 1.0 and 1.1, in
+the same windows by column and row. Seeds 4 and 5 were not run on the
+released tops. Every marker of the five draws lies over a partition's
+``u_ref_mem``, the cause given under "Cause"; none lies over the top's own
+cells, its loopback memories or wiring.
+
+Windows Checked
+===============
+
+``scripts/drc_coverage.py`` finds the window of each window GDS that a run
+wrote: a window's shapes are clipped to its square plus a margin, so it
+gives each square the area of every layer's bounding box that lies within
+the square widened by a quarter of its width, counted inside the square,
+and takes the square with the most. A window whose runner-up has over half
+the winner's area stops it. On the five 140 GBd draws, the window that it
+found for each of the 12 windows with markers is the one that
+``scripts/drc_markers.py`` takes from the markers, and the largest
+runner-up share over all windows of the six runs of the top was 0.28.
+``make drc-coverage DRC_CONFIG=...`` writes the list for a level's default
+draw (its sign-off run) and all its draws in the build; its self-test
+(``make drc-coverage-selftest``, in CI) refuses a window that lies evenly
+in two squares and a run with a window file missing.
+
+On the 140 GBd top, the default draw and seeds 1 to 5 checked 251 of the
+512 windows (``runs/excerpts/drc_140gbd_coverage.txt``). Each further seed
+added fewer new windows: 47, 28, 32, 21 and 20. Of the 256 windows that
+touch a partition, 80 were checked (15, 23, 27 and 15 of the 64 of
+``u_lane_xi``, ``u_lane_xq``, ``u_lane_yi`` and ``u_lane_yq``), and the
+partition column (columns 9 to 15) is the least checked part of the die::
+
+    together                                      251  of 512 (16 columns, 32 rows)
+    block                    touching  checked
+    u_lane_xi                      64       15
+    u_lane_xq                      64       23
+    u_lane_yi                      64       27
+    u_lane_yq                      64       15
+    any block                     256       80
+
+The count of 207 windows for release 1.0's four draws, given below, was
+made before ``scripts/drc_coverage.py`` existed, and the folders of those
+draws are not in this build, so it was not counted again; the script gives
+210 for the default draw and seeds 1 to 3 of the 140 GBd top.
+
+The Partitions on Their Own
+===========================
+
+The partition's own DRC runs 36 of its 49 windows (7 by 7, 9.8743 um
+squares), and its sign-off run fills the 256x64 memory with its LEF pins,
+so a partition draw finds no marker over it. Seeds 1 to 5 were run on each
+partition alone (runs d12 for ``dpd_lane`` of releases 1.0 and 1.1 and d13
+for ``dpd_lane_140gbd``, 2026-12-24), with ``make drc-draw-N
+DRC_CONFIG=signoff/dpd_lane.toml`` and ``signoff/dpd_lane_140gbd.toml``,
+three deck processes each and up to six draws side by side, in 11 to 13
+minutes each with a largest process of 0.52 GB. All ten passed, with no
+judged marker and 15,500 to 15,900 stock markers each.
+
+Together with the default draw, the six draws of each partition checked 43
+of its 49 windows (``runs/excerpts/drc_lane_coverage.txt`` and
+``runs/excerpts/drc_lane_140gbd_coverage.txt``). Seeds 3 to 5 added one
+window between them. The windows that no draw reached are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Partition
+     - Windows (column, row)
+     - What lies there
+   * - ``dpd_lane``
+     - (5, 3), (5, 4), (6, 4), (6, 5), (6, 6); (2, 2)
+     - the first five mostly over ``u_ref_mem`` (51.30 to 68.02 um by
+       25.92 to 67.92 um); (2, 2) over ``u_tap_mem1`` and its halo, with no
+       cell placed in it
+   * - ``dpd_lane_140gbd``
+     - (5, 3), (5, 4), (6, 4), (6, 5), (6, 6); (4, 6)
+     - the same five over ``u_ref_mem``; (4, 6) at the north edge, west of
+       the memory, mostly filler, with 100 other cells (32 taps, buffers and
+       logic)
 
 What Was Not Checked
 ====================
 
-Each draw checks a fifth of the die. Together the four draws cover 207 of
-the 512 windows, and only 34 of the 224 windows of the partition column
-(columns 9 to 15), so most of the partitions' area inside the top has not
-been checked at the top. The partition's own run checks 36 of its 49
-windows. The 256x64 memory's own layout is not checked at any level, and
+Each draw checks a fifth of the die. Together the four draws of release
+1.0 cover 207 of the 512 windows, and only 34 of the 224 windows of the
+partition column (columns 9 to 15), and the six draws of the 140 GBd top
+251, with 80 of the 256 windows that touch a partition, so most of the
+partitions' area inside the top has not been checked at the top. On its
+own, each partition was checked in 43 of its 49 windows by six draws; six
+windows, five of them mostly over the reference memory, were reached by
+none. Further top draws were not run on releases 1.0 and 1.1 beyond seed
+3. The 256x64 memory's own layout is not checked at any level, and
 the markers over it will stand in every draw that reaches one, until the
 memory's own GDS is merged.

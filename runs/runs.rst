@@ -423,6 +423,61 @@ given once the stage that produces them has run (a dash before that).
      - 25,874.2
      - 22,597 / 26,030
      - `release-1.2.rst`
+   * - 2026-12-24-d9
+     - dpd_ident_140gbd
+     - DRC, seed 3 (release 1.2)
+     - -
+     - -
+     - -
+     - -
+     - 364
+     - 25,874.2
+     - 22,597 / 26,030
+     - `drc-draws.rst`
+   * - 2026-12-24-d10
+     - dpd_ident_140gbd
+     - DRC, seed 4 (release 1.2)
+     - -
+     - -
+     - -
+     - -
+     - 586
+     - 25,874.2
+     - 22,597 / 26,030
+     - `drc-draws.rst`
+   * - 2026-12-24-d11
+     - dpd_ident_140gbd
+     - DRC, seed 5 (release 1.2)
+     - -
+     - -
+     - -
+     - -
+     - 340
+     - 25,874.2
+     - 22,597 / 26,030
+     - `drc-draws.rst`
+   * - 2026-12-24-d12
+     - dpd_lane
+     - DRC, seeds 1 to 5 (releases 1.0, 1.1)
+     - -
+     - -
+     - -
+     - -
+     - 0 each
+     - 2,541.1
+     - 10,546 / 11,638
+     - `drc-draws.rst`
+   * - 2026-12-24-d13
+     - dpd_lane_140gbd
+     - DRC, seeds 1 to 5 (release 1.2)
+     - -
+     - -
+     - -
+     - -
+     - 0 each
+     - 2,531.6
+     - 10,614 / 11,556
+     - `drc-draws.rst`
 
 Areas are cell area plus macros (for the top, plus the four partitions'
 outlines). Cell counts leave out taps, fill and macros; placed counts are
@@ -449,5 +504,7 @@ runs q1 (partition) and q3 (top) byte for byte. Run c8 is the whole
 ``make signoff`` of commit 33e43ed from a clean checkout in a later session,
 whose layouts at all five levels are run c7's byte for byte, and runs d7
 and d8 are the 140 GBd top's DRC alone on the draws of runs d1 and d2, in
-run c8's build. Synthesis slack is the synthesis tool's estimate with wires
+run c8's build. Runs d9 to d11 are the 140 GBd top's DRC on seeds 3 to 5,
+and d12 and d13 each five partition DRC draws (seeds 1 to 5) of the
+partition alone, in the same build in a later session. Synthesis slack is the synthesis tool's estimate with wires
 counted by fan-out.

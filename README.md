@@ -71,10 +71,15 @@ Open points and known weaknesses:
   M4.W.3, every one over the `u_ref_mem` of a partition (`runs/drc-draws.rst`):
   the kit has no layout for the 256x64 memory, and the sign-off command
   fills a black box with its LEF pins only at the level it checks. A check
-  of every window would find about 6,160. On the 140 GBd top, seeds 1 and 2
-  found the same 42 and 420 markers over the same memories and none
-  elsewhere (runs d7 and d8); seed 3 was not run there. The partition's own run, which fills that memory and
-  passes, stands in for its interior (`runs/closure-drc.rst`).
+  of every window would find about 6,160. On the 140 GBd top, seeds 1 to 5
+  found 42, 420, 364, 586 and 340 such markers, all over the same memories
+  and none elsewhere (runs d7 to d11). With the default draw they checked
+  251 of the 512 windows, but only 80 of the 256 that touch a partition
+  (`scripts/drc_coverage.py`). On its own, each partition passed six
+  draws (runs d12, d13) that checked 43 of its 49 windows; five of the six
+  never drawn lie mostly over the reference memory, which has no layout in
+  the kit, and one over a register file's halo (`dpd_lane`) or over filler
+  and 100 cells at the north edge (`dpd_lane_140gbd`).
 - The 256x64 memories are empty cells in the GDS of every level, because
   the kit has no layout for them; the integrator merges the memory's own
   GDS over its LEF outline (integration notes, section 9.2).
@@ -146,7 +151,7 @@ The test command, which CI runs on every landing, is
     bash .ci/run
 
 It installs what is missing and runs `make ci`: the model's self-test, the
-self-tests of the cell-list, Vt-mix, clock-tree, DRC-marker, hand-off,
+self-tests of the cell-list, Vt-mix, clock-tree, DRC-marker, DRC-coverage, hand-off,
 hand-off SDC, abstract, combined IR, released-layout and gap-list scripts,
 the sign-off command's `lock`, `design`, `bench`, `mutants` and `coverage`
 checks at both released levels, `lock`, `design` and `bench` on the patched
@@ -181,7 +186,8 @@ Other targets:
 | `make eco-stitch-test` | the ECO stage on a test patch that adds a register on each clock, in `build/eco_stitch_test`, with scan shift and equivalence of its final netlist (`runs/eco-new-registers.rst`) |
 | `make eco1-cases-selftest` | the ECO1 bench with the copy's test cases, a changed case and an empty case folder; the last two must fail |
 | `make eco1-picture` | the pictures of the top after ECO1 in `runs/`, with the added cells highlighted |
-| `make drc-draw-N` | the top's DRC on draw N of its windows, each marker placed on the layout; `DRC_CONFIG=signoff/dpd_ident_eco1.toml` for the top after ECO1 |
+| `make drc-draw-N` | a level's DRC on draw N of its windows, each marker placed on the layout; the top of release 1.0 by default, `DRC_CONFIG=signoff/LEVEL.toml` for another level (the top after ECO1, the 140 GBd top, a partition) |
+| `make drc-coverage` | the windows that a level's default draw and its draws in the build checked, together and over each partition (same `DRC_CONFIG`) |
 | `make signoff` | all five levels rebuilt (both released levels, the top after ECO1, both 140 GBd levels), the sign-off command at each level, and the project's own checks; `SIGNOFF_ARGS=--record` records the figures |
 | `make signoff-excerpts` | the run-record excerpts of the last `make signoff` in `runs/excerpts/` |
 | `make flat-timing-TOP` | flat timing of a top (`dpd_ident`, `dpd_ident_eco1`, `dpd_ident_140gbd`) with the four routed partitions of its grade, SS and FF, both modes |
