@@ -94,10 +94,12 @@ This was run once, outside make, and the change was not kept.
 What Was Not Run
 ================
 
-- The timing ECO's repair branch on the top: nothing missed its margins
-  here or in ECO1. Its repair procedures (``flow/common/eco.tcl``) are the
-  ones that the partition's release 1.0 ECO ran, where they repaired hold
-  (587 nets touched).
+- The timing ECO's repair branch after a functional patch of the top:
+  nothing missed its margins here or in ECO1. The same stage
+  (``flow/dpd_ident/eco.tcl``, procedures in ``flow/common/eco.tcl``)
+  repaired hold on the released top's own layout (2,164 nets touched,
+  ``runs/closure-eco.rst``) and in the partition (587 nets); its setup and
+  slew/capacitance branches have not run at any level.
 - A new register whose clock net in the patched netlist carries no
   register of the released one (a new clock gate): the stage stops and
   names it, and no test patch makes one.

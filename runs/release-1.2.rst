@@ -219,6 +219,16 @@ Not Checked
 The top's DRC sampled 103 of 512 windows at each top. On the 140 GBd top,
 draws with seeds 1 and 2 (runs d7 and d8 of ``drc-draws.rst``) found the
 same 42 and 420 markers over the partitions' empty 256x64 memories as on
-releases 1.0 and 1.1, and none elsewhere; seed 3 was not run there. The memories' views are typical
-only, so power, IR drop and memory timing are estimates. The ECO stage's
-timing repair branch found nothing to repair at the 140 GBd grade either.
+releases 1.0 and 1.1, and none elsewhere. In a later session seeds 3, 4
+and 5 (runs d9 to d11) found 364, 586 and 340 markers, again all over
+those memories, and with the default draw they checked 251 of the 512 windows,
+80 of the 256 that touch a partition; each partition alone passed five
+more draws, which with its default draw checked 43 of its 49 windows (runs
+d12 and d13). The memories' views are typical
+only, so power, IR drop and memory timing are estimates. The timing ECO
+(``flow/BLOCK/eco.tcl``) repaired hold at both 140 GBd levels (602 nets
+touched in the partition, 2,311 at the top, ``reports/4_eco.txt`` of run
+c8); its setup and slew/capacitance branches did not run, since nothing
+missed setup by 10 ps or broke a limit. An earlier text of this record said
+that the repair branch found nothing to repair at the grade; that was
+wrong.

@@ -86,11 +86,15 @@ Open points and known weaknesses:
 - The partition's control mutants are caught at exactly the bar (14 of
   20), at both grades. No test written from the specification can catch the
   survivors (specification, section 12.5, `runs/mutants-seed1.rst`).
-- The top's timing ECO found nothing to repair in ECO1, in the ECO stage's
-  new-register test and at the 140 GBd grade, so on the top its repair
-  branch has not run. The ECO stage stops on a register that the patch
-  removes or that sits on a clock net with no released register
-  (`runs/eco-new-registers.rst`).
+- The timing ECO (`flow/BLOCK/eco.tcl`) repaired hold at every level's
+  own layout: 587 and 602 nets touched in the partitions of 130 and 140
+  GBd, 2,164 and 2,311 at the tops (`build/LEVEL/reports/4_eco.txt` of run
+  c8; `runs/closure-eco.rst`). Its setup and slew/capacitance branches
+  have never run, since nothing missed setup by its 10 ps margin or broke a
+  limit, and after ECO1 and in the ECO stage's new-register test it found
+  nothing to repair, so no repair has run on a functionally patched top.
+  The ECO stage stops on a register that the patch removes or that sits on
+  a clock net with no released register (`runs/eco-new-registers.rst`).
 - The self-contained hand-off SDCs of releases 1.0 and 1.1 now carry the
   grade table's numbers as plain assignments where the committed SDCs
   source `constraints/grades.tcl`, so their text differs from the files
