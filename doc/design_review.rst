@@ -318,12 +318,16 @@ closed in release 1.1.
        ``u_lane_yi/u_ref_mem``.
      - Medium
      - Draws with seeds 1, 2 and 3 were run on release 1.0 and on the top
-       after ECO1, and each marker was placed on the layout by
-       ``scripts/drc_markers.py``. Every marker lies over a partition's
+       after ECO1, seeds 1 to 5 on the 140 GBd top, and seeds 1 to 5 on
+       each partition alone (all passed), and each marker was placed on the
+       layout by ``scripts/drc_markers.py``; ``scripts/drc_coverage.py``
+       counts the windows that the draws reached (251 of 512 at the 140 GBd
+       top, 43 of 49 in each partition). Every marker lies over a partition's
        256x64 memory, whose cell is empty because the kit has no layout for
        it, so none is a fault of the design. This stays an open item of
        the kit.
-     - ``runs/drc-draws.rst`` and ``make drc-markers-selftest`` in CI.
+     - ``runs/drc-draws.rst``, ``make drc-markers-selftest`` and ``make
+       drc-coverage-selftest`` in CI.
    * - R1.0-5
      - The partition's control mutants were caught at exactly the 70% bar.
      - Medium

@@ -743,9 +743,14 @@ open are given in the following table.
        elsewhere. The partition's own run, which fills that memory with its
        LEF pins and passes, stands in for its interior. Drawing the register
        files' pins in the GDS cleared the 216 markers of the earlier top
-       runs.
+       runs. On the 140 GBd top, seeds 1 to 5 found 42, 420, 364, 586 and
+       340 such markers, all over the same memories, and each partition
+       alone (both grades) passed five further draws (runs d7 to d13 of the
+       record "DRC Draws of the Top").
      - 103 of 512 windows at the top, 36 of 49 in the partition, 0 judged
-       markers in each [R]. 207 windows in four draws [D]
+       markers in each [R]. 207 windows in four draws [D]. On the 140 GBd
+       top 251 of 512 in six draws, 80 of the 256 that touch a partition;
+       43 of 49 in six draws of each partition [E]
    * - The partition's control mutants are caught at exactly the bar. The
        six survivors cannot change a port while the interface rules hold
        (Bluebill-DPD Specification, section 12.5).
@@ -798,6 +803,15 @@ files with the same checksums.
        drc --seed N`` for N = 1 to 3, on the routed top of release 1.0
        (``make drc-draw-N``)
      - ``build/drc_seedN/markers.txt``, ``runs/excerpts/drc_seedN_markers.txt``
+   * - [E]
+     - DRC alone on other draws, in the build of run c8 (commit 33e43ed,
+       layouts byte for byte those of run c7 and, for releases 1.0 and
+       1.1, of their sign-off): ``make drc-draw-N
+       DRC_CONFIG=signoff/dpd_ident_140gbd.toml`` for N = 1 to 5, and
+       ``signoff/dpd_lane.toml`` and ``signoff/dpd_lane_140gbd.toml`` for
+       N = 1 to 5; windows counted by ``make drc-coverage``
+     - ``runs/drc-draws.rst``, ``runs/excerpts/drc_140gbd_seedN_markers.txt``,
+       ``runs/excerpts/drc_*coverage.txt``
 
 13 Speed Grade 140 GBd (Release 1.2)
 ====================================
