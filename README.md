@@ -171,7 +171,9 @@ needs the routed partition. It ends with a line `N passed, N failed` (41
 steps, 15 minutes 46 seconds on commit e28e982 from a fresh clone with an
 empty HOME; 27 minutes 38 seconds on commit afb4486 in a later session,
 whose machine took 2 hours 17 minutes for run c8, with two DRC draws
-beside it, against run c7's 79 minutes).
+beside it, against run c7's 79 minutes; 42 steps, with the DRC-coverage
+self-test, 26 minutes 51 seconds on commit 203ec8d from a fresh clone with
+an empty HOME, on the same slower machine).
 
 Other targets:
 
