@@ -12,12 +12,18 @@ BUILD  := build
 
 # Blocks that the layout flow builds: the released grade's partition and top,
 # and the 140 GBd grade's, each in its own build folder. A grade's level runs
-# its design's scripts and constraints with GRADE set.
-RELEASED_BLOCKS := dpd_lane dpd_ident
-GRADE_BLOCKS    := dpd_lane_140gbd dpd_ident_140gbd
-BLOCKS          := $(RELEASED_BLOCKS) $(GRADE_BLOCKS)
-PARTITIONS      := dpd_lane dpd_lane_140gbd
-GRADE_TOPS      := dpd_ident dpd_ident_140gbd
+# its design's scripts and constraints with GRADE set. The 140 GBd grade
+# carries spare cells from release 1.3 on. Release 1.2 is the same grade
+# without them, rebuilt in build folders of its own from the grade's
+# synthesized netlists, so that no database of one release is reused for the
+# other.
+RELEASED_BLOCKS    := dpd_lane dpd_ident
+GRADE_BLOCKS       := dpd_lane_140gbd dpd_ident_140gbd
+SPARE_BLOCKS       := $(GRADE_BLOCKS)
+RELEASE_1_2_BLOCKS := dpd_lane_140gbd_release_1.2 dpd_ident_140gbd_release_1.2
+BLOCKS             := $(RELEASED_BLOCKS) $(GRADE_BLOCKS) $(RELEASE_1_2_BLOCKS)
+PARTITIONS         := dpd_lane dpd_lane_140gbd dpd_lane_140gbd_release_1.2
+GRADE_TOPS         := dpd_ident dpd_ident_140gbd dpd_ident_140gbd_release_1.2
 
 # Levels that the project's checks judge: the released blocks, the top after
 # ECO1 and the 140 GBd grade. The ECO's files lie under build/dpd_ident_eco1
@@ -30,12 +36,18 @@ level_design_dpd_lane_140gbd   := dpd_lane
 level_design_dpd_ident_140gbd  := dpd_ident
 level_grade_dpd_lane_140gbd    := 140gbd
 level_grade_dpd_ident_140gbd   := 140gbd
+level_design_dpd_lane_140gbd_release_1.2  := dpd_lane
+level_design_dpd_ident_140gbd_release_1.2 := dpd_ident
+level_grade_dpd_lane_140gbd_release_1.2   := 140gbd
+level_grade_dpd_ident_140gbd_release_1.2  := 140gbd
+level_spares_dpd_lane_140gbd_release_1.2  := off
+level_spares_dpd_ident_140gbd_release_1.2 := off
 design_json_dpd_ident_eco1      = $(BUILD)/eco1/src/design.json
 design_json_dpd_lane_140gbd     = $(BUILD)/grade_140gbd/dpd_lane.json
 design_json_dpd_ident_140gbd    = $(BUILD)/grade_140gbd/dpd_ident.json
 level_design                    = $(or $(level_design_$(1)),$(1))
 level_grade                     = $(level_grade_$(1))
-level_partition                 = dpd_lane$(if $(call level_grade,$(1)),_$(call level_grade,$(1)))
+level_partition                 = dpd_lane$(if $(call level_grade,$(1)),_$(call level_grade,$(1)))$(if $(filter %_release_1.2,$(1)),_release_1.2)
 level_synth                     = $(BUILD)/$(1)/synth/$(call level_design,$(1)).v
 
 export FLOW_HOME    ?= /opt/orfs/flow
@@ -51,6 +63,7 @@ include mk/eco.mk
 include mk/grade.mk
 include mk/abstracts.mk
 include mk/gaps.mk
+include mk/spares.mk
 
 .PHONY: all ci FORCE
 all: place
@@ -156,7 +169,8 @@ vt-mix-selftest:
 # The stage runs through a plain make without the caller's flags, so that a
 # dry run stays dry and -d or -o do not reach the stage's own settings.
 STAGE_MAKE = MAKEFLAGS= make --no-print-directory -s -f flow/common/stage.mk BLOCK=$(1) STAGE=$(2) \
-             DESIGN=$(call level_design,$(1)) GRADE=$(call level_grade,$(1))
+             DESIGN=$(call level_design,$(1)) GRADE=$(call level_grade,$(1)) $(if $(level_spares_$(1)),SPARES=$(level_spares_$(1))) \
+             $(if $(filter dpd_ident%,$(1)),PARTITION_BUILD=$(BUILD)/$(call level_partition,$(1)))
 COMMON_TCL = flow/common/setup.tcl flow/common/checks.tcl flow/common/procs.tcl $(wildcard tools/hooks/*.tcl) \
              constraints/grades.tcl
 
@@ -192,6 +206,8 @@ FLOORPLAN_VIEWS_dpd_lane         :=
 FLOORPLAN_VIEWS_dpd_ident        := $(LANE_ABSTRACT)
 FLOORPLAN_VIEWS_dpd_lane_140gbd  :=
 FLOORPLAN_VIEWS_dpd_ident_140gbd := $(call lane_abstract,dpd_lane_140gbd)
+FLOORPLAN_VIEWS_dpd_lane_140gbd_release_1.2  :=
+FLOORPLAN_VIEWS_dpd_ident_140gbd_release_1.2 := $(call lane_abstract,dpd_lane_140gbd_release_1.2)
 
 # Floorplan, power grid and scan flops
 $(BUILD)/%/flow/1_floorplan.inputs: $(BUILD)/$$*/synth/$$(call level_design,$$*).v constraints/$$(call level_design,$$*)/flow.sdc $(DONT_USE) \
@@ -202,8 +218,18 @@ $(BUILD)/%/flow/1_floorplan.inputs: $(BUILD)/$$*/synth/$$(call level_design,$$*)
 $(BUILD)/%/flow/1_floorplan.odb: $(BUILD)/%/flow/1_floorplan.inputs
 	$(call run_stage,$*,1_floorplan,flow/$(call level_design,$*)/floorplan.tcl)
 
+# Spare cell groups, where the block has them
+$(BUILD)/%/flow/1_2_spares.inputs: $(BUILD)/%/flow/1_floorplan.odb constraints/$$(call level_design,$$*)/flow.sdc $(DONT_USE) \
+    $(COMMON_TCL) flow/common/spares.tcl flow/$$(call level_design,$$*)/setup.tcl $$(FLOORPLAN_VIEWS_$$*) FORCE
+	$(call stage_inputs,$*,1_2_spares)
+
+$(BUILD)/%/flow/1_2_spares.odb: $(BUILD)/%/flow/1_2_spares.inputs
+	$(call run_stage,$*,1_2_spares,flow/common/spares.tcl)
+
 # Global placement and scan chains
-$(BUILD)/%/flow/2_1_gpl.inputs: $(BUILD)/%/flow/1_floorplan.odb constraints/$$(call level_design,$$*)/flow.sdc $(DONT_USE) \
+place_start = $(if $(filter $(1),$(SPARE_BLOCKS)),1_2_spares,1_floorplan)
+
+$(BUILD)/%/flow/2_1_gpl.inputs: $(BUILD)/%/flow/$$(call place_start,$$*).odb constraints/$$(call level_design,$$*)/flow.sdc $(DONT_USE) \
     $(COMMON_TCL) flow/common/global_place.tcl flow/common/scan_stitch.tcl flow/$$(call level_design,$$*)/setup.tcl \
     $$(FLOORPLAN_VIEWS_$$*) FORCE
 	$(call stage_inputs,$*,2_1_gpl)
@@ -396,8 +422,10 @@ check-floorplan-$(1):
 	if [ -z "$$$$def" ]; then echo "check-floorplan-$(1): no placed DEF under $(BUILD)/$(1)/flow"; exit 1; fi; \
 	mkdir -p $(BUILD)/$(1)/reports; \
 	$(call STAGE_MAKE,$(1),1_floorplan) vars > $(BUILD)/$(1)/reports/floorplan_settings.txt; \
+	$(if $(filter $(1),$(SPARE_BLOCKS)),$(call STAGE_MAKE,$(1),1_2_spares) vars >> $(BUILD)/$(1)/reports/floorplan_settings.txt;) \
 	python3 scripts/check_floorplan.py --block $(call level_design,$(1)) --def $$$$def \
 	  --config $(BUILD)/$(1)/reports/floorplan_settings.txt $(floorplan_args_$(1)) \
+	  $(if $(filter $(1),$(SPARE_BLOCKS)),--spares $(BUILD)/$(1)/reports/spares.tsv) \
 	  --report $(BUILD)/$(1)/reports/check_floorplan.txt
 endef
 $(foreach level,$(LEVELS),$(eval $(call floorplan_check,$(level))))
@@ -434,8 +462,8 @@ endef
 $(foreach top,$(GRADE_TOPS),$(eval $(call top_layout,$(top))))
 
 .PHONY: place images
-place: $(addprefix place-,$(BLOCKS))
-images: $(addprefix image-,$(BLOCKS))
+place: $(addprefix place-,$(RELEASED_BLOCKS) $(GRADE_BLOCKS))
+images: $(addprefix image-,$(RELEASED_BLOCKS) $(GRADE_BLOCKS))
 
 FORCE:
 

@@ -222,13 +222,13 @@ drc-coverage-selftest:
 # Whole sign-off
 # ----------------------------------------------------------------------------
 # Layout of each level to GDS, the partition first and the top after ECO1
-# last, then the sign-off run of each level, then the project's own checks:
-# flat timing of each top, and the scan, reset, Vt, cell-list, floorplan and
-# clock checks of each level. Each step runs in its own make and is logged in
+# last, and release 1.2's layouts for their checksums, then the sign-off run
+# of each level, then the project's own checks: flat timing of each top, and
+# the scan, reset, Vt, cell-list, floorplan and clock checks of each level. Each step runs in its own make and is logged in
 # build/signoff_steps. A failed layout stops the run, since sign-off would
 # then judge the files of an earlier one.
 SIGNOFF_STEPS  := $(BUILD)/signoff_steps
-SIGNOFF_LAYOUT := $(addprefix layout-,$(LEVELS))
+SIGNOFF_LAYOUT := $(addprefix layout-,$(LEVELS)) gds-dpd_ident_140gbd_release_1.2
 SIGNOFF_RUNS   := $(addprefix signoff-run-,$(LEVELS))
 SIGNOFF_CHECKS := $(foreach level,$(LEVELS),scan-shift-$(level) xcheck-$(level) vt-mix-handoff-$(level) \
                     cell-list-report-$(level) check-floorplan-$(level)) $(addprefix clock-check-,$(TOPS)) \

@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import math
 import os
 import re
 import sys
@@ -16,6 +17,14 @@ ASYNC_FLOP = re.compile(r"^DFFASRHQN")
 SCAN_FLOP = re.compile(r"^SDFH")
 PLAIN_FLOP = re.compile(r"^(DFF|DHL|DLL|SDFL)")
 BUFFER = re.compile(r"^(BUF|INV|CKINV|HB)")
+INVERTER = re.compile(r"^(INV|CKINV)")
+
+# Contents of one spare group, all LVT
+SPARE_NAME = re.compile(r"^spare_g(\d+)_[a-z]+\d+$")
+SPARE_FLAVOUR = "_ASAP7_75t_L"
+SPARE_GROUP = {"INVx2": 2, "BUFx4": 1, "NAND2x1": 2, "NOR2x1": 2, "AND2x2": 1, "OR2x2": 1, "XOR2x1": 1,
+               "AO22x1": 1, "OA22x2": 1, "SDFHx1": 2, "TIELOx1": 1, "TIEHIx1": 1}
+ORIENTS = {"R0": "N", "R90": "W", "R180": "S", "R270": "E", "MY": "FN", "MYR90": "FE", "MX": "FS", "MXR90": "FW"}
 
 # Targets of each level
 TARGETS = {
@@ -28,6 +37,7 @@ TARGETS = {
         "pin_layers": {"M4", "M6"},
         "supply_pin_layer": "M6",
         "chains": {"clk": 4},
+        "spare_reach_um": 25.0,
     },
     "dpd_ident": {
         "aspect": 2.0,
@@ -37,6 +47,7 @@ TARGETS = {
         "channel_max_um": 12.0,
         "memory_pitch_min_um": 50.0,
         "chains": {"clk": 3, "axi_clk": 1},
+        "spare_reach_um": 25.0,
     },
 }
 
@@ -659,6 +670,285 @@ def check_chains(design, masters, targets, block, report):
 
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+SUPPLY_PINS = {"VDD", "VSS"}
+
+
+# Columns follow the record's header line
+def read_spare_record(path):
+    if not Path(path).is_file():
+        raise SystemExit(f"check_floorplan: no spare record {path}")
+    columns = ["instance", "cell", "group", "site", "x_um", "y_um", "orient", "clock"]
+    record = {}
+    for line in Path(path).read_text().splitlines():
+        if line.startswith("# instance"):
+            columns = line[2:].split("\t")
+            continue
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.split("\t")
+        if len(fields) != len(columns):
+            raise SystemExit(f"check_floorplan: {path}: {len(fields)} fields where the header has {len(columns)}: {line}")
+        entry = dict(zip(columns, fields))
+        record[entry["instance"]] = {"cell": entry["cell"], "group": int(entry["group"]),
+                                     "x": float(entry["x_um"]), "y": float(entry["y_um"]),
+                                     "orient": ORIENTS.get(entry["orient"], entry["orient"]), "clock": entry["clock"]}
+    return record
+
+
+def spare_base(cell):
+    return cell[:-len(SPARE_FLAVOUR)] if cell.endswith(SPARE_FLAVOUR) else cell.split("_ASAP7")[0]
+
+
+def spare_kind(cell):
+    if SCAN_FLOP.match(cell):
+        return "flop"
+    return "tie" if cell.startswith("TIE") else "gate"
+
+
+# Spare instances of the DEF by group, west to east
+def spare_groups(design):
+    groups = defaultdict(list)
+    for name, component in design.components.items():
+        match = SPARE_NAME.match(name)
+        if match:
+            groups[int(match.group(1))].append((name, component))
+    for cells in groups.values():
+        cells.sort(key=lambda cell: (cell[1]["x"] is None, cell[1]["x"] or 0.0))
+    return groups
+
+
+def listed(faults, count=4):
+    return "; ".join(faults[:count]) + (f"; and {len(faults) - count} more" if len(faults) > count else "")
+
+
+# Port that drives a net through buffers and inverters, and the inverters on the way
+def port_through_buffers(netlist, net):
+    inverters = 0
+    seen = set()
+    while net is not None and net not in seen:
+        seen.add(net)
+        driver = netlist.driver.get(net)
+        if driver is None:
+            return None, inverters, f"{net} undriven"
+        inst, pin = driver
+        if inst == "PIN":
+            return pin, inverters, pin
+        master = netlist.master(inst)
+        if not BUFFER.match(master):
+            return None, inverters, f"{master} {inst}"
+        inverters += 1 if INVERTER.match(master) else 0
+        inputs = [n for p, n in netlist.pins_of[inst].items() if p in netlist.masters[master].inputs]
+        net = inputs[0] if len(inputs) == 1 else None
+    return None, inverters, "no net"
+
+
+def check_spare_cells(design, record, groups, report):
+    recorded = sorted({spare["group"] for spare in record.values()})
+    missing = [g for g in recorded if g not in groups]
+    extra = [g for g in sorted(groups) if g not in recorded]
+    report.item(bool(recorded) and not missing and not extra, "spare groups",
+                f"{len(groups)} in the DEF, {len(recorded)} in the record"
+                + (f"; missing {' '.join(f'g{g}' for g in missing[:8])}" if missing else "")
+                + (f"; not recorded {' '.join(f'g{g}' for g in extra[:8])}" if extra else ""))
+
+    # Contents against the plan, then each cell against its record
+    faults = []
+    for group in recorded:
+        cells = [spare["cell"] for spare in record.values() if spare["group"] == group]
+        counts = defaultdict(int)
+        for cell in cells:
+            counts[spare_base(cell)] += 1
+        if dict(counts) != SPARE_GROUP:
+            wrong = sorted(set(counts) | set(SPARE_GROUP), key=lambda c: (counts.get(c, 0) == SPARE_GROUP.get(c, 0), c))
+            faults.append(f"g{group} recorded with " + ", ".join(f"{counts.get(c, 0)} {c}" for c in wrong
+                                                               if counts.get(c, 0) != SPARE_GROUP.get(c, 0)))
+        others = sorted(cell for cell in cells if not cell.endswith(SPARE_FLAVOUR))
+        if others:
+            faults.append(f"g{group} recorded with {others[0]}, not LVT")
+    for name, spare in sorted(record.items()):
+        if spare["group"] not in groups:
+            continue
+        component = design.components.get(name)
+        if component is None:
+            faults.append(f"{name} removed")
+            continue
+        if component["master"] != spare["cell"]:
+            faults.append(f"{name} is {component['master']}, inserted as {spare['cell']}")
+        if component["status"] != "FIXED":
+            faults.append(f"{name} {component['status'] or 'unplaced'}, not fixed")
+        elif (abs(component["x"] - spare["x"]) > 0.0005 or abs(component["y"] - spare["y"]) > 0.0005
+              or component["orient"] != spare["orient"]):
+            faults.append(f"{name} at {component['x']:.3f} {component['y']:.3f} {component['orient']}, "
+                          f"inserted at {spare['x']:.3f} {spare['y']:.3f} {spare['orient']}")
+    faults += [f"{name} not in the record" for cells in groups.values() for name, _ in cells if name not in record]
+    count = sum(len(cells) for cells in groups.values())
+    report.item(not faults, "spare cells as inserted",
+                listed(faults) or f"{count} cells in {len(groups)} groups of {sum(SPARE_GROUP.values())}, LVT, fixed at their places")
+
+
+def check_spare_rows(design, masters, groups, report):
+    faults = []
+    for group, cells in sorted(groups.items()):
+        placed = [(name, c) for name, c in cells if c["x"] is not None]
+        if len(placed) < len(cells):
+            faults.append(f"g{group} has unplaced cells")
+            continue
+        if len({round(c["y"], 4) for _, c in placed}) > 1 or len({c["orient"] for _, c in placed}) > 1:
+            faults.append(f"g{group} spans rows or orientations")
+            continue
+        for (name, a), (_, b) in zip(placed, placed[1:]):
+            end = a["x"] + masters[a["master"]].width
+            if abs(b["x"] - end) > 0.0005:
+                faults.append(f"g{group} {'gap' if b['x'] > end else 'overlap'} of {abs(b['x'] - end):.3f} um after {name}")
+                break
+        west, east = placed[0][1]["x"], box_of(placed[-1][1], masters)[2]
+        if not any(abs(r[1] - placed[0][1]["y"]) < 0.0005 and r[0] <= west + 0.0005 and east <= r[2] + 0.0005
+                   for r in design.rows):
+            faults.append(f"g{group} off the rows at {west:.3f} {placed[0][1]['y']:.3f}")
+    report.item(not faults, "spare groups in one row", listed(faults) or f"{len(groups)} groups, cells abutted")
+
+
+def check_spare_ties(netlist, masters, groups, report):
+    faults = []
+    for group, cells in sorted(groups.items()):
+        ties = {name for name, c in cells if spare_kind(c["master"]) == "tie"}
+        tied = set()
+        for name, component in cells:
+            kind = spare_kind(component["master"])
+            if kind == "tie":
+                continue
+            pins = ["D"] if kind == "flop" else sorted(masters[component["master"]].inputs - SUPPLY_PINS)
+            for pin in pins:
+                tied.add((name, pin))
+                net = netlist.pins_of[name].get(pin)
+                driver = netlist.driver.get(net, ("", ""))[0] if net else ""
+                if driver not in ties:
+                    faults.append(f"{name} {pin} on {net or 'no net'}" + (f" from {driver}" if driver else ""))
+        for tie in sorted(ties):
+            for net in netlist.pins_of[tie].values():
+                strays = [f"{inst} {pin}" for inst, pin in netlist.loads.get(net, []) if (inst, pin) not in tied]
+                if strays:
+                    faults.append(f"{net} reaches {strays[0]}" + (f" and {len(strays) - 1} more" if len(strays) > 1 else ""))
+    report.item(not faults, "spare inputs tied", listed(faults) or "to their own group's TIELO and TIEHI only")
+
+
+def check_spare_outputs(netlist, masters, groups, report):
+    faults = []
+    gates = 0
+    for cells in groups.values():
+        for name, component in cells:
+            if spare_kind(component["master"]) != "gate":
+                continue
+            gates += 1
+            for pin in sorted(masters[component["master"]].outputs):
+                net = netlist.pins_of[name].get(pin)
+                loads = netlist.loads.get(net, []) if net else []
+                if loads:
+                    faults.append(f"{name} {pin} drives {loads[0][0]} {loads[0][1]}"
+                                  + (f" and {len(loads) - 1} more" if len(loads) > 1 else ""))
+    report.item(not faults, "spare gate outputs unloaded", listed(faults) or f"{gates} gates")
+
+
+def check_spare_flops(netlist, design, targets, config, record, groups, report):
+    flops = [(name, c) for cells in groups.values() for name, c in cells if spare_kind(c["master"]) == "flop"]
+
+    # Scan enable from its port, and QN to the next scan input only
+    faults = []
+    for name, _ in flops:
+        port, inverters, found = port_through_buffers(netlist, netlist.pins_of[name].get("SE"))
+        if port != "scan_en" or inverters % 2:
+            faults.append(f"{name} SE from {found}" + (f" through {inverters} inverters" if inverters % 2 else ""))
+        loads = sorted(terminals(netlist, netlist.pins_of[name].get("QN")))
+        onward = len(loads) == 1 and (loads[0][1] == "SI" or (loads[0][0] == "PIN" and loads[0][1].startswith("scan_out")))
+        if not onward:
+            faults.append(f"{name} QN drives " + (" ".join(f"{i} {p}" for i, p in loads[:3]) or "nothing"))
+    report.item(bool(flops) and not faults, "spare flop scan links",
+                listed(faults) or f"{len(flops)} flops, SE from scan_en, QN to one scan input")
+
+    # Clock port through buffers and inverters only, as recorded
+    faults = []
+    clocks = config.get("SPARE_CLOCKS", "").split()
+    for name, _ in flops:
+        recorded = record.get(name, {}).get("clock")
+        if clocks and recorded not in clocks:
+            faults.append(f"{name} recorded on {recorded}, not in SPARE_CLOCKS {' '.join(clocks)}")
+        port, inverters, found = port_through_buffers(netlist, netlist.pins_of[name].get("CLK"))
+        if port != recorded or inverters % 2:
+            faults.append(f"{name} CLK from {found}" + (f" through {inverters} inverters" if inverters % 2 else "")
+                          + f", recorded {recorded}")
+    by_clock = defaultdict(int)
+    for name, _ in flops:
+        by_clock[record.get(name, {}).get("clock")] += 1
+    report.item(bool(flops) and not faults, "spare flop clocks",
+                listed(faults) or ", ".join(f"{n} on {c}" for c, n in sorted(by_clock.items(), key=lambda i: str(i[0])))
+                + ", through buffers only")
+
+    # Chains of the recorded clock, in the order of the chain check
+    member = {}
+    chain = 0
+    for clock, count in targets["chains"].items():
+        for _ in range(count):
+            stitched, _ = trace_chain(netlist, port_net(design, f"scan_in[{chain}]"), f"scan_out[{chain}]")
+            for flop in stitched:
+                member[flop] = (chain, clock)
+            chain += 1
+    faults = []
+    for name, _ in flops:
+        recorded = record.get(name, {}).get("clock")
+        if name not in member:
+            faults.append(f"{name} in no chain")
+        elif member[name][1] != recorded:
+            faults.append(f"{name} of {recorded} in chain {member[name][0]} on {member[name][1]}")
+    report.item(bool(flops) and not faults, "spare flops in own chains",
+                listed(faults) or f"{len(flops)} flops in chains of their clocks")
+
+
+# Placed standard cells other than taps, fillers and spares
+def reach_gate(name, component, masters):
+    kind = masters[component["master"]].kind
+    return (kind.split()[:1] == ["CORE"] and kind not in ("CORE WELLTAP", "CORE SPACER")
+            and component["x"] is not None and not SPARE_NAME.match(name))
+
+
+def check_spare_reach(design, masters, targets, groups, legal, report):
+    centres = {}
+    for group, cells in groups.items():
+        boxes = [box_of(c, masters) for _, c in cells if c["x"] is not None]
+        if boxes:
+            centres[group] = ((min(b[0] for b in boxes) + max(b[2] for b in boxes)) / 2,
+                              (min(b[1] for b in boxes) + max(b[3] for b in boxes)) / 2)
+    worst, gate, nearest = 0.0, None, None
+    for name, component in design.components.items():
+        if not reach_gate(name, component, masters):
+            continue
+        box = box_of(component, masters)
+        x, y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+        distance, group = min(((math.hypot(x - cx, y - cy), g) for g, (cx, cy) in centres.items()), default=(math.inf, None))
+        if distance > worst:
+            worst, gate, nearest = distance, name, group
+    target = targets["spare_reach_um"]
+    detail = f"worst {worst:.2f} um, {gate} to g{nearest}; at most {target}"
+    if not legal:
+        report.note("spare reach", f"not judged on a global placement; {detail}")
+        return
+    report.item(gate is not None and worst <= target, "spare reach", detail)
+
+
+def check_spares(design, masters, targets, config, record, legal, report):
+    groups = spare_groups(design)
+    netlist = Netlist(design, masters)
+    check_spare_cells(design, record, groups, report)
+    check_spare_rows(design, masters, groups, report)
+    check_spare_ties(netlist, masters, groups, report)
+    check_spare_outputs(netlist, masters, groups, report)
+    check_spare_flops(netlist, design, targets, config, record, groups, report)
+    check_spare_reach(design, masters, targets, groups, legal, report)
+
+
+# ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
 
@@ -670,6 +960,7 @@ def main():
     parser.add_argument("--report")
     parser.add_argument("--filled", action="store_true",
                         help="the DEF is after the fill stage, which removes the placement blockages")
+    parser.add_argument("--spares", metavar="RECORD", help="spare cells as the flow inserted them")
     args = parser.parse_args()
 
     platform = os.environ.get("PLATFORM_DIR", os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7"))
@@ -698,6 +989,8 @@ def main():
         check_supply_pins(design, {"M9"}, report)
     check_layers(design, targets, config, report)
     check_chains(design, masters, targets, args.block, report)
+    if args.spares:
+        check_spares(design, masters, targets, config, read_spare_record(args.spares), legal, report)
 
     verdict = f"check_floorplan {args.block}: {'FAIL' if report.failures else 'PASS'}, {report.failures} failed"
     text = "\n".join(report.lines + [verdict]) + "\n"

@@ -84,15 +84,18 @@ step top_vt_mix make vt-mix-dpd_ident
 step top_reset_xcheck make xcheck-dpd_ident
 
 # 140 GBd grade: lock and design at both levels, and the partition's flow
-# through global placement with its checks. The top's grade layout is left to
-# make signoff, since it needs the routed partition.
+# through detailed placement with its spare cells and checks. The top's grade
+# layout is left to make signoff, since it needs the routed partition.
 step grade_source make grade-140gbd-source
 step signoff_lane_140gbd_design signoff_step signoff_lane_140gbd_design signoff run signoff/dpd_lane_140gbd.toml --only lock,design -j 8 --out build/ci/signoff_lane_140gbd
 step signoff_top_140gbd_design signoff_step signoff_top_140gbd_design signoff run signoff/dpd_ident_140gbd.toml --only lock,design -j 8 --out build/ci/signoff_top_140gbd
 step lane_140gbd_synth make synth-dpd_lane_140gbd
 step lane_140gbd_excluded_cells make excluded-dpd_lane_140gbd
 step lane_140gbd_global_place make gpl-dpd_lane_140gbd
+step lane_140gbd_detail_place make place-dpd_lane_140gbd
 step lane_140gbd_floorplan_check make check-floorplan-dpd_lane_140gbd
+step lane_140gbd_spare_check_rejects_bad make spare-check-selftest-dpd_lane_140gbd
+step lane_140gbd_spare_report_rejects_bad make spare-report-selftest
 step lane_140gbd_equivalence make equivalence-dpd_lane_140gbd
 step abstracts_rejects_bad make compare-abstracts-selftest
 step ir_split_rejects_bad make ir-split-selftest

@@ -2,7 +2,8 @@
 # global_place.tcl : global placement, scan chains and stage checks
 # ============================================================================
 
-set load_stage 1_floorplan
+# A level with spare cells starts from the stage that inserted them
+set load_stage [expr {[info exists ::env(SPARE_PITCH)] ? "1_2_spares" : "1_floorplan"}]
 source $::env(FLOW_DIR)/common/setup.tcl
 source $::env(FLOW_DIR)/common/checks.tcl
 

@@ -85,6 +85,23 @@ proc snap_up {value grid} {
   return [expr {ceil($value / $grid - 1e-6) * $grid}]
 }
 
+# Spare flops, which the spare stage marks against repair
+proc spare_flops {} {
+  set flops {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_g*_sdf* [$inst getName]]} {
+      lappend flops $inst
+    }
+  }
+  return $flops
+}
+
+proc mark_instances {insts marked} {
+  foreach inst $insts {
+    $inst setDoNotTouch $marked
+  }
+}
+
 proc core_box {} {
   set core [[ord::get_db_block] getCoreArea]
   return [list [microns [$core xMin]] [microns [$core yMin]] [microns [$core xMax]] [microns [$core yMax]]]

@@ -262,15 +262,19 @@ dict for {clock count} $chain_plan {
       set flops [concat [lrange $flops 0 [expr {$end - 1}]] $moved [list [lindex $flops $end]]]
     }
 
-    # Scan input, flop to flop through QN, scan output
+    # Scan input, flop to flop through QN, scan output. Spare flops are marked
+    # against repair, and the mark is lifted only while their links are made.
     set previous [port_net $block "scan_in\[$chain\]"]
     foreach flop $flops {
+      set marked [$flop isDoNotTouch]
+      $flop setDoNotTouch 0
       [$flop findITerm SI] connect $previous
       set output [[$flop findITerm QN] getNet]
       if {$output eq "NULL"} {
         set output [odb::dbNet_create $block "[$flop getName]_scan_q"]
         [$flop findITerm QN] connect $output
       }
+      $flop setDoNotTouch $marked
       set previous $output
     }
     set out_port [$block findBTerm "scan_out\[$chain\]"]

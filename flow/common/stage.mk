@@ -3,16 +3,18 @@
 # ============================================================================
 # The top Makefile runs every stage through this file, so that the variables
 # of one block's config.mk reach that block's runs only. BLOCK names the build
-# folder, DESIGN the design whose scripts and constraints it runs, and GRADE
-# the speed grade (empty for the released grade).
+# folder, DESIGN the design whose scripts and constraints it runs, GRADE
+# the speed grade (empty for the released grade), and SPARES=off leaves out
+# the spare cells that a grade's config may add.
 
 BLOCK  ?= dpd_lane
 DESIGN ?= $(BLOCK)
 GRADE  ?=
+SPARES ?=
 STAGE  ?= 1_floorplan
 SCRIPT ?=
 
-export GRADE
+export GRADE SPARES
 
 export FLOW_HOME    ?= /opt/orfs/flow
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -58,6 +60,7 @@ VARS_every       = PNR PNR_THREADS DESIGN_NAME GRADE PLATFORM_DIR ADDITIONAL_LEF
                    MIN_ROUTING_LAYER MAX_ROUTING_LAYER TOOL_HOOK_TCL
 VARS_1_floorplan = CORE_UTILIZATION CORE_MARGIN MACRO_HALO TAP_DISTANCE PIN_LAYERS \
                    NORTH_PIN_LAYERS PARTITION_CHANNEL DIE_SIZE
+VARS_1_2_spares  = SPARE_PITCH SPARE_PIN_KEEPOUT SPARE_CLOCKS
 VARS_2_1_gpl     = PLACE_DENSITY GPL_TIMING_DRIVEN SCAN_CHAINS
 VARS_3_cts       = PARTITION_CLOCK_TRIM
 VARS_ir          = MACRO_POWER BUMP_PITCH BUMP_SIZE SUPPLY_VOLTAGE

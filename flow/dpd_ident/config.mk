@@ -44,3 +44,15 @@ export DIE_SIZE             = 158.76 317.52
 export MACRO_POWER          = fakeram_256x64 0.0065 fakeregfile_32x46 0.00325
 export PARTITION_CLOCK_TRIM = 1
 endif
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# The 140 GBd grade carries spare groups for metal-only changes, unless
+# SPARES=off rebuilds release 1.2. The groups at the strip's north end take
+# axi_clk in proportion to its registers.
+ifeq ($(GRADE)-$(SPARES),140gbd-)
+export SPARE_PITCH       = 20
+export SPARE_PIN_KEEPOUT = 5.4
+export SPARE_CLOCKS      = clk axi_clk
+endif

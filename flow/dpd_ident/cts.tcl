@@ -21,6 +21,11 @@ estimate_parasitics -placement
 # hung on the register tree afterwards, as in the partition.
 set macro_clocks [detach_macro_clocks {fakeram_256x64}]
 
+# Spare flops are sinks like any register, so their mark against repair is
+# lifted while the trunk, the trees and the delay chains rewire the clock nets
+set spare_flops [spare_flops]
+mark_instances $spare_flops 0
+
 # ----------------------------------------------------------------------------
 # clk trunk
 # ----------------------------------------------------------------------------
@@ -195,6 +200,7 @@ puts [format "clock tree: axi_clk delayed by %d buffers, mean latency %.1f ps ag
 set setup_margin 20
 set hold_margin  12
 
+mark_instances $spare_flops 1
 estimate_parasitics -placement
 read_constraints_with_tree
 report_stage_summary 3_cts_tree

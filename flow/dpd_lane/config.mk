@@ -33,3 +33,14 @@ export SCAN_CHAINS       = clk 4
 ifeq ($(GRADE),140gbd)
 export DIE_SIZE          = 69.12 69.12
 endif
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# The 140 GBd grade carries spare groups for metal-only changes, unless
+# SPARES=off rebuilds release 1.2.
+ifeq ($(GRADE)-$(SPARES),140gbd-)
+export SPARE_PITCH       = 20
+export SPARE_PIN_KEEPOUT = 5.4
+export SPARE_CLOCKS      = clk
+endif
