@@ -7,16 +7,18 @@
 # ----------------------------------------------------------------------------
 # Release 1.1 is the top after ECO1 over the partition of release 1.0, whose
 # views it hands off again, checked by checksum against release 1.0's.
-# Release 1.2 is the 140 GBd grade, both levels built afresh. Each level goes
-# to build/handoff/release-R/DESIGN.
+# Release 1.3 is the 140 GBd grade with spare cells, and each of its levels
+# also hands off its spare report. Release 1.2, the same grade without
+# spares, keeps the hand-off of its own commit. Each level goes to
+# build/handoff/release-R/DESIGN.
 HANDOFF          := $(BUILD)/handoff
-HANDOFF_RELEASES := 1.0 1.1 1.2
+HANDOFF_RELEASES := 1.0 1.1 1.3
 HANDOFF_CORNERS  := SS TT FF
 HANDOFF_MODES    := func shift
 
 handoff_levels_1.0 := dpd_lane dpd_ident
 handoff_levels_1.1 := dpd_lane dpd_ident_eco1
-handoff_levels_1.2 := dpd_lane_140gbd dpd_ident_140gbd
+handoff_levels_1.3 := dpd_lane_140gbd dpd_ident_140gbd
 handoff_folder      = $(HANDOFF)/release-$(1)/$(call level_design,$(2))
 
 # ----------------------------------------------------------------------------
@@ -61,6 +63,29 @@ cell-list-report-$(1):
 	$$(call cell_list_report,$(1))
 endef
 $(foreach level,$(LEVELS),$(eval $(call cell_list_report_target,$(level))))
+
+# ----------------------------------------------------------------------------
+# Spare-cell reports
+# ----------------------------------------------------------------------------
+# Each spare of the record, read in the level's final DEF with its place, the
+# nets that tie it and, for a flop, its chain and position. A top reads the
+# abstract of its own grade's partition.
+SPARE_LEFS   := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef
+spare_lefs    = $(SPARE_LEFS) $(if $(filter dpd_ident%,$(1)),$(BUILD)/$(call level_partition,$(1))/abstract/dpd_lane.lef)
+spare_record  = $(BUILD)/$(1)/reports/spares.tsv
+spare_report  = $(BUILD)/$(1)/reports/spare_report.txt
+
+# Level, DEF, record
+spare_report_run = python3 scripts/spare_report.py --level $(1) --def $(2) --record $(3) \
+  $(addprefix --lef ,$(call spare_lefs,$(1)))
+
+define spare_report_target
+.PHONY: spare-report-$(1)
+spare-report-$(1):
+	$$(call spare_report_run,$(1),$(BUILD)/$(1)/flow/5_final.def,$(call spare_record,$(1))) --out $(call spare_report,$(1))
+endef
+$(foreach level,$(SPARE_BLOCKS),$(eval $(call spare_report_target,$(level))))
 
 # ----------------------------------------------------------------------------
 # Self-contained SDCs
@@ -187,7 +212,7 @@ handoff_partition_items = \
   --judged dpd_lane.lef --judged dpd_lane_SS.lib --judged dpd_lane_TT.lib --judged dpd_lane_FF.lib \
   --holds fakeregfile_32x46=2 --holds fakeram_256x64=1 --black-box fakeram_256x64
 handoff_level_items_dpd_lane        = $(call handoff_partition_items,dpd_lane)
-handoff_level_items_dpd_lane_140gbd = $(call handoff_partition_items,dpd_lane_140gbd)
+handoff_level_items_dpd_lane_140gbd = $(call handoff_partition_items,dpd_lane_140gbd) $(call handoff_spare_item,dpd_lane_140gbd)
 
 handoff_top_items = \
   --item lef:$(call level_design,$(1)).lef=$(call handoff_views,$(1))/$(call level_design,$(1)).lef \
@@ -195,10 +220,14 @@ handoff_top_items = \
   --holds dpd_lane=4 --holds fakeram_256x64=4 --black-box fakeram_256x64
 handoff_level_items_dpd_ident      = $(call handoff_top_items,dpd_ident)
 handoff_level_items_dpd_ident_eco1 = $(call handoff_top_items,dpd_ident_eco1)
-handoff_level_items_dpd_ident_140gbd = $(call handoff_top_items,dpd_ident_140gbd)
+handoff_level_items_dpd_ident_140gbd = $(call handoff_top_items,dpd_ident_140gbd) $(call handoff_spare_item,dpd_ident_140gbd)
+
+# The spare report of a level with spare cells
+handoff_spare_item = --item spares:$(call level_design,$(1))_spares.txt=$(call spare_report,$(1))
 
 # Inputs that a level's collection writes first
-handoff_inputs = cell-list-report-$(1) handoff-sdc-$(1) $(if $(filter $(1),$(TOPS)),handoff-views-$(1))
+handoff_inputs = cell-list-report-$(1) handoff-sdc-$(1) $(if $(filter $(1),$(TOPS)),handoff-views-$(1)) \
+  $(if $(filter $(1),$(SPARE_BLOCKS)),spare-report-$(1))
 
 # A level that an earlier release handed off must hand off the same files
 handoff_same_1.1_dpd_lane := --same-as $(call handoff_folder,1.0,dpd_lane)
@@ -329,3 +358,47 @@ handoff-selftest: $$(DONT_USE)
 	  --same-as $(HANDOFF_SELFTEST)/good
 	grep -E '^# same files as .*: 3 checksums compared$$' $(HANDOFF_SELFTEST)/again/manifest.txt
 	@echo "hand-off self-test: every bad input was refused"
+
+# The report on the partition's newest DEF with chains, then bad inputs that
+# must each stop it with their own message: a record that names a spare the
+# DEF lacks, a spare flop taken out of its chain, a flop recorded on another
+# clock than its chain's, and a file that is no DEF. A report of the wrong
+# design must not pass the hand-off.
+SPARE_SELFTEST := $(BUILD)/selftest/spare_report
+SPARE_CASE     := dpd_lane_140gbd
+spare_case_run  = $(call spare_report_run,$(SPARE_CASE),$(1),$(2)) --out $(SPARE_SELFTEST)/$(3).txt \
+                  2> $(SPARE_SELFTEST)/$(3).log
+
+.PHONY: spare-report-selftest
+spare-report-selftest:
+	@rm -rf $(SPARE_SELFTEST)
+	@mkdir -p $(SPARE_SELFTEST)
+	@def=$$(ls -t $(BUILD)/$(SPARE_CASE)/flow/[2-5]_*.def 2>/dev/null | head -n 1); \
+	  if [ -z "$$def" ]; then echo "spare report self-test: no placed DEF under $(BUILD)/$(SPARE_CASE)/flow"; exit 1; fi; \
+	  echo "spare report self-test on $$def"; ln -s $(CURDIR)/$$def $(SPARE_SELFTEST)/newest.def
+	cp $(call spare_record,$(SPARE_CASE)) $(SPARE_SELFTEST)/good.tsv
+	$(call spare_case_run,$(SPARE_SELFTEST)/newest.def,$(SPARE_SELFTEST)/good.tsv,good)
+	grep -E '^  spare_g0_sdf0 +SDFHx1_ASAP7_75t_L +0 .* clk +[0-9]+ +[0-9]+/[0-9]+ +D=spare_g0_low$$' $(SPARE_SELFTEST)/good.txt
+
+	{ cat $(SPARE_SELFTEST)/good.tsv; printf 'spare_g999_inv0\tINVx2_ASAP7_75t_L\t999\t9,9\t1.000\t1.000\tR0\t-\n'; } \
+	  > $(SPARE_SELFTEST)/absent.tsv
+	! $(call spare_case_run,$(SPARE_SELFTEST)/newest.def,$(SPARE_SELFTEST)/absent.tsv,absent)
+	grep -F 'spare_g999_inv0 is in the record but not in the DEF' $(SPARE_SELFTEST)/absent.log
+	sed 's/( spare_g0_sdf0 SI )//' $(SPARE_SELFTEST)/newest.def > $(SPARE_SELFTEST)/unstitched.def
+	! $(call spare_case_run,$(SPARE_SELFTEST)/unstitched.def,$(SPARE_SELFTEST)/good.tsv,unstitched)
+	grep -F 'spare_g0_sdf0 is in no scan chain' $(SPARE_SELFTEST)/unstitched.log
+	awk -F'\t' -v OFS='\t' '$$1 == "spare_g0_sdf0" { $$8 = "axi_clk" } { print }' $(SPARE_SELFTEST)/good.tsv \
+	  > $(SPARE_SELFTEST)/clock.tsv
+	! $(call spare_case_run,$(SPARE_SELFTEST)/newest.def,$(SPARE_SELFTEST)/clock.tsv,clock)
+	grep -E 'spare_g0_sdf0 is recorded on axi_clk but chain [0-9]+ runs on clk' $(SPARE_SELFTEST)/clock.log
+	cp $(SPARE_SELFTEST)/good.txt $(SPARE_SELFTEST)/unreadable.txt
+	! $(call spare_case_run,$(SPARE_SELFTEST)/good.tsv,$(SPARE_SELFTEST)/good.tsv,unreadable)
+	grep -F 'good.tsv cannot be read' $(SPARE_SELFTEST)/unreadable.log
+	test ! -e $(SPARE_SELFTEST)/unreadable.txt
+
+	python3 scripts/handoff.py --block dpd_lane --out $(SPARE_SELFTEST)/handoff \
+	  --item spares:dpd_lane_spares.txt=$(SPARE_SELFTEST)/good.txt
+	! python3 scripts/handoff.py --block dpd_ident --out $(SPARE_SELFTEST)/wrong \
+	  --item spares:dpd_ident_spares.txt=$(SPARE_SELFTEST)/good.txt 2> $(SPARE_SELFTEST)/wrong.log
+	grep -F 'is no spares view of dpd_ident' $(SPARE_SELFTEST)/wrong.log
+	@echo "spare report self-test: every bad input was refused"
