@@ -21,9 +21,20 @@ set picture $::env(REPORTS_DIR)/$::env(IMAGE_OF).png
 if {[info exists ::env(IMAGE_FILE)]} {
   set picture $::env(IMAGE_FILE)
 }
-gui::show [list apply {{picture resolution} {
+# IMAGE_MARK names instances by a glob pattern (spare_g*, say) to be drawn
+# highlighted over the placement, with the wires hidden.
+set mark ""
+if {[info exists ::env(IMAGE_MARK)]} {
+  set mark $::env(IMAGE_MARK)
+}
+gui::show [list apply {{picture resolution mark} {
   gui::set_display_controls "Nets/Power" visible false
   gui::set_display_controls "Nets/Ground" visible false
   gui::set_display_controls "Instances/Physical/*" visible false
+  if {$mark ne ""} {
+    gui::set_display_controls "Nets/*" visible false
+    gui::set_display_controls "Layers/*" visible false
+    select -type Inst -name $mark -highlight 0
+  }
   save_image -resolution $resolution $picture
-}} $picture $resolution] false
+}} $picture $resolution $mark] false
