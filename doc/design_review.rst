@@ -399,3 +399,80 @@ listed in the following table.
        ``runs/grade-140gbd.rst``. Runs q1 and c7: 53.5% at the floorplan
        and 54.9% placed, as in release 1.1, with 1,625.0 um2 of cells
        against 1,634.6 um2.
+
+7 Review of Spare Cells (Release 1.3)
+=====================================
+
+The spare cells of release 1.3 (Bluebill-DPD Specification, section 15),
+placed in the base layers of the 140 GBd grade for later metal-only changes,
+were reviewed against the requirements and the rest of the specification
+with the kit's cell views and Liberty. The review worked ordinary operation,
+shift mode, a later metal-only change and the budgets. The four faults that
+were shown are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A spare SDFHx1 between two flops of a partition chain, with D and SE
+       tied low, still loads its constant D at every shift clock. The next
+       flop then shifts a constant, and nothing shifted in ahead of the spare
+       reaches ``scan_out``, so with spares in every chain all 20 chains
+       fail. SDFHx1 has only QN, so a spare drives a net after all, and
+       stitching by location alone can put an ``axi_clk`` spare from the
+       strip's north end into a ``clk`` chain.
+     - High
+     - Only D is tied. SE is ``scan_en`` and CLK the level's clock port net
+       before the tree, as for every scan flop. QN drives only the next SI,
+       and each spare flop is stitched into a chain of its own clock.
+     - Scan shift simulation through all 20 chains of both grade levels with
+       the spares (``make scan-shift-dpd_lane_140gbd`` and
+       ``make scan-shift-dpd_ident_140gbd``, in ``make signoff``). The spare
+       part of the floorplan check (``make check-floorplan-LEVEL``, in CI for
+       the partition) and its self-test.
+   * - S2
+     - A group was taken as 1.9 um2, but the kit's views give 7.452 um of
+       row and 2.012 um2. Twelve groups then add 24.1 um2 to the partition,
+       half a point of utilization that nothing counted, and sixty groups at
+       the top 121 um2 rather than 114 um2.
+     - Medium
+     - The specification states the spare area in utilization points, and
+       the spares count at the floorplan. The floorplan check's band of
+       51.5% to 60% holds the partition's expected 54.0%.
+     - The floorplan check's utilization on both grade levels with the
+       spares, and the utilization before and after in
+       ``runs/spares-140gbd.rst``.
+   * - S3
+     - RVT spares are slower than the cells that they would replace. At SS
+       with 20 ps input slew SDFHx1 takes 96.6/98.7 ps from clock to QN in
+       RVT against 72.9/72.3 ps in LVT, so a register added by a metal-only
+       change on a path near the partition's worst (+19.5 ps) loses about
+       25 ps on the flop alone, and no metal change can alter the Vt
+       implant.
+     - Medium
+     - Every spare is LVT, the flavour that synthesis maps first, and none
+       is SLVT.
+     - The Vt mix of every handed-off netlist (``make
+       vt-mix-handoff-LEVEL``), and the cell list of the spare check, all
+       LVT.
+   * - S4
+     - A sign-off entry for the spare prefix in the grade's configuration
+       matches nothing on release 1.2's layout, which the sign-off command
+       fails. A build folder shared by both releases reuses a database across
+       a change of the spare setting, which the flow does not track.
+     - Medium
+     - Release 1.3 keeps the grade's level names and configurations, with
+       the spare entries for it alone. Release 1.2 is rebuilt with the spares
+       off in build folders of its own and compared by checksum only, since
+       its layouts are then those that runs c7 and c8 signed off, and its
+       hand-off stays at its commit. New level names for release 1.3 were
+       not taken, because they would add two levels to every whole sign-off
+       for a release that supersedes release 1.2 at the same grade.
+     - ``make release-layouts-check`` with release 1.2's checksums, in
+       ``make signoff``.

@@ -579,8 +579,15 @@ as given in the following table.
        1.0's
      - ``build/handoff/release-1.1/dpd_ident``, the top after ECO1
    * - 1.2
-     - ``build/handoff/release-1.2/dpd_lane``, the 140 GBd partition
-     - ``build/handoff/release-1.2/dpd_ident``, the 140 GBd top (section 13)
+     - ``build/handoff/release-1.2/dpd_lane``, the 140 GBd partition, written
+       at commit 21803f0 only
+     - ``build/handoff/release-1.2/dpd_ident``, the 140 GBd top (section 13),
+       written at commit 21803f0 only
+   * - 1.3
+     - ``build/handoff/release-1.3/dpd_lane``, the 140 GBd partition with
+       spare cells
+     - ``build/handoff/release-1.3/dpd_ident``, the 140 GBd top with spare
+       cells (section 14)
 
 The design keeps its name, ``dpd_ident``, in release 1.1, so its views
 replace those of release 1.0 at the chip without a change of instance or
@@ -909,3 +916,116 @@ The figures tagged [G] come from run c7, ``make signoff
 SIGNOFF_ARGS=--record`` on a clean checkout of commit 21803f0, which built
 and signed off all five levels, and from ``make handoff`` on its build
 (``runs/release-1.2.rst``).
+
+14 Spare Cells (Release 1.3)
+============================
+
+14.1 What Changes at the Chip
+-----------------------------
+
+Release 1.3 is release 1.2 with groups of spare cells in the base layers of
+both levels, so that a later change can be made on metal and via layers
+alone. Nothing changes at the boundary. The ports, pin positions and layers,
+outlines, partition places, bump model, clocks and port budgets are those of
+release 1.2 (section 13), and the design keeps its names, ``dpd_ident`` and
+``dpd_lane``. The abstracts of both levels are equal to release 1.1's, which
+``make compare-abstracts-LEVEL`` checks for each level. Release 1.3
+supersedes release 1.2 at the same grade. Release 1.2's hand-off stays at
+its own commit, 21803f0, and later commits hand off release 1.3 in its place.
+
+An integrator swaps every view of both levels, as given in the following
+table. Each file lies in ``build/handoff/release-1.3/DESIGN/`` under the
+names of section 9.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Files
+     - Change against release 1.2
+   * - GDS, netlists, SPEF
+     - New layouts of both levels with the spare cells.
+   * - LEF
+     - The same outline, pin names, layers and positions as release 1.1's at
+       both levels.
+   * - Liberty, SS, TT and FF
+     - New arcs from the new layouts, at the clocks of release 1.2.
+   * - Self-contained SDCs
+     - The clocks, budgets and reset bound of release 1.2, with reference
+       registers picked from the new layouts (section 9.3).
+   * - Spare report
+     - New (section 14.2).
+
+14.2 Spare Cells
+----------------
+
+A spare group is 16 LVT cells in one row (two INVx2, a BUFx4, two NAND2x1,
+two NOR2x1, an AND2x2, an OR2x2, an XOR2x1, an AO22x1, an OA22x2, two SDFHx1,
+a TIELOx1 and a TIEHIx1), 7.452 um long and 2.012 um2 in area. The groups of
+each level are given in the following table. They serve no function until a
+change connects them, and they count in each level's cell area,
+utilization, power and IR drop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 12 30 20
+
+   * - Level
+     - Groups
+     - Cells
+     - Spare flops
+     - Area
+   * - ``dpd_lane``, each instance
+     - 12
+     - 192
+     - 24 on ``clk``
+     - 24.14 um2
+   * - ``dpd_ident``, own logic
+     - 72
+     - 1,152
+     - 142 on ``clk``, 2 on ``axi_clk``
+     - 144.87 um2
+   * - Die
+     - 120
+     - 1,920
+     - 238 on ``clk``, 2 on ``axi_clk``
+     - 241.4 um2
+
+The spare flops are scan flops, stitched into chains of their own clock, so
+the chains of section 8 grow. Each partition chain (4 to 19) grows from 402 to
+408 flops, the top's ``clk`` chains 0 to 2 grow from 1,957, 1,957 and 1,958
+to 2,004, 2,005 and 2,005 flops, and chain 3 from 101 to 103. The partition
+chains and chains 1 and 3 gain an even number of inverting flops and keep
+their polarity, while chains 0 and 2 gain 47 each, so the data that they shift
+out is inverted against release 1.2. The tester's patterns must follow the
+new lengths and polarities.
+
+The spare report of each level's hand-off folder lists every spare with its
+group, site, place and orientation and the nets that tie its inputs, and each
+spare flop's clock, chain and position from ``scan_in``. It also lists every
+chain of the level with its length and its spare flops.
+
+14.3 Metal-Only Changes at the Chip
+-----------------------------------
+
+A chip-level change that uses the spares must keep the following rules,
+which the Bluebill-DPD Specification, section 15.5, gives with the kit's
+layer numbers:
+
+- The base layers stay as release 1.3 draws them: every front-end layer,
+  LIG, LISD, V0 and M1, and every shape of the kit's cells, the memories and
+  the filler and tap cells. Only the level's own wiring and vias from V1 and
+  M2 upwards may change.
+- Only spares are connected. No cell is added, moved, removed or resized, and
+  no cell changes its Vt.
+- The tie wires of every spare input that the change uses are cut and the
+  input is reconnected. Every other spare input stays tied, and no input of
+  any cell is left floating.
+- A used spare flop keeps its clock, ``scan_en`` and place in its scan chain.
+- No partition's base changes, whichever level the change is made at.
+
+The four partitions are one layout placed four times, so a change inside one
+partition changes all four unless that partition is given a layout of its
+own. A changed level hands off its GDS, netlists, SPEF and Liberty again.
+Its abstract stays valid, because a metal-only change keeps the pins and the
+outline.

@@ -1427,6 +1427,9 @@ instances, resets and scan chains are those of the released levels.
      - RTL of release 1.1 (ECO1 applied), over four instances of
        ``dpd_lane_140gbd``.
 
+Release 1.3 builds the same two levels with the spare cells of section 15,
+whose flops lengthen the scan chains.
+
 The modes and their clocks are given in the following table. The two
 clocks are timed together as in section 7.
 
@@ -1699,3 +1702,528 @@ the top's at SS, outside the 30 ps window of section 10.4. The grade's top
 therefore trims each early partition after the tree
 (``PARTITION_CLOCK_TRIM``): buffers in front of its clock pin bring the mean
 arrival at its registers to within half a buffer, about 13 ps, of the top's.
+
+15 Spare Cells (Release 1.3)
+============================
+
+Release 1.3 is the 140 GBd grade of section 14 with groups of spare cells in
+the base layers of both levels, so that a later change of function or timing
+can be made on metal and via layers alone. Everything else is release 1.2's:
+the RTL, testbenches, limits, levels (``dpd_lane_140gbd`` and
+``dpd_ident_140gbd``), outlines, pins, layers, macro places and partition
+places. No spare is in the RTL. The layout flow inserts the groups after the
+floorplan and before global placement (``flow/common/spares.tcl``, with the
+settings under "Spare cells" in each block's ``config.mk``), and a spare has
+no function until a change connects it.
+
+Release 1.2 stays buildable. With ``SPARES=off`` both grade levels are built
+from the grade's synthesized netlists in folders of their own
+(``build/dpd_lane_140gbd_release_1.2`` and
+``build/dpd_ident_140gbd_release_1.2``), so that no database of one release
+is reused for the other. ``make release-layouts-check`` holds their final DEF
+and GDS to the checksums of the layouts that release 1.2 signed off with, and
+release 1.2 is not signed off again.
+
+15.1 Group
+----------
+
+A group is 16 cells abutted in one row, in the order of the following table
+from west to east. The masters are the LVT cells (suffix ``_ASAP7_75t_L``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 12 54
+
+   * - Cells
+     - Master
+     - Width (um)
+     - Use in a change
+   * - ``inv0``, ``inv1``
+     - INVx2
+     - 0.216 each
+     - Inversion. Two in series make a small delay.
+   * - ``buf0``
+     - BUFx4
+     - 0.378
+     - Drive for a long or heavily loaded net, and delay for a hold fix.
+   * - ``nand0``, ``nand1``
+     - NAND2x1
+     - 0.324 each
+     - Inverting two-input logic, from which with the NORs and inverters
+       any small function can be built.
+   * - ``nor0``, ``nor1``
+     - NOR2x1
+     - 0.324 each
+     - As the NANDs.
+   * - ``tielo0``
+     - TIELOx1
+     - 0.162
+     - Holds the group's low inputs, and gives a change a constant 0.
+   * - ``tiehi0``
+     - TIEHIx1
+     - 0.162
+     - Holds the group's high inputs, and gives a change a constant 1.
+   * - ``and0``
+     - AND2x2
+     - 0.324
+     - An enable or a synchronous reset term without an inverter.
+   * - ``or0``
+     - OR2x2
+     - 0.324
+     - A merge or set term without an inverter.
+   * - ``xor0``
+     - XOR2x1
+     - 0.648
+     - Controlled inversion, or one bit of a compare.
+   * - ``ao0``
+     - AO22x1
+     - 0.486
+     - Two-way multiplexer, with an inverter for the select.
+   * - ``oa0``
+     - OA22x2
+     - 0.540
+     - Two OR terms into an AND in one gate, such as an enable from either
+       of two requests, qualified.
+   * - ``sdf0``, ``sdf1``
+     - SDFHx1
+     - 1.350 each
+     - A new register or pipeline stage, scannable in its chain.
+
+The group is 7.452 um long, 138 sites of 0.054 um, and takes 2.012 um2 at the
+row height of 0.27 um. The tie cells stand in the middle, so that no tie wire
+is longer than half the group. Each gate is the smallest size of its function
+that the cell list of section 11 keeps, except the inverters (x2) and the
+buffer (x4), which are larger so that they can drive a repaired net. AO22 and
+OA22 have two groups of two inputs, which the list allows.
+
+Every spare is LVT and on the cell list, and the stage stops if the list bars
+one. LVT is the flavour that synthesis maps first, so a spare works at the
+speed of the cell that it stands in for, and a metal-only change cannot
+alter a Vt implant afterwards. No spare is SLVT, so the spares can only lower
+a level's SLVT share.
+
+15.2 Grid and Count
+-------------------
+
+The groups of a level are placed on a grid over its free core. The region is
+the core, and at the top only the part west of the partitions and their
+halo. The columns and the rows each number ceil(extent / 20 um) in their
+direction, so the pitch is the extent divided evenly and is at most 20 um.
+Each site centre takes the nearest stretch of row, within half the smaller
+pitch, that holds a whole group clear of the following keep-outs:
+
+- every macro and its halo of 2.16 um
+- every placement blockage, which covers the top's soft blockages in the
+  channels and the partition's half-density bands at the memories' pin edges
+- tap and end-cap cells
+- a band of 5.4 um (20 rows) along every die edge that carries pins, where
+  the pin registers belong
+
+A site with no such stretch is dropped. The grids of the two levels, derived
+from their floorplans, are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Figure
+     - ``dpd_lane_140gbd``
+     - ``dpd_ident_140gbd``
+   * - Region (um)
+     - The core, 1.08 to 68.04 in x and y
+     - 2.16 to 85.32 in x, 2.16 to 315.36 in y
+   * - Extent (um)
+     - 66.96 x 66.96
+     - 83.16 x 313.20
+   * - Columns x rows
+     - 4 x 4 (66.96 / 20 = 3.35)
+     - 5 x 16 (83.16 / 20 = 4.16, 313.20 / 20 = 15.66)
+   * - Pitch (um)
+     - 16.74 x 16.74
+     - 16.63 x 19.57
+   * - Groups placed
+     - 12
+     - 72
+   * - Sites dropped
+     - 4, two over the tap memories and two over the reference memory
+     - 8, all over the four loopback memories in column 2
+   * - Spare cells
+     - 192
+     - 1,152
+   * - Spare flops
+     - 24 on ``clk``
+     - 142 on ``clk``, 2 on ``axi_clk``
+   * - Spare area
+     - 24.14 um2
+     - 144.87 um2
+   * - Core area
+     - 4,483.6 um2
+     - 48,370.6 um2
+   * - Utilization added
+     - 0.54 points
+     - 0.30 points
+
+The die holds 4 x 12 + 72 = 120 groups, 1,920 spare cells and 241.4 um2 of
+spares. The partition's utilization at the floorplan rises from release 1.2's
+53.5% to about 54.0%, inside the band of the floorplan check (51.5% to 60%).
+
+Groups are numbered from 0 in the order of their sites, row by row from the
+south and from west to east within a row. At the top, group 67 is at site
+(0, 15) with its lower-left corner at (7.56, 305.37) um, at the north end of
+the strip beside the register port's logic.
+
+The floorplan check holds every placed gate to within 25 um of a group centre.
+On a whole grid a point lies at most half a pitch diagonal from a site centre
+(11.8 um in the partition, 12.8 um at the top), and a group may stand half the
+smaller pitch (8.4 um and 8.3 um) from its site. The grid alone therefore
+bounds the distance only at 20.2 um and 21.1 um, and at more beside a dropped
+site. The top's channels between the partitions lie outside its grid, and the
+repair places buffers there. The figure of 25 um covers both cases and was
+set after the first top layout with spares (run v1), which gave 21.8 um for a
+repair inverter 11.6 um into the channel between ``u_lane_xq`` and
+``u_lane_xi`` and 13.1 um at worst inside the strip. The partition gave
+14.4 um. Gates deeper in a channel are held by the measured figure only.
+
+15.3 Connections
+----------------
+
+Every spare gate input and the D input of each spare flop are tied to their
+own group's tie cells by short wires that a change can cut, as given in the
+following table. No spare gate output has a load. A NAND2, AND2 or XOR2 with
+one input cut from its high tie, or a NOR2 or OR2 with one input cut from its
+low tie, works as an inverter or buffer of the signal on that input, so a
+change can use half a gate and leave the other input tied.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 46 14
+
+   * - Net
+     - Driver
+     - Inputs
+     - Pins
+   * - ``spare_g<N>_low``
+     - ``tielo0``
+     - INVx2, BUFx4, NOR2x1, OR2x2 and AO22x1 inputs, D of both flops
+     - 15
+   * - ``spare_g<N>_high``
+     - ``tiehi0``
+     - NAND2x1, AND2x2, XOR2x1 and OA22x2 inputs
+     - 12
+
+The spare flops are scan flops like every other register of the level, and
+are connected as given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Pin
+     - Connection
+   * - CLK
+     - The net of the level's clock port, ``clk``, or ``axi_clk`` in the
+       top's group 67, connected before the clock tree is built, so that the
+       tree balances the spare flops with the other registers of their clock.
+   * - D
+     - ``spare_g<N>_low``.
+   * - SE
+     - ``scan_en``.
+   * - SI
+     - QN of the flop before it in its chain, or ``scan_in``.
+   * - QN
+     - SI of the next flop in its chain, or ``scan_out``, and nothing else.
+
+SE is not tied, because a flop with SE tied low would load its constant D in
+shift as well. The next flop of its chain would then see a constant, and
+nothing shifted in ahead of the spare would reach ``scan_out``.
+
+The spare flops of a group share its clock. The top's groups take ``axi_clk``
+in proportion to that clock's registers, with at least one group. The top
+has 5,884 registers on ``clk`` and 105 on ``axi_clk``, so 72 x 105 / 5,989 =
+1.3 rounds to one group, the northernmost. Every other group is on ``clk``.
+The stitcher of global placement links the spare flops by location into a
+chain of their own clock, so that no chain mixes clocks. It keeps the flops
+behind one clock gate together and the spares are on the ungated clock, so
+they fall into one chain of their clock: chain 3 in the partition, chain 1
+of ``clk`` and chain 3 of ``axi_clk`` at the top. The chains are then cut to
+equal lengths. Each of the partition's four chains grows from 402 to 408
+flops, and the top's chains 0 to 3 hold 2,004, 2,005, 2,005 and 103.
+
+15.4 Protection, Names and Sign-off
+-----------------------------------
+
+The spares are placed FIRM before global placement, and they and their tie
+nets are marked dont_touch. Placement, repair, buffer removal, resizing and
+filler placement therefore leave them where and as they are, and no repair
+uses them. The scan stitcher lifts the mark of a spare flop only while it
+connects SI and QN. Configurations and scripts find the spares by their
+names, which are given in the following table, with N the group and k the
+number of the cell of its type within the group.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 40 34
+
+   * - Object
+     - Name
+     - Example
+   * - Spare cell
+     - ``spare_g<N>_<cell><k>``
+     - ``spare_g7_nand1``
+   * - Low tie net
+     - ``spare_g<N>_low``
+     - ``spare_g7_low``
+   * - High tie net
+     - ``spare_g<N>_high``
+     - ``spare_g7_high``
+
+The floorplan check (section 12.4) reads the record of the inserted spares and
+fails a placed or routed level unless the following hold:
+
+- every group is complete, all LVT, fixed at its recorded place and
+  orientation, and abutted in one row
+- every spare input is tied to its own group's tie cells, and the tie nets
+  reach no other pin
+- no spare gate output has a load
+- every spare flop takes its recorded clock from the clock port through
+  buffers only, takes SE from ``scan_en``, drives only the next scan input
+  from QN, and lies in a chain of its own clock
+- every placed gate lies within 25 um of a group centre
+
+Sign-off treats the spares as ordinary cells. They count in cell area,
+utilization, the Vt share, power and IR drop, the excluded-cell check, DRC and
+LVS. Equivalence and the structure checks see them as logic that nothing
+observes, and an entry that a sign-off configuration needs for them names the
+``spare_g`` prefix with its reason, never a design signal. Timing sees no new
+path other than the spare flops' clock pins and scan links. The tied data
+pins stay constant, and no exception is written for them.
+
+15.5 Metal-Only Changes
+-----------------------
+
+A change made on release 1.3 (ECO2 and later) alters only the level's own
+wiring and vias on the layers of the metal-only set below. Within that rule a
+change can do the following:
+
+- Connect spares of any group, with the cell types and sizes of section 15.1
+  only, after cutting the tie wires of the inputs that it uses.
+- Reconnect the pins of base cells, for example to swap inputs or to take a
+  gate out of a path. A base cell taken out of use keeps every input on a
+  driven net or a tie, so that no input floats.
+- Add a register, but only from a spare flop, which keeps its clock, SE and
+  place in its chain. Every register of the block resets synchronously
+  (section 8), so a new register that needs a reset takes it through a spare
+  gate in front of D.
+- Fix hold, with spare buffers and longer wire only.
+
+A change cannot alter the Vt or the size of a base cell, because both are
+drawn in the base layers. It cannot add, move or remove a cell, a filler or a
+tap cell, and it cannot make a register or a scan chain from anything but
+the spare flops.
+
+The layers come from the kit's layer map (the KLayout layer properties of the
+ASAP7 platform, which match the PDK's own layer map). The map names datatype
+0 drawing, 2 label, 3 net, 4 blockage and 251 pin, and each rule below covers
+a layer at every datatype that it has. The base layers, which a metal-only
+change must leave as release 1.3 draws them, are given in the following
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 30 44
+
+   * - Layer
+     - GDS
+     - Datatypes in the map
+     - Drawn here by
+   * - well
+     - 1
+     - 0, 251
+     - Cells, fillers and taps
+   * - fin
+     - 2
+     - 0
+     - Cells, fillers and taps
+   * - P_SUB
+     - 3
+     - 251
+     - Cells and fillers
+   * - Gate
+     - 7
+     - 0, 2, 3, 251
+     - Cells, fillers and taps
+   * - Dummy
+     - 8
+     - 0
+     - No cell of this design
+   * - GCut
+     - 10
+     - 0
+     - Cells, fillers and taps
+   * - Active
+     - 11
+     - 0
+     - Cells and taps
+   * - Nselect
+     - 12
+     - 0
+     - Cells, fillers and taps
+   * - Pselect
+     - 13
+     - 0
+     - Cells, fillers and taps
+   * - LIG
+     - 16
+     - 0, 2, 3, 4, 251
+     - Cells, fillers and taps
+   * - LISD
+     - 17
+     - 0, 2, 3, 4, 251
+     - Cells and taps
+   * - V0
+     - 18
+     - 0, 4, 251
+     - Cells, taps and the larger filler
+   * - M1
+     - 19
+     - 0, 2, 3, 4, 251
+     - Cells, fillers and taps, and the level's supply rails and V1 landing
+       pads
+   * - SDT
+     - 88
+     - 0, 4
+     - Cells and taps
+   * - SLVT
+     - 97
+     - 0
+     - SLVT cells
+   * - LVT
+     - 98
+     - 0
+     - LVT cells, the spares among them. RVT cells draw no Vt layer.
+   * - SRAMDRC
+     - 99
+     - 0
+     - No cell of this design
+   * - SRAMVT
+     - 110
+     - 0
+     - No cell of this design
+   * - BOUNDARY
+     - 100
+     - 0
+     - Cell outlines
+   * - TEXT
+     - 101
+     - 0
+     - Nothing
+   * - Die Area
+     - 235
+     - 0, 5
+     - The level's outline
+
+The base is therefore every front-end layer, the local interconnect (LIG,
+LISD), the cells' contact V0, and all of M1. It includes every shape of the
+kit's cells, the memories, the filler and tap cells, whatever the layer. Fill
+consists of filler cells only, and the flow draws no metal fill.
+
+M1 and V0 stay whole in ASAP7 because they are the cells' own layers. V0
+joins LIG and LISD to M1, and M1 holds the cells' pins, internal wiring and
+supply rails. Routing starts at M2, so the router draws no M1 wire. The only
+M1 shapes of the level's own wiring are the supply rails over the rows and
+the 0.018 by 0.022 um pads of V1 vias, which lie inside the cells' M1 pins,
+themselves 0.018 um wide. A new V1 via must land in the same way, with its
+pad wholly inside an M1 pin shape, so that the M1 mask is unchanged.
+
+The metal-only set, which a change may alter in the level's own wiring, is
+given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 30 44
+
+   * - Layer
+     - GDS
+     - Datatypes in the map
+     - Used here for
+   * - V1
+     - 21
+     - 0, 4, 251
+     - Vias from M1 to M2. Also drawn inside some cells.
+   * - M2
+     - 20
+     - 0, 2, 3, 4, 251
+     - Signal wiring and supply rails. Also drawn inside some cells.
+   * - V2
+     - 25
+     - 0, 4, 251
+     - Both levels
+   * - M3
+     - 30
+     - 0, 2, 3, 4, 251
+     - Signal wiring at both levels
+   * - V3
+     - 35
+     - 0, 4, 251
+     - Both levels
+   * - M4
+     - 40
+     - 0, 2, 3, 4, 251
+     - Signal wiring, the partition's pins and the top's west pins
+   * - V4
+     - 45
+     - 0, 4, 251
+     - Both levels
+   * - M5
+     - 50
+     - 0, 2, 3, 4, 251
+     - Signal wiring and grid, the top's north pins
+   * - V5
+     - 55
+     - 0, 4, 251
+     - Both levels
+   * - M6
+     - 60
+     - 0, 2, 3, 4, 251
+     - Signal wiring and grid, the partition's pins and supply pins
+   * - V6
+     - 65
+     - 0, 4, 251
+     - The top
+   * - M7
+     - 70
+     - 0, 2, 3, 4, 251
+     - The top's signal wiring and grid
+   * - V7
+     - 75
+     - 0, 4, 251
+     - The top
+   * - M8
+     - 80
+     - 0, 2, 3, 4, 251
+     - The top's grid
+   * - V8
+     - 85
+     - 0, 4, 251
+     - The top
+   * - M9
+     - 90
+     - 0, 2, 3, 4, 251
+     - The top's grid and supply pins
+   * - V9
+     - 95
+     - 0, 4, 251
+     - Nothing in the block
+
+V1 and M2 belong to the metal-only set, but 38 cells of each Vt flavour in
+the kit draw their own V1 and M2 shapes: the flops, latches and clock gates,
+the full adder, NAND3x2, NOR3x2, XOR2x1 and XNOR2x1. In the spare group the
+D, SE and SI pins of SDFHx1 and the A and B pins of XOR2x1 are M2 shapes.
+These shapes belong to the cells and stay. A change may wire to such a pin
+but alters only the level's own wiring on these layers.
+
+A change therefore keeps the merged shapes of every base layer equal to
+release 1.3's final GDS, and keeps every cell structure of that GDS as it is.
+Its sign-off configuration starts its ``[frozen]`` table from release 1.3's
+final DEF and keeps ``base_layers`` (the same cells in the same places, fill
+included).
