@@ -106,6 +106,10 @@ xcheck_top_dpd_ident_140gbd   := top_xcheck_tb
 # final netlist, since its layout starts from the routed database.
 xcheck_runs_of              = $(or $(xcheck_runs_$(1)),rtl synth)
 xcheck_runs_dpd_ident_eco1 := rtl final
+
+# The 140 GBd levels also run their final netlists, which hold the spare cells
+xcheck_runs_dpd_lane_140gbd  := rtl synth final
+xcheck_runs_dpd_ident_140gbd := rtl synth final
 xcheck_netlist_synth        = $(call level_synth,$(1))
 xcheck_netlist_final        = $(BUILD)/$(1)/flow/5_final.v
 
