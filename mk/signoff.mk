@@ -233,7 +233,8 @@ SIGNOFF_RUNS   := $(addprefix signoff-run-,$(LEVELS))
 SIGNOFF_CHECKS := $(foreach level,$(LEVELS),scan-shift-$(level) xcheck-$(level) vt-mix-handoff-$(level) \
                     cell-list-report-$(level) check-floorplan-$(level)) $(addprefix clock-check-,$(TOPS)) \
                   $(addprefix ir-split-,$(TOPS)) release-layouts-check compare-abstracts-dpd_lane_140gbd \
-                  handoff-views-dpd_ident_eco1 handoff-views-dpd_ident_140gbd compare-abstracts-dpd_ident_140gbd
+                  handoff-views-dpd_ident_eco1 handoff-views-dpd_ident_140gbd compare-abstracts-dpd_ident_140gbd \
+                  $(addprefix spare-report-,$(SPARE_BLOCKS))
 
 # Step name, make arguments. It sets status on a failure.
 define signoff_step
