@@ -478,6 +478,72 @@ given once the stage that produces them has run (a dash before that).
      - 2,531.6
      - 10,614 / 11,556
      - `drc-draws.rst`
+   * - 2026-12-24-b1
+     - dpd_ident_140gbd
+     - GDS of both levels, commit 18baffd (release 1.2)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 25,874.2
+     - 22,597 / 26,030
+     - `spares-140gbd.rst`
+   * - 2026-12-24-b2
+     - dpd_ident_140gbd
+     - GDS of both levels without spares, own folders
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 25,874.2
+     - 22,597 / 26,030
+     - `spares-140gbd.rst`
+   * - 2026-12-24-v1
+     - dpd_lane_140gbd
+     - sign-off PASS, 12 spare groups
+     - +22.6
+     - 0
+     - +15.8
+     - 0
+     - 0
+     - 2,583.0
+     - 10,763 / 12,096 (192 spares)
+     - `spares-140gbd.rst`
+   * - 2026-12-24-v1
+     - dpd_ident_140gbd
+     - sign-off, 72 spare groups
+     - +40.9
+     - 0
+     - +13.2
+     - 0
+     - 0
+     - 25,997.4
+     - 23,760 / 27,075 (1,152 spares)
+     - `spares-140gbd.rst`
+   * - 2026-12-24-c9
+     - dpd_lane_140gbd
+     - sign-off PASS, whole run of commit 567b210
+     - +22.6
+     - 0
+     - +15.8
+     - 0
+     - 0
+     - 2,583.0
+     - 10,763 / 12,096 (192 spares)
+     - `release-1.3.rst`
+   * - 2026-12-24-c9
+     - dpd_ident_140gbd
+     - sign-off PASS, whole run of commit 567b210
+     - +40.9
+     - 0
+     - +13.2
+     - 0
+     - 0
+     - 25,997.4
+     - 23,760 / 27,075 (1,152 spares)
+     - `release-1.3.rst`
 
 Areas are cell area plus macros (for the top, plus the four partitions'
 outlines). Cell counts leave out taps, fill and macros; placed counts are
@@ -506,5 +572,15 @@ whose layouts at all five levels are run c7's byte for byte, and runs d7
 and d8 are the 140 GBd top's DRC alone on the draws of runs d1 and d2, in
 run c8's build. Runs d9 to d11 are the 140 GBd top's DRC on seeds 3 to 5,
 and d12 and d13 each five partition DRC draws (seeds 1 to 5) of the
-partition alone, in the same build in a later session. Synthesis slack is the synthesis tool's estimate with wires
-counted by fan-out.
+partition alone, in the same build in a later session. Run b1 is the
+140 GBd grade built from a fresh clone of commit 18baffd, before the spare
+cells, and run b2 the same levels without spares in their own build
+folders on the flow with the spare stage; both gave release 1.2's DEF and
+GDS byte for byte. Run v1 is the first layout of both 140 GBd levels with
+spare cells and its sign-off runs, in a working build on the flow of
+commit f746b0e; the top's run failed only its levels check, which read an
+earlier report of the partition. Run c9 is the whole ``make signoff`` of
+commit 567b210 from a clean checkout, at all five levels with release
+1.2's layouts rebuilt, whose 140 GBd layouts are run v1's byte for byte.
+Synthesis slack is the synthesis tool's estimate with wires counted by
+fan-out.

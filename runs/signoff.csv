@@ -14,19 +14,19 @@ dpd_ident,synth_cells,17852
 dpd_ident,timed_endpoints,26611
 dpd_ident,wire_length_um,300842
 dpd_ident_140gbd,bench_cycles_per_update,44
-dpd_ident_140gbd,cell_area_um2,3954.9
+dpd_ident_140gbd,cell_area_um2,4078.11
 dpd_ident_140gbd,core_area_um2,48370.6
 dpd_ident_140gbd,die_area_um2,50409.5
 dpd_ident_140gbd,excepted_endpoints,48
 dpd_ident_140gbd,exceptions,8
-dpd_ident_140gbd,hold_slack_ns,0.018065
+dpd_ident_140gbd,hold_slack_ns,0.013232
 dpd_ident_140gbd,max_delays_ns,0.9142
 dpd_ident_140gbd,period_ns,0.9142
-dpd_ident_140gbd,power_mw,180.299
-dpd_ident_140gbd,setup_slack_ns,0.043304
+dpd_ident_140gbd,power_mw,181.329
+dpd_ident_140gbd,setup_slack_ns,0.040923
 dpd_ident_140gbd,synth_cells,17814
-dpd_ident_140gbd,timed_endpoints,26611
-dpd_ident_140gbd,wire_length_um,300500
+dpd_ident_140gbd,timed_endpoints,26899
+dpd_ident_140gbd,wire_length_um,305081
 dpd_ident_eco1,bench_cycles_per_update,44
 dpd_ident_eco1,cell_area_um2,3982.06
 dpd_ident_eco1,core_area_um2,48370.6
@@ -53,15 +53,15 @@ dpd_lane,setup_slack_ns,0.037901
 dpd_lane,synth_cells,9788
 dpd_lane,timed_endpoints,7162
 dpd_lane,wire_length_um,47463.5
-dpd_lane_140gbd,cell_area_um2,1625.04
+dpd_lane_140gbd,cell_area_um2,1676.42
 dpd_lane_140gbd,core_area_um2,4483.64
 dpd_lane_140gbd,die_area_um2,4777.57
 dpd_lane_140gbd,excepted_endpoints,0
 dpd_lane_140gbd,exceptions,2
-dpd_lane_140gbd,hold_slack_ns,0.015752
+dpd_lane_140gbd,hold_slack_ns,0.015806
 dpd_lane_140gbd,period_ns,0.9142
-dpd_lane_140gbd,power_mw,33.9161
-dpd_lane_140gbd,setup_slack_ns,0.01949
+dpd_lane_140gbd,power_mw,34.09
+dpd_lane_140gbd,setup_slack_ns,0.022573
 dpd_lane_140gbd,synth_cells,9800
-dpd_lane_140gbd,timed_endpoints,7162
-dpd_lane_140gbd,wire_length_um,46887.9
+dpd_lane_140gbd,timed_endpoints,7210
+dpd_lane_140gbd,wire_length_um,48961.1
