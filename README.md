@@ -9,8 +9,12 @@ transmit predistorter. It is hardened on ASAP7 at 1.0156 GHz as four
 identical `dpd_lane` partitions under the `dpd_ident` top, and again at
 1.09375 GHz for a 140 GBd carrier (release 1.2) on the same outlines, since
 release 1.3 with spare cells in its base layers for metal-only changes. The
-140 GBd top is drawn in `runs/grade-140gbd-layout.png`, and its spare
-groups in `runs/spares-140gbd-top.png` and `runs/spares-140gbd-lane.png`.
+140 GBd top of release 1.3 is drawn in `runs/grade-140gbd-layout.png`
+(`make grade-140gbd-picture`), and the spare
+groups of release 1.3's top and partition, highlighted, in
+`runs/spares-140gbd-top.png` and `runs/spares-140gbd-lane.png` (drawn by
+`make spare-pictures` from the layouts of run v1, which run c9 rebuilt
+byte for byte).
 
 ![Routed dpd_ident of run c1 (commit 8943034): west strip with the four loopback memories, the four dpd_lane partitions in the east column; drawn by make readme-picture](doc/layout.png)
 
@@ -224,7 +228,9 @@ empty HOME; 27 minutes 38 seconds on commit afb4486 in a later session,
 whose machine took 2 hours 17 minutes for run c8, with two DRC draws
 beside it, against run c7's 79 minutes; 42 steps, with the DRC-coverage
 self-test, 26 minutes 51 seconds on commit 203ec8d from a fresh clone with
-an empty HOME, on the same slower machine).
+an empty HOME, on the same slower machine; 45 steps, with the grade
+partition's spare cells and the spare self-tests, 24 minutes 2 seconds on
+commit b536548 from a fresh clone with an empty HOME).
 
 Other targets:
 
