@@ -36,6 +36,8 @@ level_design_dpd_lane_140gbd   := dpd_lane
 level_design_dpd_ident_140gbd  := dpd_ident
 level_grade_dpd_lane_140gbd    := 140gbd
 level_grade_dpd_ident_140gbd   := 140gbd
+level_design_dpd_ident_140gbd_eco2 := dpd_ident
+level_grade_dpd_ident_140gbd_eco2  := 140gbd
 level_design_dpd_lane_140gbd_release_1.2  := dpd_lane
 level_design_dpd_ident_140gbd_release_1.2 := dpd_ident
 level_grade_dpd_lane_140gbd_release_1.2   := 140gbd
@@ -61,6 +63,8 @@ include mk/signoff.mk
 include mk/handoff.mk
 include mk/eco.mk
 include mk/grade.mk
+include mk/eco2.mk
+-include mk/eco2_bench.mk
 include mk/abstracts.mk
 include mk/gaps.mk
 include mk/spares.mk

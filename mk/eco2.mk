@@ -1,0 +1,76 @@
+# ============================================================================
+# eco2.mk : metal-only ECO2 on the 140 GBd top
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# ECO2 source copy
+# ----------------------------------------------------------------------------
+# The ECO1 copy, with the patches of eco/eco2 applied in name order. The
+# copy's design descriptions name its own files.
+ECO2            := $(BUILD)/eco2
+ECO2_SRC        := $(ECO2)/src
+ECO2_PATCHES    := $(sort $(wildcard eco/eco2/*.patch))
+ECO2_DESIGN     := $(ECO2_SRC)/design.json
+ECO2_PATCH_LIST := $(ECO2)/patches.txt
+
+$(ECO2_PATCH_LIST): FORCE
+	@mkdir -p $(@D)
+	@echo "$(ECO2_PATCHES)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO2_DESIGN): $(ECO1_DESIGN) $(ECO2_PATCHES) $(ECO2_PATCH_LIST) mk/eco2.mk
+	rm -rf $(ECO2_SRC)
+	mkdir -p $(ECO2_SRC)
+	cp -r $(ECO1_SRC)/. $(ECO2_SRC)/
+	for patch in $(ECO2_PATCHES); do patch -s -p1 -d $(ECO2_SRC) < $$patch || exit 1; done
+	sed -i 's#$(ECO1_SRC)/#$(ECO2_SRC)/#g' $@ $(ECO2_SRC)/designs/dpd_lane.json
+
+.PHONY: eco2-source
+eco2-source: $(ECO2_DESIGN)
+
+# The grade's clocks and bench runs on the copy's description
+ECO2_LEVEL := dpd_ident_140gbd_eco2
+design_json_dpd_ident_140gbd_eco2 = $(GRADE_140GBD)/dpd_ident_eco2.json
+
+$(design_json_dpd_ident_140gbd_eco2): $(ECO2_DESIGN) constraints/grades.tcl scripts/grade_design.py
+	python3 scripts/grade_design.py --grade 140gbd --design $< --out $@
+
+# ----------------------------------------------------------------------------
+# ECO2 synthesis
+# ----------------------------------------------------------------------------
+# The patched top synthesized as the grade's, which sign-off proves the ECO's
+# netlist against
+$(eval $(call eco_level_rules,$(ECO2_LEVEL),dpd_ident,$(design_json_dpd_ident_140gbd_eco2),140gbd))
+
+# ----------------------------------------------------------------------------
+# ECO2 layout
+# ----------------------------------------------------------------------------
+# The stage connects the spare cells of the connection list on release 1.3's
+# signed-off top and routes the touched nets again. It writes the final
+# database, DEF and netlist, from which the GDS, timing and pictures follow
+# with the grade top's own rules.
+ECO2_FLOW        := $(BUILD)/$(ECO2_LEVEL)/flow
+ECO2_REPORTS     := $(BUILD)/$(ECO2_LEVEL)/reports
+ECO2_START       := $(BUILD)/dpd_ident_140gbd/flow/5_final.odb
+ECO2_SPARES      := $(BUILD)/dpd_ident_140gbd/reports/spares.tsv
+ECO2_CONNECTIONS := flow/dpd_ident/eco2_connections.txt
+
+$(ECO2_FLOW)/5_final.inputs: $(ECO2_START) $(ECO2_SPARES) $(ECO2_CONNECTIONS) flow/dpd_ident/eco2.tcl \
+    flow/common/eco.tcl flow/common/layout_checks.tcl $(COMMON_TCL) constraints/dpd_ident/flow.sdc \
+    flow/dpd_ident/setup.tcl $(call lane_abstract,dpd_lane_140gbd) FORCE
+	$(call stage_inputs,$(ECO2_LEVEL),5_final)
+
+$(ECO2_FLOW)/5_final.odb: $(ECO2_FLOW)/5_final.inputs
+	$(call run_stage,$(ECO2_LEVEL),5_final,flow/dpd_ident/eco2.tcl,run ECO_START=$(ECO2_START) \
+	  ECO_SPARES=$(ECO2_SPARES) ECO_CONNECTIONS=$(ECO2_CONNECTIONS))
+
+$(ECO2_FLOW)/5_final.def $(ECO2_FLOW)/5_final.v: $(ECO2_FLOW)/5_final.odb ;
+
+$(eval $(call top_rules,$(ECO2_LEVEL),dpd_lane_140gbd))
+
+.PHONY: final-$(ECO2_LEVEL) gds-$(ECO2_LEVEL) final-timing-$(ECO2_LEVEL) final-image-$(ECO2_LEVEL) layout-$(ECO2_LEVEL)
+final-$(ECO2_LEVEL): $(ECO2_FLOW)/5_final.odb
+gds-$(ECO2_LEVEL): $(ECO2_FLOW)/5_final.gds
+final-timing-$(ECO2_LEVEL): $(ECO2_REPORTS)/5_final_timing.txt
+final-image-$(ECO2_LEVEL): $(ECO2_REPORTS)/5_final.png
+layout-$(ECO2_LEVEL): gds-$(ECO2_LEVEL) final-timing-$(ECO2_LEVEL) final-image-$(ECO2_LEVEL)
