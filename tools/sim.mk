@@ -19,6 +19,7 @@ sim_partitions_dpd_ident       := dpd_lane
 sim_partitions_dpd_ident_eco1  := dpd_lane
 sim_partitions_dpd_lane_140gbd  :=
 sim_partitions_dpd_ident_140gbd := dpd_lane_140gbd
+sim_partitions_dpd_ident_140gbd_eco2 := dpd_lane_140gbd
 
 # Newest netlist of the layout flow, so that a flow that is rerunning from an
 # earlier stage is not judged on a later stage's stale file
@@ -102,6 +103,11 @@ xcheck_bench_dpd_ident_140gbd  = $(xcheck_bench_dpd_ident_eco1)
 xcheck_top_dpd_lane_140gbd    := lane_xcheck_tb
 xcheck_top_dpd_ident_140gbd   := top_xcheck_tb
 
+# ECO2 runs the bench of its own copy, on the RTL and on the ECO's final
+# netlist, since its layout starts from release 1.3's routed top
+xcheck_bench_dpd_ident_140gbd_eco2  = $(BUILD)/eco2/src/tb/xcheck/top_xcheck_tb.sv
+xcheck_top_dpd_ident_140gbd_eco2   := top_xcheck_tb
+
 # Runs of a level: its RTL and a netlist. The top after ECO1 runs the ECO's
 # final netlist, since its layout starts from the routed database.
 xcheck_runs_of              = $(or $(xcheck_runs_$(1)),rtl synth)
@@ -110,6 +116,7 @@ xcheck_runs_dpd_ident_eco1 := rtl final
 # The 140 GBd levels also run their final netlists, which hold the spare cells
 xcheck_runs_dpd_lane_140gbd  := rtl synth final
 xcheck_runs_dpd_ident_140gbd := rtl synth final
+xcheck_runs_dpd_ident_140gbd_eco2 := rtl final
 xcheck_netlist_synth        = $(call level_synth,$(1))
 xcheck_netlist_final        = $(BUILD)/$(1)/flow/5_final.v
 
