@@ -20,6 +20,7 @@ BUILD  := build
 RELEASED_BLOCKS    := dpd_lane dpd_ident
 GRADE_BLOCKS       := dpd_lane_140gbd dpd_ident_140gbd
 SPARE_BLOCKS       := $(GRADE_BLOCKS)
+SPARE_LEVELS       := $(SPARE_BLOCKS) dpd_ident_140gbd_eco2
 RELEASE_1_2_BLOCKS := dpd_lane_140gbd_release_1.2 dpd_ident_140gbd_release_1.2
 BLOCKS             := $(RELEASED_BLOCKS) $(GRADE_BLOCKS) $(RELEASE_1_2_BLOCKS)
 PARTITIONS         := dpd_lane dpd_lane_140gbd dpd_lane_140gbd_release_1.2
@@ -29,8 +30,8 @@ GRADE_TOPS         := dpd_ident dpd_ident_140gbd dpd_ident_140gbd_release_1.2
 # ECO1 and the 140 GBd grade. The ECO's files lie under build/dpd_ident_eco1
 # with the names of the released top's, and its RTL is the patched copy of make
 # eco1-source, which the grade's top reads too.
-LEVELS                         := $(RELEASED_BLOCKS) dpd_ident_eco1 $(GRADE_BLOCKS)
-TOPS                           := dpd_ident dpd_ident_eco1 dpd_ident_140gbd
+LEVELS                         := $(RELEASED_BLOCKS) dpd_ident_eco1 $(GRADE_BLOCKS) dpd_ident_140gbd_eco2
+TOPS                           := dpd_ident dpd_ident_eco1 dpd_ident_140gbd dpd_ident_140gbd_eco2
 level_design_dpd_ident_eco1    := dpd_ident
 level_design_dpd_lane_140gbd   := dpd_lane
 level_design_dpd_ident_140gbd  := dpd_ident
@@ -418,6 +419,8 @@ $(foreach block,$(BLOCKS),$(eval $(call block_targets,$(block))))
 floorplan_defs = $(or $(floorplan_defs_$(1)),$(addprefix $(BUILD)/$(1)/flow/,2_place.def 2_1_gpl.def))
 floorplan_defs_dpd_ident_eco1 := $(BUILD)/dpd_ident_eco1/flow/5_final.def
 floorplan_args_dpd_ident_eco1 := --filled
+floorplan_defs_dpd_ident_140gbd_eco2 := $(BUILD)/dpd_ident_140gbd_eco2/flow/5_final.def
+floorplan_args_dpd_ident_140gbd_eco2 := --filled --connections flow/dpd_ident/eco2_connections.txt
 
 define floorplan_check
 .PHONY: check-floorplan-$(1)
@@ -426,10 +429,10 @@ check-floorplan-$(1):
 	if [ -z "$$$$def" ]; then echo "check-floorplan-$(1): no placed DEF under $(BUILD)/$(1)/flow"; exit 1; fi; \
 	mkdir -p $(BUILD)/$(1)/reports; \
 	$(call STAGE_MAKE,$(1),1_floorplan) vars > $(BUILD)/$(1)/reports/floorplan_settings.txt; \
-	$(if $(filter $(1),$(SPARE_BLOCKS)),$(call STAGE_MAKE,$(1),1_2_spares) vars >> $(BUILD)/$(1)/reports/floorplan_settings.txt;) \
+	$(if $(filter $(1),$(SPARE_LEVELS)),$(call STAGE_MAKE,$(1),1_2_spares) vars >> $(BUILD)/$(1)/reports/floorplan_settings.txt;) \
 	python3 scripts/check_floorplan.py --block $(call level_design,$(1)) --def $$$$def \
 	  --config $(BUILD)/$(1)/reports/floorplan_settings.txt $(floorplan_args_$(1)) \
-	  $(if $(filter $(1),$(SPARE_BLOCKS)),--spares $(BUILD)/$(1)/reports/spares.tsv) \
+	  $(if $(filter $(1),$(SPARE_LEVELS)),--spares $(BUILD)/$(1)/reports/spares.tsv) \
 	  --report $(BUILD)/$(1)/reports/check_floorplan.txt
 endef
 $(foreach level,$(LEVELS),$(eval $(call floorplan_check,$(level))))

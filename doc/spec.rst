@@ -2227,3 +2227,232 @@ release 1.3's final GDS, and keeps every cell structure of that GDS as it is.
 Its sign-off configuration starts its ``[frozen]`` table from release 1.3's
 final DEF and keeps ``base_layers`` (the same cells in the same places, fill
 included).
+
+16 Metal-Only ECO2 (Release 1.4)
+================================
+
+Release 1.4 gives a cancelled capture an interrupt event of its own:
+IRQ_STATUS bit 4 CANCELLED and IRQ_ENABLE bit 4 (Bluebill-DPD Interface
+Specification, sections 4.1 and 7). It is ECO2, made on release 1.3's routed
+140 GBd top on metal and via layers alone, from the spare cells of section
+15. The four ``dpd_lane_140gbd`` partitions of release 1.3, the 130 GBd
+releases, every other register, the ports, pins, outline and limits are
+unchanged. The level is ``dpd_ident_140gbd_eco2`` (module ``dpd_ident``), and
+its start is the final database of ``dpd_ident_140gbd``, whose DEF and GDS
+are held to run c9's checksums before the stage reads it.
+
+As with ECO1, the frozen design's RTL and scripts stay as they are. The RTL
+and testbench changes are patches in ``eco/eco2`` that ``make eco2-source``
+applies to a copy of the ECO1 source, and the layout change is the stage
+``flow/dpd_ident/eco2.tcl`` with the connection list
+``flow/dpd_ident/eco2_connections.txt``.
+
+16.1 New Logic
+--------------
+
+The patch writes the two new bits as the spares build them: on the
+free-running ``clk``, with a synchronous core reset and an explicit hold,
+because a spare flop sits on the ungated clock and has no reset pin. The
+cancel event is a new one-cycle signal of ``capture_ctrl``, high in the cycle
+in which the sequencer takes the cancel branch of ECO1. The logic is given
+in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Signal
+     - Function (registers at the start of the cycle)
+   * - ``capture_cancel``
+     - ``cap_arm & ~capture_failed & ~capture_complete & stop_cancel``,
+       where ``stop_cancel = cmd_stop & lpb_waiting`` is ECO1's term
+   * - ``status_write``
+     - ``act & req_write & (word == IRQ_STATUS)``
+   * - ``enable_write``
+     - ``act & req_write & (word == IRQ_ENABLE)``
+   * - ``cancelled`` (next)
+     - 0 in core reset, else
+       ``capture_cancel | (cancelled & ~(status_write & req_wdata[4]))``
+   * - ``cancel_enable`` (next)
+     - 0 in core reset, else ``req_wdata[4]`` when ``enable_write``, else
+       held
+   * - ``irq_level``
+     - ``|(irq_status & irq_enable) | (cancelled & cancel_enable)``
+   * - ``read_value[4]``
+     - ``cancelled`` for IRQ_STATUS, ``cancel_enable`` for IRQ_ENABLE
+
+A set wins over a clear, as for bits 0 to 3. The two cannot meet, because
+the set comes two cycles after the STOP write is acted on and the port takes
+no further write until that write's response has been taken, so the
+assertion ``a_cancel_clear_apart`` in ``reg_file`` checks that they never
+meet and ``a_cancel_wins`` holds the priority. ``ack_rdata`` loads
+``read_value`` as before, so a register reset or a held answer loads exactly
+what it did in release 1.3.
+
+16.2 Spare Choice
+-----------------
+
+Flops are chosen by clock first. Both new bits are ``clk`` registers, so
+only ``clk`` spare flops qualify, and group 67, whose two flops are the top's
+only ``axi_clk`` spares, gives gates only. The stage stops if a used flop's
+clock in the insertion record is not its register's. The groups are then
+chosen by distance from the placed cells that the logic connects, which sit
+in two clusters: the sequencer's state decode near (64, 186 to 197) um and
+the register decode near (68 to 78, 197 to 211) um. The chosen groups are
+given in the following table. No new wire is longer than about 40 um, two
+grid pitches.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - Group
+     - Place (um)
+     - Use
+   * - 44
+     - 73.3, 188.2
+     - Cancel event, beside the sequencer's decode
+   * - 48
+     - 73.3, 207.6
+     - Both flops, the CANCELLED and enable logic, and the irq term's first
+       gate, beside the register decode
+   * - 47
+     - 56.6, 207.6
+     - Read answer bit 4, 9 um from ``ack_rdata[4]``
+   * - 53
+     - 73.3, 227.1
+     - The irq term, between the old irq logic at (71.7, 215.5) and the
+       ``irq`` flop at (63.8, 234.1)
+
+Unused cells of a used group stay tied. 16 spares are used, 14 gates and
+2 flops, and 1,136 spares of the top remain for later changes.
+
+16.3 Connection List
+--------------------
+
+SDFHx1 has only QN, and every flop of the block holds its register's value
+and drives its complement on QN, so the new logic takes ``~cancelled`` and
+``~cancel_enable`` from the spare flops and absorbs the inversions in NOR,
+AO22 and OA22 gates. The existing nets that the list names are found in the
+start database by their function. ``make eco2-nets-check`` proves each one
+on release 1.3's final netlist against the function that its line states,
+over every value of its support (``scripts/net_function.py``), and its
+self-test fails on a changed function. The existing nets are given in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Net
+     - Function
+   * - ``_10262_``
+     - ``capture_failed`` (``lpb_error | ref_error``)
+   * - ``_09555_``
+     - ``capture_complete``
+   * - ``_09525_``
+     - ``~stop_cancel``
+   * - ``_09013_``
+     - ``~cap_arm`` (PHASE is not 1)
+   * - ``_09373_``
+     - ``status_write``
+   * - ``net493``, ``_09240_``
+     - ``req_wdata[4]``, ``~req_wdata[4]``
+   * - ``net4224``
+     - ``~rst_core``
+   * - ``_09517_``
+     - ``~(enable_write & ~rst_core)``
+   * - ``_09518_``
+     - ``enable_write | rst_core``
+   * - ``_08049_``, ``_08058_``
+     - word is not IRQ_STATUS, word is not IRQ_ENABLE
+   * - ``_08542_``
+     - ``~(load & ~rst_core)``, where load is the condition under which
+       ``ack_rdata`` takes ``read_value``
+   * - ``net736``
+     - ``rst_axi``, the reset of the ``irq`` flop
+   * - ``_18189_``
+     - The ``irq`` flop's D in release 1.3, ``~rst_axi & irq_level``
+   * - ``_08227_``
+     - The D of ``ack_rdata[4]`` in release 1.3
+
+The connections are given in the following table, by spare cell. New nets
+are named ``eco2_*``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Spare
+     - Inputs
+     - Output
+   * - ``spare_g44_nor0``
+     - A ``_10262_``, B ``_09555_``
+     - ``eco2_capture_open``
+   * - ``spare_g44_nor1``
+     - A ``_09525_``, B ``_09013_``
+     - ``eco2_stop_armed``
+   * - ``spare_g44_and0``
+     - A ``eco2_capture_open``, B ``eco2_stop_armed``
+     - ``eco2_capture_cancel``
+   * - ``spare_g48_and0``
+     - A ``_09373_``, B ``net493``
+     - ``eco2_cancelled_clear``
+   * - ``spare_g48_nor0``
+     - A QN of ``spare_g48_sdf0``, B ``eco2_cancelled_clear``
+     - ``eco2_cancelled_hold``
+   * - ``spare_g48_ao0``
+     - A1 ``eco2_capture_cancel``, A2 ``net4224``,
+       B1 ``eco2_cancelled_hold``, B2 ``net4224``
+     - ``eco2_cancelled_next``
+   * - ``spare_g48_sdf0``
+     - D ``eco2_cancelled_next``
+     - ``cancelled``, QN on its chain net
+   * - ``spare_g48_oa0``
+     - A1 ``_09517_``, A2 ``_09240_``, B1 ``_09518_``,
+       B2 QN of ``spare_g48_sdf1``
+     - ``eco2_cancel_enable_next_n``
+   * - ``spare_g48_inv0``
+     - A ``eco2_cancel_enable_next_n``
+     - ``eco2_cancel_enable_next``
+   * - ``spare_g48_sdf1``
+     - D ``eco2_cancel_enable_next``
+     - ``cancel_enable``, QN on its chain net
+   * - ``spare_g47_oa0``
+     - A1 ``_08049_``, A2 QN of ``spare_g48_sdf0``, B1 ``_08058_``,
+       B2 QN of ``spare_g48_sdf1``
+     - ``eco2_read_bit4_n``
+   * - ``spare_g47_nor0``
+     - A ``_08542_``, B ``eco2_read_bit4_n``
+     - ``eco2_read_bit4``
+   * - ``spare_g47_or0``
+     - A ``_08227_``, B ``eco2_read_bit4``
+     - ``eco2_ack_rdata4_next``
+   * - ``spare_g48_or0``
+     - A QN of ``spare_g48_sdf0``, B QN of ``spare_g48_sdf1``
+     - ``eco2_cancel_irq_n``
+   * - ``spare_g53_nor0``
+     - A ``eco2_cancel_irq_n``, B ``net736``
+     - ``eco2_cancel_irq``
+   * - ``spare_g53_or0``
+     - A ``_18189_``, B ``eco2_cancel_irq``
+     - ``eco2_irq_next``
+
+A new term on a net that already has a driver would be a second driver, so
+two pins of base cells move to new nets. The D of
+``u_reg_file.ack_rdata[4]`` moves from ``_08227_`` to
+``eco2_ack_rdata4_next``, whose read term is qualified by the existing load
+condition, and the D of ``u_axi_slave.irq`` moves from ``_18189_`` to
+``eco2_irq_next``, whose new term carries the flop's own reset. The spare
+flops keep SE on ``scan_en`` and their places in chain 1, and their QN nets
+gain the functional loads, so all 20 chains keep their lengths and polarity.
+
+16.4 Rerouted-Net Ceiling
+-------------------------
+
+The list touches three kinds of net: the 14 new nets, the 18 existing nets
+that gain or lose a pin (the 16 nets of the first table of section 16.3
+and the QN nets of the two spare flops), and the tie nets of the four used
+groups, at most two each. The ceiling is therefore
+14 + 18 + 8 = 40 nets, and the goal ``nets_rerouted`` holds it. Fill is not
+counted. Cells added, removed, moved and resized each have a goal of 0.

@@ -55,14 +55,21 @@ ECO2_START       := $(BUILD)/dpd_ident_140gbd/flow/5_final.odb
 ECO2_SPARES      := $(BUILD)/dpd_ident_140gbd/reports/spares.tsv
 ECO2_CONNECTIONS := flow/dpd_ident/eco2_connections.txt
 
-$(ECO2_FLOW)/5_final.inputs: $(ECO2_START) $(ECO2_SPARES) $(ECO2_CONNECTIONS) flow/dpd_ident/eco2.tcl \
+$(ECO2_FLOW)/5_final.inputs: $(ECO2_START) $(ECO2_SPARES) $(ECO2_CONNECTIONS) flow/dpd_ident/eco2.tcl scripts/net_function.py \
     flow/common/eco.tcl flow/common/layout_checks.tcl $(COMMON_TCL) constraints/dpd_ident/flow.sdc \
     flow/dpd_ident/setup.tcl $(call lane_abstract,dpd_lane_140gbd) FORCE
 	$(call stage_inputs,$(ECO2_LEVEL),5_final)
 
+# The start must be release 1.3's signed-off layout, by its checksum, and
+# every existing net of the list must have its stated function. The spare
+# record and the scan chains of the start stay this level's own.
 $(ECO2_FLOW)/5_final.odb: $(ECO2_FLOW)/5_final.inputs
+	@mkdir -p $(ECO2_REPORTS)
+	grep -F ' $(BUILD)/dpd_ident_140gbd/flow/5_final.def' $(RELEASE_LAYOUTS) | sha256sum -c
+	$(call NET_CHECK,$(BUILD)/dpd_ident_140gbd/flow/5_final.v,$(ECO2_CONNECTIONS)) > $(ECO2_REPORTS)/eco2_nets.txt
 	$(call run_stage,$(ECO2_LEVEL),5_final,flow/dpd_ident/eco2.tcl,run ECO_START=$(ECO2_START) \
 	  ECO_SPARES=$(ECO2_SPARES) ECO_CONNECTIONS=$(ECO2_CONNECTIONS))
+	cp $(ECO2_SPARES) $(BUILD)/dpd_ident_140gbd/reports/scan_chains.txt $(ECO2_REPORTS)/
 
 $(ECO2_FLOW)/5_final.def $(ECO2_FLOW)/5_final.v: $(ECO2_FLOW)/5_final.odb ;
 
@@ -74,3 +81,28 @@ gds-$(ECO2_LEVEL): $(ECO2_FLOW)/5_final.gds
 final-timing-$(ECO2_LEVEL): $(ECO2_REPORTS)/5_final_timing.txt
 final-image-$(ECO2_LEVEL): $(ECO2_REPORTS)/5_final.png
 layout-$(ECO2_LEVEL): gds-$(ECO2_LEVEL) final-timing-$(ECO2_LEVEL) final-image-$(ECO2_LEVEL)
+
+# ----------------------------------------------------------------------------
+# Existing nets of the connection list
+# ----------------------------------------------------------------------------
+# Every existing net that the list names must have the function that its net
+# line gives, on release 1.3's final netlist, proved over all values of its
+# support. The self-test proves the functions of a small netlist and must
+# fail on a list with one function wrong.
+ECO2_NET_LIBS  := $(foreach group,AO_%_TT_nldm_211120.lib.gz INVBUF_%_TT_nldm_220122.lib.gz \
+                    OA_%_TT_nldm_211120.lib.gz SIMPLE_%_TT_nldm_211120.lib.gz SEQ_%_TT_nldm_220123.lib,\
+                    $(foreach vt,LVT RVT SLVT,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(subst %,$(vt),$(group))))
+NET_CHECK = python3 scripts/net_function.py --netlist $(1) $(addprefix --liberty ,$(ECO2_NET_LIBS)) --connections $(2)
+
+.PHONY: eco2-nets-check eco2-nets-selftest
+eco2-nets-check:
+	@mkdir -p $(ECO2_REPORTS)
+	$(call NET_CHECK,$(BUILD)/dpd_ident_140gbd/flow/5_final.v,$(ECO2_CONNECTIONS)) | tee $(ECO2_REPORTS)/eco2_nets.txt
+
+eco2-nets-selftest:
+	$(call NET_CHECK,tests/cases/net_function/small.v,tests/cases/net_function/good.txt)
+	@mkdir -p $(BUILD)/selftest
+	! $(call NET_CHECK,tests/cases/net_function/small.v,tests/cases/net_function/bad.txt) \
+	  > $(BUILD)/selftest/net_function.txt
+	grep -E '^either_n +equal +differs$$' $(BUILD)/selftest/net_function.txt
+	@echo "eco2 nets self-test: the wrong function failed"

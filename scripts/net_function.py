@@ -246,6 +246,7 @@ def main():
                         help="list nets equal to the expression or its complement")
     parser.add_argument("--check", action="append", default=[], metavar="NET=EXPRESSION",
                         help="prove that a net equals the expression (~ in front for its complement)")
+    parser.add_argument("--connections", help="prove every 'net NAME EXPRESSION' line of a connection list")
     parser.add_argument("--seed", type=int, default=1)
     args = parser.parse_args()
 
@@ -278,7 +279,14 @@ def main():
                 for net, polarity in proved[:12]:
                     print(f"  {net:<24} {polarity:<10} proved")
 
-        for item in args.check:
+        checks = list(args.check)
+        if args.connections:
+            lines = [line.split(None, 2) for line in Path(args.connections).read_text().splitlines()
+                     if line.startswith("net ")]
+            if not lines:
+                raise FunctionError(f"{args.connections} holds no net line")
+            checks += [f"{name}={expression}" for _, name, expression in lines]
+        for item in checks:
             net, expression = item.split("=", 1)
             polarity = "equal"
             if net.startswith("~"):
