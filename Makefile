@@ -399,7 +399,7 @@ $(BUILD)/$(1)/reports/5_final_timing.txt: $(BUILD)/$(1)/flow/5_final.odb \
 	$$(call run_stage,$(1),5_timing_ff,flow/dpd_ident/final_timing.tcl,run TIMING_CORNER=FF)
 	cat $(BUILD)/$(1)/reports/5_final_timing_{ss,tt,ff}_summary.txt > $$@
 endef
-$(foreach top,$(GRADE_TOPS),$(eval $(call top_rules,$(top),$(call level_partition,$(top)))))
+$(foreach top,$(GRADE_TOPS) dpd_ident_140gbd_eco2,$(eval $(call top_rules,$(top),$(call level_partition,$(top)))))
 
 # ----------------------------------------------------------------------------
 # Targets by block

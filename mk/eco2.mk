@@ -48,7 +48,7 @@ $(eval $(call eco_level_rules,$(ECO2_LEVEL),dpd_ident,$(design_json_dpd_ident_14
 # The stage connects the spare cells of the connection list on release 1.3's
 # signed-off top and routes the touched nets again. It writes the final
 # database, DEF and netlist, from which the GDS, timing and pictures follow
-# with the grade top's own rules.
+# with the grade top's own rules (top_rules in the Makefile).
 ECO2_FLOW        := $(BUILD)/$(ECO2_LEVEL)/flow
 ECO2_REPORTS     := $(BUILD)/$(ECO2_LEVEL)/reports
 ECO2_START       := $(BUILD)/dpd_ident_140gbd/flow/5_final.odb
@@ -72,8 +72,6 @@ $(ECO2_FLOW)/5_final.odb: $(ECO2_FLOW)/5_final.inputs
 	cp $(ECO2_SPARES) $(BUILD)/dpd_ident_140gbd/reports/scan_chains.txt $(ECO2_REPORTS)/
 
 $(ECO2_FLOW)/5_final.def $(ECO2_FLOW)/5_final.v: $(ECO2_FLOW)/5_final.odb ;
-
-$(eval $(call top_rules,$(ECO2_LEVEL),dpd_lane_140gbd))
 
 .PHONY: final-$(ECO2_LEVEL) gds-$(ECO2_LEVEL) final-timing-$(ECO2_LEVEL) final-image-$(ECO2_LEVEL) layout-$(ECO2_LEVEL)
 final-$(ECO2_LEVEL): $(ECO2_FLOW)/5_final.odb

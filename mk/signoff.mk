@@ -222,17 +222,19 @@ drc-coverage-selftest:
 # Whole sign-off
 # ----------------------------------------------------------------------------
 # Layout of each level to GDS, the partition first and the top after ECO1
-# last, and release 1.2's layouts for their checksums, then the sign-off run
+# last, and release 1.2's layouts, then the checksums of the released
+# layouts, which ECO2 starts from, and ECO2's layout, then the sign-off run
 # of each level, then the project's own checks: flat timing of each top, and
 # the scan, reset, Vt, cell-list, floorplan and clock checks of each level. Each step runs in its own make and is logged in
 # build/signoff_steps. A failed layout stops the run, since sign-off would
 # then judge the files of an earlier one.
 SIGNOFF_STEPS  := $(BUILD)/signoff_steps
-SIGNOFF_LAYOUT := $(addprefix layout-,$(LEVELS)) gds-dpd_ident_140gbd_release_1.2
+SIGNOFF_LAYOUT := $(addprefix layout-,$(filter-out dpd_ident_140gbd_eco2,$(LEVELS))) \
+                  gds-dpd_ident_140gbd_release_1.2 release-layouts-check layout-dpd_ident_140gbd_eco2
 SIGNOFF_RUNS   := $(addprefix signoff-run-,$(LEVELS))
 SIGNOFF_CHECKS := $(foreach level,$(LEVELS),scan-shift-$(level) xcheck-$(level) vt-mix-handoff-$(level) \
                     cell-list-report-$(level) check-floorplan-$(level)) $(addprefix clock-check-,$(TOPS)) \
-                  $(addprefix ir-split-,$(TOPS)) release-layouts-check compare-abstracts-dpd_lane_140gbd \
+                  $(addprefix ir-split-,$(TOPS)) compare-abstracts-dpd_lane_140gbd eco2-nets-check \
                   handoff-views-dpd_ident_eco1 handoff-views-dpd_ident_140gbd compare-abstracts-dpd_ident_140gbd \
                   $(addprefix spare-report-,$(SPARE_BLOCKS))
 
