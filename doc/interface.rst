@@ -514,7 +514,7 @@ is armed. A STOP acted on one cycle later finds the next capture being armed
 and cancels it.
 
 The cycles named above are placed against the ports by the latencies of the
-following table, which hold in both releases.
+following table, which hold in every release.
 
 .. list-table::
    :header-rows: 1
@@ -528,6 +528,20 @@ following table, which hold in both releases.
      - Begins at the edge that takes transfer 31
    * - Cycle in which a capture fails because ``lpb_valid`` fell
      - 2 cycles after the first pin cycle with ``lpb_valid`` at 0
+   * - Cycle in which a reference snapshot fails because ``ref_valid`` fell
+     - 2 cycles after the first pin cycle with ``ref_valid`` at 0
+
+Release 1.4 is release 1.3's 140 GBd top after ECO2. In it the cancel also
+sets IRQ_STATUS.CANCELLED (section 7.4), and nothing else sets that bit. A
+capture that fails or completes in the cycle in which the STOP is acted on is
+not cancelled. It goes on to its power phase or fails as rules 5 and 6 of
+section 4 state, with the STOP handled as above, and CANCELLED is not set.
+This also holds in continuous mode when the reference snapshot fails one
+cycle after the loopback snapshot of the same capture. The reference's
+failure then comes in the cycle in which the next capture is being armed, so
+a STOP acted on in that cycle ends the loop without CANCELLED, and a STOP
+one cycle later cancels the capture. In releases up to 1.3 a cancel sets no
+IRQ_STATUS bit.
 
 In release 1.0 a STOP while PHASE is 1 only sets STOP_PENDING, whether the
 snapshot has started or not. The capture then stays armed until a rising
@@ -602,8 +616,8 @@ A write to a read-only register is ignored and answered OKAY.
 The latency of an access through the idle port is given in the following
 table, counted in ``clk`` periods from the rising edge E at which the later
 of the write's AW and W handshakes (or the read's AR handshake) completes. E
-is an ``axi_clk`` edge and also a ``clk`` edge. The figures hold in both
-releases for every register but a TAP_DATA read, whose answer waits for the
+is an ``axi_clk`` edge and also a ``clk`` edge. The figures hold in every
+release for every register but a TAP_DATA read, whose answer waits for the
 partition.
 
 .. list-table::
@@ -619,9 +633,11 @@ partition.
    * - PHASE takes its new value, and ``s_axi_bvalid`` or ``s_axi_rvalid``
        rises
      - Edge E + 4
+   * - A STOP that cancels a capture sets IRQ_STATUS.CANCELLED (release 1.4)
+     - Edge E + 4
 
-So a STOP that cancels a capture has set PHASE to 0 at the edge at which its
-write response is offered.
+So a STOP that cancels a capture has set PHASE to 0, and in release 1.4
+CANCELLED to 1, at the edge at which its write response is offered.
 
 7 Registers
 ===========
@@ -836,12 +852,24 @@ The fields are listed in the following table. Bits that are not listed read
      - RW1C
      - 0
      - A request was refused, and a bit of REFUSED was set.
+   * - IRQ_STATUS
+     - [4]
+     - CANCELLED
+     - RW1C
+     - 0
+     - A STOP cancelled a capture (section 4.1). Release 1.4 only.
    * - IRQ_ENABLE
      - [3:0]
      - as IRQ_STATUS
      - RW
      - 0
      - 1 lets the event drive ``irq``.
+   * - IRQ_ENABLE
+     - [4]
+     - CANCELLED
+     - RW
+     - 0
+     - 1 lets CANCELLED drive ``irq``. Release 1.4 only.
    * - REFUSED
      - [0]
      - START
@@ -964,6 +992,14 @@ The fields are listed in the following table. Bits that are not listed read
 The taps are not reset, so TAP_DATA has no reset value. A TAP_DATA access
 reaches the tap selected by TAP_ADDR at the time the access is acted on.
 
+Bit 4 of IRQ_STATUS and IRQ_ENABLE is not listed up to release 1.3, so it
+reads 0 there and writes to it are ignored. From release 1.4 it is live, and
+like every register bit it is cleared by the core reset and kept by the
+register reset. A driver written for an earlier release that writes all
+ones to IRQ_ENABLE and clears only bits 0 to 3 of IRQ_STATUS would keep
+``irq`` at 1 from the first cancel on. Software must therefore write 0 to
+every bit it does not use.
+
 7.3 Refusals
 ------------
 
@@ -1000,13 +1036,20 @@ refused.
 ``irq`` is 1 when any bit of IRQ_STATUS is 1 together with the same bit of
 IRQ_ENABLE. It is driven by an ``axi_clk`` flop and follows IRQ_STATUS and
 IRQ_ENABLE within one ``axi_clk`` period. The delay from an event to its
-IRQ_STATUS bit is a few ``clk`` cycles and is not specified.
+IRQ_STATUS bit is a few ``clk`` cycles and is not specified, except for
+CANCELLED (section 6.1).
 
-A cancelled capture (section 4.1) sets no IRQ_STATUS bit, so software that
-writes STOP reads STATUS after the write's response rather than waiting for
-``irq``. PHASE 0 there means that the capture was cancelled or that the
-window had already ended, and STOP_PENDING 1 means that a started window
-will end after its export.
+Up to release 1.3 a cancelled capture (section 4.1) sets no IRQ_STATUS bit,
+so software that writes STOP reads STATUS after the write's response rather
+than waiting for ``irq``. PHASE 0 there means that the capture was cancelled
+or that the window had already ended, and STOP_PENDING 1 means that a
+started window will end after its export.
+
+In release 1.4 the cancel sets CANCELLED by the time the STOP's write
+response is offered (section 6.1). Software that clears CANCELLED before it
+writes STOP can therefore tell from one read after the response whether the
+capture was cancelled. With IRQ_ENABLE bit 4 at 1, ``irq`` rises at edge
+E + 6.
 
 8 Partition ``dpd_lane``
 ========================
@@ -1268,7 +1311,8 @@ request is acted on first, the table says that the order is free.
    * - STOP while PHASE is 1 and the loopback snapshot has not started
        (release 1.1)
      - The capture is cancelled and PHASE is 0 when the write's response is
-       offered (section 4.1). No IRQ_STATUS bit is set.
+       offered (section 4.1). Up to release 1.3 no IRQ_STATUS bit is set,
+       and release 1.4 sets CANCELLED.
    * - STOP acted on in the cycle in which the loopback snapshot starts
        (release 1.1)
      - The snapshot wins. STOP_PENDING is set, and the window and its
@@ -1303,6 +1347,11 @@ request is acted on first, the table says that the order is free.
    * - An IRQ_STATUS write-one-to-clear and a new event of the same bit in
        the same cycle
      - The event wins and the bit stays 1.
+   * - A write-one-to-clear of CANCELLED and a cancel (release 1.4)
+     - Cannot meet. CANCELLED is set two cycles after the register file
+       acts on the STOP (section 6.1), and the port takes no further write
+       until the STOP's response has been taken, so the earliest clear is
+       acted on in the cycle that begins six cycles after the set.
    * - A REFUSED write-one-to-clear and a new refusal
      - Cannot meet, because refusals come only from accesses and one
        access is served at a time.
@@ -1455,3 +1504,7 @@ The Bluebill-DPD Specification, section 14.3, derives them.
      - 14.63 ns
 
 Scan shift keeps 10 ns clocks and 4 ns outside delays.
+
+Release 1.3 adds spare cells to the grade and changes nothing at the ports.
+Release 1.4 adds bit 4 of IRQ_STATUS and IRQ_ENABLE (sections 4.1, 7.2 and
+7.4) and changes nothing else at the ports.
