@@ -476,3 +476,80 @@ were shown are listed in the following table.
        for a release that supersedes release 1.2 at the same grade.
      - ``make release-layouts-check`` with release 1.2's checksums, in
        ``make signoff``.
+
+8 Review of ECO2 (Release 1.4)
+==============================
+
+The metal-only ECO2 on release 1.3's 140 GBd top (Bluebill-DPD
+Specification, section 16), which adds IRQ_STATUS and IRQ_ENABLE bit 4 for a
+cancelled capture from spare cells, was reviewed against the requirements,
+the rest of the specification, the built RTL, the interface specification
+and the spare insertion. The review worked ordinary operation, resets, mode
+changes and the budgets. No timing or hold failure could be shown with
+figures. The four faults that were shown are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The groups nearest the register file include group 67 at the strip's
+       north end, whose two flops are the top's only ``axi_clk`` spares.
+       CANCELLED built on one of them samples a one-cycle ``clk`` pulse on
+       every other ``clk`` edge only, so about half the cancels set nothing
+       and half the clears are lost, and only equivalence would show it.
+     - Medium
+     - Flops are chosen by clock first, ``clk`` spares only for both new
+       bits, and ``axi_clk`` groups give gates only. The ECO stage stops if
+       a used flop's clock in the insertion record differs from its
+       register's (``register`` lines of the connection list).
+     - Equivalence of the ECO's final netlist with the patched RTL (signoff
+       equiv, ``dpd_ident_140gbd_eco2``), the stage's clock check, and the
+       spare report of the ECO2 top, which gives each used flop's clock.
+   * - C2
+     - The fifth ``irq`` term needs an OR after the existing reduction,
+       whose output already drives the ``irq`` flop's D, so a spare OR on
+       that net gives it two drivers. A read term ORed into the D of
+       ``ack_rdata[4]`` would bypass that register's reset and hold, so with
+       CANCELLED at 1 a register reset would load 1 where the RTL loads 0.
+     - Medium
+     - The connection list names each base-cell pin that moves to a new
+       net (the D of the ``irq`` flop and of ``ack_rdata[4]``), the read
+       term is qualified by the existing load condition with the core
+       reset, and the moved pins count in the ceiling of rerouted nets.
+     - signoff structure (no net with several drivers) and equivalence, and
+       the bench part ``cancelled_held_read_reset`` (a register reset during
+       a held read answer with CANCELLED at 1).
+   * - C3
+     - CANCELLED is set two cycles after a STOP write is acted on, and the
+       port takes no other write until that write's response has been
+       taken, so no IRQ_STATUS clear can be acted on in the cycle of the
+       set. A bench case for it cannot be driven from the ports, and a
+       mutant that reverses the priority would survive.
+     - Medium
+     - The interface specification (sections 6.1 and 9) states that the
+       two cannot meet and why. The bench clears bit 4 in the first cycle
+       that an access can reach after the set, and RTL assertions hold the
+       priority and that the two never meet.
+     - The bench part ``cancelled_clear`` and the assertions
+       ``a_cancel_wins`` and ``a_cancel_clear_apart`` of ``reg_file``, which
+       run in every bench run.
+   * - C4
+     - Until release 1.3 writes to bit 4 were ignored, so a driver may write
+       all ones to IRQ_ENABLE (the locked bench's register check does) and
+       clear only bits 0 to 3. On release 1.4 the first cancel then keeps
+       ``irq`` at 1, and the locked check reads back 0x1F where it expects
+       0xF.
+     - Medium
+     - The interface specification (section 7.2) and the integration notes
+       state that bit 4 is live from release 1.4 and that software writes 0
+       to bits it does not use. The ECO2 bench patch changes the register
+       check to 0x1F.
+     - The patched register check of the ``axi`` run, which fails on
+       release 1.3's RTL (``runs/eco2-bench.rst``), and the integration
+       notes' release 1.4 section.
