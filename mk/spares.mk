@@ -63,3 +63,62 @@ spare-check-selftest-$(1):
 	@echo "spare check self-test $(1): the placed DEF passed and each faulty copy failed on its own items"
 endef
 $(foreach level,$(SPARE_BLOCKS),$(eval $(call spare_selftest,$(level))))
+
+# ----------------------------------------------------------------------------
+# Spares that a metal-only ECO connects
+# ----------------------------------------------------------------------------
+# On the ECO's final DEF the check reads the level's connection list, and the
+# real DEF and list must pass. A list case removes lines of a used spare from a
+# copy of the list, and a layout case connects an unlisted spare in a copy of
+# the DEF. Each copy must fail on exactly the items listed for its case.
+SPARE_ECO_LEVELS := dpd_ident_140gbd_eco2
+spare_list_dpd_ident_140gbd_eco2 := flow/dpd_ident/eco2_connections.txt
+
+spare_fails_list_spare_dropped := spares used as listed,spare inputs tied,spare gate outputs unloaded
+spare_fails_list_pin_dropped   := spare inputs tied
+spare_fails_unlisted_input     := spare inputs tied
+
+SPARE_LIST_CASES   := list_spare_dropped list_pin_dropped
+SPARE_LAYOUT_CASES := unlisted_input
+
+# The final DEF comes after the fill stage, which removes the channel blockages
+spare_eco_check = python3 scripts/check_floorplan.py $(call spare_args,$(1)) --filled
+
+# Level, case, DEF and list that the check reads
+define spare_eco_verdict
+! $(call spare_eco_check,$(1)) --def $(3) --connections $(4) > $(SPARES_SELFTEST)/$(1)/$(2).txt
+	grep '^FAIL' $(SPARES_SELFTEST)/$(1)/$(2).txt
+	grep '^FAIL' $(SPARES_SELFTEST)/$(1)/$(2).txt | cut -c7-34 | sed 's/ *$$$$//' | paste -sd, | \
+	  grep -Ex '$(spare_fails_$(2))'
+endef
+
+define spare_list_case_lines
+python3 scripts/spare_case.py $(2) $(call spare_args,$(1)) --def $$(call spare_selftest_def,$(1)) \
+	  --connections $(spare_list_$(1)) --out $(SPARES_SELFTEST)/$(1)/$(2).list
+	$(call spare_eco_verdict,$(1),$(2),$$(call spare_selftest_def,$(1)),$(SPARES_SELFTEST)/$(1)/$(2).list)
+	
+endef
+
+define spare_layout_case_lines
+python3 scripts/spare_case.py $(2) $(call spare_args,$(1)) --def $$(call spare_selftest_def,$(1)) \
+	  --connections $(spare_list_$(1)) --out $$(call spare_copy,$(1),$(2)).def
+	$(call spare_eco_verdict,$(1),$(2),$$(call spare_copy,$(1),$(2)).def,$(spare_list_$(1)))
+	
+endef
+
+define spare_eco_selftest
+.PHONY: spare-check-selftest-$(1)
+spare-check-selftest-$(1):
+	@rm -rf $(SPARES_SELFTEST)/$(1)
+	@mkdir -p $(SPARES_SELFTEST)/$(1)
+	@test -n "$$(call spare_selftest_def,$(1))" || { echo "spare-check-selftest-$(1): no final DEF under $(BUILD)/$(1)/flow"; exit 1; }
+	$$(call STAGE_MAKE,$(1),1_floorplan) vars > $(SPARES_SELFTEST)/$(1)/settings.txt
+	$$(call STAGE_MAKE,$(1),1_2_spares) vars >> $(SPARES_SELFTEST)/$(1)/settings.txt
+	$(call spare_eco_check,$(1)) --def $$(call spare_selftest_def,$(1)) --connections $(spare_list_$(1)) \
+	  > $(SPARES_SELFTEST)/$(1)/clean.txt || { grep '^FAIL' $(SPARES_SELFTEST)/$(1)/clean.txt; exit 1; }
+	grep '^PASS  spare' $(SPARES_SELFTEST)/$(1)/clean.txt
+	$(foreach case,$(SPARE_LIST_CASES),$(call spare_list_case_lines,$(1),$(case)))
+	$(foreach case,$(SPARE_LAYOUT_CASES),$(call spare_layout_case_lines,$(1),$(case)))
+	@echo "spare check self-test $(1): the final DEF passed with its connection list, and each faulty copy failed on its own items"
+endef
+$(foreach level,$(SPARE_ECO_LEVELS),$(eval $(call spare_eco_selftest,$(level))))

@@ -125,11 +125,23 @@ class Design:
         self.supply_layers = defaultdict(set)
 
 
-# Statements end with ";", but a section's END line has none
+# Statements end with ";", but a section's END line has none. A line that
+# ends one statement or none is taken whole, because a routed top's DEF has
+# over a million lines.
 def statements(lines):
     words = []
     for line in lines:
-        for word in line.split():
+        parts = line.split()
+        if (words[0] if words else parts[0] if parts else "") != "END":
+            ends = parts.count(";")
+            if ends == 0:
+                words += parts
+                continue
+            if ends == 1 and parts[-1] == ";":
+                yield words + parts
+                words = []
+                continue
+        for word in parts:
             words.append(word)
             if word == ";" or (len(words) == 2 and words[0] == "END"):
                 yield words
@@ -578,8 +590,9 @@ class Netlist:
         return False
 
 
-# Loads that a net reaches through buffers and inverters
-def terminals(netlist, net):
+# Loads that a net reaches through buffers and inverters, other than the
+# pins in skip
+def terminals(netlist, net, skip=frozenset()):
     found = set()
     pending, seen = [net], set()
     while pending:
@@ -588,6 +601,8 @@ def terminals(netlist, net):
             continue
         seen.add(net)
         for inst, pin in netlist.loads.get(net, []):
+            if (inst, pin) in skip:
+                continue
             if inst != "PIN" and BUFFER.match(netlist.master(inst)):
                 pending += [n for p, n in netlist.pins_of[inst].items()
                             if p in netlist.masters[netlist.master(inst)].outputs]
@@ -811,7 +826,7 @@ def check_spare_rows(design, masters, groups, report):
     report.item(not faults, "spare groups in one row", listed(faults) or f"{len(groups)} groups, cells abutted")
 
 
-def check_spare_ties(netlist, masters, groups, report):
+def check_spare_ties(netlist, masters, groups, report, connected=frozenset()):
     faults = []
     for group, cells in sorted(groups.items()):
         ties = {name for name, c in cells if spare_kind(c["master"]) == "tie"}
@@ -822,6 +837,8 @@ def check_spare_ties(netlist, masters, groups, report):
                 continue
             pins = ["D"] if kind == "flop" else sorted(masters[component["master"]].inputs - SUPPLY_PINS)
             for pin in pins:
+                if (name, pin) in connected:
+                    continue
                 tied.add((name, pin))
                 net = netlist.pins_of[name].get(pin)
                 driver = netlist.driver.get(net, ("", ""))[0] if net else ""
@@ -832,27 +849,35 @@ def check_spare_ties(netlist, masters, groups, report):
                 strays = [f"{inst} {pin}" for inst, pin in netlist.loads.get(net, []) if (inst, pin) not in tied]
                 if strays:
                     faults.append(f"{net} reaches {strays[0]}" + (f" and {len(strays) - 1} more" if len(strays) > 1 else ""))
-    report.item(not faults, "spare inputs tied", listed(faults) or "to their own group's TIELO and TIEHI only")
+    detail = "to their own group's TIELO and TIEHI only"
+    if connected:
+        detail = f"all but the listed pins {detail}"
+    report.item(not faults, "spare inputs tied", listed(faults) or detail)
 
 
-def check_spare_outputs(netlist, masters, groups, report):
+def check_spare_outputs(netlist, masters, groups, report, connected=frozenset()):
     faults = []
     gates = 0
+    used = 0
     for cells in groups.values():
         for name, component in cells:
             if spare_kind(component["master"]) != "gate":
                 continue
             gates += 1
             for pin in sorted(masters[component["master"]].outputs):
+                if (name, pin) in connected:
+                    used += 1
+                    continue
                 net = netlist.pins_of[name].get(pin)
                 loads = netlist.loads.get(net, []) if net else []
                 if loads:
                     faults.append(f"{name} {pin} drives {loads[0][0]} {loads[0][1]}"
                                   + (f" and {len(loads) - 1} more" if len(loads) > 1 else ""))
-    report.item(not faults, "spare gate outputs unloaded", listed(faults) or f"{gates} gates")
+    detail = f"{gates} gates" + (f", all but {used} listed outputs" if connected else "")
+    report.item(not faults, "spare gate outputs unloaded", listed(faults) or detail)
 
 
-def check_spare_flops(netlist, design, targets, config, record, groups, report):
+def check_spare_flops(netlist, design, targets, config, record, groups, report, connected=frozenset()):
     flops = [(name, c) for cells in groups.values() for name, c in cells if spare_kind(c["master"]) == "flop"]
 
     # Scan enable from its port, and QN to the next scan input only
@@ -861,12 +886,15 @@ def check_spare_flops(netlist, design, targets, config, record, groups, report):
         port, inverters, found = port_through_buffers(netlist, netlist.pins_of[name].get("SE"))
         if port != "scan_en" or inverters % 2:
             faults.append(f"{name} SE from {found}" + (f" through {inverters} inverters" if inverters % 2 else ""))
-        loads = sorted(terminals(netlist, netlist.pins_of[name].get("QN")))
+        loads = sorted(terminals(netlist, netlist.pins_of[name].get("QN"), connected))
         onward = len(loads) == 1 and (loads[0][1] == "SI" or (loads[0][0] == "PIN" and loads[0][1].startswith("scan_out")))
         if not onward:
             faults.append(f"{name} QN drives " + (" ".join(f"{i} {p}" for i, p in loads[:3]) or "nothing"))
-    report.item(bool(flops) and not faults, "spare flop scan links",
-                listed(faults) or f"{len(flops)} flops, SE from scan_en, QN to one scan input")
+    detail = f"{len(flops)} flops, SE from scan_en, QN to one scan input"
+    if connected:
+        used = [name for name, _ in flops if set(netlist.loads.get(netlist.pins_of[name].get("QN"), [])) & connected]
+        detail += f", {len(used)} with listed loads beside it"
+    report.item(bool(flops) and not faults, "spare flop scan links", listed(faults) or detail)
 
     # Clock port through buffers and inverters only, as recorded
     faults = []
@@ -937,14 +965,152 @@ def check_spare_reach(design, masters, targets, groups, legal, report):
     report.item(gate is not None and worst <= target, "spare reach", detail)
 
 
-def check_spares(design, masters, targets, config, record, legal, report):
+# ----------------------------------------------------------------------------
+# Connection list of a metal-only ECO
+# ----------------------------------------------------------------------------
+
+NEW_NET = re.compile(r"^eco\d+_")
+
+
+class Connections:
+    def __init__(self, path):
+        self.path = path
+        self.pins = {}
+        self.moves = {}
+        self.registers = {}
+        self.declared = {}
+        self.faults = []
+
+
+# DEF escapes the brackets of a bit in an instance or net name
+def def_name(name):
+    return re.sub(r"(?<!\\)([\[\]])", r"\\\1", name)
+
+
+def read_connections(path):
+    if not Path(path).is_file():
+        raise SystemExit(f"check_floorplan: no connection list {path}")
+    listing = Connections(path)
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if words[0] in ("connect", "move") and len(words) == 4:
+            key = (def_name(words[1]), words[2])
+            if key in listing.pins or key in listing.moves:
+                listing.faults.append(f"{words[1]} {words[2]} listed twice (line {number})")
+            table = listing.pins if words[0] == "connect" else listing.moves
+            table[key] = words[3] if words[3].startswith("@") else def_name(words[3])
+        elif words[0] == "register" and len(words) == 4:
+            listing.registers[words[1]] = (words[2], words[3])
+        elif words[0] == "net" and len(words) >= 3:
+            listing.declared[def_name(words[1])] = " ".join(words[2:])
+        else:
+            raise SystemExit(f"check_floorplan: {path} line {number} not understood: {line.strip()}")
+    if not listing.pins:
+        raise SystemExit(f"check_floorplan: {path} connects no spare cell")
+    return listing
+
+
+# A net written @INSTANCE/PIN is the one that pin kept from the start
+def listed_net(netlist, listing, net):
+    if not net.startswith("@"):
+        return net, None
+    inst, _, pin = net[1:].rpartition("/")
+    inst = def_name(inst)
+    if (inst, pin) in listing.pins or (inst, pin) in listing.moves:
+        return None, f"{net} names a pin that the list itself changes"
+    found = netlist.pins_of.get(inst, {}).get(pin)
+    return found, None if found else f"{net} is on no net"
+
+
+def drivers(netlist, net):
+    found = []
+    for inst, pin in netlist.design.nets.get(net, []):
+        if inst == "PIN":
+            if netlist.design.pins.get(pin, [{}])[0].get("direction") == "INPUT":
+                found.append(pin)
+        elif pin in netlist.masters[netlist.master(inst)].outputs:
+            found.append(f"{inst} {pin}")
+    return found
+
+
+def check_spare_connections(netlist, masters, record, listing, report):
+    faults = list(listing.faults)
+    design = netlist.design
+
+    # Listed cells and pins
+    flops = set()
+    for inst, pin in listing.pins:
+        if inst not in record:
+            faults.append(f"{inst} is no recorded spare")
+        elif inst not in design.components:
+            faults.append(f"{inst} not in the DEF")
+        elif spare_kind(record[inst]["cell"]) == "tie":
+            faults.append(f"{inst} is a tie cell")
+        else:
+            master = masters[design.components[inst]["master"]]
+            if pin not in master.inputs | master.outputs:
+                faults.append(f"{master.name} {inst} has no pin {pin}")
+            if spare_kind(master.name) == "flop":
+                flops.add(inst)
+    for inst, pin in listing.moves:
+        if SPARE_NAME.match(inst) or inst not in design.components:
+            faults.append(f"moved pin {inst} {pin} is on no base cell")
+
+    # Registers on the clock that their spare flop carries
+    for flop in sorted(flops - set(listing.registers)):
+        faults.append(f"{flop} connected without a register line")
+    for spare, (register, clock) in sorted(listing.registers.items()):
+        if spare not in flops:
+            faults.append(f"{register} on {spare}, which the list does not connect as a flop")
+        elif record[spare]["clock"] != clock:
+            faults.append(f"{register} on {clock}, but {spare} is on {record[spare]['clock']}")
+
+    # Every listed pin on its net
+    wanted = defaultdict(set)
+    for (inst, pin), net in list(listing.pins.items()) + list(listing.moves.items()):
+        found, fault = listed_net(netlist, listing, net)
+        if fault:
+            faults.append(fault)
+            continue
+        actual = netlist.pins_of.get(inst, {}).get(pin)
+        if actual != found:
+            faults.append(f"{inst} {pin} on {actual or 'no net'}, listed on {net}")
+        wanted[found].add((inst, pin))
+    for net in listing.declared:
+        if net not in design.nets:
+            faults.append(f"declared net {net} not in the DEF")
+
+    # New nets hold exactly the listed pins, and no net two drivers
+    for net, pins in sorted(wanted.items()):
+        if NEW_NET.match(net):
+            extra = sorted(set(design.nets.get(net, [])) - pins)
+            if extra:
+                faults.append(f"{net} also reaches " + ", ".join(f"{i} {p}" for i, p in extra[:3])
+                              + (f" and {len(extra) - 3} more" if len(extra) > 3 else ""))
+        sources = drivers(netlist, net)
+        if len(sources) != 1:
+            faults.append(f"{net} has {len(sources)} drivers" + (f": {', '.join(sources[:3])}" if sources else ""))
+
+    spares = {inst for inst, _ in listing.pins}
+    report.item(not faults, "spares used as listed",
+                listed(faults) or f"{len(spares)} spares on {len(wanted)} nets, {len(listing.moves)} base pins moved, "
+                f"{len(listing.registers)} registers, from {listing.path}")
+
+
+def check_spares(design, masters, targets, config, record, legal, report, listing=None):
     groups = spare_groups(design)
     netlist = Netlist(design, masters)
     check_spare_cells(design, record, groups, report)
     check_spare_rows(design, masters, groups, report)
-    check_spare_ties(netlist, masters, groups, report)
-    check_spare_outputs(netlist, masters, groups, report)
-    check_spare_flops(netlist, design, targets, config, record, groups, report)
+    connected = frozenset()
+    if listing is not None:
+        check_spare_connections(netlist, masters, record, listing, report)
+        connected = frozenset(listing.pins) | frozenset(listing.moves)
+    check_spare_ties(netlist, masters, groups, report, connected)
+    check_spare_outputs(netlist, masters, groups, report, connected)
+    check_spare_flops(netlist, design, targets, config, record, groups, report, connected)
     check_spare_reach(design, masters, targets, groups, legal, report)
 
 
@@ -961,7 +1127,11 @@ def main():
     parser.add_argument("--filled", action="store_true",
                         help="the DEF is after the fill stage, which removes the placement blockages")
     parser.add_argument("--spares", metavar="RECORD", help="spare cells as the flow inserted them")
+    parser.add_argument("--connections", metavar="LIST", help="spare cells that a metal-only ECO connects")
     args = parser.parse_args()
+    if args.connections and not args.spares:
+        parser.error("--connections needs --spares")
+    listing = read_connections(args.connections) if args.connections else None
 
     platform = os.environ.get("PLATFORM_DIR", os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7"))
     config = read_config(args.config, platform)
@@ -990,7 +1160,7 @@ def main():
     check_layers(design, targets, config, report)
     check_chains(design, masters, targets, args.block, report)
     if args.spares:
-        check_spares(design, masters, targets, config, read_spare_record(args.spares), legal, report)
+        check_spares(design, masters, targets, config, read_spare_record(args.spares), legal, report, listing)
 
     verdict = f"check_floorplan {args.block}: {'FAIL' if report.failures else 'PASS'}, {report.failures} failed"
     text = "\n".join(report.lines + [verdict]) + "\n"

@@ -222,3 +222,13 @@ foreach name [lsort [dict keys $touched]] {
   lappend log "  $name"
 }
 write_file $reports/eco2.txt "[join $log \n]\n"
+
+# Cells and nets that the change touched, for the DRC coverage
+set changed {}
+foreach name [lsort -unique [lmap connection [concat $connects $moves] {lindex $connection 0}]] {
+  lappend changed "cell $name"
+}
+foreach name [lsort [dict keys $touched]] {
+  lappend changed "net $name"
+}
+write_file $reports/eco2_changed.txt "[join $changed \n]\n"
