@@ -187,16 +187,23 @@ drc-markers-selftest:
 # partition
 DRC_COVERAGE_RUNS = $(wildcard $(BUILD)/signoff/$(DRC_LEVEL)/drc) $(wildcard $(BUILD)/drc$(DRC_TAG)_seed*/drc)
 
+# The ECO2 top also names the windows that hold a used spare, a moved pin's
+# cell or a rerouted net
+DRC_FOCUS_dpd_ident_140gbd_eco2 := $(BUILD)/dpd_ident_140gbd_eco2/reports/eco2_changed.txt
+
 .PHONY: drc-coverage
 drc-coverage:
 	python3 scripts/drc_coverage.py $(patsubst %/drc,%,$(DRC_COVERAGE_RUNS)) \
 	  --def $(BUILD)/$(DRC_LEVEL)/flow/5_final.def --lef $(BUILD)/$(DRC_PARTITION)/abstract/dpd_lane.lef \
+	  $(if $(DRC_FOCUS_$(DRC_LEVEL)),$(addprefix --lef ,$(DRC_LEFS)) --focus $(DRC_FOCUS_$(DRC_LEVEL))) \
 	  --out $(BUILD)/drc$(DRC_TAG)_coverage.txt
 	cat $(BUILD)/drc$(DRC_TAG)_coverage.txt
 
 # Two draws of the marker cases' die (4 of 8 windows each) must give 6
-# windows, 3 of the 4 over the partition; a window whose shapes lie evenly in
-# two squares, and a run with a window file missing, must be refused
+# windows, 3 of the 4 over the partition, and name the 4 windows of a focus
+# cell and net, one of them unchecked; a window whose shapes lie evenly in
+# two squares, a run with a window file missing and a focus net that the DEF
+# lacks must be refused
 COVERAGE_SELFTEST := $(BUILD)/selftest/drc_coverage
 coverage_case = python3 scripts/drc_coverage.py $(1) --def $(DRC_CASES)/good/layout/final.def \
   --lef $(DRC_CASES)/cells.lef
@@ -216,7 +223,14 @@ drc-coverage-selftest:
 	grep -F 'window1.gds: windows (1, 0) and (2, 0) are not told apart' $(COVERAGE_SELFTEST)/tied.log
 	! $(call coverage_case,$(COVERAGE_SELFTEST)/draw_d) 2> $(COVERAGE_SELFTEST)/missing.log
 	grep -F 'the report ran 4 windows, 3 window files found' $(COVERAGE_SELFTEST)/missing.log
-	@echo "drc coverage self-test: the tied window and the missing window file were refused"
+	python3 scripts/drc_coverage.py $(COVERAGE_SELFTEST)/draw_a $(COVERAGE_SELFTEST)/draw_b \
+	  --def tests/cases/drc_coverage/focus.def --lef $(DRC_CASES)/cells.lef \
+	  --focus tests/cases/drc_coverage/focus.txt --out $(COVERAGE_SELFTEST)/focus.txt
+	diff tests/cases/drc_coverage/focus.expected $(COVERAGE_SELFTEST)/focus.txt
+	! python3 scripts/drc_coverage.py $(COVERAGE_SELFTEST)/draw_a --def tests/cases/drc_coverage/focus.def \
+	  --lef $(DRC_CASES)/cells.lef --focus tests/cases/drc_coverage/focus_missing.txt 2> $(COVERAGE_SELFTEST)/focus_missing.log
+	grep -F 'focus.def: no net n_absent' $(COVERAGE_SELFTEST)/focus_missing.log
+	@echo "drc coverage self-test: the focus windows were named, and the tied window, the missing window file and the missing net were refused"
 
 # ----------------------------------------------------------------------------
 # Whole sign-off
@@ -234,7 +248,7 @@ SIGNOFF_LAYOUT := $(addprefix layout-,$(filter-out dpd_ident_140gbd_eco2,$(LEVEL
 SIGNOFF_RUNS   := $(addprefix signoff-run-,$(LEVELS))
 SIGNOFF_CHECKS := $(foreach level,$(LEVELS),scan-shift-$(level) xcheck-$(level) vt-mix-handoff-$(level) \
                     cell-list-report-$(level) check-floorplan-$(level)) $(addprefix clock-check-,$(TOPS)) \
-                  $(addprefix ir-split-,$(TOPS)) compare-abstracts-dpd_lane_140gbd eco2-nets-check \
+                  $(addprefix ir-split-,$(TOPS)) compare-abstracts-dpd_lane_140gbd eco2-nets-check eco-stitch-test \
                   handoff-views-dpd_ident_eco1 handoff-views-dpd_ident_140gbd compare-abstracts-dpd_ident_140gbd \
                   $(addprefix spare-report-,$(SPARE_BLOCKS))
 

@@ -61,10 +61,11 @@ step eco1_source make eco1-source
 step eco1_cases_rejects_bad make eco1-cases-selftest
 step signoff_eco1_bench signoff_step signoff_eco1_bench signoff run signoff/dpd_ident_eco1.toml --only lock,design,bench -j 8 --out build/ci/signoff_eco1
 
-# The ECO stage on a test patch with a new register on each clock: release
-# 1.0 rebuilt in a copy, the stage through the final database, scan shift
-# and equivalence
-step eco_new_registers make eco-stitch-test
+# ECO2: the patched copy's lock, design and bench, and the proof of the
+# connection list's net functions on a small netlist
+step eco2_source make eco2-source build/grade_140gbd/dpd_ident_eco2.json
+step eco2_nets_rejects_bad make eco2-nets-selftest
+step signoff_eco2_bench signoff_step signoff_eco2_bench signoff run signoff/dpd_ident_140gbd_eco2.toml --only lock,design,bench -j 8 --out build/ci/signoff_eco2
 
 # Partition flow through global placement, with its own checks
 step lane_synth make synth-dpd_lane

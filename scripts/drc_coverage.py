@@ -14,11 +14,14 @@
 #
 # The output lists, for each run and for all runs together, the windows
 # checked, those that no run checked, and for each hardened block placed in
-# the level how many of the windows that touch it were checked.
+# the level how many of the windows that touch it were checked. With
+# --focus, it also names the windows that hold a listed cell or the routed
+# wiring of a listed net, and which of them no run checked.
 # ============================================================================
 
 import argparse
 import collections
+import re
 import sys
 from pathlib import Path
 
@@ -98,11 +101,82 @@ def run_windows(run, die):
     return count, grid, set(cells)
 
 
+def read_focus(path):
+    """Lines 'cell NAME' and 'net NAME'."""
+    cells, nets = [], []
+    try:
+        lines = Path(path).read_text().splitlines()
+    except OSError as error:
+        raise ReadError(f"{path}: {error}")
+    for number, line in enumerate(lines, 1):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if len(words) != 2 or words[0] not in ("cell", "net"):
+            raise ReadError(f"{path}:{number}: not a focus line: {line}")
+        (cells if words[0] == "cell" else nets).append(words[1])
+    if not cells and not nets:
+        raise ReadError(f"{path}: no cell or net listed")
+    return cells, nets
+
+
+def net_boxes(path, names):
+    """Boxes of the routed segments, vias and patches of each named net."""
+    text = Path(path).read_text()
+    units = float(re.search(r"^UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;", text, re.M).group(1))
+    section = re.search(r"^NETS\s+\d+\s*;(.*?)^END\s+NETS", text, re.M | re.S)
+    if section is None:
+        raise ReadError(f"{path}: no NETS section")
+    statements = {}
+    for statement in section.group(1).split(";"):
+        match = re.match(r"\s*-\s+(\S+)", statement)
+        if match:
+            statements[match.group(1).replace("\\", "")] = statement
+    boxes = {}
+    for name in names:
+        if name not in statements:
+            raise ReadError(f"{path}: no net {name}")
+        found = []
+        for path_text in re.split(r"\+\s*ROUTED|\bNEW\b", statements[name])[1:]:
+            previous = None
+            for match in re.finditer(r"RECT\s*\(([^)]*)\)|\(([^)]*)\)", path_text):
+                if match.group(1) is not None:
+                    offsets = [float(value) for value in match.group(1).split()]
+                    if previous is None or len(offsets) != 4:
+                        raise ReadError(f"{path}: net {name}: a patch not understood: {match.group(0)}")
+                    found.append(((previous[0] + offsets[0]) / units, (previous[1] + offsets[1]) / units,
+                                  (previous[0] + offsets[2]) / units, (previous[1] + offsets[3]) / units))
+                    continue
+                words = match.group(2).split()
+                if len(words) < 2 or (previous is None and "*" in words[:2]):
+                    raise ReadError(f"{path}: net {name}: a point not understood: {match.group(0)}")
+                x = previous[0] if words[0] == "*" else float(words[0])
+                y = previous[1] if words[1] == "*" else float(words[1])
+                start = previous or (x, y)
+                found.append((min(start[0], x) / units, min(start[1], y) / units,
+                              max(start[0], x) / units, max(start[1], y) / units))
+                previous = (x, y)
+        if not found:
+            raise ReadError(f"{path}: net {name} has no routed wiring")
+        boxes[name] = found
+    return boxes
+
+
+def touched_windows(box, die, grid):
+    return {(c, r) for c in range(grid[0]) for r in range(grid[1])
+            if touches_box(window_box((c, r), die, grid), box)}
+
+
+def touches_box(a, b):
+    return a[0] <= b[2] and b[0] <= a[2] and a[1] <= b[3] and b[1] <= a[3]
+
+
 def main():
     parser = argparse.ArgumentParser(description="Windows of the die that sampled DRC runs checked.")
     parser.add_argument("runs", type=Path, nargs="+", help="folders of sign-off runs (their --out) that ran drc")
     parser.add_argument("--def", dest="definition", type=Path, required=True, help="DEF of the checked level")
     parser.add_argument("--lef", action="append", default=[], help="LEF of the blocks to count windows over")
+    parser.add_argument("--focus", type=Path, help="cells and nets whose windows must be named ('cell NAME', 'net NAME')")
     parser.add_argument("--out", type=Path, help="file for the list (default: standard output)")
     arguments = parser.parse_args()
 
@@ -143,6 +217,31 @@ def main():
                 every |= near
                 lines.append(f"{component['name']:<24} {len(near):>8} {len(near & union):>8}")
             lines.append(f"{'any block':<24} {len(every):>8} {len(every & union):>8}")
+
+        if arguments.focus:
+            cells, nets = read_focus(arguments.focus)
+            by_window = collections.defaultdict(list)
+            placed = {component["name"]: component for component in level["components"]}
+            for name in cells:
+                if name not in placed:
+                    raise ReadError(f"{arguments.definition}: no cell {name}")
+                master = placed[name]["master"]
+                if master not in masters:
+                    raise ReadError(f"no LEF gives the size of {master} ({name})")
+                for cell in touched_windows(placed_box(placed[name], masters[master]["size"]), die, grid):
+                    by_window[cell].append(name)
+            for name, boxes in net_boxes(arguments.definition, nets).items():
+                for cell in set().union(*(touched_windows(box, die, grid) for box in boxes)):
+                    by_window[cell].append(name)
+            focus = set(by_window)
+            lines.append("")
+            lines.append(f"Windows of the {len(cells)} focus cells and {len(nets)} focus nets: {len(focus)}, "
+                         f"checked {len(focus & union)}")
+            for cell in sorted(focus, key=lambda c: (c[0], c[1])):
+                state = "checked" if cell in union else "NOT checked"
+                names = sorted(set(by_window[cell]))
+                shown = " ".join(names[:4]) + (f" and {len(names) - 4} more" if len(names) > 4 else "")
+                lines.append(f"  column {cell[0]:<3} row {cell[1]:<3} {state:<12} {shown}")
         text = "\n".join(lines) + "\n"
     except ReadError as error:
         print(f"drc_coverage: {error}", file=sys.stderr)
