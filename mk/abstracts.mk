@@ -1,5 +1,5 @@
 # ============================================================================
-# abstracts.mk : 140 GBd abstracts against release 1.1's
+# abstracts.mk : 140 GBd abstracts against the releases they replace
 # ============================================================================
 
 # ----------------------------------------------------------------------------
@@ -12,6 +12,10 @@
 abstract_release_dpd_lane_140gbd  := dpd_lane
 abstract_release_dpd_ident_140gbd := dpd_ident_eco1
 
+# The top after ECO2 must keep the abstract of release 1.3's top, since a
+# metal-only change moves no pin
+abstract_release_dpd_ident_140gbd_eco2 := dpd_ident_140gbd
+
 abstract_lef = $(if $(filter $(1),$(TOPS)),$(HANDOFF)/views/$(1),$(BUILD)/$(1)/abstract)/$(call level_design,$(1)).lef
 
 define compare_abstracts_target
@@ -21,7 +25,7 @@ compare-abstracts-$(1):
 	  --report $(BUILD)/$(1)/reports/compare_abstracts.txt \
 	  $$(call abstract_lef,$(abstract_release_$(1))) $$(call abstract_lef,$(1))
 endef
-$(foreach level,$(GRADE_BLOCKS),$(eval $(call compare_abstracts_target,$(level))))
+$(foreach level,$(GRADE_BLOCKS) dpd_ident_140gbd_eco2,$(eval $(call compare_abstracts_target,$(level))))
 
 # ----------------------------------------------------------------------------
 # Self-test

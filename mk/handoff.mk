@@ -9,16 +9,20 @@
 # views it hands off again, checked by checksum against release 1.0's.
 # Release 1.3 is the 140 GBd grade with spare cells, and each of its levels
 # also hands off its spare report. Release 1.2, the same grade without
-# spares, keeps the hand-off of its own commit. Each level goes to
+# spares, keeps the hand-off of its own commit. Release 1.4 is the 140 GBd
+# top after the metal-only ECO2 over the partition of release 1.3, whose
+# views it hands off again like release 1.1. Its top adds the list of GDS
+# layers that the ECO changed. Each level goes to
 # build/handoff/release-R/DESIGN.
 HANDOFF          := $(BUILD)/handoff
-HANDOFF_RELEASES := 1.0 1.1 1.3
+HANDOFF_RELEASES := 1.0 1.1 1.3 1.4
 HANDOFF_CORNERS  := SS TT FF
 HANDOFF_MODES    := func shift
 
 handoff_levels_1.0 := dpd_lane dpd_ident
 handoff_levels_1.1 := dpd_lane dpd_ident_eco1
 handoff_levels_1.3 := dpd_lane_140gbd dpd_ident_140gbd
+handoff_levels_1.4 := dpd_lane_140gbd dpd_ident_140gbd_eco2
 handoff_folder      = $(HANDOFF)/release-$(1)/$(call level_design,$(2))
 
 # ----------------------------------------------------------------------------
@@ -38,10 +42,12 @@ handoff_sdc    = $(HANDOFF)/sdc/$(1)/$(call level_design,$(1))_$(2).sdc
 handoff_lower  = $(subst S,s,$(subst T,t,$(subst F,f,$(1))))
 
 # Netlists handed off, each one checked by the cell-list report. The final
-# netlist keeps the design's own name. The top after ECO1 has no placed or
-# ECO netlist of its own, since its layout starts from the routed database.
+# netlist keeps the design's own name. The tops after ECO1 and ECO2 have no
+# placed or ECO netlist of their own, since their layouts start from a routed
+# database.
 handoff_stages                = $(or $(handoff_stages_$(1)),synthesis placed eco final)
 handoff_stages_dpd_ident_eco1 := synthesis final
+handoff_stages_dpd_ident_140gbd_eco2 := synthesis final
 handoff_netlist_synthesis     = $(call level_synth,$(1))
 handoff_netlist_placed        = $(BUILD)/$(1)/flow/2_place.v
 handoff_netlist_eco           = $(BUILD)/$(1)/flow/4_eco.v
@@ -69,12 +75,18 @@ $(foreach level,$(LEVELS),$(eval $(call cell_list_report_target,$(level))))
 # ----------------------------------------------------------------------------
 # Each spare of the record, read in the level's final DEF with its place, the
 # nets that tie it and, for a flop, its chain and position. A top reads the
-# abstract of its own grade's partition.
+# abstract of its own grade's partition. The top after ECO2 reads the record
+# of release 1.3's top, and its report also marks the spares that the
+# connection list used.
+SPARE_REPORT_LEVELS := $(SPARE_BLOCKS) dpd_ident_140gbd_eco2
 SPARE_LEFS   := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
                 $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef
 spare_lefs    = $(SPARE_LEFS) $(if $(filter dpd_ident%,$(1)),$(BUILD)/$(call level_partition,$(1))/abstract/dpd_lane.lef)
-spare_record  = $(BUILD)/$(1)/reports/spares.tsv
+spare_record  = $(or $(spare_record_$(1)),$(BUILD)/$(1)/reports/spares.tsv)
 spare_report  = $(BUILD)/$(1)/reports/spare_report.txt
+
+spare_record_dpd_ident_140gbd_eco2 := $(BUILD)/dpd_ident_140gbd/reports/spares.tsv
+spare_args_dpd_ident_140gbd_eco2   := --connections flow/dpd_ident/eco2_connections.txt
 
 # Level, DEF, record
 spare_report_run = python3 scripts/spare_report.py --level $(1) --def $(2) --record $(3) \
@@ -83,9 +95,10 @@ spare_report_run = python3 scripts/spare_report.py --level $(1) --def $(2) --rec
 define spare_report_target
 .PHONY: spare-report-$(1)
 spare-report-$(1):
-	$$(call spare_report_run,$(1),$(BUILD)/$(1)/flow/5_final.def,$(call spare_record,$(1))) --out $(call spare_report,$(1))
+	$$(call spare_report_run,$(1),$(BUILD)/$(1)/flow/5_final.def,$(call spare_record,$(1))) $(spare_args_$(1)) \
+	  --out $(call spare_report,$(1))
 endef
-$(foreach level,$(SPARE_BLOCKS),$(eval $(call spare_report_target,$(level))))
+$(foreach level,$(SPARE_REPORT_LEVELS),$(eval $(call spare_report_target,$(level))))
 
 # ----------------------------------------------------------------------------
 # Self-contained SDCs
@@ -100,8 +113,14 @@ $(foreach level,$(SPARE_BLOCKS),$(eval $(call spare_report_target,$(level))))
 TIMER_RUN := sta -no_init -no_splash -exit
 SDC_RUN   := openroad -no_init -no_splash -threads 8 -exit
 
+# The stage make takes the design's name, whose partition folder is the
+# released grade's. A top of another grade names its own partition again,
+# or its views and SDC copies would be timed with the other grade's
+# partition views.
+handoff_partition = $(if $(filter dpd_ident%,$(1)),PARTITION_BUILD=$(BUILD)/$(call level_partition,$(1)))
+
 define handoff_sdc_copies
-	$(call STAGE_MAKE,$(call level_design,$(1)),handoff_sdc) GRADE=$(call level_grade,$(1)) \
+	$(call STAGE_MAKE,$(call level_design,$(1)),handoff_sdc) GRADE=$(call level_grade,$(1)) $(call handoff_partition,$(1)) \
 	  SCRIPT=scripts/handoff_sdc.tcl run PNR_RUN="$(SDC_RUN)" \
 	  HANDOFF_SDC_SOURCES="$(foreach mode,$(HANDOFF_MODES),constraints/$(call level_design,$(1))/$(mode).sdc)" \
 	  HANDOFF_SDC_OUTPUTS="$(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc,$(1),$(mode)))" \
@@ -110,19 +129,19 @@ define handoff_sdc_copies
 	@grep '^handoff sdc: ' $(HANDOFF)/logs/$(1)_sdc.log
 endef
 
-# One read in the timer: block of the views, design, SDC, netlist, and the
-# grade whose views are read
-sdc_read = $(call STAGE_MAKE,$(1),sdc_read) GRADE=$(5) SCRIPT=scripts/sdc_read_check.tcl run PNR_RUN="$(TIMER_RUN)" \
+# One read in the timer: block of the views, design, SDC, netlist, the
+# grade whose views are read, and the partition folder where it differs
+sdc_read = $(call STAGE_MAKE,$(1),sdc_read) GRADE=$(5) $(6) SCRIPT=scripts/sdc_read_check.tcl run PNR_RUN="$(TIMER_RUN)" \
   DESIGN_NAME=$(2) CHECK_SDC=$(3) CHECK_NETLIST=$(4)
 
-# The same with its log: design, SDC, netlist, log, grade
+# The same with its log: design, SDC, netlist, log, grade, partition folder
 define sdc_read_check
-	@$(call sdc_read,$(1),$(1),$(2),$(3),$(5)) > $(4) 2>&1; status=$$?; \
+	@$(call sdc_read,$(1),$(1),$(2),$(3),$(5),$(6)) > $(4) 2>&1; status=$$?; \
 	  grep '^sdc read ' $(4) || tail -n 5 $(4); exit $$status
 
 endef
 
-handoff_sdc_read = $(call sdc_read_check,$(call level_design,$(1)),$(call handoff_sdc,$(1),$(2)),$(BUILD)/$(1)/flow/5_final.v,$(HANDOFF)/logs/$(1)_$(2)_sdc_read.log,$(call level_grade,$(1)))
+handoff_sdc_read = $(call sdc_read_check,$(call level_design,$(1)),$(call handoff_sdc,$(1),$(2)),$(BUILD)/$(1)/flow/5_final.v,$(HANDOFF)/logs/$(1)_$(2)_sdc_read.log,$(call level_grade,$(1)),$(call handoff_partition,$(1)))
 
 define handoff_sdc_target
 .PHONY: handoff-sdc-$(1)
@@ -171,7 +190,7 @@ handoff-sdc-selftest:
 handoff_stage_dirs = RESULTS_DIR=$(BUILD)/$(1)/flow REPORTS_DIR=$(BUILD)/$(1)/reports LOG_DIR=$(BUILD)/$(1)/logs
 
 define handoff_top_view
-	$(call STAGE_MAKE,$(call level_design,$(1)),views_$(2)) GRADE=$(call level_grade,$(1)) \
+	$(call STAGE_MAKE,$(call level_design,$(1)),views_$(2)) GRADE=$(call level_grade,$(1)) $(call handoff_partition,$(1)) \
 	  SCRIPT=flow/dpd_ident/views.tcl run VIEW_CORNER=$(2) \
 	  VIEW_DIR=$(call handoff_views,$(1)) $(call handoff_stage_dirs,$(1)) > $(HANDOFF)/logs/$(1)_views_$(2).log 2>&1 \
 	  || { tail -n 20 $(HANDOFF)/logs/$(1)_views_$(2).log; exit 1; }
@@ -221,17 +240,22 @@ handoff_top_items = \
 handoff_level_items_dpd_ident      = $(call handoff_top_items,dpd_ident)
 handoff_level_items_dpd_ident_eco1 = $(call handoff_top_items,dpd_ident_eco1)
 handoff_level_items_dpd_ident_140gbd = $(call handoff_top_items,dpd_ident_140gbd) $(call handoff_spare_item,dpd_ident_140gbd)
+handoff_level_items_dpd_ident_140gbd_eco2 = $(call handoff_top_items,dpd_ident_140gbd_eco2) \
+  $(call handoff_spare_item,dpd_ident_140gbd_eco2) --item layers:changed_layers.txt=$(ECO2_CHANGED_LAYERS)
 
 # The spare report of a level with spare cells
 handoff_spare_item = --item spares:$(call level_design,$(1))_spares.txt=$(call spare_report,$(1))
 
 # Inputs that a level's collection writes first
 handoff_inputs = cell-list-report-$(1) handoff-sdc-$(1) $(if $(filter $(1),$(TOPS)),handoff-views-$(1)) \
-  $(if $(filter $(1),$(SPARE_BLOCKS)),spare-report-$(1))
+  $(if $(filter $(1),$(SPARE_REPORT_LEVELS)),spare-report-$(1)) $(handoff_more_inputs_$(1))
+handoff_more_inputs_dpd_ident_140gbd_eco2 := eco2-layers
 
 # A level that an earlier release handed off must hand off the same files
 handoff_same_1.1_dpd_lane := --same-as $(call handoff_folder,1.0,dpd_lane)
 handoff_after_1.1_dpd_lane := handoff-1.0-dpd_lane
+handoff_same_1.4_dpd_lane_140gbd  := --same-as $(call handoff_folder,1.3,dpd_lane_140gbd)
+handoff_after_1.4_dpd_lane_140gbd := handoff-1.3-dpd_lane_140gbd
 
 # A collection that fails leaves no folder behind
 define handoff_target
@@ -362,11 +386,13 @@ handoff-selftest: $$(DONT_USE)
 # The report on the partition's newest DEF with chains, then bad inputs that
 # must each stop it with their own message: a record that names a spare the
 # DEF lacks, a spare flop taken out of its chain, a flop recorded on another
-# clock than its chain's, and a file that is no DEF. A report of the wrong
-# design must not pass the hand-off.
+# clock than its chain's, and a file that is no DEF. A connection list that
+# matches the DEF marks its spares, and one that puts a pin on another net
+# than the DEF's must fail. A report of the wrong design must not pass the
+# hand-off.
 SPARE_SELFTEST := $(BUILD)/selftest/spare_report
 SPARE_CASE     := dpd_lane_140gbd
-spare_case_run  = $(call spare_report_run,$(SPARE_CASE),$(1),$(2)) --out $(SPARE_SELFTEST)/$(3).txt \
+spare_case_run  = $(call spare_report_run,$(SPARE_CASE),$(1),$(2)) $(4) --out $(SPARE_SELFTEST)/$(3).txt \
                   2> $(SPARE_SELFTEST)/$(3).log
 
 .PHONY: spare-report-selftest
@@ -395,6 +421,17 @@ spare-report-selftest:
 	! $(call spare_case_run,$(SPARE_SELFTEST)/good.tsv,$(SPARE_SELFTEST)/good.tsv,unreadable)
 	grep -F 'good.tsv cannot be read' $(SPARE_SELFTEST)/unreadable.log
 	test ! -e $(SPARE_SELFTEST)/unreadable.txt
+
+	printf 'register spare_g0_sdf0 u_lane_test.kept clk\nconnect spare_g0_sdf0 D spare_g0_low\nconnect spare_g0_inv0 A spare_g0_low\n' \
+	  > $(SPARE_SELFTEST)/listed_connections.txt
+	$(call spare_case_run,$(SPARE_SELFTEST)/newest.def,$(SPARE_SELFTEST)/good.tsv,used,--connections $(SPARE_SELFTEST)/listed_connections.txt)
+	grep -E '^  spare_g0_sdf0 +SDFHx1_ASAP7_75t_L +0 +clk +u_lane_test\.kept +D=spare_g0_low$$' $(SPARE_SELFTEST)/used.txt
+	diff <(grep -v '^# connections: ' $(SPARE_SELFTEST)/used.txt | sed -n '1,/^Spare cells used by/p' | head -n -2) \
+	  $(SPARE_SELFTEST)/good.txt
+	sed 's/^connect spare_g0_inv0 A spare_g0_low$$/connect spare_g0_inv0 A spare_g0_high/' $(SPARE_SELFTEST)/listed_connections.txt \
+	  > $(SPARE_SELFTEST)/miswired_connections.txt
+	! $(call spare_case_run,$(SPARE_SELFTEST)/newest.def,$(SPARE_SELFTEST)/good.tsv,miswired,--connections $(SPARE_SELFTEST)/miswired_connections.txt)
+	grep -F 'spare_g0_inv0 A is on spare_g0_low in the DEF, not on spare_g0_high' $(SPARE_SELFTEST)/miswired.log
 
 	python3 scripts/handoff.py --block dpd_lane --out $(SPARE_SELFTEST)/handoff \
 	  --item spares:dpd_lane_spares.txt=$(SPARE_SELFTEST)/good.txt
