@@ -66,6 +66,7 @@ include mk/eco.mk
 include mk/grade.mk
 include mk/eco2.mk
 include mk/eco2_bench.mk
+include mk/eco2_handoff.mk
 include mk/abstracts.mk
 include mk/gaps.mk
 include mk/spares.mk

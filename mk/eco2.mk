@@ -104,3 +104,13 @@ eco2-nets-selftest:
 	  > $(BUILD)/selftest/net_function.txt
 	grep -E '^either_n +equal +differs$$' $(BUILD)/selftest/net_function.txt
 	@echo "eco2 nets self-test: the wrong function failed"
+
+# ----------------------------------------------------------------------------
+# DRC coverage of the change
+# ----------------------------------------------------------------------------
+# The windows of the ECO2 top that its default draw and every draw made in
+# the build checked, with the windows of each used spare, moved pin and
+# rerouted net named
+.PHONY: drc-coverage-$(ECO2_LEVEL)
+drc-coverage-$(ECO2_LEVEL):
+	$(MAKE) --no-print-directory drc-coverage DRC_CONFIG=signoff/$(ECO2_LEVEL).toml

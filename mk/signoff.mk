@@ -250,7 +250,9 @@ SIGNOFF_CHECKS := $(foreach level,$(LEVELS),scan-shift-$(level) xcheck-$(level) 
                     cell-list-report-$(level) check-floorplan-$(level)) $(addprefix clock-check-,$(TOPS)) \
                   $(addprefix ir-split-,$(TOPS)) compare-abstracts-dpd_lane_140gbd eco2-nets-check eco-stitch-test \
                   handoff-views-dpd_ident_eco1 handoff-views-dpd_ident_140gbd compare-abstracts-dpd_ident_140gbd \
-                  $(addprefix spare-report-,$(SPARE_BLOCKS))
+                  $(addprefix spare-report-,$(SPARE_BLOCKS)) spare-check-selftest-dpd_ident_140gbd_eco2 \
+                  handoff-views-dpd_ident_140gbd_eco2 compare-abstracts-dpd_ident_140gbd_eco2 \
+                  spare-report-dpd_ident_140gbd_eco2 eco2-layers drc-coverage-dpd_ident_140gbd_eco2
 
 # Step name, make arguments. It sets status on a failure.
 define signoff_step

@@ -65,6 +65,7 @@ step signoff_eco1_bench signoff_step signoff_eco1_bench signoff run signoff/dpd_
 # connection list's net functions on a small netlist
 step eco2_source make eco2-source build/grade_140gbd/dpd_ident_eco2.json
 step eco2_nets_rejects_bad make eco2-nets-selftest
+step gds_layers_rejects_bad make gds-layers-selftest
 step signoff_eco2_bench signoff_step signoff_eco2_bench signoff run signoff/dpd_ident_140gbd_eco2.toml --only lock,design,bench -j 8 --out build/ci/signoff_eco2
 
 # Partition flow through global placement, with its own checks
