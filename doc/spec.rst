@@ -2314,18 +2314,20 @@ grid pitches.
      - Cancel event, beside the sequencer's decode
    * - 48
      - 73.3, 207.6
-     - Both flops, the CANCELLED and enable logic, and the irq term's first
-       gate, beside the register decode
+     - Both flops, the CANCELLED and enable logic, and the irq term, beside
+       the register decode and between the irq level's gates at (73.0,
+       201.7) and the ``irq`` flop's reset gate at (71.7, 215.5)
    * - 47
      - 56.6, 207.6
      - Read answer bit 4, 9 um from ``ack_rdata[4]``
-   * - 53
-     - 73.3, 227.1
-     - The irq term, between the old irq logic at (71.7, 215.5) and the
-       ``irq`` flop at (63.8, 234.1)
 
 Unused cells of a used group stay tied. 16 spares are used, 14 gates and
-2 flops, and 1,136 spares of the top remain for later changes.
+2 flops, and 1,136 spares of the top remain for later changes. A first
+version of the list built the irq term after the old reset gate, in group 53,
+and moved the ``irq`` flop's D. Its OR took the flop's reset ``rst_axi``
+again, whose net runs 70 um to the reset synchronizer, so that net and the
+old D net were routed again (39 nets). The term now enters ahead of the
+reset gate, which keeps that net's wiring (37 nets, three groups).
 
 16.3 Connection List
 --------------------
@@ -2369,12 +2371,17 @@ following table.
    * - ``_08542_``
      - ``~(load & ~rst_core)``, where load is the condition under which
        ``ack_rdata`` takes ``read_value``
-   * - ``net736``
-     - ``rst_axi``, the reset of the ``irq`` flop
-   * - ``_18189_``
-     - The ``irq`` flop's D in release 1.3, ``~rst_axi & irq_level``
+   * - ``_17396_``
+     - ``~(irq_status[0] & irq_enable[0] | irq_status[1] & irq_enable[1])``,
+       input A2 of the ``irq`` flop's reset gate ``_30001_``
    * - ``_08227_``
-     - The D of ``ack_rdata[4]`` in release 1.3
+     - The D of ``ack_rdata[4]`` in release 1.3, found by that pin
+
+The list also states and proves the other inputs and the output of the
+reset gate ``_30001_`` (AOI21): A1 ``_18188_`` is the same term of bits 2
+and 3, B ``net736`` is ``rst_axi``, and Y ``_18189_`` is the flop's D,
+``~rst_axi & irq_level``. Moving A2 therefore adds the new term to
+``irq_level`` behind the flop's own reset.
 
 The connections are given in the following table, by spare cell. New nets
 are named ``eco2_*``.
@@ -2431,28 +2438,121 @@ are named ``eco2_*``.
    * - ``spare_g48_or0``
      - A QN of ``spare_g48_sdf0``, B QN of ``spare_g48_sdf1``
      - ``eco2_cancel_irq_n``
-   * - ``spare_g53_nor0``
-     - A ``eco2_cancel_irq_n``, B ``net736``
-     - ``eco2_cancel_irq``
-   * - ``spare_g53_or0``
-     - A ``_18189_``, B ``eco2_cancel_irq``
-     - ``eco2_irq_next``
+   * - ``spare_g48_nand0``
+     - A ``_17396_``, B ``eco2_cancel_irq_n``
+     - ``eco2_irq_level_low``
+   * - ``spare_g48_inv1``
+     - A ``eco2_irq_level_low``
+     - ``eco2_irq_level_low_n``
 
 A new term on a net that already has a driver would be a second driver, so
 two pins of base cells move to new nets. The D of
 ``u_reg_file.ack_rdata[4]`` moves from ``_08227_`` to
 ``eco2_ack_rdata4_next``, whose read term is qualified by the existing load
-condition, and the D of ``u_axi_slave.irq`` moves from ``_18189_`` to
-``eco2_irq_next``, whose new term carries the flop's own reset. The spare
+condition, and input A2 of the ``irq`` flop's reset gate ``_30001_`` moves
+from ``_17396_`` to ``eco2_irq_level_low_n``, so the flop's own reset still
+gates the new term. The spare
 flops keep SE on ``scan_en`` and their places in chain 1, and their QN nets
 gain the functional loads, so all 20 chains keep their lengths and polarity.
 
 16.4 Rerouted-Net Ceiling
 -------------------------
 
-The list touches three kinds of net: the 14 new nets, the 18 existing nets
-that gain or lose a pin (the 16 nets of the first table of section 16.3
-and the QN nets of the two spare flops), and the tie nets of the four used
-groups, at most two each. The ceiling is therefore
-14 + 18 + 8 = 40 nets, and the goal ``nets_rerouted`` holds it. Fill is not
+The list touches three kinds of net: the 14 new nets, the 17 existing nets
+that gain or lose a pin (the 15 nets of the first table of section 16.3 and
+the QN nets of the two spare flops), and the tie nets of the three used
+groups, two each. The ceiling is therefore 14 + 17 + 6 = 37 nets, and the
+goal ``nets_rerouted`` holds it. Fill is not
 counted. Cells added, removed, moved and resized each have a goal of 0.
+
+16.5 Changed Layers
+-------------------
+
+``make eco2-layers`` (``scripts/gds_layers.py``) compares release 1.3's
+final top GDS with ECO2's layer by layer, by the shapes of the flattened top
+cell and by the area of their XOR, with the names of the kit's KLayout layer
+properties. ECO2 changes the ten layers of the following table, all in the
+metal-only set of section 15.5. The other 34 layers of the GDS, every
+front-end and cell layer among them, are unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - GDS layer
+     - Name
+     - Shapes, release 1.3 / ECO2
+     - XOR area (um2)
+   * - 20/0
+     - M2
+     - 857,519 / 857,583
+     - 0.871
+   * - 21/0
+     - V1
+     - 4,191,269 / 4,191,282
+     - 0.046
+   * - 25/0
+     - V2
+     - 348,897 / 348,933
+     - 0.057
+   * - 30/0
+     - M3
+     - 604,526 / 604,698
+     - 2.414
+   * - 35/0
+     - V3
+     - 136,781 / 136,851
+     - 0.051
+   * - 40/0
+     - M4
+     - 237,537 / 237,662
+     - 3.684
+   * - 45/0
+     - V4
+     - 111,965 / 111,976
+     - 0.020
+   * - 50/0
+     - M5
+     - 126,424 / 126,456
+     - 2.691
+   * - 55/0
+     - V5
+     - 26,951 / 26,957
+     - 0.005
+   * - 60/0
+     - M6
+     - 34,277 / 34,286
+     - 0.089
+
+M1 (19/0) gains 13 shapes, where the router drew pin access inside M1 that
+is already there, so its XOR is empty and its mask is release 1.3's. V6 to
+V8, M7 to M9 and every label and pin layer are unchanged. The comparison
+fails if any layer outside the metal-only set changes.
+
+16.6 Layout and Sign-off
+------------------------
+
+The stage reads the connection list and the insertion record, and stops if
+a used spare is not as inserted (an input off its group's tie nets, or a
+gate output with a load) or if a used flop's recorded clock is not its
+register's. It lifts each spare's dont_touch mark only while one of its pins
+changes, cuts each used input from its tie net, connects every listed pin,
+moves the listed base-cell pins, destroys the wires of every touched net,
+and routes them again incrementally, first global and then detailed. No
+cell is added, removed, moved or resized, fill included, and the flow's
+timing ECO, which inserts cells, does not run. The stage writes the final
+database, DEF and netlist, and the grade top's rules write the GDS with the
+partition's own layout, the timing reports and the pictures. It runs with
+the flow's pinned thread count, so it repeats exactly.
+
+``signoff/dpd_ident_140gbd_eco2.toml`` includes the locked limits of the
+level, which are those of ``dpd_ident_140gbd``. ``files.synth`` is the
+patched RTL synthesized as the grade's top, so equivalence proves the ECO's
+netlist against it, and the ``[frozen]`` table starts from release 1.3's
+final DEF and keeps ports, pins, pin order, outline, clock tree and base
+layers. The goals hold cells added, removed, moved and resized at 0 and the
+rerouted nets at 37. No ``[[allow]]`` or ``[[inserted]]`` entry is needed
+for the spares. The DRC draws must cover every window that holds a used
+spare, a moved pin's cell or a rerouted net, and ``make
+drc-coverage-dpd_ident_140gbd_eco2`` names those windows and the draws that
+checked them.

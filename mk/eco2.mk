@@ -114,3 +114,17 @@ eco2-nets-selftest:
 .PHONY: drc-coverage-$(ECO2_LEVEL)
 drc-coverage-$(ECO2_LEVEL):
 	$(MAKE) --no-print-directory drc-coverage DRC_CONFIG=signoff/$(ECO2_LEVEL).toml
+
+# ----------------------------------------------------------------------------
+# Pictures (committed, generated here)
+# ----------------------------------------------------------------------------
+# The README's picture of the ECO2 top, and the top with the spare cells that
+# the connection list uses highlighted
+ECO2_USED_SPARES = $(shell sed -n 's/^connect \(spare_[^ ]*\) .*/\1/p' $(ECO2_CONNECTIONS) | sort -u)
+
+.PHONY: eco2-pictures
+eco2-pictures: $(ECO2_FLOW)/5_final.odb flow/common/image.tcl
+	$(call run_stage,$(ECO2_LEVEL),image_picture,flow/common/image.tcl,image IMAGE_OF=5_final IMAGE_PIXELS=480 \
+	  IMAGE_FILE=$(CURDIR)/runs/eco2-layout.png)
+	$(call run_stage,$(ECO2_LEVEL),image_spares,flow/common/image.tcl,image IMAGE_OF=5_final IMAGE_PIXELS=640 \
+	  IMAGE_MARK="$(ECO2_USED_SPARES)" IMAGE_FILE=$(CURDIR)/runs/eco2-spares.png)

@@ -21,8 +21,8 @@ set picture $::env(REPORTS_DIR)/$::env(IMAGE_OF).png
 if {[info exists ::env(IMAGE_FILE)]} {
   set picture $::env(IMAGE_FILE)
 }
-# IMAGE_MARK names instances by a glob pattern (spare_g*, say) to be drawn
-# highlighted over the placement, with the wires hidden.
+# IMAGE_MARK names instances by glob patterns (spare_g*, say), separated by
+# spaces, to be drawn highlighted over the placement, with the wires hidden.
 set mark ""
 if {[info exists ::env(IMAGE_MARK)]} {
   set mark $::env(IMAGE_MARK)
@@ -34,7 +34,9 @@ gui::show [list apply {{picture resolution mark} {
   if {$mark ne ""} {
     gui::set_display_controls "Nets/*" visible false
     gui::set_display_controls "Layers/*" visible false
-    select -type Inst -name $mark -highlight 0
+    foreach pattern $mark {
+      select -type Inst -name $pattern -highlight 0
+    }
   }
   save_image -resolution $resolution $picture
 }} $picture $resolution $mark] false
