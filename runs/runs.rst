@@ -544,6 +544,28 @@ given once the stage that produces them has run (a dash before that).
      - 25,997.4
      - 23,760 / 27,075 (1,152 spares)
      - `release-1.3.rst`
+   * - 2026-12-24-w1
+     - dpd_ident_140gbd_eco2
+     - ECO2 stage, first connection list; sign-off failed LVS (GDS streamed without the partition)
+     - -
+     - -
+     - -
+     - 0
+     - 0
+     - 25,997.4
+     - 23,760 / 27,075 (1,152 spares, 16 used)
+     - `eco2-layout.rst`
+   * - 2026-12-24-w2
+     - dpd_ident_140gbd_eco2
+     - ECO2 stage, second connection list; sign-off passed all but record
+     - +40.8
+     - 0
+     - +11.6
+     - 0
+     - 0
+     - 25,997.4
+     - 23,760 / 27,075 (1,152 spares, 16 used)
+     - `eco2-layout.rst`
 
 Areas are cell area plus macros (for the top, plus the four partitions'
 outlines). Cell counts leave out taps, fill and macros; placed counts are
@@ -582,5 +604,8 @@ commit f746b0e; the top's run failed only its levels check, which read an
 earlier report of the partition. Run c9 is the whole ``make signoff`` of
 commit 567b210 from a clean checkout, at all five levels with release
 1.2's layouts rebuilt, whose 140 GBd layouts are run v1's byte for byte.
+Runs w1 and w2 are the ECO2 stage on release 1.3's routed top in a working
+build, with the first and the second connection list, and their sign-off
+runs; run w2's figures are the sign-off's before it was recorded.
 Synthesis slack is the synthesis tool's estimate with wires counted by
 fan-out.
