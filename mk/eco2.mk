@@ -78,7 +78,11 @@ final-$(ECO2_LEVEL): $(ECO2_FLOW)/5_final.odb
 gds-$(ECO2_LEVEL): $(ECO2_FLOW)/5_final.gds
 final-timing-$(ECO2_LEVEL): $(ECO2_REPORTS)/5_final_timing.txt
 final-image-$(ECO2_LEVEL): $(ECO2_REPORTS)/5_final.png
-layout-$(ECO2_LEVEL): gds-$(ECO2_LEVEL) final-timing-$(ECO2_LEVEL) final-image-$(ECO2_LEVEL)
+# The ECO's layout starts from release 1.3's database and reads no netlist of
+# its own, but sign-off and the hand-off read the patched RTL's synthesis and
+# design description, so the layout target builds them too
+layout-$(ECO2_LEVEL): gds-$(ECO2_LEVEL) final-timing-$(ECO2_LEVEL) final-image-$(ECO2_LEVEL) \
+    $(call level_synth,$(ECO2_LEVEL))
 
 # ----------------------------------------------------------------------------
 # Existing nets of the connection list
