@@ -553,8 +553,9 @@ through all 20 chains of the routed netlists, 12,405 flops in all [R].
 Release 1.0 is commit a5896ec. Release 1.1 is the top after ECO1, in
 which a STOP cancels an armed capture whose loopback snapshot has not
 started. It is commit 851d84c, signed off by the whole run c2 of that
-commit (``runs/release-1.1.rst``). Its layout is an ECO on the routed top of release 1.0, and it holds
-the partition of release 1.0 unchanged. Both releases are collected by
+commit. Its layout is an ECO on the routed top of release 1.0, and it holds
+the partition of release 1.0 unchanged. The commits and sign-off runs of
+every release are given in section 16. The releases are collected by
 
     make handoff
 
@@ -588,6 +589,11 @@ as given in the following table.
        spare cells
      - ``build/handoff/release-1.3/dpd_ident``, the 140 GBd top with spare
        cells (section 14)
+   * - 1.4
+     - ``build/handoff/release-1.4/dpd_lane``, the same files as release
+       1.3's
+     - ``build/handoff/release-1.4/dpd_ident``, the 140 GBd top after ECO2
+       (section 15)
 
 The design keeps its name, ``dpd_ident``, in release 1.1, so its views
 replace those of release 1.0 at the chip without a change of instance or
@@ -729,42 +735,9 @@ views.
 11 Open Items
 =============
 
-Both levels passed sign-off in run c1 and again in the release runs, with
-SIGNOFF PASS at ``dpd_lane`` and ``dpd_ident`` [R]. The items that remain
-open are given in the following table.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 60 40
-
-   * - Item
-     - Figure
-   * - The 256x64 memories are empty cells in the GDS of both levels,
-       because the kit has no layout for them (section 9.2).
-     - 1 in each partition, 4 in the top [H]
-   * - The top's DRC checks a sample of its windows. Draws with
-       ``--seed 1``, ``2`` and ``3`` found 42, 420 and 364 markers of rule
-       M4.W.3, every one over the ``u_ref_mem`` of a partition, the lone
-       via pads over the empty memory's supply bars (run records "Memory
-       Shapes and Top DRC" and "DRC Draws of the Top"). No marker lay
-       elsewhere. The partition's own run, which fills that memory with its
-       LEF pins and passes, stands in for its interior. Drawing the register
-       files' pins in the GDS cleared the 216 markers of the earlier top
-       runs. On the 140 GBd top, seeds 1 to 5 found 42, 420, 364, 586 and
-       340 such markers, all over the same memories, and each partition
-       alone (both grades) passed five further draws (runs d7 to d13 of the
-       record "DRC Draws of the Top").
-     - 103 of 512 windows at the top, 36 of 49 in the partition, 0 judged
-       markers in each [R]. 207 windows in four draws [D]. On the 140 GBd
-       top 251 of 512 in six draws, 80 of the 256 that touch a partition;
-       43 of 49 in six draws of each partition [E]
-   * - The partition's control mutants are caught at exactly the bar. The
-       six survivors cannot change a port while the interface rules hold
-       (Bluebill-DPD Specification, section 12.5).
-     - 14 of 20 caught, bar 70% [R]
-   * - The planned 112,000 placed cells were an estimate from 24,000 cells
-       a partition (Bluebill-DPD Specification, section 10.2).
-     - 73,074 placed: 26,522 in the top and 11,638 in each partition [R]
+Every level of releases 1.0 to 1.3 passed sign-off with SIGNOFF PASS in the
+runs that section 16 names. The points that remain open are given in section
+16.6, each with its figures and the releases that it concerns.
 
 12 Sources of Figures
 =====================
@@ -992,13 +965,65 @@ utilization, power and IR drop.
      - 241.4 um2
 
 The spare flops are scan flops, stitched into chains of their own clock, so
-the chains of section 8 grow. Each partition chain (4 to 19) grows from 402 to
-408 flops, the top's ``clk`` chains 0 to 2 grow from 1,957, 1,957 and 1,958
-to 2,004, 2,005 and 2,005 flops, and chain 3 from 101 to 103. The partition
-chains and chains 1 and 3 gain an even number of inverting flops and keep
-their polarity, while chains 0 and 2 gain 47 each, so the data that they shift
-out is inverted against release 1.2. The tester's patterns must follow the
-new lengths and polarities.
+the chains of section 8 are longer. Each partition chain (4 to 19) grows from
+402 to 408 flops. The top's ``clk`` chains 0, 1 and 2 grow from 1,957, 1,957
+and 1,958 to 2,004, 2,005 and 2,005 flops, and chain 3 from 101 to 103.
+
+The growth of a chain is not its spare count. The stitcher balances the
+lengths of the chains of one clock, so the 142 ``clk`` spare flops of the top
+lengthen chains 0 to 2 by 47, 48 and 47 flops, although all of them lie in
+chain 1. Likewise each partition chain grows by 6 flops, while the
+partition's 24 spare flops all lie in its chain 3. The spare flops of each chain are given in the following table, with
+positions counted from ``scan_in`` and starting at 0, as the spare report of
+run c9's layouts gives them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 12 12 14 24
+
+   * - Level
+     - Chains
+     - Clock
+     - Flops
+     - Spare flops
+     - Spare positions
+   * - ``dpd_lane``, each instance
+     - 0 to 2
+     - ``clk``
+     - 408 each
+     - 0
+     - -
+   * - ``dpd_lane``, each instance
+     - 3 (7, 11, 15 and 19 at the top)
+     - ``clk``
+     - 408
+     - 24
+     - 58 to 387
+   * - ``dpd_ident``
+     - 0, 2
+     - ``clk``
+     - 2,004, 2,005
+     - 0
+     - -
+   * - ``dpd_ident``
+     - 1
+     - ``clk``
+     - 2,005
+     - 142
+     - 484 to 1,395
+   * - ``dpd_ident``
+     - 3
+     - ``axi_clk``
+     - 103
+     - 2
+     - 20, 21
+
+The spare flops of chain 1 are spread over positions 484 to 1,395 among the
+functional flops, and those of a partition over positions 58 to 387 of its
+chain 3. The partition chains and chains 1 and 3 grow by an even number of
+inverting flops and keep their polarity. Chains 0 and 2 grow by 47 each, so
+the data that they shift out is inverted against release 1.2. The tester's
+patterns must follow the new lengths and polarities.
 
 The spare report of each level's hand-off folder lists every spare with its
 group, site, place and orientation and the nets that tie its inputs, and each
@@ -1029,3 +1054,433 @@ partition changes all four unless that partition is given a layout of its
 own. A changed level hands off its GDS, netlists, SPEF and Liberty again.
 Its abstract stays valid, because a metal-only change keeps the pins and the
 outline.
+
+15 Metal-Only ECO2 (Release 1.4)
+================================
+
+15.1 What Changes at the Chip
+-----------------------------
+
+Release 1.4 is ECO2, a metal-only change of release 1.3's routed 140 GBd top,
+made from its spare cells. It gives a capture that a STOP cancels an
+interrupt event of its own. The level is ``dpd_ident_140gbd_eco2`` and the
+design keeps its name, ``dpd_ident``. The four partitions are release 1.3's
+``dpd_lane_140gbd``, unchanged, and the clocks and port budgets are those of
+release 1.2 (section 13). The new register bits are given in the following
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 8 16 10 8 42
+
+   * - Register
+     - Bits
+     - Field
+     - Access
+     - Reset
+     - Function
+   * - IRQ_STATUS
+     - [4]
+     - CANCELLED
+     - RW1C
+     - 0
+     - Set when a STOP cancels a capture whose loopback snapshot has not
+       started.
+   * - IRQ_ENABLE
+     - [4]
+     - CANCELLED
+     - RW
+     - 0
+     - 1 lets CANCELLED drive ``irq``.
+
+``irq`` is 1 when any of bits 0 to 4 of IRQ_STATUS is 1 together with its
+enable. Every other register and field is release 1.3's. The timing of the
+set and the clear is given in the Bluebill-DPD Interface Specification,
+sections 4.1, 7.2 and 7.4.
+
+Up to release 1.3, writes to bit 4 of IRQ_ENABLE were ignored. From release
+1.4 the bit is live, so software must write 0 to every bit that it does not
+use. A driver that writes all ones to IRQ_ENABLE and clears only bits 0 to 3
+of IRQ_STATUS would see ``irq`` stay high after the first cancel.
+
+Nothing changes at the boundary. The ports, pin positions and layers,
+outline, partition places and bump model are release 1.3's, and the top's
+abstract equals release 1.3's, as run c10
+checked. ECO2 changes the following mask
+layers, found by comparing release 1.3's GDS with release 1.4's layer by
+layer: M2 (20/0), V1 (21/0), V2 (25/0), M3 (30/0), V3 (35/0), M4 (40/0),
+V4 (45/0), M5 (50/0), V5 (55/0) and M6 (60/0), with the numbers of the
+kit's layer map (Bluebill-DPD Specification, section 16.5). Every front-end
+and cell layer, M1, M7 to M9 and V6 to V8 are unchanged. A chip built on
+release 1.3's base therefore needs new masks for these layers only.
+
+15.2 Size of the Change
+-----------------------
+
+The change is given in the following table, against the limits of the
+Bluebill-DPD Specification, section 16.4. The figures are those of run
+c10.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - Figure
+     - ECO2
+     - Limit
+   * - Spare cells used
+     - 16 (14 gates, 2 flops) of groups 44, 47 and 48
+     - -
+   * - Base-cell pins moved
+     - 2 (D of ``u_reg_file.ack_rdata[4]``, A2 of the ``irq`` flop's reset
+       gate ``_30001_``)
+     - -
+   * - Nets routed again
+     - 37
+     - 37
+   * - Cells added, removed, moved or resized
+     - 0 each
+     - 0 each
+
+The two used spare flops are ``spare_g48_sdf0`` and ``spare_g48_sdf1`` at
+positions 829 and 830 of chain 1. They keep their clock, ``scan_en`` and
+place in the chain, and their QN nets only gain functional loads, so all 20
+chains keep the lengths and polarities of section 14.2.
+
+15.3 Spares Left
+----------------
+
+The spares that remain for a later change are given in the following table.
+The unused cells of a used group stay tied.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 16 16 16 24
+
+   * - Level
+     - Spares
+     - Used by ECO2
+     - Left
+     - Spare flops left
+   * - ``dpd_lane``, each instance
+     - 192
+     - 0
+     - 192
+     - 24 on ``clk``
+   * - ``dpd_ident``, own logic
+     - 1,152
+     - 16
+     - 1,136
+     - 140 on ``clk``, 2 on ``axi_clk``
+
+The top's 1,136 are the 69 groups that ECO2 leaves whole and the 32 unused
+cells of groups 44, 47 and 48. The two ``axi_clk`` flops are those of
+group 67. A later change keeps the rules of section 14.3.
+
+15.4 Hand-off
+-------------
+
+An integrator swaps the top's views only, as given in the following table.
+Each file lies in ``build/handoff/release-1.4/DESIGN/`` under the names of
+section 9.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Files
+     - Change against release 1.3
+   * - Top: GDS, netlists, SPEF
+     - The top after ECO2.
+   * - Top: LEF
+     - Equal to release 1.3's.
+   * - Top: Liberty, SS, TT and FF
+     - New arcs from the top after ECO2, at the clocks of release 1.2.
+   * - Top: self-contained SDCs
+     - The clocks, budgets and reset bound of release 1.3, with reference
+       registers picked from the new layout (section 9.3).
+   * - Top: spare report
+     - Release 1.3's list, with each spare that ECO2 used marked.
+   * - Top: changed layers
+     - New. The mask layers that ECO2 changes against release 1.3.
+   * - Partition, every file
+     - None. The files are release 1.3's.
+
+16 Releases
+===========
+
+A release is named by its commit, because a tag does not travel with the
+branch. The releases are given in the following table with the runs that
+signed them off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 28 44
+
+   * - Release
+     - Commit
+     - Sign-off
+     - Levels
+   * - 1.0
+     - a5896ec
+     - Run c1 of commit 8943034
+     - ``dpd_lane`` and ``dpd_ident`` at 1.0156 GHz
+   * - 1.1
+     - 851d84c
+     - Run c2
+     - ``dpd_ident`` after ECO1, over release 1.0's ``dpd_lane``
+   * - 1.2
+     - 21803f0
+     - Run c7, confirmed by run c8 of commit 33e43ed
+     - ``dpd_lane_140gbd`` and ``dpd_ident_140gbd`` at 1.09375 GHz,
+       superseded by release 1.3
+   * - 1.3
+     - 567b210
+     - Run c9
+     - ``dpd_lane_140gbd`` and ``dpd_ident_140gbd`` with spare cells
+   * - 1.4
+     - 0ece439
+     - Run c10
+     - ``dpd_ident_140gbd_eco2`` after ECO2, over release 1.3's
+       ``dpd_lane_140gbd``
+
+16.1 Release 1.0
+----------------
+
+Release 1.0 is the block at a ``clk`` period of 984.6 ps, with the levels
+``dpd_lane`` and ``dpd_ident``. Its figures are those of sections 1 to 12,
+from run c1 (run record "Whole Sign-off and Release Runs").
+
+16.2 Release 1.1
+----------------
+
+Release 1.1 is release 1.0 with one functional ECO on the top (ECO1). A STOP
+cancels an armed capture whose loopback snapshot has not started, and
+STOP_PENDING clears at every return to PHASE 0 (Bluebill-DPD Interface
+Specification, section 4.1). The change is a set of patches applied to a
+copy of the source and an ECO stage on release 1.0's routed top, with a
+sign-off configuration of its own. It added 66 cells, removed 9 and routed
+124 nets again, against ceilings of 101, 47 and 310 (Bluebill-DPD
+Specification, section 13.2), in run c2 (run record "Whole Sign-off of
+Release 1.1").
+
+16.3 Release 1.2
+----------------
+
+Release 1.2 is the 140 GBd speed grade of release 1.1's function, at a
+``clk`` period of 914.2 ps (1.09375 GHz) with ``axi_clk`` at 1,828.4 ps, as
+the levels ``dpd_lane_140gbd`` and ``dpd_ident_140gbd`` (section 13 and the
+Bluebill-DPD Specification, section 14), and a drop-in for release 1.1. It
+has release 1.1's RTL (the partition's released RTL and the top's ECO1
+copy), ports, pins, outlines, layers, bump model and partition places, built
+afresh from synthesis to GDS.
+The grade met its period by its own synthesis and repair. The clock tree
+needed a trim of the partitions' clock pins, and the top's repair a buffer at
+one port (run record "Implementation of the 140 GBd Grade"). The gap list of
+release 1.1 at the new period, run g0, is kept as the record of what the
+grade had to close (run record "Gap List of the 140 GBd Grade").
+
+Release 1.2 is signed off by run c7 of commit 21803f0 and confirmed by run c8
+(run record "Whole Sign-off of Release 1.2"). It is superseded by release 1.3
+at the same grade but stays buildable. With the spares off, both grade levels
+rebuild in build folders of their own to the final DEF and GDS of runs c7 and
+c8, which ``make signoff`` checks by checksum. It is not signed off again at
+later commits, and its hand-off stays at its commit.
+
+16.4 Release 1.3
+----------------
+
+Release 1.3 is release 1.2 with groups of spare cells in the base layers of
+both grade levels (section 14 and the Bluebill-DPD Specification, section
+15). The flow places the groups on a grid of at most 20 um pitch after the
+floorplan, 12 in each partition and 72 in the top's strip, 120 groups and
+1,920 cells on the die. The RTL, benches, limits, level names, outlines,
+pins, layers and macro and partition places are release 1.2's.
+
+Run c9 is one ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout of
+commit 567b210 (run record "Whole Sign-off of Release 1.3"). It rebuilt
+``dpd_lane``, ``dpd_ident``, ``dpd_ident_eco1``, ``dpd_lane_140gbd`` and
+``dpd_ident_140gbd`` to GDS, and release 1.2's two levels without spares. It
+gave SIGNOFF PASS at each of the five levels and passed every check of the
+project's own, 52 steps in all. Releases 1.0, 1.1 and 1.2 rebuilt to the
+final DEF and GDS of their sign-off, ``signoff run --release`` passed on
+both 140 GBd levels, and ``make handoff`` collected releases 1.0, 1.1 and
+1.3. The sign-off configurations needed no entry for the spare cells,
+because nothing observes them in functional mode. Runs c7 and c9 gave the
+released levels the same figures.
+
+Release 1.3 holds release 1.2's figures except those of the following table,
+from runs c7 and c9. Each loss is explained in the run record "Spare Cells in
+the 140 GBd Base", and every target is met.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Figure
+     - Release 1.2
+     - Release 1.3
+     - Target
+   * - Top setup at SS
+     - +43.3 ps
+     - +40.9 ps
+     - >= 0
+   * - Top hold at FF, an AXI4-Lite write-data input
+     - +18.1 ps
+     - +13.2 ps
+     - >= 0
+   * - Flat hold at FF
+     - +15.7 ps
+     - +9.8 ps
+     - >= 0
+   * - Worst ``axi_clk`` capture
+     - +329.4 ps
+     - +297.7 ps
+     - >= 0
+   * - Partition SLVT share, routed
+     - 1.77%
+     - 4.22%
+     - <= 28%
+
+The top views that releases 1.2 and 1.3 handed off at their commits (the
+Liberty of each corner and the self-contained SDCs of
+``dpd_ident_140gbd``) were written with the 130 GBd partition's timing
+views, because the hand-off's view stage named the partition by the design
+and not by the grade. The 140 GBd partition's views differ from them by up
+to about 52 ps in a Liberty value. From release 1.4 on, ``make handoff``
+times each 140 GBd top with its own grade's partition, so release 1.3's top
+views collected at the head differ from those of its commit. The GDS, LEF,
+netlists and SPEF are not affected. An integrator who took release 1.3's
+top Liberty should take the one that ``make handoff`` writes now.
+
+16.5 Release 1.4
+----------------
+
+Release 1.4 is ECO2 on release 1.3's routed 140 GBd top (section 15 and the
+Bluebill-DPD Specification, section 16). It is commit
+0ece439, signed off by run
+c10. ECO2 is the first change to use the
+spare cells, so the base-layer rule of the Bluebill-DPD Specification,
+section 15.5, is judged for the first time at its sign-off: the sign-off
+command's ``frozen`` check keeps ``base_layers`` (the same cells in the same
+places, fill too) with 0 cells added, removed, moved or resized, and the
+layer comparison of the Bluebill-DPD Specification, section 16.5, finds
+only M2 to M6 and V1 to V5 changed. The DRC draws covered every window that
+holds a used spare, a moved pin's cell or a rerouted net (run record
+"Metal-Only ECO2 on the 140 GBd Top").
+
+16.6 Open Points
+----------------
+
+The points that remain open are given in the following table, with the
+releases that each concerns. The source tags are those of section 12.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 12 36
+
+   * - Point
+     - Releases
+     - Figure
+   * - The 256x64 memories are empty cells in the GDS of every level,
+       because the kit has no layout for them. The integrator merges the
+       memory's own GDS over its LEF outline (section 9.2).
+     - All
+     - 1 in each partition, 4 in the top [H]
+   * - The top's DRC checks a sample of its windows. Draws with ``--seed 1``,
+       ``2`` and ``3`` on releases 1.0 and 1.1 found 42, 420 and 364 markers
+       of rule M4.W.3, every one over the ``u_ref_mem`` of a partition, the
+       lone via pads over the empty memory's supply bars, and none elsewhere
+       (run records "Memory Shapes and Top DRC" and "DRC Draws of the Top").
+       The sign-off command fills a black box with its LEF pins only at the
+       level that it checks, so the partition's own run, which passes,
+       stands in for its interior. A check of every window would find about
+       6,160 such markers. Drawing the register files' pins in the GDS
+       cleared the 216 markers of the earlier top runs. On the 140 GBd top,
+       seeds 1 to 5 found 42, 420, 364, 586 and 340 such markers, all over
+       the same memories and none elsewhere (runs d7 to d11). Each partition
+       alone passed six draws at both grades (runs d12 and d13). Of its six windows never
+       drawn, five lie mostly over the reference memory, and one over a
+       register file's halo (``dpd_lane``) or over filler and 100 cells at
+       the north edge (``dpd_lane_140gbd``).
+     - All
+     - 103 of 512 windows at the top, 36 of 49 in the partition, 0 judged
+       markers in each [R]. 207 windows in four draws [D]. On the 140 GBd
+       top 251 of 512 in six draws, 80 of the 256 that touch a partition.
+       43 of 49 in six draws of each partition [E]
+   * - The partition's control mutants are caught at exactly the bar, at
+       both grades. The six survivors cannot change a port while the
+       interface rules hold, so no test written from the specification can
+       catch them (Bluebill-DPD Specification, section 12.5, and run record
+       "Mutant Draws at the Default Seed and Seed 1").
+     - All
+     - 14 of 20 caught, bar 70% [R]
+   * - The timing ECO stage repaired hold at every level's own layout. Its
+       setup and slew and capacitance branches have never run, since nothing
+       missed setup by its 10 ps margin or broke a limit. After ECO1 and in
+       the ECO stage's new-register test it found nothing to repair, so no
+       repair has run on a functionally patched top. The ECO stage stops on
+       a register that the patch removes or that sits on a clock net with no
+       released register (run records "Routed ECO and Crosstalk Buffers" and
+       "ECO Stage on a Test Patch with New Registers").
+     - All
+     - 587 and 602 nets touched in the partitions of 130 and 140 GBd, 2,164
+       and 2,311 at the tops, in run c8
+   * - The spare reach figure of 25 um was set after the first top layout
+       with spares, which placed a repair inverter 21.8 um from the nearest
+       group, in a channel between partitions where the grid has no sites. A
+       gate deeper in a channel would be held only by the measurement. The
+       grid is uniform, not denser at the register port and the stream
+       logic, and one group (two flops) serves ``axi_clk``, by the register
+       count.
+     - 1.3, 1.4
+     - Worst reach 14.4 um in the partition and 21.8 um at the top, against
+       25 um, in run c9
+   * - The spare flops of a clock fall into one chain of that clock, because
+       the stitcher keeps the flops of one clock gate together. They are in
+       chain 3 of each partition and in chains 1 (``clk``) and 3
+       (``axi_clk``) at the top, among the functional flops. The stitcher
+       balances chain lengths by clock, so the top's chains 0 and 2 grew by
+       47 flops each without holding a spare, and their shift-out data is
+       inverted against release 1.2 (section 14.2).
+     - 1.3, 1.4
+     - Positions 58 to 387 of 408 in each partition's chain 3. At the top,
+       484 to 1,395 of 2,005 in chain 1, and 20 and 21 of 103 in chain 3,
+       in run c9
+   * - The spare check holds each spare to the record of its insertion
+       (master, place, orientation and fixed status), because the
+       dont_touch mark is not written to the DEF.
+     - 1.3, 1.4
+     - -
+   * - ECO2's cancel term carries ``~capture_complete`` as the sequencer's
+       branch does, but a capture only completes after its loopback
+       snapshot has started, so no port sequence reaches that term, and a
+       mutant of it cannot be caught by the bench. A set and a clear of
+       CANCELLED cannot meet at the ports either, so the set-over-clear
+       priority is held by an RTL assertion alone (review row C3).
+     - 1.4
+     - -
+   * - In a whole ``make signoff`` the ECO2 top's DRC runs on its default
+       draw, which checks 13 of the 17 windows that hold the change. The
+       four others were checked by draws on seeds 2 to 5 of the same layout
+       (runs d14 to d17), which a later change of the ECO must draw again.
+     - 1.4
+     - 17 of 17 windows in five draws, 0 judged markers outside the empty
+       memories
+   * - The 140 GBd top's Liberty views and self-contained SDCs that releases
+       1.2 and 1.3 handed off at their commits were written with the 130 GBd
+       partition's timing views (section 16.4). ``make handoff`` writes them
+       with the grade's own partition from release 1.4 on.
+     - 1.2, 1.3
+     - Up to about 52 ps in a Liberty value
+   * - The self-contained hand-off SDCs of releases 1.0 and 1.1 now carry
+       the grade table's numbers as plain assignments where the committed
+       SDCs source that table, so their text differs from the files handed
+       off before, with the same constraints.
+     - 1.0, 1.1
+     - -
+   * - The planned 112,000 placed cells were an estimate from 24,000 cells
+       a partition (Bluebill-DPD Specification, section 10.2).
+     - All
+     - 73,074 routed in release 1.0 [R], 72,254 in release 1.2, 75,459 with
+       1,920 spares in release 1.3 (runs c7 and c9)

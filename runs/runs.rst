@@ -566,6 +566,50 @@ given once the stage that produces them has run (a dash before that).
      - 25,997.4
      - 23,760 / 27,075 (1,152 spares, 16 used)
      - `eco2-layout.rst`
+   * - 2026-12-24-d14
+     - dpd_ident_140gbd_eco2
+     - DRC, seed 2 (run w2's layout)
+     - -
+     - -
+     - -
+     - -
+     - 364
+     - 25,997.4
+     - 23,760 / 27,075 (1,152 spares, 16 used)
+     - `eco2-layout.rst`
+   * - 2026-12-24-d15
+     - dpd_ident_140gbd_eco2
+     - DRC, seed 3 (run w2's layout)
+     - -
+     - -
+     - -
+     - -
+     - 364
+     - 25,997.4
+     - 23,760 / 27,075 (1,152 spares, 16 used)
+     - `eco2-layout.rst`
+   * - 2026-12-24-d16
+     - dpd_ident_140gbd_eco2
+     - DRC, seed 4 (run w2's layout)
+     - -
+     - -
+     - -
+     - -
+     - 586
+     - 25,997.4
+     - 23,760 / 27,075 (1,152 spares, 16 used)
+     - `eco2-layout.rst`
+   * - 2026-12-24-d17
+     - dpd_ident_140gbd_eco2
+     - DRC, seed 5 (run w2's layout)
+     - -
+     - -
+     - -
+     - -
+     - 340
+     - 25,997.4
+     - 23,760 / 27,075 (1,152 spares, 16 used)
+     - `eco2-layout.rst`
 
 Areas are cell area plus macros (for the top, plus the four partitions'
 outlines). Cell counts leave out taps, fill and macros; placed counts are
@@ -606,6 +650,9 @@ commit 567b210 from a clean checkout, at all five levels with release
 1.2's layouts rebuilt, whose 140 GBd layouts are run v1's byte for byte.
 Runs w1 and w2 are the ECO2 stage on release 1.3's routed top in a working
 build, with the first and the second connection list, and their sign-off
-runs; run w2's figures are the sign-off's before it was recorded.
+runs; run w2's figures are the sign-off's before it was recorded. Runs d14
+to d17 are the ECO2 top's DRC alone on seeds 2 to 5 of run w2's layout,
+which run c10 rebuilt byte for byte; every marker lies over an empty
+256x64 memory.
 Synthesis slack is the synthesis tool's estimate with wires counted by
 fan-out.
