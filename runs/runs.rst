@@ -610,6 +610,17 @@ given once the stage that produces them has run (a dash before that).
      - 25,997.4
      - 23,760 / 27,075 (1,152 spares, 16 used)
      - `eco2-layout.rst`
+   * - 2026-12-24-c10
+     - dpd_ident_140gbd_eco2
+     - sign-off PASS, whole run of commit fdc2e30 with the ECO2 steps run again on 0ece439
+     - +40.8
+     - 0
+     - +11.6
+     - 0
+     - 0
+     - 25,997.4
+     - 23,760 / 27,075 (1,152 spares, 16 used)
+     - `release-1.4.rst`
 
 Areas are cell area plus macros (for the top, plus the four partitions'
 outlines). Cell counts leave out taps, fill and macros; placed counts are
@@ -653,6 +664,8 @@ build, with the first and the second connection list, and their sign-off
 runs; run w2's figures are the sign-off's before it was recorded. Runs d14
 to d17 are the ECO2 top's DRC alone on seeds 2 to 5 of run w2's layout,
 which run c10 rebuilt byte for byte; every marker lies over an empty
-256x64 memory.
+256x64 memory. Run c10 is the whole ``make signoff`` of commit fdc2e30
+from a clean checkout at all six levels, whose ECO2 steps were run again
+on commit 0ece439 in the same build.
 Synthesis slack is the synthesis tool's estimate with wires counted by
 fan-out.

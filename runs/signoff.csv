@@ -27,6 +27,20 @@ dpd_ident_140gbd,setup_slack_ns,0.040923
 dpd_ident_140gbd,synth_cells,17814
 dpd_ident_140gbd,timed_endpoints,26899
 dpd_ident_140gbd,wire_length_um,305081
+dpd_ident_140gbd_eco2,bench_cycles_per_update,44
+dpd_ident_140gbd_eco2,cell_area_um2,4078.11
+dpd_ident_140gbd_eco2,core_area_um2,48370.6
+dpd_ident_140gbd_eco2,die_area_um2,50409.5
+dpd_ident_140gbd_eco2,excepted_endpoints,48
+dpd_ident_140gbd_eco2,exceptions,8
+dpd_ident_140gbd_eco2,hold_slack_ns,0.011602
+dpd_ident_140gbd_eco2,max_delays_ns,0.9142
+dpd_ident_140gbd_eco2,period_ns,0.9142
+dpd_ident_140gbd_eco2,power_mw,181.329
+dpd_ident_140gbd_eco2,setup_slack_ns,0.040776
+dpd_ident_140gbd_eco2,synth_cells,17866
+dpd_ident_140gbd_eco2,timed_endpoints,26903
+dpd_ident_140gbd_eco2,wire_length_um,305325
 dpd_ident_eco1,bench_cycles_per_update,44
 dpd_ident_eco1,cell_area_um2,3982.06
 dpd_ident_eco1,core_area_um2,48370.6

@@ -18,7 +18,11 @@ in [doc/interface.rst](doc/interface.rst), the integration notes are
 ## Status
 
 Release 1.4 is the current release, commit 0ece439,
-signed off by run c10. It is ECO2, a
+signed off by run c10: a whole `make signoff` of commit fdc2e30 from a clean
+checkout, SIGNOFF PASS at the five earlier levels, whose six ECO2 steps
+that failed for a missing make prerequisite passed again on 0ece439 in the
+same build, with SIGNOFF PASS at `dpd_ident_140gbd_eco2`
+(`runs/release-1.4.rst`). It is ECO2, a
 metal-only change of release 1.3's routed 140 GBd top (level
 `dpd_ident_140gbd_eco2`), which adds IRQ_STATUS bit 4 CANCELLED and
 IRQ_ENABLE bit 4, so that a STOP that cancels a capture raises an interrupt
