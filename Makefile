@@ -16,22 +16,25 @@ BUILD  := build
 # carries spare cells from release 1.3 on. Release 1.2 is the same grade
 # without them, rebuilt in build folders of its own from the grade's
 # synthesized netlists, so that no database of one release is reused for the
-# other.
+# other. The low-power derivative of release 1.5 is the grade with gated
+# memory clocks, from its own source copy (mk/low_power.mk).
 RELEASED_BLOCKS    := dpd_lane dpd_ident
 GRADE_BLOCKS       := dpd_lane_140gbd dpd_ident_140gbd
-SPARE_BLOCKS       := $(GRADE_BLOCKS)
+LOW_POWER_BLOCKS   := dpd_lane_140gbd_lp dpd_ident_140gbd_lp
+SPARE_BLOCKS       := $(GRADE_BLOCKS) $(LOW_POWER_BLOCKS)
 SPARE_LEVELS       := $(SPARE_BLOCKS) dpd_ident_140gbd_eco2
 RELEASE_1_2_BLOCKS := dpd_lane_140gbd_release_1.2 dpd_ident_140gbd_release_1.2
-BLOCKS             := $(RELEASED_BLOCKS) $(GRADE_BLOCKS) $(RELEASE_1_2_BLOCKS)
-PARTITIONS         := dpd_lane dpd_lane_140gbd dpd_lane_140gbd_release_1.2
-GRADE_TOPS         := dpd_ident dpd_ident_140gbd dpd_ident_140gbd_release_1.2
+BLOCKS             := $(RELEASED_BLOCKS) $(GRADE_BLOCKS) $(RELEASE_1_2_BLOCKS) $(LOW_POWER_BLOCKS)
+PARTITIONS         := dpd_lane dpd_lane_140gbd dpd_lane_140gbd_release_1.2 dpd_lane_140gbd_lp
+GRADE_TOPS         := dpd_ident dpd_ident_140gbd dpd_ident_140gbd_release_1.2 dpd_ident_140gbd_lp
 
 # Levels that the project's checks judge: the released blocks, the top after
 # ECO1 and the 140 GBd grade. The ECO's files lie under build/dpd_ident_eco1
 # with the names of the released top's, and its RTL is the patched copy of make
 # eco1-source, which the grade's top reads too.
-LEVELS                         := $(RELEASED_BLOCKS) dpd_ident_eco1 $(GRADE_BLOCKS) dpd_ident_140gbd_eco2
-TOPS                           := dpd_ident dpd_ident_eco1 dpd_ident_140gbd dpd_ident_140gbd_eco2
+LEVELS                         := $(RELEASED_BLOCKS) dpd_ident_eco1 $(GRADE_BLOCKS) dpd_ident_140gbd_eco2 \
+                                  $(LOW_POWER_BLOCKS)
+TOPS                           := dpd_ident dpd_ident_eco1 dpd_ident_140gbd dpd_ident_140gbd_eco2 dpd_ident_140gbd_lp
 level_design_dpd_ident_eco1    := dpd_ident
 level_design_dpd_lane_140gbd   := dpd_lane
 level_design_dpd_ident_140gbd  := dpd_ident

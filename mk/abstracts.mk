@@ -16,6 +16,11 @@ abstract_release_dpd_ident_140gbd := dpd_ident_eco1
 # metal-only change moves no pin
 abstract_release_dpd_ident_140gbd_eco2 := dpd_ident_140gbd
 
+# The low-power derivative of release 1.5 is a drop-in for release 1.4: its
+# partition keeps release 1.3's abstract and its top release 1.4's
+abstract_release_dpd_lane_140gbd_lp  := dpd_lane_140gbd
+abstract_release_dpd_ident_140gbd_lp := dpd_ident_140gbd_eco2
+
 abstract_lef = $(if $(filter $(1),$(TOPS)),$(HANDOFF)/views/$(1),$(BUILD)/$(1)/abstract)/$(call level_design,$(1)).lef
 
 define compare_abstracts_target
@@ -25,7 +30,7 @@ compare-abstracts-$(1):
 	  --report $(BUILD)/$(1)/reports/compare_abstracts.txt \
 	  $$(call abstract_lef,$(abstract_release_$(1))) $$(call abstract_lef,$(1))
 endef
-$(foreach level,$(GRADE_BLOCKS) dpd_ident_140gbd_eco2,$(eval $(call compare_abstracts_target,$(level))))
+$(foreach level,$(GRADE_BLOCKS) dpd_ident_140gbd_eco2 $(LOW_POWER_BLOCKS),$(eval $(call compare_abstracts_target,$(level))))
 
 # ----------------------------------------------------------------------------
 # Self-test

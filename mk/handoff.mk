@@ -12,10 +12,11 @@
 # spares, keeps the hand-off of its own commit. Release 1.4 is the 140 GBd
 # top after the metal-only ECO2 over the partition of release 1.3, whose
 # views it hands off again like release 1.1. Its top adds the list of GDS
-# layers that the ECO changed. Each level goes to
-# build/handoff/release-R/DESIGN.
+# layers that the ECO changed. Release 1.5 is the low-power derivative, a
+# new partition and top with gated memory clocks, each with its spare report.
+# Each level goes to build/handoff/release-R/DESIGN.
 HANDOFF          := $(BUILD)/handoff
-HANDOFF_RELEASES := 1.0 1.1 1.3 1.4
+HANDOFF_RELEASES := 1.0 1.1 1.3 1.4 1.5
 HANDOFF_CORNERS  := SS TT FF
 HANDOFF_MODES    := func shift
 
@@ -23,6 +24,7 @@ handoff_levels_1.0 := dpd_lane dpd_ident
 handoff_levels_1.1 := dpd_lane dpd_ident_eco1
 handoff_levels_1.3 := dpd_lane_140gbd dpd_ident_140gbd
 handoff_levels_1.4 := dpd_lane_140gbd dpd_ident_140gbd_eco2
+handoff_levels_1.5 := dpd_lane_140gbd_lp dpd_ident_140gbd_lp
 handoff_folder      = $(HANDOFF)/release-$(1)/$(call level_design,$(2))
 
 # ----------------------------------------------------------------------------
@@ -232,6 +234,7 @@ handoff_partition_items = \
   --holds fakeregfile_32x46=2 --holds fakeram_256x64=1 --black-box fakeram_256x64
 handoff_level_items_dpd_lane        = $(call handoff_partition_items,dpd_lane)
 handoff_level_items_dpd_lane_140gbd = $(call handoff_partition_items,dpd_lane_140gbd) $(call handoff_spare_item,dpd_lane_140gbd)
+handoff_level_items_dpd_lane_140gbd_lp = $(call handoff_partition_items,dpd_lane_140gbd_lp) $(call handoff_spare_item,dpd_lane_140gbd_lp)
 
 handoff_top_items = \
   --item lef:$(call level_design,$(1)).lef=$(call handoff_views,$(1))/$(call level_design,$(1)).lef \
@@ -240,6 +243,7 @@ handoff_top_items = \
 handoff_level_items_dpd_ident      = $(call handoff_top_items,dpd_ident)
 handoff_level_items_dpd_ident_eco1 = $(call handoff_top_items,dpd_ident_eco1)
 handoff_level_items_dpd_ident_140gbd = $(call handoff_top_items,dpd_ident_140gbd) $(call handoff_spare_item,dpd_ident_140gbd)
+handoff_level_items_dpd_ident_140gbd_lp = $(call handoff_top_items,dpd_ident_140gbd_lp) $(call handoff_spare_item,dpd_ident_140gbd_lp)
 handoff_level_items_dpd_ident_140gbd_eco2 = $(call handoff_top_items,dpd_ident_140gbd_eco2) \
   $(call handoff_spare_item,dpd_ident_140gbd_eco2) --item layers:changed_layers.txt=$(ECO2_CHANGED_LAYERS)
 
