@@ -117,6 +117,83 @@ proc attach_macro_clocks {detached buffer} {
 }
 
 # ----------------------------------------------------------------------------
+# Gated memory clock pins
+# ----------------------------------------------------------------------------
+# In the low-power derivative each memory clock pin is driven by a clock gate
+# of its own. The gate's clock input leaves the clock net while the tree is
+# built, as the memory pin does in the released levels, so that the builder
+# neither balances the gate as a sink nor builds a tree below it. Returns
+# gate clock pin, net and memory pin triples.
+proc detach_memory_gates {masters} {
+  set detached {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ni $masters} {
+      continue
+    }
+    set gated 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![$iterm isInputSignal]} {
+        continue
+      }
+      set driver [net_driver [sta::db_to_sta_net $net]]
+      if {$driver eq "" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        continue
+      }
+      set gate_clock [[$driver getInst] findITerm CLK]
+      lappend detached $gate_clock [[$gate_clock getNet] getName] $iterm
+      $gate_clock disconnect
+      incr gated
+    }
+    if {$gated == 0} {
+      error "clock tree: no clock gate drives a clock pin of [$inst getName]"
+    }
+  }
+  return $detached
+}
+
+# Each gate's clock input hangs where the released levels hang the memory's
+# buffer, on the net above the register leaf whose driver stands nearest to
+# the memory pin. A BUFx12 at the pin then drives the pin from the gate,
+# because a gate alone cannot drive the pin's load with a sharp edge.
+proc attach_memory_gates {detached buffer} {
+  foreach {gate_clock root pin} $detached {
+    lassign [$pin getAvgXY] found pin_x pin_y
+    set best ""
+    set best_distance 0
+    foreach net [register_leaf_nets $root] {
+      set driver [net_driver $net]
+      if {$driver eq ""} {
+        continue
+      }
+      lassign [$driver getAvgXY] found x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $driver
+        set best_distance $distance
+      }
+    }
+    set gate [$gate_clock getInst]
+    if {$best eq ""} {
+      error "clock tree: no register leaf under $root for [$gate getName]"
+    }
+
+    set source [$best getNet]
+    foreach iterm [[$best getInst] getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set source [$iterm getNet]
+      }
+    }
+    $gate_clock connect $source
+    set name [string map {. _ / _ \\ {} [ _ ] _} "[[$pin getInst] getName]_[[$pin getMTerm] getName]"]
+    insert_buffer -buffer_cell $buffer -load_pins [sta::db_to_sta_pin $pin] \
+      -location [list [microns $pin_x] [microns $pin_y]] -buffer_name clkbuf_$name -net_name clknet_$name
+    puts [format "clock tree: %-32s gate %-32s from %-24s (leaf driver %.1f um away)" \
+            "[[$pin getInst] getName]/[[$pin getMTerm] getName]" [$gate getName] [$source getName] [microns $best_distance]]
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Figures
 # ----------------------------------------------------------------------------
 # Latency at every register clock pin, as the timer sees it in each scene:
@@ -131,6 +208,23 @@ proc report_clock_figures {report} {
       lappend macro_pins $pin
     } else {
       lappend register_pins $pin
+    }
+  }
+
+  # A register file's write clock launches nothing, so it is no register
+  # clock pin to the timer
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set pin [sta::db_to_sta_pin $iterm]
+      if {[get_property $pin is_clock] && [get_full_name $pin] ni [lmap listed $macro_pins {get_full_name $listed}]} {
+        lappend macro_pins $pin
+      }
     }
   }
   foreach scene [sta::scenes] {

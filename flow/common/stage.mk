@@ -14,7 +14,11 @@ SPARES ?=
 STAGE  ?= 1_floorplan
 SCRIPT ?=
 
-export GRADE SPARES
+# MEMORY_CLOCK_GATES=on builds the low-power derivative's clock tree, in
+# which each memory clock pin hangs behind its own clock gate
+MEMORY_CLOCK_GATES ?=
+
+export GRADE SPARES MEMORY_CLOCK_GATES
 
 export FLOW_HOME    ?= /opt/orfs/flow
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -62,7 +66,7 @@ VARS_1_floorplan = CORE_UTILIZATION CORE_MARGIN MACRO_HALO TAP_DISTANCE PIN_LAYE
                    NORTH_PIN_LAYERS PARTITION_CHANNEL DIE_SIZE
 VARS_1_2_spares  = SPARE_PITCH SPARE_PIN_KEEPOUT SPARE_CLOCKS
 VARS_2_1_gpl     = PLACE_DENSITY GPL_TIMING_DRIVEN SCAN_CHAINS
-VARS_3_cts       = PARTITION_CLOCK_TRIM
+VARS_3_cts       = PARTITION_CLOCK_TRIM $(if $(MEMORY_CLOCK_GATES),MEMORY_CLOCK_GATES)
 VARS_ir          = MACRO_POWER BUMP_PITCH BUMP_SIZE SUPPLY_VOLTAGE
 
 .PHONY: run image vars

@@ -18,8 +18,14 @@ load_top_corners
 estimate_parasitics -placement
 
 # The loopback memories leave the clock net while the trees are built and are
-# hung on the register tree afterwards, as in the partition.
-set macro_clocks [detach_macro_clocks {fakeram_256x64}]
+# hung on the register tree afterwards, as in the partition, or their clock
+# gates do where MEMORY_CLOCK_GATES is on.
+set memory_gates [expr {[info exists ::env(MEMORY_CLOCK_GATES)] && $::env(MEMORY_CLOCK_GATES) eq "on"}]
+if {$memory_gates} {
+  set macro_clocks [detach_memory_gates {fakeram_256x64}]
+} else {
+  set macro_clocks [detach_macro_clocks {fakeram_256x64}]
+}
 
 # Spare flops are sinks like any register, so their mark against repair is
 # lifted while the trunk, the trees and the delay chains rewire the clock nets
@@ -110,7 +116,11 @@ set clock_slew    60
 
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root \
   -max_skew $clock_skew -max_slew $clock_slew
-attach_macro_clocks $macro_clocks BUFx12_ASAP7_75t_L
+if {$memory_gates} {
+  attach_memory_gates $macro_clocks BUFx12_ASAP7_75t_L
+} else {
+  attach_macro_clocks $macro_clocks BUFx12_ASAP7_75t_L
+}
 detailed_placement
 
 # ----------------------------------------------------------------------------

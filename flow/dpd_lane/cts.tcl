@@ -25,11 +25,23 @@ set clock_root    BUFx12_ASAP7_75t_L
 set clock_skew    25
 set clock_slew    60
 
+# With MEMORY_CLOCK_GATES on, the memory pins' clock gates take the place of
+# the memories' buffers.
+set memory_gates [expr {[info exists ::env(MEMORY_CLOCK_GATES)] && $::env(MEMORY_CLOCK_GATES) eq "on"}]
+
 estimate_parasitics -placement
-set macro_clocks [detach_macro_clocks {fakeram_256x64 fakeregfile_32x46}]
+if {$memory_gates} {
+  set macro_clocks [detach_memory_gates {fakeram_256x64 fakeregfile_32x46}]
+} else {
+  set macro_clocks [detach_macro_clocks {fakeram_256x64 fakeregfile_32x46}]
+}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root \
   -max_skew $clock_skew -max_slew $clock_slew
-attach_macro_clocks $macro_clocks BUFx12_ASAP7_75t_L
+if {$memory_gates} {
+  attach_memory_gates $macro_clocks BUFx12_ASAP7_75t_L
+} else {
+  attach_macro_clocks $macro_clocks BUFx12_ASAP7_75t_L
+}
 detailed_placement
 
 # ----------------------------------------------------------------------------
