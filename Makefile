@@ -48,12 +48,18 @@ level_grade_dpd_lane_140gbd_release_1.2   := 140gbd
 level_grade_dpd_ident_140gbd_release_1.2  := 140gbd
 level_spares_dpd_lane_140gbd_release_1.2  := off
 level_spares_dpd_ident_140gbd_release_1.2 := off
+level_design_dpd_lane_140gbd_lp  := dpd_lane
+level_design_dpd_ident_140gbd_lp := dpd_ident
+level_grade_dpd_lane_140gbd_lp   := 140gbd
+level_grade_dpd_ident_140gbd_lp  := 140gbd
+level_gates_dpd_lane_140gbd_lp   := on
+level_gates_dpd_ident_140gbd_lp  := on
 design_json_dpd_ident_eco1      = $(BUILD)/eco1/src/design.json
 design_json_dpd_lane_140gbd     = $(BUILD)/grade_140gbd/dpd_lane.json
 design_json_dpd_ident_140gbd    = $(BUILD)/grade_140gbd/dpd_ident.json
 level_design                    = $(or $(level_design_$(1)),$(1))
 level_grade                     = $(level_grade_$(1))
-level_partition                 = dpd_lane$(if $(call level_grade,$(1)),_$(call level_grade,$(1)))$(if $(filter %_release_1.2,$(1)),_release_1.2)
+level_partition                 = dpd_lane$(if $(call level_grade,$(1)),_$(call level_grade,$(1)))$(if $(filter %_release_1.2,$(1)),_release_1.2)$(if $(filter %_lp,$(1)),_lp)
 level_synth                     = $(BUILD)/$(1)/synth/$(call level_design,$(1)).v
 
 export FLOW_HOME    ?= /opt/orfs/flow
@@ -73,6 +79,7 @@ include mk/eco2_handoff.mk
 include mk/abstracts.mk
 include mk/gaps.mk
 include mk/spares.mk
+include mk/low_power.mk
 
 .PHONY: all ci FORCE
 all: place
@@ -142,24 +149,35 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call level_checks,$(level))))
 
 # Clock tree spread and insertion, from the routed runs' clock reports of
-# each top and of the partition
+# each top and of the partition. The low-power derivative adds its gated
+# memory clock pins, which only its top's check reads.
+clock_check_args_dpd_ident_140gbd_lp := --memory-pins
+
 define clock_check_target
 .PHONY: clock-check-$(1)
 clock-check-$(1):
-	python3 scripts/clock_check.py --top $(BUILD)/$(1)/reports --lane $(BUILD)/$(call level_partition,$(1))/reports \
-	  --report $(BUILD)/$(1)/reports/clock_check.txt
+	python3 scripts/clock_check.py $(clock_check_args_$(1)) --top $(BUILD)/$(1)/reports \
+	  --lane $(BUILD)/$(call level_partition,$(1))/reports --report $(BUILD)/$(1)/reports/clock_check.txt
 endef
 $(foreach top,$(TOPS),$(eval $(call clock_check_target,$(top))))
 
 .PHONY: clock-check clock-check-selftest
 clock-check: clock-check-dpd_ident
 
-# The bad case's axi_clk lies 62 ps from clk at SS and must fail on that alone
+# The bad case's axi_clk lies 62 ps from clk at SS and must fail on that alone.
+# The memory cases run with the derivative's option, and the good one must
+# show all 29 memory figures (nine pins at three corners, two files at SS).
 clock-check-selftest:
 	@mkdir -p $(BUILD)/selftest
 	! python3 scripts/clock_check.py --top tests/cases/clock_check/bad --lane tests/cases/clock_check/bad \
 	  > $(BUILD)/selftest/clock_check.txt
 	grep '^FAIL' $(BUILD)/selftest/clock_check.txt | diff tests/cases/clock_check/expected.txt -
+	! python3 scripts/clock_check.py --memory-pins --top tests/cases/clock_check/memory_bad/top \
+	  --lane tests/cases/clock_check/memory_bad/lane > $(BUILD)/selftest/clock_check_memory_bad.txt
+	grep '^FAIL' $(BUILD)/selftest/clock_check_memory_bad.txt | diff tests/cases/clock_check/memory_bad/expected.txt -
+	python3 scripts/clock_check.py --memory-pins --top tests/cases/clock_check/memory_good/top \
+	  --lane tests/cases/clock_check/memory_good/lane > $(BUILD)/selftest/clock_check_memory_good.txt
+	test $$(grep -c '^PASS .*_mem' $(BUILD)/selftest/clock_check_memory_good.txt) -eq 29
 
 # The good netlist sits exactly at the limit, the bad one just above it
 .PHONY: vt-mix-selftest
@@ -179,6 +197,7 @@ vt-mix-selftest:
 # dry run stays dry and -d or -o do not reach the stage's own settings.
 STAGE_MAKE = MAKEFLAGS= make --no-print-directory -s -f flow/common/stage.mk BLOCK=$(1) STAGE=$(2) \
              DESIGN=$(call level_design,$(1)) GRADE=$(call level_grade,$(1)) $(if $(level_spares_$(1)),SPARES=$(level_spares_$(1))) \
+             $(if $(level_gates_$(1)),MEMORY_CLOCK_GATES=$(level_gates_$(1))) \
              $(if $(filter dpd_ident%,$(1)),PARTITION_BUILD=$(BUILD)/$(call level_partition,$(1)))
 COMMON_TCL = flow/common/setup.tcl flow/common/checks.tcl flow/common/procs.tcl $(wildcard tools/hooks/*.tcl) \
              constraints/grades.tcl
@@ -217,6 +236,8 @@ FLOORPLAN_VIEWS_dpd_lane_140gbd  :=
 FLOORPLAN_VIEWS_dpd_ident_140gbd := $(call lane_abstract,dpd_lane_140gbd)
 FLOORPLAN_VIEWS_dpd_lane_140gbd_release_1.2  :=
 FLOORPLAN_VIEWS_dpd_ident_140gbd_release_1.2 := $(call lane_abstract,dpd_lane_140gbd_release_1.2)
+FLOORPLAN_VIEWS_dpd_lane_140gbd_lp  :=
+FLOORPLAN_VIEWS_dpd_ident_140gbd_lp := $(call lane_abstract,dpd_lane_140gbd_lp)
 
 # Floorplan, power grid and scan flops
 $(BUILD)/%/flow/1_floorplan.inputs: $(BUILD)/$$*/synth/$$(call level_design,$$*).v constraints/$$(call level_design,$$*)/flow.sdc $(DONT_USE) \

@@ -14,6 +14,22 @@ LANE_SPREAD_MAX = 50.0
 AXI_MATCH_MAX = 30.0
 PARTITION_MATCH_MAX = 30.0
 
+# Memory clock pins of the low-power derivative (section 17.3), in ps
+MEMORY_SKEW_MAX = 10.0
+
+# Release 1.4 hangs each memory pin's buffer above the nearest register leaf,
+# which lands within 30 ps of the registers' mean. The derivative adds a clock
+# gate in front of that buffer, about 30 ps at SS into the buffer's 3 fF
+# (ICGx1, 20 to 40 ps input slew), and the upper bound keeps 20 ps for its
+# wire. A gate left as an ordinary tree node lands about 150 ps late at SS.
+MEMORY_WINDOW_LOW = -30.0
+MEMORY_WINDOW_HIGH = 80.0
+
+LANE_MEMORY_PINS = ("u_ref_mem.u_macro/clk", "u_tap_mem0.u_macro/rclk", "u_tap_mem0.u_macro/wclk",
+                    "u_tap_mem1.u_macro/rclk", "u_tap_mem1.u_macro/wclk")
+TOP_MEMORY_PINS = tuple(f"u_lpb_mem{index}.u_macro/clk" for index in range(4))
+REGISTER_FILES = ("u_tap_mem0", "u_tap_mem1")
+
 TOP_CLOCK = re.compile(r"^(?P<corner>ss|tt|ff)\s+(?P<clock>clk|axi_clk)\s+registers\s+(?P<count>\d+)\s+"
                        r"latency mean\s+(?P<mean>-?[\d.]+)\s+min\s+(?P<min>-?[\d.]+)\s+max\s+(?P<max>-?[\d.]+)\s+"
                        r"spread\s+(?P<spread>-?[\d.]+) ps$")
@@ -23,6 +39,9 @@ PARTITION = re.compile(r"^\s+(?P<name>u_lane_\w+)\s+pin\s+(?P<pin>-?[\d.]+)\s+sl
 LANE_CLOCK = re.compile(r"^scene \S+ registers\s+(?P<count>\d+)\s+latency mean\s+(?P<mean>-?[\d.]+)\s+"
                         r"min\s+(?P<min>-?[\d.]+)\s+max\s+(?P<max>-?[\d.]+)\s+spread\s+(?P<spread>-?[\d.]+) ps")
 LANE_MACRO = re.compile(r"^\s+macro \S+\s+latency")
+MACRO_PIN = re.compile(r"^\s+macro (?P<pin>\S+)\s+latency\s+(?P<latency>-?[\d.]+) ps,\s+"
+                       r"(?P<offset>[-+][\d.]+) against the mean$")
+PARTITION_PIN = re.compile(r"^u_lane_\w+/clk$")
 
 
 class Judge:
@@ -80,7 +99,7 @@ def check_top(path, corner, judge):
 def check_lane(path, corner, judge):
     lines = read_lines(path, judge)
     if lines is None:
-        return
+        return None
     found = None
     for line in lines:
         if not line.strip() or LANE_MACRO.match(line):
@@ -92,21 +111,89 @@ def check_lane(path, corner, judge):
             judge.item(False, f"{corner} partition report line", f"not understood: {line.strip()}")
     if found is None:
         judge.item(False, f"{corner} partition clk", f"no register line in {path}")
-        return
+        return lines
     judge.item(found <= LANE_SPREAD_MAX, f"{corner} partition clk spread", f"{found:.1f} ps (at most {LANE_SPREAD_MAX:.0f})")
+    return lines
+
+
+# Lines that are not macro lines are judged here only where check_lane does
+# not read the file already, so that no line fails twice.
+def read_memory_pins(lines, corner, label, expected, whole_file, judge):
+    pins = {}
+    scene = False
+    for line in lines:
+        if not line.strip():
+            continue
+        if not scene and LANE_CLOCK.match(line):
+            scene = True
+            continue
+        if not LANE_MACRO.match(line):
+            if whole_file:
+                judge.item(False, f"{corner} {label} report line", f"not understood: {line.strip()}")
+            continue
+        macro = MACRO_PIN.match(line)
+        if not scene or not macro:
+            judge.item(False, f"{corner} {label} report line", f"not understood: {line.strip()}")
+        elif PARTITION_PIN.match(macro["pin"]):
+            continue
+        elif macro["pin"] not in expected or macro["pin"] in pins:
+            judge.item(False, f"{corner} {label} report line", f"unknown or repeated memory pin: {line.strip()}")
+        else:
+            pins[macro["pin"]] = (float(macro["latency"]), float(macro["offset"]))
+    if whole_file and not scene:
+        judge.item(False, f"{corner} {label} clk", "no register line")
+    return pins
+
+
+def check_memory_pins(lane_lines, top_path, corner, judge):
+    pins = {}
+    if lane_lines is not None:
+        pins.update(read_memory_pins(lane_lines, corner, "partition", LANE_MEMORY_PINS, False, judge))
+    top_lines = read_lines(top_path, judge)
+    if top_lines is not None:
+        pins.update(read_memory_pins(top_lines, corner, "top", TOP_MEMORY_PINS, True, judge))
+
+    # Insertion against the registers
+    for pin in LANE_MEMORY_PINS + TOP_MEMORY_PINS:
+        if pin not in pins:
+            judge.item(False, f"{corner} {pin}", "no line in the clock report")
+            continue
+        offset = pins[pin][1]
+        judge.item(MEMORY_WINDOW_LOW <= offset <= MEMORY_WINDOW_HIGH, f"{corner} {pin}",
+                   f"{offset:+.1f} ps against the registers' mean "
+                   f"({MEMORY_WINDOW_LOW:+.0f} to {MEMORY_WINDOW_HIGH:+.0f})")
+
+    # Read against write clock
+    if corner != "ss":
+        return
+    for name in REGISTER_FILES:
+        read = pins.get(f"{name}.u_macro/rclk")
+        write = pins.get(f"{name}.u_macro/wclk")
+        if read is None or write is None:
+            missing = " and ".join(clock for clock, pin in (("rclk", read), ("wclk", write)) if pin is None)
+            judge.item(False, f"{corner} {name} rclk to wclk", f"no line for {missing}")
+            continue
+        skew = abs(read[0] - write[0])
+        judge.item(skew <= MEMORY_SKEW_MAX, f"{corner} {name} rclk to wclk",
+                   f"{skew:.1f} ps (at most {MEMORY_SKEW_MAX:.0f})")
 
 
 def main():
     parser = argparse.ArgumentParser(description="Clock tree spread and insertion targets")
-    parser.add_argument("--top", type=Path, required=True, help="folder of the top's 5_final_top_clock_CORNER.txt")
+    parser.add_argument("--top", type=Path, required=True,
+                        help="folder of the top's 5_final_top_clock_CORNER.txt and 5_final_clock_CORNER.txt")
     parser.add_argument("--lane", type=Path, required=True, help="folder of the partition's 5_final_clock_CORNER.txt")
+    parser.add_argument("--memory-pins", action="store_true",
+                        help="also check the gated memory clock pins of both levels")
     parser.add_argument("--report", type=Path)
     args = parser.parse_args()
 
     judge = Judge()
     for corner in ("ss", "tt", "ff"):
         check_top(args.top / f"5_final_top_clock_{corner}.txt", corner, judge)
-        check_lane(args.lane / f"5_final_clock_{corner}.txt", corner, judge)
+        lane_lines = check_lane(args.lane / f"5_final_clock_{corner}.txt", corner, judge)
+        if args.memory_pins:
+            check_memory_pins(lane_lines, args.top / f"5_final_clock_{corner}.txt", corner, judge)
     verdict = "PASS" if judge.failed == 0 else "FAIL"
     text = "\n".join(["# generated by scripts/clock_check.py"] + judge.lines +
                      [f"clock_check: {verdict}, {judge.failed} failed"]) + "\n"
