@@ -20,6 +20,8 @@ sim_partitions_dpd_ident_eco1  := dpd_lane
 sim_partitions_dpd_lane_140gbd  :=
 sim_partitions_dpd_ident_140gbd := dpd_lane_140gbd
 sim_partitions_dpd_ident_140gbd_eco2 := dpd_lane_140gbd
+sim_partitions_dpd_lane_140gbd_lp  :=
+sim_partitions_dpd_ident_140gbd_lp := dpd_lane_140gbd_lp
 
 # Newest netlist of the layout flow, so that a flow that is rerunning from an
 # earlier stage is not judged on a later stage's stale file
@@ -120,6 +122,28 @@ xcheck_runs_dpd_ident_140gbd_eco2 := rtl final
 xcheck_netlist_synth        = $(call level_synth,$(1))
 xcheck_netlist_final        = $(BUILD)/$(1)/flow/5_final.v
 
+# Low-power derivative: the benches of its own copy, with a monitor of the
+# memory clock gates compiled as a second top. Results go to
+# build/low_power/xcheck_LEVEL/, beside the copy.
+xcheck_bench_dpd_lane_140gbd_lp   = $(LOW_POWER_SRC)/tb/xcheck/lane_xcheck_tb.sv
+xcheck_bench_dpd_ident_140gbd_lp  = $(LOW_POWER_SRC)/tb/xcheck/top_xcheck_tb.sv
+xcheck_top_dpd_lane_140gbd_lp    := lane_xcheck_tb
+xcheck_top_dpd_ident_140gbd_lp   := top_xcheck_tb
+xcheck_runs_dpd_lane_140gbd_lp   := rtl synth final
+xcheck_runs_dpd_ident_140gbd_lp  := rtl synth final
+xcheck_dir_dpd_lane_140gbd_lp     = $(LOW_POWER)/xcheck_dpd_lane_140gbd_lp
+xcheck_dir_dpd_ident_140gbd_lp    = $(LOW_POWER)/xcheck_dpd_ident_140gbd_lp
+
+MEMORY_GATE_MONITOR := low_power/memory_gate_xcheck.sv
+memory_gates_dpd_lane_140gbd_lp  := 5
+memory_gates_dpd_ident_140gbd_lp := 24
+memory_gate_monitor = --top memory_gate_xcheck +define+BENCH_MODULE=$(xcheck_top_$(1)) \
+  +define+MEMORY_GATES=$(memory_gates_$(1)) $(MEMORY_GATE_MONITOR)
+xcheck_monitor_dpd_lane_140gbd_lp  = $(call memory_gate_monitor,dpd_lane_140gbd_lp)
+xcheck_monitor_dpd_ident_140gbd_lp = $(call memory_gate_monitor,dpd_ident_140gbd_lp)
+
+xcheck_dir = $(or $(xcheck_dir_$(1)),$(BUILD)/$(1)/xcheck)
+
 # Partitions of a netlist run: their synthesized netlist, else their RTL
 xcheck_partition = $(or $(wildcard $(call level_synth,$(1))),$(call sim_rtl,$(1)))
 
@@ -131,20 +155,21 @@ define xcheck_args
 endef
 
 # The design description is a prerequisite, since the patched copy's is built
-sim-xcheck-%-rtl: $$(call design_json,$$*)
-	$(call xcheck_args,$(BUILD)/$*/xcheck/rtl,$(xcheck_top_$*),$(call sim_rtl,$*) $(SIM_ICG) $(SIM_MACROS) $(xcheck_bench_$*))
-	$(call sim_run,$(BUILD)/$*/xcheck/rtl)
+sim-xcheck-%-rtl: $$(call design_json,$$*) $$(filter %.sv,$$(xcheck_monitor_$$*))
+	$(call xcheck_args,$(call xcheck_dir,$*)/rtl,$(xcheck_top_$*),$(call sim_rtl,$*) $(SIM_ICG) $(SIM_MACROS) \
+	  $(xcheck_bench_$*) $(xcheck_monitor_$*))
+	$(call sim_run,$(call xcheck_dir,$*)/rtl)
 
 # Netlist run: run name, as in xcheck_netlist_RUN
 define xcheck_netlist_rule
-sim-xcheck-%-$(1): $$(SIM_CELLS) $$$$(call design_json,$$$$*)
+sim-xcheck-%-$(1): $$(SIM_CELLS) $$$$(call design_json,$$$$*) $$$$(filter %.sv,$$$$(xcheck_monitor_$$$$*))
 	@test -f $$(call xcheck_netlist_$(1),$$*) || { echo "$$@: no $$(call xcheck_netlist_$(1),$$*)"; exit 1; }
 	@if [ -n "$$$$(find $$(call sim_rtl,$$*) -newer $$(call xcheck_netlist_$(1),$$*))" ]; then \
 	  echo "$$@: note: $$(call xcheck_netlist_$(1),$$*) is older than its RTL"; fi
-	$$(call xcheck_args,$$(BUILD)/$$*/xcheck/$(1),$$(xcheck_top_$$*),$$(SIM_CELLS) $$(SIM_MACROS) \
+	$$(call xcheck_args,$$(call xcheck_dir,$$*)/$(1),$$(xcheck_top_$$*),$$(SIM_CELLS) $$(SIM_MACROS) \
 	  $$(foreach part,$$(sim_partitions_$$*),$$(call xcheck_partition,$$(part))) $$(call xcheck_netlist_$(1),$$*) \
-	  $$(xcheck_bench_$$*))
-	$$(call sim_run,$$(BUILD)/$$*/xcheck/$(1))
+	  $$(xcheck_bench_$$*) $$(xcheck_monitor_$$*))
+	$$(call sim_run,$$(call xcheck_dir,$$*)/$(1))
 endef
 $(foreach run,synth final,$(eval $(call xcheck_netlist_rule,$(run))))
 
@@ -153,6 +178,63 @@ define xcheck_level
 sim-xcheck-$(1): $(addprefix sim-xcheck-$(1)-,$(call xcheck_runs_of,$(1)))
 endef
 $(foreach level,$(LEVELS),$(eval $(call xcheck_level,$(level))))
+
+# ----------------------------------------------------------------------------
+# Memory clock gate monitor on an unknown enable
+# ----------------------------------------------------------------------------
+# The RTL and synthesized runs of a low-power level again, with one gate's
+# enable forced to X from the tenth edge after reset. Both must fail on it.
+unknown_gate_dpd_lane_140gbd_lp  := u_tap_mem1.u_write_gate
+unknown_gate_dpd_ident_140gbd_lp := u_lpb_mem2.u_gate
+
+sim-xcheck-gate-selftest-%: $(SIM_CELLS) $$(call design_json,$$*) $(MEMORY_GATE_MONITOR)
+	@test -n "$(unknown_gate_$*)" || { echo "$@: $* has no memory clock gate monitor"; exit 1; }
+	@test -f $(call xcheck_netlist_synth,$*) || { echo "$@: no $(call xcheck_netlist_synth,$*)"; exit 1; }
+	rm -rf $(call xcheck_dir,$*)_unknown_enable
+	$(call xcheck_args,$(call xcheck_dir,$*)_unknown_enable/rtl,$(xcheck_top_$*),$(call sim_rtl,$*) $(SIM_ICG) \
+	  $(SIM_MACROS) $(xcheck_bench_$*) $(xcheck_monitor_$*) +unknown_gate_enable=$(unknown_gate_$*))
+	$(call xcheck_args,$(call xcheck_dir,$*)_unknown_enable/synth,$(xcheck_top_$*),$(SIM_CELLS) $(SIM_MACROS) \
+	  $(foreach part,$(sim_partitions_$*),$(call xcheck_partition,$(part))) $(call xcheck_netlist_synth,$*) \
+	  $(xcheck_bench_$*) $(xcheck_monitor_$*) +unknown_gate_enable=$(unknown_gate_$*))
+	@for run in rtl synth; do \
+	  log=$(call xcheck_dir,$*)_unknown_enable/$$run/sim.log; \
+	  if $(MAKE) --no-print-directory -s $(call xcheck_dir,$*)_unknown_enable/$$run/sim.passed > /dev/null 2>&1; then \
+	    result=passed; else result=failed; fi; \
+	  echo "$@: $$run run with $(unknown_gate_$*) unknown $$result"; \
+	  grep -E 'enable is|memory clock gates:' $$log | head -n 3 || true; \
+	  if [ $$result = passed ] || ! grep -q 'enable is x' $$log; then exit 1; fi; \
+	done
+	@echo "$@: the monitor fails on the unknown enable in both runs"
+
+# ----------------------------------------------------------------------------
+# Memory access traces
+# ----------------------------------------------------------------------------
+# A bench folder holds bench.txt (the bench's top module), files.txt (design
+# and bench files) and runs.txt (one plusargs entry a line). Run N writes
+# run_N/sim.log, run_N/trace.gz and run_N/access.status (exit status, seconds,
+# plusargs). The verdicts are left to the comparison, so that a failing run
+# does not stop the others. Each run takes one thread, so make -j4 keeps four
+# cores busy.
+MEMORY_ACCESS_TRACE := low_power/memory_access_trace.sv
+TRACE_THREADS       ?= 1
+
+$(BUILD)/%/access.f: $(BUILD)/%/bench.txt $(BUILD)/%/files.txt $(MEMORY_ACCESS_TRACE)
+	@printf '%s\n' "// Generated by tools/sim.mk" "--top $$(cat $(@D)/bench.txt)" "--top memory_access_trace" \
+	  "+define+BENCH_MODULE=$$(cat $(@D)/bench.txt)" "--timescale 1ns/1ps" $(SIM_MACROS) > $@
+	@cat $(@D)/files.txt >> $@
+	@echo $(MEMORY_ACCESS_TRACE) >> $@
+
+$(BUILD)/%/access.status: $(BUILD)/$$(dir $$*)access.f $(BUILD)/$$(dir $$*)runs.txt
+	@mkdir -p $(@D)
+	@rm -f $(@D)/trace $(@D)/trace.gz
+	@folder=$(dir $(@D)); args=$$(sed -n "$(patsubst run_%,%,$(notdir $*))p" $${folder}runs.txt); \
+	start=$$(date +%s); status=0; \
+	$(SIM) sim -f $${folder}access.f --threads $(TRACE_THREADS) --build-threads $(TRACE_THREADS) \
+	  $$args +memory_trace=$(@D)/trace > $(@D)/sim.log 2>&1 || status=$$?; \
+	if [ -f $(@D)/trace ]; then gzip -1 $(@D)/trace; fi; \
+	seconds=$$(( $$(date +%s) - start )); \
+	echo "$$status $$seconds $$args" > $@; \
+	echo "$(@D): $$(grep -E '^BENCH (PASS|FAIL)' $(@D)/sim.log | tail -n 1) in $$seconds s"
 
 # ----------------------------------------------------------------------------
 # Top bench runs
