@@ -52,3 +52,44 @@ low-power-designs: $(design_json_dpd_lane_140gbd_lp) $(design_json_dpd_ident_140
 $(eval $(call eco_level_rules,dpd_lane_140gbd_lp,dpd_lane,$(design_json_dpd_lane_140gbd_lp),140gbd))
 $(eval $(call eco_level_rules,dpd_ident_140gbd_lp,dpd_ident,$(design_json_dpd_ident_140gbd_lp),140gbd))
 
+# ----------------------------------------------------------------------------
+# Power by group
+# ----------------------------------------------------------------------------
+# Each level's sign-off power against release 1.4's, by group, from the two
+# sign-off runs' own reports in this build. Release 1.4's partition is
+# release 1.3's, and each top counts its partitions at their own runs' figure.
+POWER_FIXED := --fixed fakeram_256x64=6.5 --fixed fakeregfile_32x46=3.25
+power_groups = python3 scripts/power_groups.py $(POWER_FIXED) --title "$(1)" --out $(LOW_POWER)/power_$(2).txt
+
+.PHONY: low-power-power
+low-power-power:
+	$(call power_groups,dpd_lane_140gbd against dpd_lane_140gbd_lp,partition) \
+	  --before $(BUILD)/signoff/dpd_lane_140gbd --after $(BUILD)/signoff/dpd_lane_140gbd_lp
+	$(call power_groups,dpd_ident_140gbd_eco2 against dpd_ident_140gbd_lp,top) \
+	  --before $(BUILD)/signoff/dpd_ident_140gbd_eco2 --after $(BUILD)/signoff/dpd_ident_140gbd_lp \
+	  --before-partition $(BUILD)/signoff/dpd_lane_140gbd --after-partition $(BUILD)/signoff/dpd_lane_140gbd_lp
+
+# The case's table must come out as committed, and a report without the clock
+# figure, or with a memory whose power the macro figure does not hold, must
+# each be refused
+POWER_SELFTEST := $(BUILD)/selftest/power_groups
+POWER_CASES    := tests/cases/power_groups
+power_case      = python3 scripts/power_groups.py --fixed fakeram_256x64=4.5 --fixed fakeregfile_32x46=2.0 \
+                  --title case --before $(POWER_CASES)/before --after $(1)
+
+.PHONY: power-groups-selftest
+power-groups-selftest:
+	@rm -rf $(POWER_SELFTEST)
+	@mkdir -p $(POWER_SELFTEST)
+	$(call power_case,$(POWER_CASES)/after) --out $(POWER_SELFTEST)/good.txt
+	diff <(tail -n +2 $(POWER_CASES)/expected.txt) <(tail -n +2 $(POWER_SELFTEST)/good.txt)
+	cp -r $(POWER_CASES)/after $(POWER_SELFTEST)/unclocked
+	sed -i 's/"clock_power_mw": [0-9.]*, //' $(POWER_SELFTEST)/unclocked/report.json
+	! $(call power_case,$(POWER_SELFTEST)/unclocked) 2> $(POWER_SELFTEST)/unclocked.log
+	grep -F 'report.json: no figure clock_power_mw' $(POWER_SELFTEST)/unclocked.log
+	cp -r $(POWER_CASES)/after $(POWER_SELFTEST)/unbalanced
+	sed -i 's/\t0.0005$$/\t0.0009/' $(POWER_SELFTEST)/unbalanced/power/instances.tsv
+	! $(call power_case,$(POWER_SELFTEST)/unbalanced) 2> $(POWER_SELFTEST)/unbalanced.log
+	grep -F 'partitions and memories add to 8.900 mW, macro_power_mw is 8.500' $(POWER_SELFTEST)/unbalanced.log
+	@echo "power groups self-test: the table matched, and the missing figure and the unbalanced memories were refused"
+include mk/low_power_bench.mk
