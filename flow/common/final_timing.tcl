@@ -28,6 +28,14 @@ tee -file $timing -quiet -append [list report_checks -path_delay max -group_path
 tee -file $timing -quiet -append [list report_checks -path_delay min -group_path_count 10 \
   -endpoint_path_count 1 -format full_clock_expanded -digits 1]
 report_clock_figures $reports/5_final_clock_$corner.txt
+
+# Memory clock gate enables of the low-power derivative, each against its
+# gate's own clock arrival
+if {[info exists ::env(MEMORY_CLOCK_GATES)] && $::env(MEMORY_CLOCK_GATES) eq "on"} {
+  set gate_enables [get_pins -of_objects [get_cells {u_*mem*.u_*gate.u_icg}] -filter "lib_pin_name == ENA"]
+  tee -file $reports/5_final_gates_$corner.txt -quiet [list report_checks -path_delay min_max -to $gate_enables \
+    -group_path_count 100 -endpoint_path_count 1 -format end -digits 1]
+}
 report_stage_summary 5_final_timing_$corner [list parasitics $parasitics]
 
 # Parasitics for the hand-off, from the slow corner's session
