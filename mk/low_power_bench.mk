@@ -38,9 +38,12 @@ low-power-access-runs: $(access_runs)
 # ----------------------------------------------------------------------------
 # Comparison
 # ----------------------------------------------------------------------------
+# Each run takes one thread, so the runs go four at a time
+ACCESS_JOBS ?= 4
+
 .PHONY: low-power-access
 low-power-access: low-power-access-inputs
-	$(MAKE) --no-print-directory low-power-access-runs
+	$(MAKE) --no-print-directory -j $(ACCESS_JOBS) low-power-access-runs
 	python3 scripts/memory_accesses.py compare --summary $(ACCESS)/summary.txt $(ACCESS_RELEASE) $(ACCESS_DERIVATIVE)
 
 # The committed case: one lane run, cut short, on both copies and on a copy

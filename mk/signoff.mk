@@ -236,23 +236,39 @@ drc-coverage-selftest:
 # Whole sign-off
 # ----------------------------------------------------------------------------
 # Layout of each level to GDS, the partition first and the top after ECO1
-# last, and release 1.2's layouts, then the checksums of the released
-# layouts, which ECO2 starts from, and ECO2's layout, then the sign-off run
+# last, release 1.2's layouts and ECO2's layout, whose stage holds its start
+# to release 1.3's checksum, then the checksums of the layouts of releases
+# 1.0 to 1.4, then the sign-off run
 # of each level, then the project's own checks: flat timing of each top, and
-# the scan, reset, Vt, cell-list, floorplan and clock checks of each level. Each step runs in its own make and is logged in
-# build/signoff_steps. A failed layout stops the run, since sign-off would
-# then judge the files of an earlier one.
+# the scan, reset, Vt, cell-list, floorplan and clock checks of each level,
+# and the derivative's access comparison and power by group. Each step runs
+# in its own make and is logged in build/signoff_steps. A failed layout stops
+# the run, since sign-off would then judge the files of an earlier one.
 SIGNOFF_STEPS  := $(BUILD)/signoff_steps
 SIGNOFF_LAYOUT := $(addprefix layout-,$(filter-out dpd_ident_140gbd_eco2,$(LEVELS))) \
-                  gds-dpd_ident_140gbd_release_1.2 release-layouts-check layout-dpd_ident_140gbd_eco2
+                  gds-dpd_ident_140gbd_release_1.2 layout-dpd_ident_140gbd_eco2 release-layouts-check
 SIGNOFF_RUNS   := $(addprefix signoff-run-,$(LEVELS))
+
+# The sign-off runs go in three chains side by side, one for each partition
+# with the tops that read its run, so that every top follows its partition.
+# Each run then takes five jobs, which keeps the chains within the cores.
+SIGNOFF_CHAINS     := dpd_lane,dpd_ident,dpd_ident_eco1 dpd_lane_140gbd,dpd_ident_140gbd,dpd_ident_140gbd_eco2 \
+                      dpd_lane_140gbd_lp,dpd_ident_140gbd_lp
+SIGNOFF_CHAIN_JOBS ?= 5
+comma              := ,
+
+ifneq ($(sort $(subst $(comma), ,$(SIGNOFF_CHAINS))),$(sort $(LEVELS)))
+$(error SIGNOFF_CHAINS does not hold each level of LEVELS once)
+endif
 SIGNOFF_CHECKS := $(foreach level,$(LEVELS),scan-shift-$(level) xcheck-$(level) vt-mix-handoff-$(level) \
                     cell-list-report-$(level) check-floorplan-$(level)) $(addprefix clock-check-,$(TOPS)) \
                   $(addprefix ir-split-,$(TOPS)) compare-abstracts-dpd_lane_140gbd eco2-nets-check eco-stitch-test \
                   handoff-views-dpd_ident_eco1 handoff-views-dpd_ident_140gbd compare-abstracts-dpd_ident_140gbd \
                   $(addprefix spare-report-,$(SPARE_BLOCKS)) spare-check-selftest-dpd_ident_140gbd_eco2 \
                   handoff-views-dpd_ident_140gbd_eco2 compare-abstracts-dpd_ident_140gbd_eco2 \
-                  spare-report-dpd_ident_140gbd_eco2 eco2-layers drc-coverage-dpd_ident_140gbd_eco2
+                  spare-report-dpd_ident_140gbd_eco2 eco2-layers drc-coverage-dpd_ident_140gbd_eco2 \
+                  compare-abstracts-dpd_lane_140gbd_lp handoff-views-dpd_ident_140gbd_lp \
+                  compare-abstracts-dpd_ident_140gbd_lp low-power-access low-power-power
 
 # Step name, make arguments. It sets status on a failure.
 define signoff_step
@@ -274,7 +290,12 @@ signoff:
 	if [ $$status -ne 0 ]; then \
 	  echo "layout failed: sign-off and checks not run" | tee -a $(SIGNOFF_STEPS)/summary.txt; \
 	else \
-	  $(foreach target,$(SIGNOFF_RUNS),$(call signoff_step,$(target),$(target))) \
+	  chains=""; \
+	  $(foreach chain,$(SIGNOFF_CHAINS),( status=0; \
+	    $(foreach level,$(subst $(comma), ,$(chain)),\
+	      $(call signoff_step,signoff-run-$(level),signoff-run-$(level) SIGNOFF_JOBS=$(SIGNOFF_CHAIN_JOBS))) \
+	    exit $$status ) & chains="$$chains $$!"; ) \
+	  for chain in $$chains; do wait $$chain || status=1; done; \
 	  $(foreach top,$(TOPS),$(call signoff_step,flat-timing-$(top),flat-timing-$(top) FLAT_FROM=signoff)) \
 	  $(foreach target,$(SIGNOFF_CHECKS),$(call signoff_step,$(target),$(target))) \
 	fi; \
