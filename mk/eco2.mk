@@ -122,9 +122,12 @@ drc-coverage-$(ECO2_LEVEL):
 # ----------------------------------------------------------------------------
 # Pictures (committed, generated here)
 # ----------------------------------------------------------------------------
-# The README's picture of the ECO2 top, and the top with the spare cells that
-# the connection list uses highlighted
+# The README's picture of the ECO2 top, the top with the spare cells that
+# the connection list uses highlighted, and the window around those spares
+# and the base cells whose pins moved. The moved flop's name holds a $, which
+# is doubled so that the stage's make passes it on unchanged.
 ECO2_USED_SPARES = $(shell sed -n 's/^connect \(spare_[^ ]*\) .*/\1/p' $(ECO2_CONNECTIONS) | sort -u)
+ECO2_MOVED_CELLS = $(shell sed -n 's/^move \([^ ]*\) .*/\1/p' $(ECO2_CONNECTIONS) | sort -u)
 
 .PHONY: eco2-pictures
 eco2-pictures: $(ECO2_FLOW)/5_final.odb flow/common/image.tcl
@@ -132,3 +135,6 @@ eco2-pictures: $(ECO2_FLOW)/5_final.odb flow/common/image.tcl
 	  IMAGE_FILE=$(CURDIR)/runs/eco2-layout.png)
 	$(call run_stage,$(ECO2_LEVEL),image_spares,flow/common/image.tcl,image IMAGE_OF=5_final IMAGE_PIXELS=640 \
 	  IMAGE_MARK="$(ECO2_USED_SPARES)" IMAGE_FILE=$(CURDIR)/runs/eco2-spares.png)
+	$(call run_stage,$(ECO2_LEVEL),image_spares_window,flow/common/image.tcl,image IMAGE_OF=5_final IMAGE_PIXELS=640 \
+	  IMAGE_MARK="$(ECO2_USED_SPARES)" IMAGE_AROUND='$(subst $$,$$$$,$(ECO2_USED_SPARES) $(ECO2_MOVED_CELLS))' \
+	  IMAGE_FILE=$(CURDIR)/runs/eco2-spares-window.png)

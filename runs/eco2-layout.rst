@@ -62,6 +62,18 @@ that lost a pin only. Every existing net of the list was proved on release
 changed objects lie in 17 windows of 10 um, all in columns 5 to 8 and rows
 18 to 23 of the die.
 
+``make eco2-pictures`` draws the 16 used spares highlighted on the whole top
+(``eco2-spares.png``) and in a window 2 um around them and the two cells
+whose pins moved, (56.1, 186.2) to (82.7, 217.7) um
+(``eco2-spares-window.png``), where each used cell of groups 44, 47 and 48
+shows beside the unused cells of its group.
+
+.. image:: eco2-spares.png
+   :alt: ECO2 top, whole die, used spare cells highlighted
+
+.. image:: eco2-spares-window.png
+   :alt: ECO2 top, window around the used spare cells and the moved pins' cells
+
 The sign-off run passed every check, and failed only ``record``, since the
 run was not recorded (run c10 records the level)::
 
