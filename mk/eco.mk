@@ -45,8 +45,8 @@ export eco_relocate
 ECO1_PATCH_LIST := $(ECO1)/patches.txt
 $(ECO1_PATCH_LIST): FORCE
 	@mkdir -p $(@D)
-	@echo "$(ECO1_PATCHES)" > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@echo "$(ECO1_PATCHES)" > $@.$$$$.new; \
+	  if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 
 $(ECO1_DESIGN): $(ECO1_SOURCES) $(ECO1_PATCHES) $(ECO1_PATCH_LIST) mk/eco.mk
 	rm -rf $(ECO1_SRC)

@@ -15,8 +15,8 @@ ECO2_PATCH_LIST := $(ECO2)/patches.txt
 
 $(ECO2_PATCH_LIST): FORCE
 	@mkdir -p $(@D)
-	@echo "$(ECO2_PATCHES)" > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@echo "$(ECO2_PATCHES)" > $@.$$$$.new; \
+	  if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 
 $(ECO2_DESIGN): $(ECO1_DESIGN) $(ECO2_PATCHES) $(ECO2_PATCH_LIST) mk/eco2.mk
 	rm -rf $(ECO2_SRC)

@@ -17,8 +17,8 @@ LOW_POWER_PATCH_LIST  := $(LOW_POWER)/patches.txt
 
 $(LOW_POWER_PATCH_LIST): FORCE
 	@mkdir -p $(@D)
-	@echo "$(LOW_POWER_PATCHES)" > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@echo "$(LOW_POWER_PATCHES)" > $@.$$$$.new; \
+	  if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 
 $(LOW_POWER_DESIGN): $(ECO2_DESIGN) $(LOW_POWER_PATCHES) $(LOW_POWER_PATCH_LIST) $(shell find tests/cases/lane -type f) mk/low_power.mk
 	rm -rf $(LOW_POWER_SRC)
