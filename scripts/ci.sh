@@ -41,10 +41,10 @@ signoff_step() {
 # ----------------------------------------------------------------------------
 # Cores
 # ----------------------------------------------------------------------------
-# CI is given about 8 cores. The top's mutants take most of the run, so they
-# get the largest share, and the lanes beside them share the rest. The mutant
-# runs and proofs are held by CPU-time limits, not by the clock, so a busier
-# machine makes CI slower but changes no verdict.
+# The six lanes share the machine's 15 cores. The top's mutants take most of
+# the run, so they get the largest share, and the lanes beside them share the
+# rest. The mutant runs and proofs are held by CPU-time limits, not by the
+# clock, so a busier machine makes CI slower but changes no verdict.
 top_cores=5
 bench_cores=3
 early_cores=2
