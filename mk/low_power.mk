@@ -93,3 +93,15 @@ power-groups-selftest:
 	grep -F 'partitions and memories add to 8.900 mW, macro_power_mw is 8.500' $(POWER_SELFTEST)/unbalanced.log
 	@echo "power groups self-test: the table matched, and the missing figure and the unbalanced memories were refused"
 include mk/low_power_bench.mk
+
+# ----------------------------------------------------------------------------
+# Pictures (committed, generated here)
+# ----------------------------------------------------------------------------
+# The README's picture of the low-power top, and the partition with the
+# memory clock gates and their buffers highlighted
+.PHONY: low-power-pictures
+low-power-pictures: $(BUILD)/dpd_ident_140gbd_lp/flow/5_final.odb $(BUILD)/dpd_lane_140gbd_lp/flow/5_final.odb flow/common/image.tcl
+	$(call run_stage,dpd_ident_140gbd_lp,image_picture,flow/common/image.tcl,image IMAGE_OF=5_final IMAGE_PIXELS=480 \
+	  IMAGE_FILE=$(CURDIR)/runs/low-power-layout.png)
+	$(call run_stage,dpd_lane_140gbd_lp,image_gates,flow/common/image.tcl,image IMAGE_OF=5_final IMAGE_PIXELS=640 \
+	  IMAGE_MARK="u_*mem*.u_*gate.u_icg clkbuf_u_*mem*" IMAGE_FILE=$(CURDIR)/runs/low-power-gates.png)
