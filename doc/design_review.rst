@@ -553,3 +553,64 @@ figures. The four faults that were shown are listed in the following table.
      - The patched register check of the ``axi`` run, which fails on
        release 1.3's RTL (``runs/eco2-bench.rst``), and the integration
        notes' release 1.4 section.
+
+9 Review of the Low-Power Derivative (Release 1.5)
+==================================================
+
+The low-power derivative (Bluebill-DPD Specification, section 17), in which
+each memory clock pin is driven by its own clock gate enabled by that pin's
+access, was reviewed against the requirements, the rest of the
+specification, the released RTL, the macro models and Liberty views, and
+the flow's clock-tree step. The review worked ordinary operation, resets,
+scan and mode changes, and the budgets. No change of function could be
+shown, because every enable is the macro's own ``ce``, ``ren`` or ``wen``
+from registers and both models hold their outputs when idle. The three
+faults that were shown are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The clock-tree step detaches the memory clock pins and hangs each
+       on a BUFx12 above the nearest register leaf under the pin's old net.
+       Behind a gate, the pin's net is the gate's output with no register
+       leaf under it, and the step stops. Searching from the gate's input
+       instead would hang both pins of a register file on one ungated
+       buffer, and a gate left as an ordinary tree node clocks the pin about
+       150 ps after the registers at SS, which adds to the hold of every
+       memory input.
+     - High
+     - In the derivative the gate's clock input leaves the clock net while
+       the tree is built and then hangs where the released levels hang the
+       memory's buffer, and each gate drives its own pin through its own
+       buffer. The released levels keep their procedure and still rebuild
+       to their checksums.
+     - The clock check's memory-pin window (-30 to +80 ps against the
+       registers at every corner) and ``rclk`` to ``wclk`` skew (at most
+       10 ps at SS), and hold at SS and FF in sign-off at both levels.
+   * - L2
+     - An ICGx1 into a 25 fF macro clock pin (about 26.5 fF with its wire)
+       gives 198 ps of rise transition at TT and 308 ps at SS, beyond the
+       macros' Liberty tables (227 ps) and the sign-off clock-pin slew
+       limit. Release 1.4 drives the same pins from a BUFx12 and passes.
+     - High
+     - A BUFx12 between each gate and its pin, placed at the pin (24 in
+       all).
+     - signoff electrical (slew) and clocks at both levels.
+   * - L3
+     - Release 1.4's recorded partition power is 34.09 mW, and 15% below it
+       is 28.977 mW, so 28.99 mW would have met a goal of 29.0 mW with a
+       saving of 14.96%.
+     - Low
+     - The goals are at most 28.97 mW for the partition and 154.1 mW for
+       the top (0.85 times 34.09 and 181.33 mW). The saving expected on the
+       bench's workload, where the macros idle more, is about 22%, and
+       about 18% in steady adaptation.
+     - The ``power_mw`` goals of ``signoff/dpd_lane_140gbd_lp.toml`` and
+       ``signoff/dpd_ident_140gbd_lp.toml``.

@@ -555,7 +555,7 @@ which a STOP cancels an armed capture whose loopback snapshot has not
 started. It is commit 851d84c, signed off by the whole run c2 of that
 commit. Its layout is an ECO on the routed top of release 1.0, and it holds
 the partition of release 1.0 unchanged. The commits and sign-off runs of
-every release are given in section 16. The releases are collected by
+every release are given in section 17. The releases are collected by
 
     make handoff
 
@@ -594,6 +594,10 @@ as given in the following table.
        1.3's
      - ``build/handoff/release-1.4/dpd_ident``, the 140 GBd top after ECO2
        (section 15)
+   * - 1.5
+     - ``build/handoff/release-1.5/dpd_lane``, the low-power partition
+     - ``build/handoff/release-1.5/dpd_ident``, the low-power top (section
+       16)
 
 The design keeps its name, ``dpd_ident``, in release 1.1, so its views
 replace those of release 1.0 at the chip without a change of instance or
@@ -735,9 +739,9 @@ views.
 11 Open Items
 =============
 
-Every level of releases 1.0 to 1.3 passed sign-off with SIGNOFF PASS in the
-runs that section 16 names. The points that remain open are given in section
-16.6, each with its figures and the releases that it concerns.
+Every level of releases 1.0 to 1.4 passed sign-off with SIGNOFF PASS in the
+runs that section 17 names. The points that remain open are given in section
+17.7, each with its figures and the releases that it concerns.
 
 12 Sources of Figures
 =====================
@@ -1206,7 +1210,76 @@ section 9.2.
    * - Partition, every file
      - None. The files are release 1.3's.
 
-16 Releases
+16 Low-Power Derivative (Release 1.5)
+=====================================
+
+16.1 What Changes at the Chip
+-----------------------------
+
+Release 1.5 is a low-power derivative of release 1.4 and drops in for it.
+Each memory clock pin is driven by a clock gate of its own, opened by that
+pin's access, and nothing else changes (Bluebill-DPD Specification, section
+17). The levels are ``dpd_lane_140gbd_lp`` and ``dpd_ident_140gbd_lp``, and
+the designs keep their names, ``dpd_lane`` and ``dpd_ident``. The function,
+registers, ports, pin positions and layers, outline, partition places, bump
+model, clocks and port budgets are release 1.4's, and the Bluebill-DPD
+Interface Specification does not change. The partition's abstract equals
+release 1.3's and the top's equals release 1.4's (outline, pins, pin order
+and layers), as the abstract comparison in run l1 checked. Only the
+timing views change inside, and the power and static drop fall as given in
+the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - Release 1.4
+     - Release 1.5
+     - Change
+   * - Partition power at TT, partition testbench workload
+     - 34.09 mW
+     - 26.50 mW
+     - -22.3%
+   * - Top power at TT, top testbench workload, partitions included
+     - 181.33 mW
+     - 139.60 mW
+     - -23.0%
+   * - Static drop, partition / top / combined
+     - 0.29% / 2.32% / 2.61%
+     - 0.21% / 1.80% / 2.02%
+     - -
+   * - Setup at SS, partition / top
+     - +22.6 / +40.8 ps
+     - +43.8 / +24.5 ps
+     - -
+   * - Hold at FF, partition / top
+     - +15.8 / +11.6 ps
+     - +15.0 / +17.4 ps
+     - -
+
+16.2 Gated Memory Clocks
+------------------------
+
+Every memory is clocked only in the cycles in which it is accessed, and
+``scan_en`` opens all 24 gates. A memory test or a later memory change must
+keep the following in mind.
+
+- A memory BIST or direct-access test that drives a macro's pins must
+  either raise the macro's own enable, as the functional logic does, or
+  hold ``scan_en`` at 1. An edge with the enable low no longer reaches the
+  macro.
+- The memory clock pins hang about 15 to 57 ps after the registers of
+  their level at SS (run l1), one gate later than in release 1.4. A
+  timing model of a memory must keep its pin on the gate's output.
+- A new memory, or a memory of another size, needs its own gate and buffer
+  and the clock-tree step of the Bluebill-DPD Specification, section 17.3.
+  A memory pin left on the free-running clock is no error, but it loses the
+  saving.
+- The Liberty views of the memories are typical only, so every power figure
+  here is an estimate.
+
+17 Releases
 ===========
 
 A release is named by its commit, because a tag does not travel with the
@@ -1244,14 +1317,14 @@ signed them off.
      - ``dpd_ident_140gbd_eco2`` after ECO2, over release 1.3's
        ``dpd_lane_140gbd``
 
-16.1 Release 1.0
+17.1 Release 1.0
 ----------------
 
 Release 1.0 is the block at a ``clk`` period of 984.6 ps, with the levels
 ``dpd_lane`` and ``dpd_ident``. Its figures are those of sections 1 to 12,
 from run c1 (run record "Whole Sign-off and Release Runs").
 
-16.2 Release 1.1
+17.2 Release 1.1
 ----------------
 
 Release 1.1 is release 1.0 with one functional ECO on the top (ECO1). A STOP
@@ -1264,7 +1337,7 @@ sign-off configuration of its own. It added 66 cells, removed 9 and routed
 Specification, section 13.2), in run c2 (run record "Whole Sign-off of
 Release 1.1").
 
-16.3 Release 1.2
+17.3 Release 1.2
 ----------------
 
 Release 1.2 is the 140 GBd speed grade of release 1.1's function, at a
@@ -1287,7 +1360,7 @@ rebuild in build folders of their own to the final DEF and GDS of runs c7 and
 c8, which ``make signoff`` checks by checksum. It is not signed off again at
 later commits, and its hand-off stays at its commit.
 
-16.4 Release 1.3
+17.4 Release 1.3
 ----------------
 
 Release 1.3 is release 1.2 with groups of spare cells in the base layers of
@@ -1353,7 +1426,7 @@ views collected at the head differ from those of its commit. The GDS, LEF,
 netlists and SPEF are not affected. An integrator who took release 1.3's
 top Liberty should take the one that ``make handoff`` writes now.
 
-16.5 Release 1.4
+17.5 Release 1.4
 ----------------
 
 Release 1.4 is ECO2 on release 1.3's routed 140 GBd top (section 15 and the
@@ -1369,7 +1442,7 @@ only M2 to M6 and V1 to V5 changed. The DRC draws covered every window that
 holds a used spare, a moved pin's cell or a rerouted net (run record
 "Metal-Only ECO2 on the 140 GBd Top").
 
-16.6 Open Points
+17.7 Open Points
 ----------------
 
 The points that remain open are given in the following table, with the
@@ -1469,7 +1542,7 @@ releases that each concerns. The source tags are those of section 12.
        memories
    * - The 140 GBd top's Liberty views and self-contained SDCs that releases
        1.2 and 1.3 handed off at their commits were written with the 130 GBd
-       partition's timing views (section 16.4). ``make handoff`` writes them
+       partition's timing views (section 17.4). ``make handoff`` writes them
        with the grade's own partition from release 1.4 on.
      - 1.2, 1.3
      - Up to about 52 ps in a Liberty value

@@ -1009,7 +1009,10 @@ after reset, flat timing of the top with the four routed partitions, the Vt
 mix and the excluded-cell report on every handed-off netlist, a floorplan
 check of utilization, channel width, keep-outs, pin sides, macro
 orientation, chains and routing layers, and the clock tree check of section
-10.4. ``make signoff`` runs them after the sign-off command at both levels.
+10.4. ``make signoff`` runs them after the sign-off command at every level.
+The low-power derivative adds the memory clock targets of section 17.3, the
+memory gate enables in the four-state run and the access comparison of
+section 17.2.
 
 12.5 Mutants
 ------------
@@ -2556,3 +2559,279 @@ for the spares. The DRC draws must cover every window that holds a used
 spare, a moved pin's cell or a rerouted net, and ``make
 drc-coverage-dpd_ident_140gbd_eco2`` names those windows and the draws that
 checked them.
+
+17 Low-Power Derivative (Release 1.5)
+=====================================
+
+Release 1.4 clocks every memory on the free-running ``clk``, and the
+memories' Liberty views charge their clock-pin energy on every edge whether
+the macro is enabled or not. That energy is most of the block's
+activity-dependent power, while the macros idle much of the time. Release
+1.5 is a derivative of release 1.4 in which each memory clock pin is driven
+by a clock gate of its own, enabled by that pin's access. Function, ports,
+pins, outlines and limits are release 1.4's, and the Bluebill-DPD Interface
+Specification does not change.
+
+The derivative adds the two levels of the following table. The change is
+not an ECO, so its RTL is the patch ``low_power/rtl.patch``, which ``make
+low-power-source`` applies to a copy of release 1.4's source (the ECO2 copy
+of section 16). ``rtl/`` and the released patches stay as they are, and
+every earlier release still rebuilds to its checksums.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 62
+
+   * - Level
+     - Module
+     - Source
+   * - ``dpd_lane_140gbd_lp``
+     - ``dpd_lane``
+     - Release 1.4's partition RTL with the gated memory wrappers.
+   * - ``dpd_ident_140gbd_lp``
+     - ``dpd_ident``
+     - Release 1.4's top RTL (ECO1 and ECO2) with the gated memory
+       wrappers, over four instances of ``dpd_lane_140gbd_lp``.
+
+17.1 Memory Clock Gates
+-----------------------
+
+The gates sit in the memory wrappers behind the ``clock_gate`` wrapper of
+section 9, one for each macro clock pin, as given in the following table.
+The test enable is ``scan_en``, as for every other gate, so every memory is
+clocked in ``shift`` as in release 1.4. The wrapper's reset input is tied to
+0, because the memories have no reset and a reset must not open their gates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 24 24
+
+   * - Gate
+     - Macro pin
+     - Enable
+     - Count
+   * - ``u_ref_mem.u_gate``
+     - ``clk`` of ``fakeram_256x64``
+     - ``ce`` (``ref_memory_enable``)
+     - 1 in each partition
+   * - ``u_tap_mem0.u_read_gate``, ``u_tap_mem1.u_read_gate``
+     - ``rclk`` of ``fakeregfile_32x46``
+     - ``ren`` (``tap_read_enable``)
+     - 2 in each partition
+   * - ``u_tap_mem0.u_write_gate``, ``u_tap_mem1.u_write_gate``
+     - ``wclk`` of ``fakeregfile_32x46``
+     - ``wen`` (``tap_write_enable[0]``, ``[1]``)
+     - 2 in each partition
+   * - ``u_lpb_mem0.u_gate`` to ``u_lpb_mem3.u_gate``
+     - ``clk`` of ``fakeram_256x64``
+     - ``ce`` (``lpb_ce[0]`` to ``[3]``)
+     - 4 in the top
+
+The block therefore holds 24 new gates, five in each partition and four in
+the top.
+
+17.2 Function
+-------------
+
+The derivative is cycle for cycle equal to release 1.4 at every port and
+register. Each macro acts on a rising clock edge only when its enable is 1,
+and the gate passes exactly the edges of the cycles in which that enable is
+1, so every access of release 1.4 still happens, in the same cycle and with
+the same address and data. In an idle cycle both models hold their read
+data, so a read result stays on ``rd_out`` or ``rdata_out`` until the next
+read, as in release 1.4. The register file's rule for a read of the word
+being written in the same cycle compares the write enable and addresses at
+the read edge, and both clocks still rise in that cycle when both ports are
+enabled. The gate's enable latch is transparent while ``clk`` is low, so
+each enable must be settled one gate insertion before the registers' edge
+(section 17.4).
+
+Every enable is driven by registers that the core reset clears, so no
+enable is unknown after reset. The four-state reset run of section 12.4
+checks every gate's enable at both levels, and ``make
+low-power-accesses`` compares each macro pin's access sequence (cycle,
+address, write data and mask, read data) under every run of the partition
+and top testbenches between release 1.4's source and the derivative's.
+
+17.3 Clock Tree
+---------------
+
+The released levels detach each memory clock pin while the tree is built
+and then hang it on a BUFx12 above the nearest register leaf, so that the
+memory is clocked about when the registers are. In the derivative the gate
+takes that place. Its clock input leaves the clock net while the tree is
+built, so that the tree builder neither balances it as a sink nor builds a
+tree below it, and afterwards it is joined to the net above the register
+leaf whose driver stands nearest to its memory pin, which is where release
+1.4 hangs the memory's buffer. A BUFx12 placed at the pin then drives the
+pin from the gate, because an ICGx1 into the pin's 25 fF gives about 300 ps
+of slew at SS, beyond the macros' 227 ps tables. ``rclk`` and ``wclk`` of
+one register file have their own gates and buffers side by side and hang
+from the same net, so both keep the same insertion, which the read-during-
+write rule of the model assumes. The step runs only where
+``MEMORY_CLOCK_GATES`` is on, so the released levels keep their procedure.
+
+The gate adds one stage to the memory pin's insertion, about 30 ps at SS
+into a BUFx12 (ICGx1, 20 to 40 ps input slew). Release 1.4's memory pins lie
+within 30 ps of the registers' mean, so the pins of the derivative are held
+to the window of the following table, whose upper bound keeps 20 ps for the
+gate's wire. A gate left as an ordinary tree node would clock its pin about
+150 ps after the registers at SS. The targets hold on the routed trees at
+SS, TT and FF, and ``make clock-check-dpd_ident_140gbd_lp`` holds both
+levels to them together with the targets of section 10.4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Figure
+     - Corner
+     - Target
+   * - Memory clock pin's arrival against the mean arrival at the registers
+       of its level
+     - SS, TT, FF
+     - -30 to +80 ps
+   * - ``rclk`` against ``wclk`` of each register file
+     - SS
+     - at most 10 ps
+
+17.4 Enable Timing
+------------------
+
+A gate's clock input hangs one leaf buffer above the registers, so each
+enable must settle about one buffer delay and the gate's setup time earlier
+than a register's data. Every enable of the table in section 17.1 leaves
+registers of its own level through a little logic, and the reference
+memory's write enable, which enters the partition through its ``ref_``
+ports, is registered in ``ref_store`` first. The sign-off timing checks each
+gate's enable against that gate's own clock arrival, at SS and FF in both
+modes. The routed timing of each level lists them in
+``5_final_gates_CORNER.txt``, and the worst figures are given in the
+following table (run l1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Level
+     - Setup at SS
+     - Hold at FF
+   * - ``dpd_lane_140gbd_lp``
+     - +438.0 ps (``u_tap_mem0.u_write_gate``)
+     - +85.2 ps (``u_tap_mem1.u_read_gate``)
+   * - ``dpd_ident_140gbd_lp``
+     - +174.3 ps (``u_lpb_mem3.u_gate``)
+     - +101.6 ps (``u_lpb_mem2.u_gate``)
+
+17.5 Power
+----------
+
+The Liberty views charge 1.345 pJ on each edge of a memory clock pin, rising
+and falling, whatever the enables. At 1,093.75 MHz each pin therefore
+draws 2.94 mW when it sees every edge, and 2.94 mW times its access rate
+when it is gated. The rest of a memory's Liberty power, its leakage of
+0.129 mW and the energy of its data pins, does not change. The fixed
+figures of the limits (6.5 mW for each 256x64 and 3.25 mW for each 32x46)
+are added for the static drop and stay as they are. The estimate in steady
+adaptation follows from the access rates of one 44-cycle sample, as given
+in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 16 16 16
+
+   * - Pins
+     - Access rate
+     - Release 1.4
+     - Derivative
+     - Saving
+   * - ``rclk`` of both register files of a partition
+     - 32 of 44
+     - 5.88 mW
+     - 4.28 mW
+     - 1.60 mW
+   * - ``wclk`` of both register files of a partition
+     - 32 of 44
+     - 5.88 mW
+     - 4.28 mW
+     - 1.60 mW
+   * - ``clk`` of the reference memory of a partition
+     - 1 of 44
+     - 2.94 mW
+     - 0.07 mW
+     - 2.88 mW
+   * - ``clk`` of the four loopback memories
+     - 1 of 44
+     - 11.77 mW
+     - 0.27 mW
+     - 11.50 mW
+
+A partition thus saves about 6.1 mW of 34.09 mW (18%) in steady
+adaptation, and the top about 4 x 6.1 + 11.5 = 35.8 mW of 181.33 mW (20%).
+The sign-off power runs on the testbenches' workloads instead, in which the
+memories idle more. The partition's run is the ``basic`` run of the
+partition testbench (5,811 cycles) and the top's the ``workload`` run of
+the top testbench (92,704 cycles), whose access counts ``make
+low-power-access`` gives. The top counts each partition at the power of the
+partition's own sign-off run. The estimate on those runs is given in the
+following table against the measured figures of the sign-off runs of run l1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Access rate
+     - Estimate
+     - Measured
+   * - Reference memory ``clk`` (partition run)
+     - 377 of 5,811
+     - 0.19 mW
+     - -
+   * - Register file ``rclk``, each (partition run)
+     - 3,874 of 5,811
+     - 1.96 mW
+     - -
+   * - Register file ``wclk``, each (partition run)
+     - 2,882 of 5,811
+     - 1.46 mW
+     - -
+   * - Partition memories, Liberty
+     - -
+     - 7.46 mW
+     - 7.45 mW
+   * - Partition total
+     - -
+     - 26.5 mW (-22%)
+     - 26.50 mW (-22.3%)
+   * - Loopback memory ``clk``, each (top run)
+     - 2,562 of 92,704
+     - 0.08 mW
+     - -
+   * - Top total
+     - -
+     - 139.5 mW (-23%)
+     - 139.60 mW (-23.0%)
+
+The goals of both levels' sign-off configurations are 15% below release
+1.4's recorded figures on the same runs: at most 28.97 mW for the partition
+and 154.1 mW for the top. The memory views are typical only, so every figure
+of this section is an estimate.
+
+17.6 Layout and Sign-off
+------------------------
+
+Both levels are laid out by the grade's flow from a fresh synthesis of the
+patched copy, with the grade's constraints, outlines, pins, power grid and
+spare cells of section 15, and closed at 914.2 ps and 1,828.4 ps at SS with
+5% OCV and 30 ps, and for hold at SS and FF, in both modes. The only change
+to the flow is the clock-tree step of section 17.3, selected by
+``MEMORY_CLOCK_GATES=on`` for these two levels, and no cell is placed by
+hand. ``signoff/dpd_lane_140gbd_lp.toml`` and
+``signoff/dpd_ident_140gbd_lp.toml`` include the locked limits of the
+levels, which are those of the grade, and add the power goals of section
+17.5. Equivalence proves each netlist against the patched copy, and the
+testbench, coverage and mutants run on it. The own checks of section 12.4
+run at both levels, with the clock check of section 17.3 and the memory
+gate enables in the four-state run. The abstract comparison holds the
+partition to release 1.3's abstract and the top to release 1.4's.

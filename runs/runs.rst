@@ -621,6 +621,28 @@ given once the stage that produces them has run (a dash before that).
      - 25,997.4
      - 23,760 / 27,075 (1,152 spares, 16 used)
      - `release-1.4.rst`
+   * - 2026-12-25-l1
+     - dpd_lane_140gbd_lp
+     - sign-off PASS, first layout of the low-power partition (second sign-off run)
+     - +43.8
+     - 0
+     - +15.0
+     - 0
+     - 0
+     - 2,614.5
+     - 12,357 routed (192 spares)
+     - `low-power.rst`
+   * - 2026-12-25-l1
+     - dpd_ident_140gbd_lp
+     - sign-off PASS, first layout of the low-power top (second sign-off run)
+     - +24.5
+     - 0
+     - +17.4
+     - 0
+     - 0
+     - 26,215.3
+     - 29,600 routed (1,152 spares)
+     - `low-power.rst`
 
 Areas are cell area plus macros (for the top, plus the four partitions'
 outlines). Cell counts leave out taps, fill and macros; placed counts are
@@ -666,6 +688,10 @@ to d17 are the ECO2 top's DRC alone on seeds 2 to 5 of run w2's layout,
 which run c10 rebuilt byte for byte; every marker lies over an empty
 256x64 memory. Run c10 is the whole ``make signoff`` of commit fdc2e30
 from a clean checkout at all six levels, whose ECO2 steps were run again
-on commit 0ece439 in the same build.
+on commit 0ece439 in the same build. Run l1 is the first layout of the
+low-power derivative's partition and top (release 1.5) in a working build
+on commit d713d0d's flow with the clock-tree step of commit 1e18bcd, and
+their sign-off runs, of which the first of each failed (run record
+"Low-Power Derivative with Gated Memory Clocks").
 Synthesis slack is the synthesis tool's estimate with wires counted by
 fan-out.

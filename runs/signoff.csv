@@ -41,6 +41,20 @@ dpd_ident_140gbd_eco2,setup_slack_ns,0.040776
 dpd_ident_140gbd_eco2,synth_cells,17866
 dpd_ident_140gbd_eco2,timed_endpoints,26903
 dpd_ident_140gbd_eco2,wire_length_um,305325
+dpd_ident_140gbd_lp,bench_cycles_per_update,44
+dpd_ident_140gbd_lp,cell_area_um2,4296.01
+dpd_ident_140gbd_lp,core_area_um2,48370.6
+dpd_ident_140gbd_lp,die_area_um2,50409.5
+dpd_ident_140gbd_lp,excepted_endpoints,48
+dpd_ident_140gbd_lp,exceptions,8
+dpd_ident_140gbd_lp,hold_slack_ns,0.017422
+dpd_ident_140gbd_lp,max_delays_ns,0.9142
+dpd_ident_140gbd_lp,period_ns,0.9142
+dpd_ident_140gbd_lp,power_mw,139.596
+dpd_ident_140gbd_lp,setup_slack_ns,0.024547
+dpd_ident_140gbd_lp,synth_cells,17870
+dpd_ident_140gbd_lp,timed_endpoints,26915
+dpd_ident_140gbd_lp,wire_length_um,309094
 dpd_ident_eco1,bench_cycles_per_update,44
 dpd_ident_eco1,cell_area_um2,3982.06
 dpd_ident_eco1,core_area_um2,48370.6
@@ -79,3 +93,15 @@ dpd_lane_140gbd,setup_slack_ns,0.022573
 dpd_lane_140gbd,synth_cells,9800
 dpd_lane_140gbd,timed_endpoints,7210
 dpd_lane_140gbd,wire_length_um,48961.1
+dpd_lane_140gbd_lp,cell_area_um2,1707.99
+dpd_lane_140gbd_lp,core_area_um2,4483.64
+dpd_lane_140gbd_lp,die_area_um2,4777.57
+dpd_lane_140gbd_lp,excepted_endpoints,0
+dpd_lane_140gbd_lp,exceptions,2
+dpd_lane_140gbd_lp,hold_slack_ns,0.014996
+dpd_lane_140gbd_lp,period_ns,0.9142
+dpd_lane_140gbd_lp,power_mw,26.4947
+dpd_lane_140gbd_lp,setup_slack_ns,0.04375
+dpd_lane_140gbd_lp,synth_cells,9829
+dpd_lane_140gbd_lp,timed_endpoints,7220
+dpd_lane_140gbd_lp,wire_length_um,51064.6
