@@ -249,11 +249,12 @@ SIGNOFF_LAYOUT := $(addprefix layout-,$(filter-out dpd_ident_140gbd_eco2,$(LEVEL
                   gds-dpd_ident_140gbd_release_1.2 layout-dpd_ident_140gbd_eco2 release-layouts-check
 SIGNOFF_RUNS   := $(addprefix signoff-run-,$(LEVELS))
 
-# The sign-off runs go in three chains side by side, one for each partition
-# with the tops that read its run, so that every top follows its partition.
-# Each run then takes five jobs, which keeps the chains within the cores.
-SIGNOFF_CHAINS     := dpd_lane,dpd_ident,dpd_ident_eco1 dpd_lane_140gbd,dpd_ident_140gbd,dpd_ident_140gbd_eco2 \
-                      dpd_lane_140gbd_lp,dpd_ident_140gbd_lp
+# The sign-off runs go in two chains side by side, one for each grade, each
+# partition ahead of the tops that read its run. Three chains ran the machine
+# out of memory with three tops at once, and two runs of five jobs keep the
+# peak within it.
+SIGNOFF_CHAINS     := dpd_lane,dpd_ident,dpd_ident_eco1 \
+                      dpd_lane_140gbd,dpd_lane_140gbd_lp,dpd_ident_140gbd,dpd_ident_140gbd_eco2,dpd_ident_140gbd_lp
 SIGNOFF_CHAIN_JOBS ?= 5
 comma              := ,
 
