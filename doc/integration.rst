@@ -1316,6 +1316,11 @@ signed them off.
      - Run c10
      - ``dpd_ident_140gbd_eco2`` after ECO2, over release 1.3's
        ``dpd_lane_140gbd``
+   * - 1.5
+     - 7068d33
+     - Run c11
+     - ``dpd_lane_140gbd_lp`` and ``dpd_ident_140gbd_lp``, the 140 GBd
+       grade with gated memory clocks
 
 17.1 Release 1.0
 ----------------
@@ -1442,6 +1447,17 @@ only M2 to M6 and V1 to V5 changed. The DRC draws covered every window that
 holds a used spare, a moved pin's cell or a rerouted net (run record
 "Metal-Only ECO2 on the 140 GBd Top").
 
+17.6 Release 1.5
+----------------
+
+Release 1.5 is the low-power derivative of release 1.4 (section 16 and the
+Bluebill-DPD Specification, section 17). It is commit 7068d33, signed off by
+run c11, one uninterrupted ``make signoff`` of that commit from a clean
+checkout at all eight levels, which also checked the layouts of releases
+1.0 to 1.4 by checksum (run record "Whole Sign-off of Release 1.5"). Its
+levels are new layouts from a fresh synthesis, not an ECO, so no frozen
+table applies, and the drop-in is held by the abstract comparison instead.
+
 17.7 Open Points
 ----------------
 
@@ -1557,3 +1573,17 @@ releases that each concerns. The source tags are those of section 12.
      - All
      - 73,074 routed in release 1.0 [R], 72,254 in release 1.2, 75,459 with
        1,920 spares in release 1.3 (runs c7 and c9)
+   * - The sign-off power of a top counts each partition at the power of
+       the partition's own sign-off run, which runs on the partition
+       testbench's workload, not at the partition's activity in the top's
+       workload. The top's figure therefore carries the partition
+       testbench's memory access rates (66.7% ``rclk``, 49.6% ``wclk``)
+       where the top's run reaches 70.8% and 69.6%.
+     - All
+     - Release 1.5: 4 x 26.50 mW of 139.60 mW
+   * - In the random-start runs of the top testbench both copies of the
+       access comparison start from unknown register values, because the
+       simulator ignores the random-reset option, so those two runs compare
+       one start state only.
+     - 1.5
+     - 2 of 24 runs

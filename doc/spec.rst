@@ -2701,9 +2701,11 @@ levels to them together with the targets of section 10.4.
 A gate's clock input hangs one leaf buffer above the registers, so each
 enable must settle about one buffer delay and the gate's setup time earlier
 than a register's data. Every enable of the table in section 17.1 leaves
-registers of its own level through a little logic, and the reference
-memory's write enable, which enters the partition through its ``ref_``
-ports, is registered in ``ref_store`` first. The sign-off timing checks each
+registers of its own level through a little logic. The reference memory's
+write enable enters the partition through its ``ref_`` ports and is
+registered at the partition's input first (``ref_wen_q``), and the loopback
+memories' enables come from the capture writer's, normalizer's and
+streamer's registers. The sign-off timing checks each
 gate's enable against that gate's own clock arrival, at SS and FF in both
 modes. The routed timing of each level lists them in
 ``5_final_gates_CORNER.txt``, and the worst figures are given in the
