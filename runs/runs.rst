@@ -643,6 +643,28 @@ given once the stage that produces them has run (a dash before that).
      - 26,215.3
      - 29,600 routed (1,152 spares)
      - `low-power.rst`
+   * - 2026-12-25-c11
+     - dpd_lane_140gbd_lp
+     - sign-off PASS, whole run of commit 7068d33 (eight levels)
+     - +43.8
+     - 0
+     - +15.0
+     - 0
+     - 0
+     - 2,614.5
+     - 12,357 routed (192 spares)
+     - `release-1.5.rst`
+   * - 2026-12-25-c11
+     - dpd_ident_140gbd_lp
+     - sign-off PASS, whole run of commit 7068d33 (eight levels)
+     - +24.5
+     - 0
+     - +17.4
+     - 0
+     - 0
+     - 26,215.3
+     - 29,600 routed (1,152 spares)
+     - `release-1.5.rst`
 
 Areas are cell area plus macros (for the top, plus the four partitions'
 outlines). Cell counts leave out taps, fill and macros; placed counts are
@@ -692,6 +714,9 @@ on commit 0ece439 in the same build. Run l1 is the first layout of the
 low-power derivative's partition and top (release 1.5) in a working build
 on commit d713d0d's flow with the clock-tree step of commit 1e18bcd, and
 their sign-off runs, of which the first of each failed (run record
-"Low-Power Derivative with Gated Memory Clocks").
+"Low-Power Derivative with Gated Memory Clocks"). Run c11 is the whole ``make
+signoff`` of commit 7068d33 from a clean checkout at all eight levels, whose
+low-power layouts are run l1's byte for byte; a first attempt on commit
+68d33f1 ran out of memory with three tops at once and was stopped.
 Synthesis slack is the synthesis tool's estimate with wires counted by
 fan-out.
