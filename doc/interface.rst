@@ -530,6 +530,8 @@ following table, which hold in every release.
      - 2 cycles after the first pin cycle with ``lpb_valid`` at 0
    * - Cycle in which a reference snapshot fails because ``ref_valid`` fell
      - 2 cycles after the first pin cycle with ``ref_valid`` at 0
+   * - Cycle in which a capture fails because no reference snapshot started
+     - c_L + 257
 
 Release 1.4 is release 1.3's 140 GBd top after ECO2. In it the cancel also
 sets IRQ_STATUS.CANCELLED (section 7.4), and nothing else sets that bit. A
@@ -905,7 +907,7 @@ The fields are listed in the following table. Bits that are not listed read
      - CMD
      - RW1C
      - 0
-     - A CMD write with more than one bit set was refused.
+     - A CMD write with more than one of bits [3:0] set was refused.
    * - MU
      - [15:0]
      - MU
@@ -1025,7 +1027,7 @@ in the following table.
      - SLVERR, tap unchanged
      - REFUSED.TAP_WRITE and IRQ_STATUS.REFUSED
 
-A CMD write with more than one bit set is refused at any time. None of its
+A CMD write with more than one of bits [3:0] set is refused at any time. None of its
 commands is executed, it is answered OKAY, and REFUSED.CMD and
 IRQ_STATUS.REFUSED are set. A CMD write of 0 has no effect. STOP is never
 refused.
@@ -1313,8 +1315,7 @@ request is acted on first, the table says that the order is free.
      - The capture is cancelled and PHASE is 0 when the write's response is
        offered (section 4.1). Up to release 1.3 no IRQ_STATUS bit is set,
        and release 1.4 sets CANCELLED.
-   * - STOP acted on in the cycle in which the loopback snapshot starts
-       (release 1.1)
+   * - STOP acted on in cycle c_L + 1 (release 1.1)
      - The snapshot wins. STOP_PENDING is set, and the window and its
        export complete (section 4.1).
    * - STOP while PHASE is not 0 otherwise (and in release 1.0 in every
@@ -1386,7 +1387,8 @@ section 8. The ports are blocked as listed in the following table.
      - Held at 0.
    * - ``irq``
      - Register reset
-     - Held at 0.
+     - Held at 0 from the second rising edge of ``axi_clk`` after the pin
+       falls.
    * - ``lpb_valid``, ``ref_valid``
      - Core reset
      - Ignored.
