@@ -71,6 +71,7 @@ include tools/flow.mk
 -include tools/sim.mk
 include mk/signoff.mk
 include mk/handoff.mk
+include mk/capture.mk
 include mk/eco.mk
 include mk/grade.mk
 include mk/eco2.mk
@@ -80,6 +81,7 @@ include mk/abstracts.mk
 include mk/gaps.mk
 include mk/spares.mk
 include mk/low_power.mk
+include mk/capture_bench.mk
 
 .PHONY: all ci FORCE
 all: place
