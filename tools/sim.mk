@@ -19,7 +19,6 @@ sim_partitions_dpd_ident       := dpd_lane
 sim_partitions_dpd_ident_eco1  := dpd_lane
 sim_partitions_dpd_lane_140gbd  :=
 sim_partitions_dpd_ident_140gbd := dpd_lane_140gbd
-sim_partitions_dpd_ident_140gbd_eco2 := dpd_lane_140gbd
 sim_partitions_dpd_lane_140gbd_lp  :=
 sim_partitions_dpd_ident_140gbd_lp := dpd_lane_140gbd_lp
 
@@ -93,7 +92,7 @@ $(foreach level,$(LEVELS),$(eval $(call scan_shift_rules,$(level))))
 # ----------------------------------------------------------------------------
 xcheck_bench_dpd_lane       := tb/xcheck/lane_xcheck_tb.sv
 xcheck_bench_dpd_ident      := tb/xcheck/top_xcheck_tb.sv
-xcheck_bench_dpd_ident_eco1  = $(BUILD)/eco1/src/tb/xcheck/top_xcheck_tb.sv
+xcheck_bench_dpd_ident_eco1  = $(CAPTURE_130_SRC)/tb/xcheck/top_xcheck_tb.sv
 xcheck_top_dpd_lane         := lane_xcheck_tb
 xcheck_top_dpd_ident        := top_xcheck_tb
 xcheck_top_dpd_ident_eco1   := top_xcheck_tb
@@ -101,24 +100,18 @@ xcheck_top_dpd_ident_eco1   := top_xcheck_tb
 # The 140 GBd grade runs the benches of its RTL: the released partition's and
 # the top's of the ECO1 copy
 xcheck_bench_dpd_lane_140gbd  := $(xcheck_bench_dpd_lane)
-xcheck_bench_dpd_ident_140gbd  = $(xcheck_bench_dpd_ident_eco1)
+xcheck_bench_dpd_ident_140gbd  = $(BUILD)/eco1/src/tb/xcheck/top_xcheck_tb.sv
 xcheck_top_dpd_lane_140gbd    := lane_xcheck_tb
 xcheck_top_dpd_ident_140gbd   := top_xcheck_tb
 
-# ECO2 runs the bench of its own copy, on the RTL and on the ECO's final
-# netlist, since its layout starts from release 1.3's routed top
-xcheck_bench_dpd_ident_140gbd_eco2  = $(BUILD)/eco2/src/tb/xcheck/top_xcheck_tb.sv
-xcheck_top_dpd_ident_140gbd_eco2   := top_xcheck_tb
-
-# Runs of a level: its RTL and a netlist. The top after ECO1 runs the ECO's
-# final netlist, since its layout starts from the routed database.
+# Runs of a level: its RTL and a netlist. The 130 GBd top of release 1.6
+# also runs its final netlist.
 xcheck_runs_of              = $(or $(xcheck_runs_$(1)),rtl synth)
-xcheck_runs_dpd_ident_eco1 := rtl final
+xcheck_runs_dpd_ident_eco1 := rtl synth final
 
 # The 140 GBd levels also run their final netlists, which hold the spare cells
 xcheck_runs_dpd_lane_140gbd  := rtl synth final
 xcheck_runs_dpd_ident_140gbd := rtl synth final
-xcheck_runs_dpd_ident_140gbd_eco2 := rtl final
 xcheck_netlist_synth        = $(call level_synth,$(1))
 xcheck_netlist_final        = $(BUILD)/$(1)/flow/5_final.v
 
@@ -126,7 +119,7 @@ xcheck_netlist_final        = $(BUILD)/$(1)/flow/5_final.v
 # memory clock gates compiled as a second top. Results go to
 # build/low_power/xcheck_LEVEL/, beside the copy.
 xcheck_bench_dpd_lane_140gbd_lp   = $(LOW_POWER_SRC)/tb/xcheck/lane_xcheck_tb.sv
-xcheck_bench_dpd_ident_140gbd_lp  = $(LOW_POWER_SRC)/tb/xcheck/top_xcheck_tb.sv
+xcheck_bench_dpd_ident_140gbd_lp  = $(CAPTURE_LP_SRC)/tb/xcheck/top_xcheck_tb.sv
 xcheck_top_dpd_lane_140gbd_lp    := lane_xcheck_tb
 xcheck_top_dpd_ident_140gbd_lp   := top_xcheck_tb
 xcheck_runs_dpd_lane_140gbd_lp   := rtl synth final
