@@ -17,31 +17,28 @@ BUILD  := build
 # without them, rebuilt in build folders of its own from the grade's
 # synthesized netlists, so that no database of one release is reused for the
 # other. The low-power derivative of release 1.5 is the grade with gated
-# memory clocks, from its own source copy (mk/low_power.mk).
+# memory clocks, from its own source copy (mk/low_power.mk). From release 1.6
+# on, the two delivered tops, dpd_ident_eco1 and dpd_ident_140gbd_lp, are laid
+# out from copies that carry the capture mend (mk/capture.mk).
 RELEASED_BLOCKS    := dpd_lane dpd_ident
 GRADE_BLOCKS       := dpd_lane_140gbd dpd_ident_140gbd
 LOW_POWER_BLOCKS   := dpd_lane_140gbd_lp dpd_ident_140gbd_lp
 SPARE_BLOCKS       := $(GRADE_BLOCKS) $(LOW_POWER_BLOCKS)
-SPARE_LEVELS       := $(SPARE_BLOCKS) dpd_ident_140gbd_eco2
+SPARE_LEVELS       := $(SPARE_BLOCKS)
 RELEASE_1_2_BLOCKS := dpd_lane_140gbd_release_1.2 dpd_ident_140gbd_release_1.2
-BLOCKS             := $(RELEASED_BLOCKS) $(GRADE_BLOCKS) $(RELEASE_1_2_BLOCKS) $(LOW_POWER_BLOCKS)
+BLOCKS             := $(RELEASED_BLOCKS) dpd_ident_eco1 $(GRADE_BLOCKS) $(RELEASE_1_2_BLOCKS) $(LOW_POWER_BLOCKS)
 PARTITIONS         := dpd_lane dpd_lane_140gbd dpd_lane_140gbd_release_1.2 dpd_lane_140gbd_lp
-GRADE_TOPS         := dpd_ident dpd_ident_140gbd dpd_ident_140gbd_release_1.2 dpd_ident_140gbd_lp
+GRADE_TOPS         := dpd_ident dpd_ident_eco1 dpd_ident_140gbd dpd_ident_140gbd_release_1.2 dpd_ident_140gbd_lp
 
-# Levels that the project's checks judge: the released blocks, the top after
-# ECO1 and the 140 GBd grade. The ECO's files lie under build/dpd_ident_eco1
-# with the names of the released top's, and its RTL is the patched copy of make
-# eco1-source, which the grade's top reads too.
-LEVELS                         := $(RELEASED_BLOCKS) dpd_ident_eco1 $(GRADE_BLOCKS) dpd_ident_140gbd_eco2 \
-                                  $(LOW_POWER_BLOCKS)
-TOPS                           := dpd_ident dpd_ident_eco1 dpd_ident_140gbd dpd_ident_140gbd_eco2 dpd_ident_140gbd_lp
+# Levels that the project's checks judge. Release 1.0's top and release 1.3's
+# levels are built as the start of the later ones and as references.
+LEVELS                         := $(RELEASED_BLOCKS) dpd_ident_eco1 $(GRADE_BLOCKS) $(LOW_POWER_BLOCKS)
+TOPS                           := dpd_ident dpd_ident_eco1 dpd_ident_140gbd dpd_ident_140gbd_lp
 level_design_dpd_ident_eco1    := dpd_ident
 level_design_dpd_lane_140gbd   := dpd_lane
 level_design_dpd_ident_140gbd  := dpd_ident
 level_grade_dpd_lane_140gbd    := 140gbd
 level_grade_dpd_ident_140gbd   := 140gbd
-level_design_dpd_ident_140gbd_eco2 := dpd_ident
-level_grade_dpd_ident_140gbd_eco2  := 140gbd
 level_design_dpd_lane_140gbd_release_1.2  := dpd_lane
 level_design_dpd_ident_140gbd_release_1.2 := dpd_ident
 level_grade_dpd_lane_140gbd_release_1.2   := 140gbd
@@ -54,7 +51,7 @@ level_grade_dpd_lane_140gbd_lp   := 140gbd
 level_grade_dpd_ident_140gbd_lp  := 140gbd
 level_gates_dpd_lane_140gbd_lp   := on
 level_gates_dpd_ident_140gbd_lp  := on
-design_json_dpd_ident_eco1      = $(BUILD)/eco1/src/design.json
+design_json_dpd_ident_eco1      = $(CAPTURE_130_DESIGN)
 design_json_dpd_lane_140gbd     = $(BUILD)/grade_140gbd/dpd_lane.json
 design_json_dpd_ident_140gbd    = $(BUILD)/grade_140gbd/dpd_ident.json
 level_design                    = $(or $(level_design_$(1)),$(1))
@@ -76,7 +73,6 @@ include mk/eco.mk
 include mk/grade.mk
 include mk/eco2.mk
 include mk/eco2_bench.mk
-include mk/eco2_handoff.mk
 include mk/abstracts.mk
 include mk/gaps.mk
 include mk/spares.mk
@@ -234,6 +230,7 @@ LANE_CORNER_VIEWS := $(call lane_corner_views,dpd_lane)
 
 FLOORPLAN_VIEWS_dpd_lane         :=
 FLOORPLAN_VIEWS_dpd_ident        := $(LANE_ABSTRACT)
+FLOORPLAN_VIEWS_dpd_ident_eco1   := $(LANE_ABSTRACT)
 FLOORPLAN_VIEWS_dpd_lane_140gbd  :=
 FLOORPLAN_VIEWS_dpd_ident_140gbd := $(call lane_abstract,dpd_lane_140gbd)
 FLOORPLAN_VIEWS_dpd_lane_140gbd_release_1.2  :=
@@ -426,7 +423,7 @@ $(BUILD)/$(1)/reports/5_final_timing.txt: $(BUILD)/$(1)/flow/5_final.odb \
 	$$(call run_stage,$(1),5_timing_ff,flow/dpd_ident/final_timing.tcl,run TIMING_CORNER=FF)
 	cat $(BUILD)/$(1)/reports/5_final_timing_{ss,tt,ff}_summary.txt > $$@
 endef
-$(foreach top,$(GRADE_TOPS) dpd_ident_140gbd_eco2,$(eval $(call top_rules,$(top),$(call level_partition,$(top)))))
+$(foreach top,$(GRADE_TOPS),$(eval $(call top_rules,$(top),$(call level_partition,$(top)))))
 
 # ----------------------------------------------------------------------------
 # Targets by block
@@ -441,13 +438,8 @@ endef
 $(foreach block,$(BLOCKS),$(eval $(call block_targets,$(block))))
 
 # Floorplan and scan targets, held on the newest placed DEF of a level with
-# the level's own settings, as its flow reads them. The top after ECO1 starts from the routed database and has only its final DEF,
-# from which the fill stage has removed the channel blockages.
-floorplan_defs = $(or $(floorplan_defs_$(1)),$(addprefix $(BUILD)/$(1)/flow/,2_place.def 2_1_gpl.def))
-floorplan_defs_dpd_ident_eco1 := $(BUILD)/dpd_ident_eco1/flow/5_final.def
-floorplan_args_dpd_ident_eco1 := --filled
-floorplan_defs_dpd_ident_140gbd_eco2 := $(BUILD)/dpd_ident_140gbd_eco2/flow/5_final.def
-floorplan_args_dpd_ident_140gbd_eco2 := --filled --connections flow/dpd_ident/eco2_connections.txt
+# the level's own settings, as its flow reads them
+floorplan_defs = $(addprefix $(BUILD)/$(1)/flow/,2_place.def 2_1_gpl.def)
 
 define floorplan_check
 .PHONY: check-floorplan-$(1)

@@ -1,25 +1,27 @@
 # ============================================================================
-# abstracts.mk : 140 GBd abstracts against the releases they replace
+# abstracts.mk : abstracts against the releases they replace
 # ============================================================================
 
 # ----------------------------------------------------------------------------
-# Grade against release 1.1
+# Levels against their releases
 # ----------------------------------------------------------------------------
-# The grade must drop into the chip in place of release 1.1, so each of its
-# abstracts is compared with the release's level as built in this build
+# Each level must drop into the chip in place of the release it replaces, so
+# its abstract is compared with that release's level as built in this build
 # folder, not with another build's files. A partition's abstract comes from
 # its layout, a top's from the hand-off views, and neither is built here.
+# The 140 GBd grade replaces release 1.1, whose abstracts are release 1.0's,
+# since ECO1 moved no pin.
 abstract_release_dpd_lane_140gbd  := dpd_lane
-abstract_release_dpd_ident_140gbd := dpd_ident_eco1
+abstract_release_dpd_ident_140gbd := dpd_ident
 
-# The top after ECO2 must keep the abstract of release 1.3's top, since a
-# metal-only change moves no pin
-abstract_release_dpd_ident_140gbd_eco2 := dpd_ident_140gbd
+# The 130 GBd top with the capture mend replaces release 1.1
+abstract_release_dpd_ident_eco1 := dpd_ident
 
-# The low-power derivative of release 1.5 is a drop-in for release 1.4: its
-# partition keeps release 1.3's abstract and its top release 1.4's
+# The low-power levels replace release 1.4, whose partition is release 1.3's
+# and whose top keeps the abstract of release 1.3's top, since ECO2 was a
+# metal-only change
 abstract_release_dpd_lane_140gbd_lp  := dpd_lane_140gbd
-abstract_release_dpd_ident_140gbd_lp := dpd_ident_140gbd_eco2
+abstract_release_dpd_ident_140gbd_lp := dpd_ident_140gbd
 
 abstract_lef = $(if $(filter $(1),$(TOPS)),$(HANDOFF)/views/$(1),$(BUILD)/$(1)/abstract)/$(call level_design,$(1)).lef
 
@@ -30,7 +32,7 @@ compare-abstracts-$(1):
 	  --report $(BUILD)/$(1)/reports/compare_abstracts.txt \
 	  $$(call abstract_lef,$(abstract_release_$(1))) $$(call abstract_lef,$(1))
 endef
-$(foreach level,$(GRADE_BLOCKS) dpd_ident_140gbd_eco2 $(LOW_POWER_BLOCKS),$(eval $(call compare_abstracts_target,$(level))))
+$(foreach level,dpd_ident_eco1 $(GRADE_BLOCKS) $(LOW_POWER_BLOCKS),$(eval $(call compare_abstracts_target,$(level))))
 
 # ----------------------------------------------------------------------------
 # Self-test

@@ -5,27 +5,24 @@
 # ----------------------------------------------------------------------------
 # Releases
 # ----------------------------------------------------------------------------
-# Release 1.1 is the top after ECO1 over the partition of release 1.0, whose
-# views it hands off again, checked by checksum against release 1.0's.
 # Release 1.3 is the 140 GBd grade with spare cells, and each of its levels
-# also hands off its spare report. Release 1.2, the same grade without
-# spares, keeps the hand-off of its own commit. Release 1.4 is the 140 GBd
-# top after the metal-only ECO2 over the partition of release 1.3, whose
-# views it hands off again like release 1.1. Its top adds the list of GDS
-# layers that the ECO changed. Release 1.5 is the low-power derivative, a
-# new partition and top with gated memory clocks, each with its spare report.
-# Each level goes to build/handoff/release-R/DESIGN.
+# also hands off its spare report. Release 1.6 holds both delivered grades,
+# each in a folder of its own: the 130 GBd top with the capture mend over
+# release 1.0's partition, whose views it hands off again, checked by
+# checksum against release 1.0's, and the low-power 140 GBd top with the
+# mend over release 1.5's partition. Releases 1.1, 1.2, 1.4 and 1.5 keep the
+# hand-off of their own commits. Each level goes to
+# build/handoff/release-R/DESIGN, or build/handoff/release-1.6/GRADE/DESIGN.
 HANDOFF          := $(BUILD)/handoff
-HANDOFF_RELEASES := 1.0 1.1 1.3 1.4 1.5
+HANDOFF_RELEASES := 1.0 1.3 1.6
 HANDOFF_CORNERS  := SS TT FF
 HANDOFF_MODES    := func shift
 
 handoff_levels_1.0 := dpd_lane dpd_ident
-handoff_levels_1.1 := dpd_lane dpd_ident_eco1
 handoff_levels_1.3 := dpd_lane_140gbd dpd_ident_140gbd
-handoff_levels_1.4 := dpd_lane_140gbd dpd_ident_140gbd_eco2
-handoff_levels_1.5 := dpd_lane_140gbd_lp dpd_ident_140gbd_lp
-handoff_folder      = $(HANDOFF)/release-$(1)/$(call level_design,$(2))
+handoff_levels_1.6 := dpd_lane dpd_ident_eco1 dpd_lane_140gbd_lp dpd_ident_140gbd_lp
+handoff_grade_1.6   = $(if $(call level_grade,$(1)),140gbd,130gbd)/
+handoff_folder      = $(HANDOFF)/release-$(1)/$(call handoff_grade_$(1),$(2))$(call level_design,$(2))
 
 # ----------------------------------------------------------------------------
 # Sources
@@ -44,12 +41,8 @@ handoff_sdc    = $(HANDOFF)/sdc/$(1)/$(call level_design,$(1))_$(2).sdc
 handoff_lower  = $(subst S,s,$(subst T,t,$(subst F,f,$(1))))
 
 # Netlists handed off, each one checked by the cell-list report. The final
-# netlist keeps the design's own name. The tops after ECO1 and ECO2 have no
-# placed or ECO netlist of their own, since their layouts start from a routed
-# database.
+# netlist keeps the design's own name.
 handoff_stages                = $(or $(handoff_stages_$(1)),synthesis placed eco final)
-handoff_stages_dpd_ident_eco1 := synthesis final
-handoff_stages_dpd_ident_140gbd_eco2 := synthesis final
 handoff_netlist_synthesis     = $(call level_synth,$(1))
 handoff_netlist_placed        = $(BUILD)/$(1)/flow/2_place.v
 handoff_netlist_eco           = $(BUILD)/$(1)/flow/4_eco.v
@@ -77,18 +70,14 @@ $(foreach level,$(LEVELS),$(eval $(call cell_list_report_target,$(level))))
 # ----------------------------------------------------------------------------
 # Each spare of the record, read in the level's final DEF with its place, the
 # nets that tie it and, for a flop, its chain and position. A top reads the
-# abstract of its own grade's partition. The top after ECO2 reads the record
-# of release 1.3's top, and its report also marks the spares that the
-# connection list used.
-SPARE_REPORT_LEVELS := $(SPARE_BLOCKS) dpd_ident_140gbd_eco2
+# abstract of its own grade's partition.
+SPARE_REPORT_LEVELS := $(SPARE_BLOCKS)
 SPARE_LEFS   := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
                 $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_32x46.lef
 spare_lefs    = $(SPARE_LEFS) $(if $(filter dpd_ident%,$(1)),$(BUILD)/$(call level_partition,$(1))/abstract/dpd_lane.lef)
 spare_record  = $(or $(spare_record_$(1)),$(BUILD)/$(1)/reports/spares.tsv)
 spare_report  = $(BUILD)/$(1)/reports/spare_report.txt
 
-spare_record_dpd_ident_140gbd_eco2 := $(BUILD)/dpd_ident_140gbd/reports/spares.tsv
-spare_args_dpd_ident_140gbd_eco2   := --connections flow/dpd_ident/eco2_connections.txt
 
 # Level, DEF, record
 spare_report_run = python3 scripts/spare_report.py --level $(1) --def $(2) --record $(3) \
@@ -244,8 +233,6 @@ handoff_level_items_dpd_ident      = $(call handoff_top_items,dpd_ident)
 handoff_level_items_dpd_ident_eco1 = $(call handoff_top_items,dpd_ident_eco1)
 handoff_level_items_dpd_ident_140gbd = $(call handoff_top_items,dpd_ident_140gbd) $(call handoff_spare_item,dpd_ident_140gbd)
 handoff_level_items_dpd_ident_140gbd_lp = $(call handoff_top_items,dpd_ident_140gbd_lp) $(call handoff_spare_item,dpd_ident_140gbd_lp)
-handoff_level_items_dpd_ident_140gbd_eco2 = $(call handoff_top_items,dpd_ident_140gbd_eco2) \
-  $(call handoff_spare_item,dpd_ident_140gbd_eco2) --item layers:changed_layers.txt=$(ECO2_CHANGED_LAYERS)
 
 # The spare report of a level with spare cells
 handoff_spare_item = --item spares:$(call level_design,$(1))_spares.txt=$(call spare_report,$(1))
@@ -253,13 +240,10 @@ handoff_spare_item = --item spares:$(call level_design,$(1))_spares.txt=$(call s
 # Inputs that a level's collection writes first
 handoff_inputs = cell-list-report-$(1) handoff-sdc-$(1) $(if $(filter $(1),$(TOPS)),handoff-views-$(1)) \
   $(if $(filter $(1),$(SPARE_REPORT_LEVELS)),spare-report-$(1)) $(handoff_more_inputs_$(1))
-handoff_more_inputs_dpd_ident_140gbd_eco2 := eco2-layers
 
 # A level that an earlier release handed off must hand off the same files
-handoff_same_1.1_dpd_lane := --same-as $(call handoff_folder,1.0,dpd_lane)
-handoff_after_1.1_dpd_lane := handoff-1.0-dpd_lane
-handoff_same_1.4_dpd_lane_140gbd  := --same-as $(call handoff_folder,1.3,dpd_lane_140gbd)
-handoff_after_1.4_dpd_lane_140gbd := handoff-1.3-dpd_lane_140gbd
+handoff_same_1.6_dpd_lane := --same-as $(call handoff_folder,1.0,dpd_lane)
+handoff_after_1.6_dpd_lane := handoff-1.0-dpd_lane
 
 # A collection that fails leaves no folder behind
 define handoff_target

@@ -33,14 +33,15 @@ $(LOW_POWER_LANE_DESIGN): $(LOW_POWER_DESIGN) ;
 .PHONY: low-power-source
 low-power-source: $(LOW_POWER_DESIGN)
 
-# The grade's clocks and bench runs on the copy's descriptions
+# The grade's clocks and bench runs on the copies' descriptions. The top is
+# the low-power copy with the capture mend (mk/capture.mk).
 design_json_dpd_lane_140gbd_lp  = $(GRADE_140GBD)/dpd_lane_lp.json
 design_json_dpd_ident_140gbd_lp = $(GRADE_140GBD)/dpd_ident_lp.json
 
 $(design_json_dpd_lane_140gbd_lp): $(LOW_POWER_LANE_DESIGN) constraints/grades.tcl scripts/grade_design.py
 	python3 scripts/grade_design.py --grade 140gbd --design $< --out $@
 
-$(design_json_dpd_ident_140gbd_lp): $(LOW_POWER_DESIGN) constraints/grades.tcl scripts/grade_design.py
+$(design_json_dpd_ident_140gbd_lp): $(CAPTURE_LP_DESIGN) constraints/grades.tcl scripts/grade_design.py
 	python3 scripts/grade_design.py --grade 140gbd --design $< --out $@
 
 .PHONY: low-power-designs

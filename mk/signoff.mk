@@ -9,7 +9,7 @@
 # parasitics, timed in one session for each mode and corner. FLAT_FROM=signoff
 # reads the netlists and parasitics that the sign-off runs wrote. In the names
 # of parasitics, % stands for the corner. The released top keeps build/flat,
-# the top after ECO1 has build/dpd_ident_eco1/flat.
+# every other top has build/TOP/flat.
 FLAT         := $(BUILD)/flat
 FLAT_MODES   := func shift
 FLAT_CORNERS := SS FF
@@ -127,7 +127,7 @@ $(foreach level,$(LEVELS),$(eval $(call signoff_run_target,$(level))))
 # ----------------------------------------------------------------------------
 # The top's DRC on another draw of its sampled windows, and the place of each
 # marker on the layout. Each seed runs in its own folder under the heavy lock.
-# DRC_CONFIG=signoff/dpd_ident_eco1.toml draws the ECO'd top, and
+# DRC_CONFIG=signoff/dpd_ident_eco1.toml draws the 130 GBd top of release 1.6, and
 # signoff/dpd_ident_140gbd.toml the 140 GBd top, whose markers are placed on
 # that grade's partition. A partition's config (signoff/dpd_lane*.toml) draws
 # the partition on its own, into build/drc_lane*_seedN.
@@ -187,10 +187,6 @@ drc-markers-selftest:
 # partition
 DRC_COVERAGE_RUNS = $(wildcard $(BUILD)/signoff/$(DRC_LEVEL)/drc) $(wildcard $(BUILD)/drc$(DRC_TAG)_seed*/drc)
 
-# The ECO2 top also names the windows that hold a used spare, a moved pin's
-# cell or a rerouted net
-DRC_FOCUS_dpd_ident_140gbd_eco2 := $(BUILD)/dpd_ident_140gbd_eco2/reports/eco2_changed.txt
-
 .PHONY: drc-coverage
 drc-coverage:
 	python3 scripts/drc_coverage.py $(patsubst %/drc,%,$(DRC_COVERAGE_RUNS)) \
@@ -235,41 +231,40 @@ drc-coverage-selftest:
 # ----------------------------------------------------------------------------
 # Whole sign-off
 # ----------------------------------------------------------------------------
-# Layout of each level to GDS, the partition first and the top after ECO1
-# last, release 1.2's layouts and ECO2's layout, whose stage holds its start
-# to release 1.3's checksum, then the checksums of the layouts of releases
-# 1.0 to 1.4, then the sign-off run
-# of each level, then the project's own checks: flat timing of each top, and
-# the scan, reset, Vt, cell-list, floorplan and clock checks of each level,
-# and the derivative's access comparison and power by group. Each step runs
-# in its own make and is logged in build/signoff_steps. A failed layout stops
+# Layouts of release 1.0 and of the 140 GBd grade of releases 1.2 and 1.3,
+# held to their checksums, then the layouts of the levels of the current
+# release, the sign-off run of each of them, and the project's own checks:
+# flat timing of each top, the scan, reset, Vt, cell-list, floorplan, clock
+# and IR checks of each level, the abstracts against the releases replaced,
+# the spare reports and the capture mend's bench. The earlier releases were
+# signed off at their own commits and are not run again. Each step runs in
+# its own make and is logged in build/signoff_steps. A failed layout stops
 # the run, since sign-off would then judge the files of an earlier one.
 SIGNOFF_STEPS  := $(BUILD)/signoff_steps
-SIGNOFF_LAYOUT := $(addprefix layout-,$(filter-out dpd_ident_140gbd_eco2,$(LEVELS))) \
-                  gds-dpd_ident_140gbd_release_1.2 layout-dpd_ident_140gbd_eco2 release-layouts-check
-SIGNOFF_RUNS   := $(addprefix signoff-run-,$(LEVELS))
+SIGNOFF_LEVELS := dpd_lane dpd_ident_eco1 dpd_lane_140gbd_lp dpd_ident_140gbd_lp
+SIGNOFF_TOPS   := $(filter $(TOPS),$(SIGNOFF_LEVELS))
+SIGNOFF_LAYOUT := $(addprefix layout-,dpd_lane dpd_ident dpd_lane_140gbd dpd_ident_140gbd) \
+                  gds-dpd_ident_140gbd_release_1.2 release-layouts-check \
+                  $(addprefix layout-,$(filter-out dpd_lane,$(SIGNOFF_LEVELS)))
+SIGNOFF_RUNS   := $(addprefix signoff-run-,$(SIGNOFF_LEVELS))
 
 # The sign-off runs go in two chains side by side, one for each grade, each
-# partition ahead of the tops that read its run. Three chains ran the machine
+# partition ahead of the top that reads its run. Three chains ran the machine
 # out of memory with three tops at once, and two runs of five jobs keep the
 # peak within it.
-SIGNOFF_CHAINS     := dpd_lane,dpd_ident,dpd_ident_eco1 \
-                      dpd_lane_140gbd,dpd_lane_140gbd_lp,dpd_ident_140gbd,dpd_ident_140gbd_eco2,dpd_ident_140gbd_lp
+SIGNOFF_CHAINS     := dpd_lane,dpd_ident_eco1 dpd_lane_140gbd_lp,dpd_ident_140gbd_lp
 SIGNOFF_CHAIN_JOBS ?= 5
 comma              := ,
 
-ifneq ($(sort $(subst $(comma), ,$(SIGNOFF_CHAINS))),$(sort $(LEVELS)))
-$(error SIGNOFF_CHAINS does not hold each level of LEVELS once)
+ifneq ($(sort $(subst $(comma), ,$(SIGNOFF_CHAINS))),$(sort $(SIGNOFF_LEVELS)))
+$(error SIGNOFF_CHAINS does not hold each level of SIGNOFF_LEVELS once)
 endif
-SIGNOFF_CHECKS := $(foreach level,$(LEVELS),scan-shift-$(level) xcheck-$(level) vt-mix-handoff-$(level) \
-                    cell-list-report-$(level) check-floorplan-$(level)) $(addprefix clock-check-,$(TOPS)) \
-                  $(addprefix ir-split-,$(TOPS)) compare-abstracts-dpd_lane_140gbd eco2-nets-check eco-stitch-test \
-                  handoff-views-dpd_ident_eco1 handoff-views-dpd_ident_140gbd compare-abstracts-dpd_ident_140gbd \
-                  $(addprefix spare-report-,$(SPARE_BLOCKS)) spare-check-selftest-dpd_ident_140gbd_eco2 \
-                  handoff-views-dpd_ident_140gbd_eco2 compare-abstracts-dpd_ident_140gbd_eco2 \
-                  spare-report-dpd_ident_140gbd_eco2 eco2-layers drc-coverage-dpd_ident_140gbd_eco2 \
-                  compare-abstracts-dpd_lane_140gbd_lp handoff-views-dpd_ident_140gbd_lp \
-                  compare-abstracts-dpd_ident_140gbd_lp low-power-access low-power-power
+SIGNOFF_CHECKS := $(foreach level,$(SIGNOFF_LEVELS),scan-shift-$(level) xcheck-$(level) vt-mix-handoff-$(level) \
+                    cell-list-report-$(level) check-floorplan-$(level)) $(addprefix clock-check-,$(SIGNOFF_TOPS)) \
+                  $(addprefix ir-split-,$(SIGNOFF_TOPS)) handoff-views-dpd_ident handoff-views-dpd_ident_eco1 \
+                  compare-abstracts-dpd_ident_eco1 handoff-views-dpd_ident_140gbd compare-abstracts-dpd_lane_140gbd_lp \
+                  handoff-views-dpd_ident_140gbd_lp compare-abstracts-dpd_ident_140gbd_lp \
+                  $(addprefix spare-report-,$(LOW_POWER_BLOCKS)) capture-bench-check
 
 # Step name, make arguments. It sets status on a failure.
 define signoff_step
@@ -297,7 +292,7 @@ signoff:
 	      $(call signoff_step,signoff-run-$(level),signoff-run-$(level) SIGNOFF_JOBS=$(SIGNOFF_CHAIN_JOBS))) \
 	    exit $$status ) & chains="$$chains $$!"; ) \
 	  for chain in $$chains; do wait $$chain || status=1; done; \
-	  $(foreach top,$(TOPS),$(call signoff_step,flat-timing-$(top),flat-timing-$(top) FLAT_FROM=signoff)) \
+	  $(foreach top,$(SIGNOFF_TOPS),$(call signoff_step,flat-timing-$(top),flat-timing-$(top) FLAT_FROM=signoff)) \
 	  $(foreach target,$(SIGNOFF_CHECKS),$(call signoff_step,$(target),$(target))) \
 	fi; \
 	echo; echo "Sign-off steps:"; grep -v '^#' $(SIGNOFF_STEPS)/summary.txt; \
@@ -311,6 +306,6 @@ signoff:
 # paths at SS and hold paths at FF in both modes, into runs/excerpts
 .PHONY: signoff-excerpts
 signoff-excerpts:
-	$(foreach level,$(LEVELS),python3 scripts/signoff_excerpt.py --block $(level) --out $(BUILD)/signoff/$(level) \
+	$(foreach level,$(SIGNOFF_LEVELS),python3 scripts/signoff_excerpt.py --block $(level) --out $(BUILD)/signoff/$(level) \
 	  --log $(SIGNOFF_STEPS)/signoff-run-$(level).log --command "make signoff (signoff run signoff/$(level).toml)" \
 	  --excerpt runs/excerpts/$(level)_signoff.txt --paths runs/excerpts/$(level)_paths.txt;)

@@ -59,7 +59,8 @@ step cell_list_rejects_bad make cell-list-selftest
 step eco1_source make eco1-source
 step eco2_source make eco2-source build/grade_140gbd/dpd_ident_eco2.json
 step grade_source make grade-140gbd-source
-step low_power_source make low-power-source low-power-designs
+step low_power_source make low-power-source
+step capture_source make capture-source low-power-designs
 
 # ----------------------------------------------------------------------------
 # Top bench, mutants and coverage
@@ -77,17 +78,18 @@ bench_lane() {
   step signoff_lane_bench signoff_step signoff_lane_bench signoff run signoff/dpd_lane.toml \
     --only lock,design,bench,mutants,coverage -j $bench_cores --out build/ci/signoff_lane
 
-  # ECO1 and ECO2 patched copies
+  # 130 GBd top with the capture mend
   step signoff_eco1_bench signoff_step signoff_eco1_bench signoff run signoff/dpd_ident_eco1.toml \
     --only lock,design,bench -j $bench_cores --out build/ci/signoff_eco1
-  step signoff_eco2_bench signoff_step signoff_eco2_bench signoff run signoff/dpd_ident_140gbd_eco2.toml \
-    --only lock,design,bench -j $bench_cores --out build/ci/signoff_eco2
 
   # Low-power derivative
   step signoff_lane_140gbd_lp_bench signoff_step signoff_lane_140gbd_lp_bench signoff run signoff/dpd_lane_140gbd_lp.toml \
     --only lock,design,bench -j $bench_cores --out build/ci/signoff_lane_140gbd_lp
   step signoff_top_140gbd_lp_bench signoff_step signoff_top_140gbd_lp_bench signoff run signoff/dpd_ident_140gbd_lp.toml \
     --only lock,design,bench -j $bench_cores --out build/ci/signoff_top_140gbd_lp
+
+  # Capture mend tests, failing on the unmended RTL of both tops
+  step capture_bench make capture-bench-check
 
   # 140 GBd grade
   step signoff_lane_140gbd_design signoff_step signoff_lane_140gbd_design signoff run signoff/dpd_lane_140gbd.toml \
@@ -153,8 +155,6 @@ grade_lane() {
   step handoff_rejects_bad make handoff-selftest
   step handoff_sdc_rejects_bad make handoff-sdc-selftest
   step eco1_cases_rejects_bad make eco1-cases-selftest
-  step eco2_nets_rejects_bad make eco2-nets-selftest
-  step gds_layers_rejects_bad make gds-layers-selftest
   step abstracts_rejects_bad make compare-abstracts-selftest
   step ir_split_rejects_bad make ir-split-selftest
   step release_layouts_rejects_bad make release-layouts-selftest
@@ -178,7 +178,6 @@ early_level() {
 
 early_lane() {
   early_level dpd_ident_eco1 dpd_ident
-  early_level dpd_ident_140gbd_eco2 dpd_ident
   early_level dpd_lane_140gbd_lp dpd_lane
 }
 
