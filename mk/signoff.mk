@@ -232,8 +232,8 @@ drc-coverage-selftest:
 # Whole sign-off
 # ----------------------------------------------------------------------------
 # Layouts of release 1.0 and of the 140 GBd grade of releases 1.2 and 1.3,
-# held to their checksums, then the layouts of the levels of the current
-# release, the sign-off run of each of them, and the project's own checks:
+# the layouts of the levels of the current release, the checksums of the
+# earlier releases' layouts, then the sign-off run of each current level, and the project's own checks:
 # flat timing of each top, the scan, reset, Vt, cell-list, floorplan, clock
 # and IR checks of each level, the abstracts against the releases replaced,
 # the spare reports and the capture mend's bench. The earlier releases were
@@ -244,8 +244,8 @@ SIGNOFF_STEPS  := $(BUILD)/signoff_steps
 SIGNOFF_LEVELS := dpd_lane dpd_ident_eco1 dpd_lane_140gbd_lp dpd_ident_140gbd_lp
 SIGNOFF_TOPS   := $(filter $(TOPS),$(SIGNOFF_LEVELS))
 SIGNOFF_LAYOUT := $(addprefix layout-,dpd_lane dpd_ident dpd_lane_140gbd dpd_ident_140gbd) \
-                  gds-dpd_ident_140gbd_release_1.2 release-layouts-check \
-                  $(addprefix layout-,$(filter-out dpd_lane,$(SIGNOFF_LEVELS)))
+                  gds-dpd_ident_140gbd_release_1.2 $(addprefix layout-,$(filter-out dpd_lane,$(SIGNOFF_LEVELS))) \
+                  release-layouts-check
 SIGNOFF_RUNS   := $(addprefix signoff-run-,$(SIGNOFF_LEVELS))
 
 # The sign-off runs go in two chains side by side, one for each grade, each
