@@ -233,10 +233,11 @@ drc-coverage-selftest:
 # ----------------------------------------------------------------------------
 # Layouts of release 1.0 and of the 140 GBd grade of releases 1.2 and 1.3,
 # the layouts of the levels of the current release, the checksums of the
-# earlier releases' layouts, then the sign-off run of each current level, and the project's own checks:
-# flat timing of each top, the scan, reset, Vt, cell-list, floorplan, clock
-# and IR checks of each level, the abstracts against the releases replaced,
-# the spare reports and the capture mend's bench. The earlier releases were
+# earlier releases' layouts, then the sign-off run of each current level,
+# and the project's own checks: flat timing of each top, the scan, reset,
+# Vt, cell-list, floorplan, clock and IR checks of each level, the abstracts
+# against the releases replaced, the spare reports and the capture mend's
+# bench. The earlier releases were
 # signed off at their own commits and are not run again. Each step runs in
 # its own make and is logged in build/signoff_steps. A failed layout stops
 # the run, since sign-off would then judge the files of an earlier one.
