@@ -462,14 +462,15 @@ A capture follows these rules.
    before c_L is ignored.
 4. Transfer t of each snapshot is written to word t of its memories
    (section 3). REF_OFFSET receives c_R - c_L.
-5. The capture ends when both snapshots have 256 transfers, and the window
-   goes on to its power phase.
+5. The capture ends when both of its snapshots have 256 transfers, and the
+   window goes on to its power phase.
 6. The capture fails when ``lpb_valid`` or ``ref_valid`` is 0 in any of the
-   255 cycles after its snapshot start, or when no reference snapshot starts
-   by c_L + 255. IRQ_STATUS.CAPTURE_ERROR is then set and no adaptation
-   runs. PHASE returns to 0, or a new capture is armed at once in continuous
-   mode when no stop is pending. The memories hold a partly written window,
-   and POWER, STEP, MSE0 to MSE3 and WINDOWS keep their values.
+   255 cycles after the start of its own snapshot, or when no reference
+   snapshot starts by c_L + 255, and in no other case.
+   IRQ_STATUS.CAPTURE_ERROR is then set and no adaptation runs. PHASE
+   returns to 0, or a new capture is armed at once in continuous mode when
+   no stop is pending. The memories hold a partly written window, and
+   POWER, STEP, MSE0 to MSE3 and WINDOWS keep their values.
 7. Valid and data outside an armed capture are ignored, without error.
 8. In release 1.1, a STOP acted on while the capture is armed and the
    loopback snapshot has not started cancels the capture (section 4.1).
@@ -538,12 +539,7 @@ sets IRQ_STATUS.CANCELLED (section 7.4), and nothing else sets that bit. A
 capture that fails or completes in the cycle in which the STOP is acted on is
 not cancelled. It goes on to its power phase or fails as rules 5 and 6 of
 section 4 state, with the STOP handled as above, and CANCELLED is not set.
-This also holds in continuous mode when the reference snapshot fails one
-cycle after the loopback snapshot of the same capture. The reference's
-failure then comes in the cycle in which the next capture is being armed, so
-a STOP acted on in that cycle ends the loop without CANCELLED, and a STOP
-one cycle later cancels the capture. In releases up to 1.3 a cancel sets no
-IRQ_STATUS bit.
+In releases up to 1.3 a cancel sets no IRQ_STATUS bit.
 
 In release 1.0 a STOP while PHASE is 1 only sets STOP_PENDING, whether the
 snapshot has started or not. The capture then stays armed until a rising

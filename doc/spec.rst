@@ -996,6 +996,9 @@ every run, so that a case patched by an ECO reaches the bench.
 (pass), with a copy in which one expected POWER word is one higher (fail)
 and with an empty folder (fail).
 
+The bench of release 1.6 adds the capture mend's parts of section 18.3 to
+``test=capture``.
+
 The workload run reads PASSES twice while a window adapts, at two ``clk``
 cycle counts far apart, and prints the cycles divided by the difference in
 passes, rounded. The sign-off goal holds this figure to 44 or fewer.
@@ -1009,10 +1012,11 @@ after reset, flat timing of the top with the four routed partitions, the Vt
 mix and the excluded-cell report on every handed-off netlist, a floorplan
 check of utilization, channel width, keep-outs, pin sides, macro
 orientation, chains and routing layers, and the clock tree check of section
-10.4. ``make signoff`` runs them after the sign-off command at every level.
-The low-power derivative adds the memory clock targets of section 17.3, the
-memory gate enables in the four-state run and the access comparison of
-section 17.2.
+10.4. ``make signoff`` runs them after the sign-off command at each level
+of the current release. The low-power derivative adds the memory clock
+targets of section 17.3, the memory gate enables in the four-state run and
+the access comparison of section 17.2. Release 1.6 adds the capture bench
+check of section 18.3.
 
 12.5 Mutants
 ------------
@@ -2837,3 +2841,154 @@ testbench, coverage and mutants run on it. The own checks of section 12.4
 run at both levels, with the clock check of section 17.3 and the memory
 gate enables in the four-state run. The abstract comparison holds the
 partition to release 1.3's abstract and the top to release 1.4's.
+
+18 Capture Mend (Release 1.6)
+=============================
+
+A capture is decided by its own snapshots alone (Bluebill-DPD Interface
+Specification, section 4, rules 5 and 6). ``capture_writer`` and
+``ref_distributor`` report the end and the failure of their snapshots to
+``capture_ctrl`` as one-cycle pulses (``done`` and ``error``), each a
+register loaded one cycle after the transfer that decides it. When a capture
+fails in continuous mode the sequencer arms the next one at once, and the
+following cycle is that capture's ``cap_begin`` cycle. A pulse of the failed
+capture's other snapshot can arrive in exactly that cycle, for example when
+its reference takes its last transfer one cycle after the loopback falls.
+Release 1.6 lets the sequencer take the four pulses only outside the
+``cap_begin`` cycle, and keeps the writer's clock gate open in the cycle
+after each of its pulses. Ports, registers, pins and outlines are those of
+the releases it replaces, and the partitions do not change.
+
+18.1 Logic
+----------
+
+The change is the patch ``eco/capture/rtl.patch``, whose terms are given in
+the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Signal
+     - Function
+   * - ``lpb_done_armed``, ``ref_done_armed``
+     - ``lpb_done & ~cap_begin``, ``ref_done & ~cap_begin``. They set the
+       snapshot flags of the CAPTURE state.
+   * - ``lpb_error_armed``, ``ref_error_armed``
+     - ``lpb_error & ~cap_begin``, ``ref_error & ~cap_begin``
+   * - ``capture_failed``
+     - ``lpb_error_armed | ref_error_armed``. The cancel term of release 1.4
+       and later reads this signal, so a STOP in the ``cap_begin`` cycle
+       always cancels.
+   * - ``capture_complete``
+     - ``(lpb_complete | lpb_done_armed) & (ref_complete | ref_done_armed)``
+   * - Writer gate enable
+     - ``cap_begin | cap_arm | (state != IDLE) | mem_we | done | error``
+
+Both units take ``cap_begin`` at the edge that ends its cycle, and every
+pulse is a register. A pulse seen while ``cap_begin`` is 1 was therefore
+loaded at the edge that opened the cycle, for the capture before. Since a
+failure is no longer taken in that cycle, ``cap_begin`` is never 1 in two
+cycles in a row, and from the next cycle on every pulse belongs to the armed
+capture.
+
+The writer clears its pulses at the next edge of its gated clock. When the
+sequencer left CAPTURE at the edge at which the writer raised ``error``,
+which happens when the reference failed one cycle earlier, the enable fell
+with the pulse still set, and the pulse stayed until the next START opened
+the gate. The ``done | error`` term holds the gate open for the one cycle
+that clears the pulse. The reference distributor runs on the free clock and
+needs no such term.
+
+18.2 Levels and Layout
+----------------------
+
+The patch is applied by ``make capture-source`` to the source of each
+delivered top that carries the fault, as given in the following table. The
+level names are those of the tops they replace, so the locked limits of
+those names apply.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 20 56
+
+   * - Level
+     - Grade
+     - Source
+   * - ``dpd_ident_eco1``
+     - 130 GBd
+     - The ECO1 copy (release 1.1) with the patch, over four ``dpd_lane``
+       of release 1.0
+   * - ``dpd_ident_140gbd_lp``
+     - 140 GBd
+     - The low-power copy (release 1.5) with the patch, over four
+       ``dpd_lane_140gbd_lp`` of release 1.5
+
+Each top is laid out afresh by its grade's flow from a fresh synthesis, with
+the grade's constraints, outline, pins and power grid, and at 140 GBd with
+the spare cells of section 15 and the memory clock gates of section 17. No
+cell is placed by hand. The 130 GBd top was release 1.0's database patched
+by the ECO1 stage in release 1.1, and the 140 GBd low-power top never used
+ECO2's metal-only stage. Neither stage is part of the build any more. Their
+scripts stay in ``flow/dpd_ident`` and run at the commits of releases 1.1 and
+1.4. The sign-off configuration of the 130 GBd top holds ports, pins, pin
+order and outline to release 1.0's final layout, which release 1.1 kept,
+and the abstract comparison holds both tops to the abstracts of the
+releases they replace.
+
+18.3 Testbench
+--------------
+
+``eco/capture/tb.patch`` adds the parts of the following table to
+``test=capture`` of both tops' bench. Each part places its snapshots by pin
+cycle with a player of its own, because the bench's capture server gives
+every snapshot of a bus the same length, and checks that each pin edge fell
+in its placed cycle. The part reads IRQ_ENABLE bit 4 to learn whether the
+top has CANCELLED, and the check below holds that answer to the grade.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Part
+     - Check
+   * - ``mend_stale_done_short_loopback``
+     - Continuous mode. A loopback of 254 transfers with its reference from
+       c_L fails, and the next window's reference starts 100 cycles after
+       its loopback. PHASE stays 1 until that reference's last transfer, and
+       POWER, STEP, MSE0 to MSE3, REF_OFFSET, PASSES and 32 taps equal the
+       model's on the new snapshots.
+   * - ``mend_stale_done_late_reference``
+     - The same with a loopback of 255 transfers and the reference from
+       c_L + 1.
+   * - ``mend_rearm_snapshot_loopback_first``
+     - Continuous mode. The loopback falls in pin cycle p and its reference
+       in p + 1, so the capture fails in F = p + 2. A loopback rising in
+       F + 1 is taken (POWER and REF_OFFSET are its own).
+   * - ``mend_rearm_snapshot_reference_first``
+     - The same with the reference falling in p - 1 and the loopback in p,
+       so F = p + 1.
+   * - ``mend_rearm_stop``
+     - Both orders, with a STOP acted on in F + 1. The capture being armed
+       is cancelled, with CANCELLED where the top has it, later snapshots
+       are ignored, and the results and taps are kept.
+   * - ``mend_start_after_failure``
+     - Single mode. A reference that falls one cycle before its 40-transfer
+       loopback fails the capture. A START 100 and 5,000 cycles later arms
+       a capture (STATUS 0x101, IRQ_STATUS 0), which a STOP then cancels.
+
+The 140 GBd copy also takes ``eco/capture/140gbd/tb_cancel.patch``, which
+changes the last point of release 1.4's part
+``cancelled_none_failed_capture``, a STOP acted on in the cycle in which a
+reference fails one cycle after its loopback. That cycle is the next
+capture's first armed cycle, so the point now expects the cancel, with
+CANCELLED set and ``irq`` raised.
+
+``make capture-bench-check`` runs the mended bench's ``test=capture`` on the
+unmended and the mended RTL of both tops. Every part must fail on the
+unmended RTL and every part and whole run must pass on the mended RTL, but
+``mend_rearm_stop`` must pass on both 130 GBd RTLs: without CANCELLED, a
+cancel and a second failure of the new capture leave the same registers and
+pins, because CAPTURE_ERROR is already set by the real failure.
+``make capture-bench-record`` writes the table of every part on all four
+runs.
