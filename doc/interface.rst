@@ -855,7 +855,8 @@ The fields are listed in the following table. Bits that are not listed read
      - CANCELLED
      - RW1C
      - 0
-     - A STOP cancelled a capture (section 4.1). Release 1.4 only.
+     - A STOP cancelled a capture (section 4.1). The 140 GBd top from
+       release 1.4 on.
    * - IRQ_ENABLE
      - [3:0]
      - as IRQ_STATUS
@@ -867,7 +868,8 @@ The fields are listed in the following table. Bits that are not listed read
      - CANCELLED
      - RW
      - 0
-     - 1 lets CANCELLED drive ``irq``. Release 1.4 only.
+     - 1 lets CANCELLED drive ``irq``. The 140 GBd top from release 1.4
+       on.
    * - REFUSED
      - [0]
      - START
@@ -1505,4 +1507,5 @@ Scan shift keeps 10 ns clocks and 4 ns outside delays.
 
 Release 1.3 adds spare cells to the grade and changes nothing at the ports.
 Release 1.4 adds bit 4 of IRQ_STATUS and IRQ_ENABLE (sections 4.1, 7.2 and
-7.4) and changes nothing else at the ports.
+7.4) and changes nothing else at the ports. Releases 1.5 and 1.6 keep them
+at this grade, and the 130 GBd top of release 1.6 has no bit 4.
