@@ -42,3 +42,14 @@ $(CAPTURE_LP_DESIGN): $$(LOW_POWER_DESIGN) $(CAPTURE_PATCHES) $(CAPTURE_LP_PATCH
 
 .PHONY: capture-source
 capture-source: $(CAPTURE_130_DESIGN) $(CAPTURE_LP_DESIGN)
+
+# ----------------------------------------------------------------------------
+# Pictures (committed, generated here)
+# ----------------------------------------------------------------------------
+.PHONY: capture-pictures
+capture-pictures: $(BUILD)/dpd_ident_eco1/flow/5_final.odb $(BUILD)/dpd_ident_140gbd_lp/flow/5_final.odb \
+    flow/common/image.tcl
+	$(call run_stage,dpd_ident_eco1,image_release_1.6,flow/common/image.tcl,image IMAGE_OF=5_final IMAGE_PIXELS=480 \
+	  IMAGE_FILE=$(CURDIR)/runs/capture-130gbd-layout.png)
+	$(call run_stage,dpd_ident_140gbd_lp,image_release_1.6,flow/common/image.tcl,image IMAGE_OF=5_final IMAGE_PIXELS=480 \
+	  IMAGE_FILE=$(CURDIR)/runs/capture-140gbd-layout.png)

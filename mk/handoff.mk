@@ -8,9 +8,10 @@
 # Release 1.3 is the 140 GBd grade with spare cells, and each of its levels
 # also hands off its spare report. Release 1.6 holds both delivered grades,
 # each in a folder of its own: the 130 GBd top with the capture mend over
-# release 1.0's partition, whose views it hands off again, checked by
-# checksum against release 1.0's, and the low-power 140 GBd top with the
-# mend over release 1.5's partition. Releases 1.1, 1.2, 1.4 and 1.5 keep the
+# release 1.0's partition and the low-power 140 GBd top with the mend over
+# release 1.5's partition. Both partitions are handed off again from their
+# layouts, whose final DEF and GDS make release-layouts-check holds to those
+# releases. Releases 1.1, 1.2, 1.4 and 1.5 keep the
 # hand-off of their own commits. Each level goes to
 # build/handoff/release-R/DESIGN, or build/handoff/release-1.6/GRADE/DESIGN.
 HANDOFF          := $(BUILD)/handoff
@@ -242,8 +243,6 @@ handoff_inputs = cell-list-report-$(1) handoff-sdc-$(1) $(if $(filter $(1),$(TOP
   $(if $(filter $(1),$(SPARE_REPORT_LEVELS)),spare-report-$(1)) $(handoff_more_inputs_$(1))
 
 # A level that an earlier release handed off must hand off the same files
-handoff_same_1.6_dpd_lane := --same-as $(call handoff_folder,1.0,dpd_lane)
-handoff_after_1.6_dpd_lane := handoff-1.0-dpd_lane
 
 # A collection that fails leaves no folder behind
 define handoff_target

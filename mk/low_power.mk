@@ -98,8 +98,9 @@ include mk/low_power_bench.mk
 # ----------------------------------------------------------------------------
 # Pictures (committed, generated here)
 # ----------------------------------------------------------------------------
-# The README's picture of the low-power top, and the partition with the
-# memory clock gates and their buffers highlighted
+# The low-power top, and the partition with the memory clock gates and
+# their buffers highlighted. The committed pictures are release 1.5's, made
+# at commit 7068d33; from release 1.6 on this top carries the capture mend.
 .PHONY: low-power-pictures
 low-power-pictures: $(BUILD)/dpd_ident_140gbd_lp/flow/5_final.odb $(BUILD)/dpd_lane_140gbd_lp/flow/5_final.odb flow/common/image.tcl
 	$(call run_stage,dpd_ident_140gbd_lp,image_picture,flow/common/image.tcl,image IMAGE_OF=5_final IMAGE_PIXELS=480 \
