@@ -432,8 +432,8 @@ were shown are listed in the following table.
        before the tree, as for every scan flop. QN drives only the next SI,
        and each spare flop is stitched into a chain of its own clock.
      - Scan shift simulation through all 20 chains of both grade levels with
-       the spares (``make scan-shift-dpd_lane_140gbd`` and
-       ``make scan-shift-dpd_ident_140gbd``, in ``make signoff``). The spare
+       the spares (``make scan-shift-LEVEL`` of each 140 GBd level, in
+       ``make signoff`` for the levels of the current release). The spare
        part of the floorplan check (``make check-floorplan-LEVEL``, in CI for
        the partition) and its self-test.
    * - S2

@@ -555,7 +555,7 @@ which a STOP cancels an armed capture whose loopback snapshot has not
 started. It is commit 851d84c, signed off by the whole run c2 of that
 commit. Its layout is an ECO on the routed top of release 1.0, and it holds
 the partition of release 1.0 unchanged. The commits and sign-off runs of
-every release are given in section 17. The releases are collected by
+every release are given in section 18. The releases are collected by
 
     make handoff
 
@@ -577,8 +577,9 @@ as given in the following table.
      - ``build/handoff/release-1.0/dpd_ident``
    * - 1.1
      - ``build/handoff/release-1.1/dpd_lane``, the same files as release
-       1.0's
-     - ``build/handoff/release-1.1/dpd_ident``, the top after ECO1
+       1.0's, written at commit 851d84c to 7068d33
+     - ``build/handoff/release-1.1/dpd_ident``, the top after ECO1, written
+       at commit 851d84c to 7068d33
    * - 1.2
      - ``build/handoff/release-1.2/dpd_lane``, the 140 GBd partition, written
        at commit 21803f0 only
@@ -591,17 +592,25 @@ as given in the following table.
        cells (section 14)
    * - 1.4
      - ``build/handoff/release-1.4/dpd_lane``, the same files as release
-       1.3's
+       1.3's, written at commit 0ece439 to 7068d33
      - ``build/handoff/release-1.4/dpd_ident``, the 140 GBd top after ECO2
-       (section 15)
+       (section 15), written at commit 0ece439 to 7068d33
    * - 1.5
-     - ``build/handoff/release-1.5/dpd_lane``, the low-power partition
+     - ``build/handoff/release-1.5/dpd_lane``, the low-power partition,
+       written at commit 7068d33
      - ``build/handoff/release-1.5/dpd_ident``, the low-power top (section
-       16)
+       16), written at commit 7068d33
+   * - 1.6
+     - ``build/handoff/release-1.6/130gbd/dpd_lane``, release 1.0's
+       partition, and ``build/handoff/release-1.6/140gbd/dpd_lane``, release
+       1.5's low-power partition
+     - ``build/handoff/release-1.6/130gbd/dpd_ident`` and
+       ``build/handoff/release-1.6/140gbd/dpd_ident``, the two tops with the
+       capture mend (section 17)
 
-The design keeps its name, ``dpd_ident``, in release 1.1, so its views
-replace those of release 1.0 at the chip without a change of instance or
-cell name.
+The design keeps its name, ``dpd_ident``, in every release, so the views of
+a release replace those of the release before at the chip without a change
+of instance or cell name.
 
 9.2 Files
 ---------
@@ -739,9 +748,9 @@ views.
 11 Open Items
 =============
 
-Every level of releases 1.0 to 1.4 passed sign-off with SIGNOFF PASS in the
-runs that section 17 names. The points that remain open are given in section
-17.7, each with its figures and the releases that it concerns.
+Every level of every release passed sign-off with SIGNOFF PASS in the runs
+that section 18 names. The points that remain open are given in section
+18.8, each with its figures and the releases that it concerns.
 
 12 Sources of Figures
 =====================
@@ -1279,7 +1288,108 @@ keep the following in mind.
 - The Liberty views of the memories are typical only, so every power figure
   here is an estimate.
 
-17 Releases
+17 Capture Mend (Release 1.6)
+=============================
+
+17.1 What Changes at the Chip
+-----------------------------
+
+Release 1.6 mends the capture sequencer of both delivered tops, the 130 GBd
+top of release 1.1 and the 140 GBd low-power top of release 1.5
+(Bluebill-DPD Specification, section 18). A capture is now ended and failed
+by its own snapshots alone, as rules 5 and 6 of the Bluebill-DPD Interface
+Specification, section 4, state. In releases 1.0 to 1.5 the end or the
+failure of a snapshot could be taken by the next capture in its first armed
+cycle, with the effects at the ports given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 32 28
+
+   * - Input
+     - Releases 1.0 to 1.5
+     - Release 1.6
+   * - Continuous mode, a capture fails and its reference takes its last
+       transfer one cycle later
+     - The next window's capture ends with its loopback, and the window
+       adapts on up to 100 reference words of the failed capture.
+     - The capture waits for its own reference.
+   * - Continuous mode, a capture fails and its other snapshot falls one
+       cycle later
+     - A loopback snapshot rising in the first armed cycle is lost. From
+       release 1.4, a STOP acted on in that cycle ends the loop without
+       CANCELLED.
+     - The snapshot is taken, and a STOP in that cycle cancels the capture,
+       with CANCELLED at 140 GBd.
+   * - A reference fails one cycle before its loopback falls, and a START
+       follows at any later time
+     - The new capture fails at once, with CAPTURE_ERROR.
+     - The capture is armed.
+
+Registers, ports, pin positions and layers, outlines, partition places,
+bump model, clocks and port budgets are those of the releases replaced, and
+the partitions are the same layouts. Each top is a new layout, so its timing
+views and its figures change, as given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 17 17 16 16
+
+   * - Figure
+     - Release 1.1
+     - Release 1.6, 130 GBd
+     - Release 1.5
+     - Release 1.6, 140 GBd
+   * - Setup at SS, top
+     - +19.4 ps
+     - +40.2 ps
+     - +24.5 ps
+     - +37.8 ps
+   * - Hold at FF, top
+     - +18.1 ps
+     - +18.1 ps
+     - +17.4 ps
+     - +17.4 ps
+   * - Flat setup at SS / hold at FF
+     - +19.4 / +15.7 ps
+     - +37.8 / +15.9 ps
+     - +31.5 / +15.3 ps
+     - +37.8 / +15.3 ps
+   * - Top power at TT, top testbench workload, partitions included
+     - 167.56 mW
+     - 167.44 mW
+     - 139.60 mW
+     - 139.63 mW
+   * - Static drop, top / combined
+     - 2.15% / 2.42%
+     - 2.15% / 2.42%
+     - 1.80% / 2.02%
+     - 1.80% / 2.02%
+   * - Routed cells of the top's own logic
+     - 26,579
+     - 26,556
+     - 29,600
+     - 28,876
+
+The figures of release 1.6 are those of run c12 (run record "Whole
+Sign-off of Release 1.6"), whose layouts equal run m1's.
+
+17.2 Levels
+-----------
+
+The tops keep the level names of the releases they replace,
+``dpd_ident_eco1`` at 130 GBd and ``dpd_ident_140gbd_lp`` at 140 GBd, and
+the design keeps its name, ``dpd_ident``. The 130 GBd top is laid out by
+the released top's flow, no longer by the ECO1 stage on release 1.0's
+database, so its cells are placed afresh, and it has a placed and an ECO
+netlist of its own in the hand-off. Its abstract equals release 1.1's, which
+is release 1.0's, and the sign-off command holds its ports, pins, pin order
+and outline to release 1.0's final layout. The 140 GBd top's abstract equals
+release 1.5's, which is release 1.3's. The partitions are handed off again
+unchanged, and their final DEF and GDS equal those of releases 1.0 and 1.5
+by the checksums that ``make signoff`` checks.
+
+18 Releases
 ===========
 
 A release is named by its commit, because a tag does not travel with the
@@ -1321,15 +1431,21 @@ signed them off.
      - Run c11
      - ``dpd_lane_140gbd_lp`` and ``dpd_ident_140gbd_lp``, the 140 GBd
        grade with gated memory clocks
+   * - 1.6
+     - 117a33f
+     - Run c12
+     - ``dpd_ident_eco1`` over release 1.0's ``dpd_lane``, and
+       ``dpd_ident_140gbd_lp`` over release 1.5's ``dpd_lane_140gbd_lp``,
+       both tops with the capture mend
 
-17.1 Release 1.0
+18.1 Release 1.0
 ----------------
 
 Release 1.0 is the block at a ``clk`` period of 984.6 ps, with the levels
 ``dpd_lane`` and ``dpd_ident``. Its figures are those of sections 1 to 12,
 from run c1 (run record "Whole Sign-off and Release Runs").
 
-17.2 Release 1.1
+18.2 Release 1.1
 ----------------
 
 Release 1.1 is release 1.0 with one functional ECO on the top (ECO1). A STOP
@@ -1342,7 +1458,7 @@ sign-off configuration of its own. It added 66 cells, removed 9 and routed
 Specification, section 13.2), in run c2 (run record "Whole Sign-off of
 Release 1.1").
 
-17.3 Release 1.2
+18.3 Release 1.2
 ----------------
 
 Release 1.2 is the 140 GBd speed grade of release 1.1's function, at a
@@ -1365,7 +1481,7 @@ rebuild in build folders of their own to the final DEF and GDS of runs c7 and
 c8, which ``make signoff`` checks by checksum. It is not signed off again at
 later commits, and its hand-off stays at its commit.
 
-17.4 Release 1.3
+18.4 Release 1.3
 ----------------
 
 Release 1.3 is release 1.2 with groups of spare cells in the base layers of
@@ -1431,7 +1547,7 @@ views collected at the head differ from those of its commit. The GDS, LEF,
 netlists and SPEF are not affected. An integrator who took release 1.3's
 top Liberty should take the one that ``make handoff`` writes now.
 
-17.5 Release 1.4
+18.5 Release 1.4
 ----------------
 
 Release 1.4 is ECO2 on release 1.3's routed 140 GBd top (section 15 and the
@@ -1447,7 +1563,7 @@ only M2 to M6 and V1 to V5 changed. The DRC draws covered every window that
 holds a used spare, a moved pin's cell or a rerouted net (run record
 "Metal-Only ECO2 on the 140 GBd Top").
 
-17.6 Release 1.5
+18.6 Release 1.5
 ----------------
 
 Release 1.5 is the low-power derivative of release 1.4 (section 16 and the
@@ -1458,7 +1574,22 @@ checkout at all eight levels, which also checked the layouts of releases
 levels are new layouts from a fresh synthesis, not an ECO, so no frozen
 table applies, and the drop-in is held by the abstract comparison instead.
 
-17.7 Open Points
+18.7 Release 1.6
+----------------
+
+Release 1.6 is the capture mend on both delivered tops (section 17 and the
+Bluebill-DPD Specification, section 18). It is commit 117a33f, signed off by
+run c12, one uninterrupted ``make signoff`` of that commit from a clean
+checkout at its four levels, which also checked the layouts of releases 1.0,
+1.2 and 1.3 and release 1.5's partition by checksum (run record "Whole
+Sign-off of Release 1.6"). The tops are new layouts from a fresh synthesis.
+The 130 GBd top's frozen table holds only its ports, pins, pin order and
+outline to release 1.0's final layout, and the abstract comparison holds
+both tops to the releases they replace. The ECO1 and ECO2 stages are no
+longer built, and the tops of releases 1.1, 1.4 and 1.5 rebuild at commit
+7068d33.
+
+18.8 Open Points
 ----------------
 
 The points that remain open are given in the following table, with the
@@ -1471,6 +1602,20 @@ releases that each concerns. The source tags are those of section 12.
    * - Point
      - Releases
      - Figure
+   * - A finished capture's done or error pulse is taken by the next capture
+       in its first armed cycle (section 17.1). Release 1.6 mends the two
+       delivered tops. The earlier releases keep the fault at their commits.
+     - 1.0 to 1.5
+     - 3 cases at the ports
+   * - At 130 GBd a STOP acted on in the first armed cycle after a failure
+       leaves the same registers and pins whether it cancels the capture or
+       fails it a second time, because CAPTURE_ERROR is already set and the
+       top has no CANCELLED. The bench part ``mend_rearm_stop`` therefore
+       passes before and after the mend at that grade, and catches the
+       fault only at 140 GBd. The masked failure in that cycle is caught at
+       both grades by the parts that take a snapshot rising in it.
+     - 1.6 at 130 GBd
+     - 1 of 6 mend parts
    * - The 256x64 memories are empty cells in the GDS of every level,
        because the kit has no layout for them. The integrator merges the
        memory's own GDS over its LEF outline (section 9.2).
@@ -1547,7 +1692,7 @@ releases that each concerns. The source tags are those of section 12.
        mutant of it cannot be caught by the bench. A set and a clear of
        CANCELLED cannot meet at the ports either, so the set-over-clear
        priority is held by an RTL assertion alone (review row C3).
-     - 1.4
+     - 1.4 to 1.6 at 140 GBd
      - -
    * - In a whole ``make signoff`` the ECO2 top's DRC runs on its default
        draw, which checks 13 of the 17 windows that hold the change. The
@@ -1558,7 +1703,7 @@ releases that each concerns. The source tags are those of section 12.
        memories
    * - The 140 GBd top's Liberty views and self-contained SDCs that releases
        1.2 and 1.3 handed off at their commits were written with the 130 GBd
-       partition's timing views (section 17.4). ``make handoff`` writes them
+       partition's timing views (section 18.4). ``make handoff`` writes them
        with the grade's own partition from release 1.4 on.
      - 1.2, 1.3
      - Up to about 52 ps in a Liberty value
@@ -1580,7 +1725,7 @@ releases that each concerns. The source tags are those of section 12.
        testbench's memory access rates (66.7% ``rclk``, 49.6% ``wclk``)
        where the top's run reaches 70.8% and 69.6%.
      - All
-     - Release 1.5: 4 x 26.50 mW of 139.60 mW
+     - Release 1.6 at 140 GBd: 4 x 26.50 mW of 139.63 mW
    * - In the random-start runs of the top testbench both copies of the
        access comparison start from unknown register values, because the
        simulator ignores the random-reset option, so those two runs compare

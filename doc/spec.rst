@@ -1351,7 +1351,9 @@ synthesized netlists over the same random leaf values, copies their fan-in
 cones from the new netlist, sweeps the gates that lose their last load,
 places only the new cells with all others held, routes only the touched
 nets, traces the scan chains against the start's, and then runs release
-1.0's timing ECO with its margins (10 ps setup, 15 ps hold). The four
+1.0's timing ECO with its margins (10 ps setup, 15 ps hold). From release
+1.6 the 130 GBd top is laid out afresh (section 18.2), and this stage and
+its targets run at commit 7068d33. The four
 partitions are reused with their released views.
 
 A register that only the patched netlist has is made as the scan twin of
@@ -2252,7 +2254,8 @@ As with ECO1, the frozen design's RTL and scripts stay as they are. The RTL
 and testbench changes are patches in ``eco/eco2`` that ``make eco2-source``
 applies to a copy of the ECO1 source, and the layout change is the stage
 ``flow/dpd_ident/eco2.tcl`` with the connection list
-``flow/dpd_ident/eco2_connections.txt``.
+``flow/dpd_ident/eco2_connections.txt``. The stage and the targets of this
+section are outside the build from release 1.6 and run at commit 7068d33.
 
 16.1 New Logic
 --------------
