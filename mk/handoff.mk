@@ -261,8 +261,13 @@ handoff-release-$(1): $(addprefix handoff-$(1)-,$(handoff_levels_$(1)))
 endef
 $(foreach release,$(HANDOFF_RELEASES),$(eval $(call handoff_release_target,$(release))))
 
+# make handoff collects the current release, whose levels make signoff signs
+# off. An earlier release's target also needs the sign-off runs of its
+# levels (make signoff-run-LEVEL).
+HANDOFF_CURRENT := 1.6
+
 .PHONY: handoff
-handoff: $(addprefix handoff-release-,$(HANDOFF_RELEASES))
+handoff: handoff-release-$(HANDOFF_CURRENT)
 
 # ----------------------------------------------------------------------------
 # Self-test
