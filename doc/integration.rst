@@ -555,15 +555,16 @@ which a STOP cancels an armed capture whose loopback snapshot has not
 started. It is commit 851d84c, signed off by the whole run c2 of that
 commit. Its layout is an ECO on the routed top of release 1.0, and it holds
 the partition of release 1.0 unchanged. The commits and sign-off runs of
-every release are given in section 18. The releases are collected by
+every release are given in section 18. The current release is collected by
 
     make handoff
 
-after every level has been laid out and signed off. The command builds no
-layout. It writes each top's abstract and its timing views at SS, TT and FF
-from the routed database, one corner a session, writes the self-contained
-constraints of section 9.3, and copies every view into one folder a design,
-as given in the following table.
+after ``make signoff``. An earlier release's target, ``make
+handoff-release-R``, also needs the sign-off runs of its levels. The
+command builds no layout. It writes each top's abstract and its timing
+views at SS, TT and FF from the routed database, one corner a session,
+writes the self-contained constraints of section 9.3, and copies every view
+into one folder a design, as given in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -1371,7 +1372,7 @@ views and its figures change, as given in the following table.
      - 29,600
      - 28,876
 
-The figures of release 1.6 are those of run c12 (run record "Whole
+The figures of release 1.6 are those of run c13 (run record "Whole
 Sign-off of Release 1.6"), whose layouts equal run m1's.
 
 17.2 Levels
@@ -1432,8 +1433,8 @@ signed them off.
      - ``dpd_lane_140gbd_lp`` and ``dpd_ident_140gbd_lp``, the 140 GBd
        grade with gated memory clocks
    * - 1.6
-     - 117a33f
-     - Run c12
+     - 7677a65
+     - Run c13
      - ``dpd_ident_eco1`` over release 1.0's ``dpd_lane``, and
        ``dpd_ident_140gbd_lp`` over release 1.5's ``dpd_lane_140gbd_lp``,
        both tops with the capture mend
@@ -1578,8 +1579,8 @@ table applies, and the drop-in is held by the abstract comparison instead.
 ----------------
 
 Release 1.6 is the capture mend on both delivered tops (section 17 and the
-Bluebill-DPD Specification, section 18). It is commit 117a33f, signed off by
-run c12, one uninterrupted ``make signoff`` of that commit from a clean
+Bluebill-DPD Specification, section 18). It is commit 7677a65, signed off by
+run c13, one uninterrupted ``make signoff`` of that commit from a clean
 checkout at its four levels, which also checked the layouts of releases 1.0,
 1.2 and 1.3 and release 1.5's partition by checksum (run record "Whole
 Sign-off of Release 1.6"). The tops are new layouts from a fresh synthesis.

@@ -190,7 +190,7 @@ setup moved from the recorded +19.4 ps to +40.2 ps, beyond the 2% of the
 period that the check allows. Every other check passed, with the frozen
 check holding ports, pins, pin order and outline to release 1.0's final
 layout. The 140 GBd levels and the 130 GBd partition gave SIGNOFF PASS. The
-whole sign-off of the release commit records the new figures (run c12,
+whole sign-off of the release commit records the new figures (run c13,
 record "Whole Sign-off of Release 1.6").
 
 Not run
@@ -198,4 +198,5 @@ Not run
 
 The full top testbench was run on the mended copies by the sign-off runs
 (all twelve runs pass at both grades), but the unmended RTL ran only
-``test=capture``. ``signoff run --release`` was not run in this build.
+``test=capture``. ``signoff run --release`` was not run in this build, and passed on both
+tops in run c13's build (record "Whole Sign-off of Release 1.6").

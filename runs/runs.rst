@@ -665,6 +665,83 @@ given once the stage that produces them has run (a dash before that).
      - 26,215.3
      - 29,600 routed (1,152 spares)
      - `release-1.5.rst`
+   * - 2026-12-25-m1
+     - dpd_ident_eco1
+     - sign-off FAIL on record only (setup moved from the recorded +19.4 ps), new layout of the 130 GBd top with the capture mend
+     - +40.2
+     - 0
+     - +18.1
+     - 0
+     - 0
+     - 25,905.9
+     - 22,392 / 26,556
+     - `capture-mend.rst`
+   * - 2026-12-25-m1
+     - dpd_ident_140gbd_lp
+     - sign-off PASS, new layout of the 140 GBd low-power top with the capture mend
+     - +37.8
+     - 0
+     - +17.4
+     - 0
+     - 0
+     - 26,155.7
+     - 23,680 / 28,876 (1,152 spares)
+     - `capture-mend.rst`
+   * - 2026-12-25-r1
+     - dpd_lane_140gbd_lp
+     - layout of commit 7068d33, equal to run m1's
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `capture-mend.rst`
+   * - 2026-12-25-c13
+     - dpd_lane
+     - sign-off PASS, whole run of commit 7677a65 (four levels)
+     - +37.9
+     - 0
+     - +15.9
+     - 0
+     - 0
+     - 2,541.1
+     - 10,546 / 11,638
+     - `release-1.6.rst`
+   * - 2026-12-25-c13
+     - dpd_ident_eco1
+     - sign-off PASS, whole run of commit 7677a65 (four levels)
+     - +40.2
+     - 0
+     - +18.1
+     - 0
+     - 0
+     - 25,905.9
+     - 22,392 / 26,556
+     - `release-1.6.rst`
+   * - 2026-12-25-c13
+     - dpd_lane_140gbd_lp
+     - sign-off PASS, whole run of commit 7677a65 (four levels)
+     - +43.8
+     - 0
+     - +15.0
+     - 0
+     - 0
+     - 2,614.5
+     - 12,357 routed (192 spares)
+     - `release-1.6.rst`
+   * - 2026-12-25-c13
+     - dpd_ident_140gbd_lp
+     - sign-off PASS, whole run of commit 7677a65 (four levels)
+     - +37.8
+     - 0
+     - +17.4
+     - 0
+     - 0
+     - 26,155.7
+     - 23,680 / 28,876 (1,152 spares)
+     - `release-1.6.rst`
 
 Areas are cell area plus macros (for the top, plus the four partitions'
 outlines). Cell counts leave out taps, fill and macros; placed counts are
@@ -717,6 +794,14 @@ their sign-off runs, of which the first of each failed (run record
 "Low-Power Derivative with Gated Memory Clocks"). Run c11 is the whole ``make
 signoff`` of commit 7068d33 from a clean checkout at all eight levels, whose
 low-power layouts are run l1's byte for byte; a first attempt on commit
-68d33f1 ran out of memory with three tops at once and was stopped.
+68d33f1 ran out of memory with three tops at once and was stopped. Run m1
+is the first layout of both tops of release 1.6 with the capture mend and
+the sign-off runs of its four levels, in a working build on the flow of
+commit 20a8142 (run record "Capture Mend, Bench and Layouts of Both Tops").
+Run r1 is release 1.5's partition built from a clone of commit 7068d33,
+equal to run m1's. Run c12 is the whole ``make signoff`` of commit 117a33f
+and run c13 that of commit 7677a65, which changed only the hand-off target,
+both from a clean checkout at the four levels of release 1.6, with run m1's
+layouts byte for byte.
 Synthesis slack is the synthesis tool's estimate with wires counted by
 fan-out.

@@ -42,33 +42,33 @@ dpd_ident_140gbd_eco2,synth_cells,17866
 dpd_ident_140gbd_eco2,timed_endpoints,26903
 dpd_ident_140gbd_eco2,wire_length_um,305325
 dpd_ident_140gbd_lp,bench_cycles_per_update,44
-dpd_ident_140gbd_lp,cell_area_um2,4296.01
+dpd_ident_140gbd_lp,cell_area_um2,4236.48
 dpd_ident_140gbd_lp,core_area_um2,48370.6
 dpd_ident_140gbd_lp,die_area_um2,50409.5
 dpd_ident_140gbd_lp,excepted_endpoints,48
 dpd_ident_140gbd_lp,exceptions,8
-dpd_ident_140gbd_lp,hold_slack_ns,0.017422
+dpd_ident_140gbd_lp,hold_slack_ns,0.017434
 dpd_ident_140gbd_lp,max_delays_ns,0.9142
 dpd_ident_140gbd_lp,period_ns,0.9142
-dpd_ident_140gbd_lp,power_mw,139.596
-dpd_ident_140gbd_lp,setup_slack_ns,0.024547
-dpd_ident_140gbd_lp,synth_cells,17870
+dpd_ident_140gbd_lp,power_mw,139.629
+dpd_ident_140gbd_lp,setup_slack_ns,0.03778
+dpd_ident_140gbd_lp,synth_cells,17936
 dpd_ident_140gbd_lp,timed_endpoints,26915
-dpd_ident_140gbd_lp,wire_length_um,309094
+dpd_ident_140gbd_lp,wire_length_um,307435
 dpd_ident_eco1,bench_cycles_per_update,44
-dpd_ident_eco1,cell_area_um2,3982.06
+dpd_ident_eco1,cell_area_um2,3986.65
 dpd_ident_eco1,core_area_um2,48370.6
 dpd_ident_eco1,die_area_um2,50409.5
 dpd_ident_eco1,excepted_endpoints,48
 dpd_ident_eco1,exceptions,8
-dpd_ident_eco1,hold_slack_ns,0.018063
+dpd_ident_eco1,hold_slack_ns,0.018073
 dpd_ident_eco1,max_delays_ns,0.9846
 dpd_ident_eco1,period_ns,0.9846
-dpd_ident_eco1,power_mw,167.559
-dpd_ident_eco1,setup_slack_ns,0.019438
-dpd_ident_eco1,synth_cells,17881
+dpd_ident_eco1,power_mw,167.437
+dpd_ident_eco1,setup_slack_ns,0.040162
+dpd_ident_eco1,synth_cells,17855
 dpd_ident_eco1,timed_endpoints,26611
-dpd_ident_eco1,wire_length_um,301141
+dpd_ident_eco1,wire_length_um,298646
 dpd_lane,cell_area_um2,1634.56
 dpd_lane,core_area_um2,4483.64
 dpd_lane,die_area_um2,4777.57
